@@ -1,0 +1,188 @@
+Design review
+=============
+
+The architecture was reviewed twice against the requirements alone. The
+first review gave R1..R13 and the second S1..S5, each with a failing case
+worked through with numbers. Every fix is in the specification. A test
+named ``tb_*`` is a case of the top-level testbench, ``model_*`` a Murphi
+model run by ``make model``, and ``run_full_pnr`` the full place and route
+of a release. No row is marked as passing until its check has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 12 6
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - A direct-mapped slot table tracks only 16,384 (1 - 1/e) = 10,357 of
+       16,384 flows per engine, so 37% are untracked at capacity and 4.8%
+       at a tenth of it.
+     - high
+     - Flow index of 4,608 buckets x 4 ways per engine with two candidate
+       buckets, breadth-first search two moves deep, 8-entry stash and a
+       free-slot bitmap.
+     - ``tb_full_engine``, ``tb_relocation_full``
+     - planned
+   * - R2
+     - A covering acknowledgment with a zero window needs 6 reads and 4
+       writes, and a request-response packet that ends one probe and starts
+       the next also needs 10 accesses.
+     - high
+     - Read set by packet class, one extra group per data packet, stall
+       start in its own word, creation starts no probe, named drops with
+       counters and the incomplete flag. Every case is tabulated at 8 or
+       fewer.
+     - ``tb_ping_pong``, ``tb_zero_window_cover``, ``model_engine``
+     - planned
+   * - R3
+     - Descriptor fields need 316 to 333 bits against 8 x 36 = 288, leaving
+       no room for a SACK block.
+     - high
+     - Ten 36-bit words with exactly 64 bits reserved, 50 descriptors per
+       FIFO.
+     - ``tb_dropped_retransmission`` (overload at this depth)
+     - planned
+   * - R4
+     - A per-flow summary of 36 or more bits for 32,768 flows needs 64 to
+       128 EBR, past the 40 planned.
+     - high
+     - Summary cut to an RTT minimum float and sample count in 18 bits (32
+       EBR). Event counts live in the slot.
+     - ``run_full_pnr``, ``tb_ping_pong``
+     - planned
+   * - R5
+     - A flow picked up mid-stream, or a reused slot, reads its second
+       endpoint's words from random or stale SRAM, so about half such flows
+       count every segment as a retransmission.
+     - high
+     - Per-slot seen and count-initialized bits. An unseen endpoint writes
+       its words without reading them.
+     - ``tb_mid_stream``, ``tb_slot_reuse``
+     - planned
+   * - R6
+     - Resetting one side of an asynchronous FIFO alone replays up to a
+       whole FIFO of old descriptors or re-sends exported records.
+     - high
+     - Pointers take only the power-on reset. A flush or reader reset loads
+       the read pointer from the synchronized write pointer and counts the
+       discards.
+     - ``tb_one_sided_reset``
+     - planned
+   * - R7
+     - A retransmission whose descriptor is dropped lets the covering
+       acknowledgment end the probe, so a sample is taken from a
+       retransmission.
+     - high
+     - Each port's latest loss time crosses to the engines. A probe is
+       cancelled when either of its ports has a loss later than its start.
+     - ``tb_dropped_retransmission``
+     - planned
+   * - R8
+     - An engine reset between a write's address and data phases stores an
+       undriven bus into a live slot.
+     - high
+     - Reset announced and taken at a frame boundary, SRAM output
+       registers and forwarded clock not reset, CE# high during and two
+       cycles after.
+     - ``tb_engine_reset_write``
+     - planned
+   * - R9
+     - A ``sys_clk`` reset restarted the time base and turned outstanding
+       probes into RTTs of about 310 s. A stall longer than 549.8 s wraps
+       the 36-bit time.
+     - high
+     - Time base reset only at power-on and PLL lock, 2-bit epoch in every
+       timestamp, cross-epoch samples and stalls discarded and counted,
+       checkpoints within 2^34 ticks.
+     - ``tb_timebase_restart``
+     - planned
+   * - R10
+     - A 64-bit sum of squares wraps in 0.72 s at 655,360 samples of 50 ms
+       per second, and count, sum and sum of squares read one after another
+       differ by one sample on about one poll in five.
+     - high
+     - 96-bit sum of squares with RTT clamped at 2^30 ticks. One snapshot
+       command captures all statistics at one point.
+     - ``tb_snapshot``
+     - planned
+   * - R11
+     - Drop and bad-frame counts that ride the next descriptor vanish at a
+       flush and wait forever on a quiet port.
+     - high
+     - Cumulative per-port counters crossing continuously in Gray code.
+     - ``tb_flush_counts``
+     - planned
+   * - R12
+     - Gray bus routes of 0.5 ns to one port and 7.9 ns to another both pass
+       a per-route check yet put the two ports 16.4 ns apart.
+     - medium
+     - Time base registered beside each port group, spread of the routed
+       delays checked within 1.5 ns.
+     - ``run_full_pnr``, ``tb_port_offset``
+     - planned
+   * - R13
+     - The plan quoted 2.5 M records per second. A 22-record frame is 1,482
+       bytes on the wire, so 1 Gb/s carries 1.86 M.
+     - low
+     - Figure corrected.
+     - ``tb_full_engine`` (forced export of a full engine)
+     - planned
+   * - S1
+     - A data segment waits behind 10 descriptors in port 0's FIFO while its
+       acknowledgment reaches an empty FIFO on port 1. Round-robin serves
+       the acknowledgment first, so it ends no probe, and the data then
+       starts a probe that the next acknowledgment ends late.
+     - high
+     - The engine serves the FIFO whose head has the oldest timestamp.
+     - ``tb_ack_before_data``
+     - planned
+   * - S2
+     - An asynchronous reset of a receive domain while its clock runs can
+       land in the setup window of the published write pointer or a
+       cumulative counter, which the reset does not clear, and leave a
+       multi-bit Gray step that the reader takes as up to 64 new
+       descriptors.
+     - high
+     - With the clock running the request is first synchronized into the
+       domain, which stops commits and counter updates and acknowledges,
+       and the reset asserts after that. Only with the clock stopped is it
+       asserted directly.
+     - ``tb_reset_during_commit``
+     - planned
+   * - S3
+     - An index entry holds only a fingerprint and a slot, so with two
+       independent key hashes its other bucket needs the key from SRAM, two
+       reads per move, which no frame allows.
+     - high
+     - The other bucket is ``(Hf(fp) - b) mod 4608`` with ``Hf`` odd, so it
+       follows from the entry alone and never equals ``b``.
+     - ``tb_relocation_full``, ``model_engine``
+     - planned
+   * - S4
+     - With strict alternation, a bulk transfer whose receiver sends only
+       pure ACKs gets one sample, because the receiver's reservation is never used
+       and the sender may not start another probe.
+     - medium
+     - A reservation is released when its owner sends a pure ACK or data
+       with no new data.
+     - ``tb_upload_reservation``
+     - planned
+   * - S5
+     - Two acknowledgments from one sender arrive reordered (5,000 then
+       4,000). A blind write leaves 4,000 in the word, so the peer's later
+       resend of bytes below 5,000 counts as a retransmission instead of
+       spurious, and the duplicate count restarts.
+     - medium
+     - The operation reads the sender's own acknowledgment word and keeps
+       the later value, within the 8 accesses of every class.
+     - ``tb_reordered_ack``, ``model_engine``
+     - planned
+
+The register protocol's rule that a repeated sequence number gets the kept
+response without a second execution is checked by ``model_regproto``,
+status planned.
