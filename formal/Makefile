@@ -1,0 +1,110 @@
+BUILD := ../build/formal
+RUMUR := rumur
+RUMURFLAGS := --deadlock-detection stuck
+CC := cc
+CFLAGS := -O2 -mcx16
+LIMIT := 300
+
+MODELS := engine engine-fingerprint regproto
+
+# MUTANTS
+# Each one flips a switch of its model and must fail
+MUTANTS := engine-no-far engine-no-near engine-oldest-wins engine-read-set-at-issue \
+           engine-split-export engine-marks-kept regproto-any-other regproto-short-sequence \
+           regproto-no-replay regproto-device-reset
+
+engine-no-far.base := engine.m
+engine-no-far.edit := -e 's/^  FORWARD_FAR: true;/  FORWARD_FAR: false;/'
+engine-no-near.base := engine.m
+engine-no-near.edit := -e 's/^  FORWARD_NEAR: true;/  FORWARD_NEAR: false;/'
+engine-oldest-wins.base := engine.m
+engine-oldest-wins.edit := -e 's/^  NEWEST_WINS: true;/  NEWEST_WINS: false;/'
+engine-read-set-at-issue.base := engine.m
+engine-read-set-at-issue.edit := -e 's/^  READ_SET_AT_READ_FRAME: true;/  READ_SET_AT_READ_FRAME: false;/'
+engine-split-export.base := engine.m
+engine-split-export.edit := -e 's/^  EXPORT_CONSECUTIVE: true;/  EXPORT_CONSECUTIVE: false;/'
+engine-marks-kept.base := engine.m
+engine-marks-kept.edit := -e 's/^  VOID_MARKS_IN_FLIGHT: true;/  VOID_MARKS_IN_FLIGHT: false;/' \
+                          -e 's/^  SAME_FINGERPRINT: false;/  SAME_FINGERPRINT: true;/'
+engine-fingerprint.base := engine.m
+engine-fingerprint.edit := -e 's/^  SAME_FINGERPRINT: false;/  SAME_FINGERPRINT: true;/'
+regproto-any-other.base := regproto.m
+regproto-any-other.edit := -e 's/^  NEXT_ONLY: true;/  NEXT_ONLY: false;/'
+regproto-short-sequence.base := regproto.m
+regproto-short-sequence.edit := -e 's/^  SEQUENCES: 5;/  SEQUENCES: 4;/'
+regproto-no-replay.base := regproto.m
+regproto-no-replay.edit := -e 's/^  REPLAY: true;/  REPLAY: false;/'
+regproto-device-reset.base := regproto.m
+regproto-device-reset.edit := -e 's/^  DEVICE_RESET: false;/  DEVICE_RESET: true;/'
+
+.PHONY: all mutants sweep clean $(MODELS) $(MUTANTS)
+.SECONDARY:
+.SECONDEXPANSION:
+
+all: $(MODELS)
+
+$(BUILD):
+	mkdir -p $@
+
+# SOURCES
+$(BUILD)/engine.m: engine.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/regproto.m: regproto.m | $(BUILD)
+	cp $< $@
+
+$(BUILD)/%.m: $$($$*.base) Makefile | $(BUILD)
+	sed $($*.edit) $< > $@
+	! cmp -s $< $@
+
+# VERIFIERS
+$(BUILD)/%.c: $(BUILD)/%.m
+	$(RUMUR) $(RUMURFLAGS) --output $@ $<
+
+$(BUILD)/%.bin: $(BUILD)/%.c
+	$(CC) $(CFLAGS) -o $@ $< -lpthread
+
+# RUNS
+# A run past the limit is cut off by timeout and fails
+$(MODELS): %: $(BUILD)/%.bin
+	timeout $(LIMIT) $< > $(BUILD)/$@.log 2>&1; status=$$?; \
+	grep -E 'No error found|error\(s\) found|rules fired in' $(BUILD)/$@.log | tail -2; \
+	grep -A2 'error trace for' $(BUILD)/$@.log; \
+	test $$status -eq 0 && grep -q 'No error found' $(BUILD)/$@.log
+
+mutants: $(MUTANTS)
+
+# One thread keeps the search breadth first, so each counterexample is a
+# shortest one and the same on every run
+$(MUTANTS:%=$(BUILD)/%.c): RUMURFLAGS += --threads 1
+
+$(MUTANTS): %: $(BUILD)/%.bin
+	timeout $(LIMIT) $< > $(BUILD)/$@.log 2>&1; status=$$?; \
+	grep -A2 'error trace for' $(BUILD)/$@.log | tail -1; \
+	grep 'property .* violated' $(BUILD)/$@.log; \
+	echo "$@: counterexample of $$(grep -c '^Rule' $(BUILD)/$@.log) steps"; \
+	test $$status -eq 1 && grep -q 'error(s) found' $(BUILD)/$@.log
+
+# SEQUENCE SWEEP
+# A late copy aliases a new number when the sequence space is no larger than
+# the number of requests the copy outlives, so every size up to REQUESTS must
+# fail and every larger one pass
+SWEEP := 2 3 4 5 6
+
+sweep: regproto.m | $(BUILD)
+	@requests=$$(sed -n 's/^  REQUESTS: \([0-9]*\);/\1/p' regproto.m); \
+	for n in $(SWEEP); do \
+	  sed -e "s/^  SEQUENCES: 5;/  SEQUENCES: $$n;/" regproto.m > $(BUILD)/sweep-$$n.m; \
+	  $(RUMUR) $(RUMURFLAGS) --quiet --output $(BUILD)/sweep-$$n.c $(BUILD)/sweep-$$n.m || exit 1; \
+	  $(CC) $(CFLAGS) -o $(BUILD)/sweep-$$n.bin $(BUILD)/sweep-$$n.c -lpthread || exit 1; \
+	  timeout $(LIMIT) $(BUILD)/sweep-$$n.bin > $(BUILD)/sweep-$$n.log 2>&1; \
+	  if grep -q 'No error found' $(BUILD)/sweep-$$n.log; then result=pass; \
+	  elif grep -q 'error(s) found' $(BUILD)/sweep-$$n.log; then result=fail; \
+	  else echo "sequence numbers mod $$n: did not finish"; exit 1; fi; \
+	  echo "sequence numbers mod $$n: $$result"; \
+	  if [ $$n -le $$requests ]; then expected=fail; else expected=pass; fi; \
+	  test $$result = $$expected || exit 1; \
+	done
+
+clean:
+	rm -rf $(BUILD)

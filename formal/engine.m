@@ -1,0 +1,1068 @@
+-- SIZES
+const
+  FLOWS: 2;
+  SLOTS: 2;
+  PLACES: 2;                  -- one bucket way shared by both flows, one stash entry
+  DEPTH: 2;
+  PACKETS: 4;
+  EXPORTS: 1;
+
+  -- Variant switches, rewritten by the Makefile for the mutants
+  FORWARD_NEAR: true;
+  FORWARD_FAR: true;
+  NEWEST_WINS: true;
+  READ_SET_AT_READ_FRAME: true;
+  EXPORT_CONSECUTIVE: true;
+  VOID_MARKS_IN_FLIGHT: true;
+  SAME_FINGERPRINT: false;
+
+  TAG_WORD: 0;
+  PROBE_WORD: 5;
+
+-- TYPES
+type
+  Flow: 0..FLOWS-1;
+  Slot: 0..SLOTS-1;
+  Place: 0..PLACES-1;
+  Side: 0..1;
+  Word: 0..5;
+  Value: 0..1;
+  Order: 0..3;
+  Stamp: 0..2*DEPTH-1;
+
+  Kind: enum { DATA, PURE_ACK, EXPORT, EXPORT_TAIL };
+  Action: enum { NEW_FLOW, FIRST_OF_SIDE, DATA_UPDATE, ACK_UPDATE, EXPORT_HEAD, EXPORT_FLOW, RETRY, NO_FLOW };
+
+  Seen: array [Side] of boolean;
+  Probe: enum { IDLE, OUT_BY_A, OUT_BY_B };
+
+  Status: record
+    seen: Seen;
+    probe: Probe;
+  end;
+
+  Entry: record
+    valid: boolean;
+    flow: Flow;
+    slot: Slot;
+  end;
+
+  Index: array [Place] of Entry;
+  FreeMap: array [Slot] of boolean;
+
+  Descriptor: record
+    flow: Flow;
+    kind: Kind;
+    ack: Value;
+    stamp: Stamp;
+  end;
+
+  Queue: record
+    count: 0..DEPTH;
+    entry: array [0..DEPTH-1] of Descriptor;
+    busy: boolean;                    -- head in flight
+    rejected: array [Place] of boolean;  -- candidates whose tag mismatched
+  end;
+
+  Operation: record
+    valid: boolean;
+    kind: Kind;
+    flow: Flow;
+    side: Side;
+    ack: Value;
+    action: Action;
+    slot: Slot;
+    place: Place;
+    order: Order;
+    status: Status;              -- as found, then as written back
+    near: boolean;               -- slot matched the previous operation at issue
+    far: boolean;                -- slot matched the one before that
+    data: array [Word] of Value;
+    write: array [Word] of Value;
+    written: array [Word] of boolean;
+    outcome: Value;              -- peer ack used by a data update
+    sample: Value;               -- probe word taken by a probe end
+  end;
+
+  Golden: record
+    live: boolean;
+    seen: Seen;
+    count: array [Side] of Value;
+    ack: array [Side] of Value;
+    probe: Probe;
+    probe_word: Value;
+  end;
+
+-- STATE
+var
+  memory: array [Slot] of array [Word] of Value;
+  status: array [Slot] of Status;
+  index: Index;
+  free: FreeMap;
+
+  queue: array [Side] of Queue;
+  sent: 0..PACKETS;
+  exports: 0..EXPORTS;
+  export_request: array [Flow] of boolean;
+  export_tail: array [Flow] of boolean;
+  export_words: array [Word] of Value;
+
+  issued: Order;
+  retired: Order;
+  read_stage: Operation;
+  write_stage: Operation;
+  last_stage: Operation;
+
+  golden: array [Flow] of Golden;
+
+-- WORDS
+function count_word(side: Side): Word;
+begin
+  return 1 + side;
+end;
+
+function ack_word(side: Side): Word;
+begin
+  return 3 + side;
+end;
+
+function probe_of(side: Side): Probe;
+begin
+  return (side = 0 ? OUT_BY_A : OUT_BY_B);
+end;
+
+function has_slot(op: Operation): boolean;
+begin
+  return op.valid & op.action != NO_FLOW;
+end;
+
+function is_packet(op: Operation): boolean;
+begin
+  return op.kind = DATA | op.kind = PURE_ACK;
+end;
+
+function writes_status(op: Operation): boolean;
+begin
+  return has_slot(op) & op.action != EXPORT_HEAD & op.action != RETRY;
+end;
+
+function writes_index(op: Operation): boolean;
+begin
+  return op.valid & (op.action = NEW_FLOW | op.action = EXPORT_FLOW);
+end;
+
+function fingerprint(f: Flow): Flow;
+begin
+  return (SAME_FINGERPRINT ? 0 : f);
+end;
+
+function reads(op: Operation; w: Word): boolean;
+begin
+  if !op.valid then
+    return false;
+  end;
+
+  if is_packet(op) then
+    if op.status.probe = probe_of(1 - op.side) & w = PROBE_WORD then
+      return op.action != NEW_FLOW;
+    end;
+  end;
+
+  switch op.action
+  case FIRST_OF_SIDE:
+    return w = TAG_WORD;
+  case DATA_UPDATE:
+    return w = TAG_WORD | w = count_word(op.side) | w = ack_word(op.side)
+           | (op.status.seen[1 - op.side] & w = ack_word(1 - op.side));
+  case ACK_UPDATE:
+    return w = TAG_WORD | w = ack_word(op.side);
+  case EXPORT_HEAD:
+    return w = TAG_WORD
+           | (op.status.seen[0] & (w = count_word(0) | w = ack_word(0)));
+  case EXPORT_FLOW:
+    return (op.status.seen[1] & (w = count_word(1) | w = ack_word(1)))
+           | (op.status.probe != IDLE & w = PROBE_WORD);
+  else
+    return false;
+  end;
+end;
+
+function initial_count(kind: Kind): Value;
+begin
+  return (kind = DATA ? 1 : 0);
+end;
+
+-- ISSUE VIEW
+-- The index, status and free map are read at issue, before the writes of
+-- the same frame, so the two operations ahead are overlaid on them.
+procedure apply_index(var view: Index; op: Operation);
+begin
+  if op.valid then
+    if op.action = NEW_FLOW then
+      view[op.place].valid := true;
+      view[op.place].flow := op.flow;
+      view[op.place].slot := op.slot;
+    elsif op.action = EXPORT_FLOW then
+      view[op.place].valid := false;
+      undefine view[op.place].flow;
+      undefine view[op.place].slot;
+    end;
+  end;
+end;
+
+procedure apply_free(var view: FreeMap; op: Operation);
+begin
+  if op.valid then
+    if op.action = NEW_FLOW then
+      view[op.slot] := false;
+    elsif op.action = EXPORT_FLOW then
+      view[op.slot] := true;
+    end;
+  end;
+end;
+
+-- The operation in its read frame has not computed yet, so its first
+-- packet from a side is taken as planned
+procedure apply_status(var view: Status; slot: Slot; op: Operation);
+begin
+  if writes_status(op) then
+    if op.slot = slot then
+      if op.action = EXPORT_FLOW then
+        undefine view;
+      else
+        view := op.status;
+        if op.action = FIRST_OF_SIDE then
+          view.seen[op.side] := true;
+        end;
+      end;
+    end;
+  end;
+end;
+
+function index_view(): Index;
+var view: Index;
+begin
+  view := index;
+  if NEWEST_WINS then
+    if FORWARD_FAR then apply_index(view, write_stage); end;
+    if FORWARD_NEAR then apply_index(view, read_stage); end;
+  else
+    if FORWARD_NEAR then apply_index(view, read_stage); end;
+    if FORWARD_FAR then apply_index(view, write_stage); end;
+  end;
+  return view;
+end;
+
+function free_view(): FreeMap;
+var view: FreeMap;
+begin
+  view := free;
+  if NEWEST_WINS then
+    if FORWARD_FAR then apply_free(view, write_stage); end;
+    if FORWARD_NEAR then apply_free(view, read_stage); end;
+  else
+    if FORWARD_NEAR then apply_free(view, read_stage); end;
+    if FORWARD_FAR then apply_free(view, write_stage); end;
+  end;
+  return view;
+end;
+
+function status_view(slot: Slot): Status;
+var view: Status;
+begin
+  view := status[slot];
+  if NEWEST_WINS then
+    if FORWARD_FAR then apply_status(view, slot, write_stage); end;
+    if FORWARD_NEAR then apply_status(view, slot, read_stage); end;
+  else
+    if FORWARD_NEAR then apply_status(view, slot, read_stage); end;
+    if FORWARD_FAR then apply_status(view, slot, write_stage); end;
+  end;
+  return view;
+end;
+
+-- LOOKUP
+procedure classify(var op: Operation);
+begin
+  if !op.status.seen[op.side] then
+    op.action := FIRST_OF_SIDE;
+  elsif op.kind = DATA then
+    op.action := DATA_UPDATE;
+  else
+    op.action := ACK_UPDATE;
+  end;
+end;
+
+procedure look_up(var op: Operation);
+var view: Index;
+    slots: FreeMap;
+    state: Status;
+    found: boolean;
+    marks: boolean;
+begin
+  view := index_view();
+  found := false;
+
+  -- Candidates are tried in place order. Rejection marks are void while an
+  -- index write is in flight, because the place may be refilled.
+  marks := is_packet(op);
+  if VOID_MARKS_IN_FLIGHT & (writes_index(read_stage) | writes_index(write_stage)) then
+    marks := false;
+  end;
+  for p: Place do
+    if view[p].valid & !found then
+      if is_packet(op) then
+        if fingerprint(view[p].flow) = fingerprint(op.flow) then
+          if !(marks & queue[op.side].rejected[p]) then
+            found := true;
+          end;
+        end;
+      elsif view[p].flow = op.flow then
+        found := true;
+      end;
+      if found then
+        op.place := p;
+        op.slot := view[p].slot;
+      end;
+    end;
+  end;
+
+  if !is_packet(op) then
+    if found then
+      state := status_view(op.slot);
+      if isundefined(state.seen[0]) then
+        error "export looked up a freed slot";
+      end;
+      op.action := (op.kind = EXPORT ? EXPORT_HEAD : EXPORT_FLOW);
+      op.status := state;
+    else
+      op.action := NO_FLOW;
+      undefine op.place;
+      undefine op.slot;
+    end;
+
+  elsif found then
+    state := status_view(op.slot);
+    if isundefined(state.seen[0]) then
+      error "packet looked up a freed slot";
+    end;
+    op.status := state;
+    classify(op);
+
+  else
+    -- Insertion takes the bucket way first, then the stash
+    op.action := NEW_FLOW;
+    undefine op.place;
+    for p: Place do
+      if isundefined(op.place) & !view[p].valid then
+        op.place := p;
+      end;
+    end;
+    if isundefined(op.place) then
+      error "no index place for a new flow";
+    end;
+
+    slots := free_view();
+    undefine op.slot;
+    for s: Slot do
+      if isundefined(op.slot) & slots[s] then
+        op.slot := s;
+      end;
+    end;
+    if isundefined(op.slot) then
+      error "no free slot for a new flow";
+    end;
+
+    op.status.seen[op.side] := true;
+    op.status.seen[1 - op.side] := false;
+    op.status.probe := IDLE;
+  end;
+
+  -- Slot compare, registered at issue
+  op.near := has_slot(op) & has_slot(read_stage);
+  if op.near then
+    op.near := op.slot = read_stage.slot;
+  end;
+  op.far := has_slot(op) & has_slot(write_stage);
+  if op.far then
+    op.far := op.slot = write_stage.slot;
+  end;
+
+  op.order := issued;
+  issued := (issued + 1) % 4;
+end;
+
+-- READ SLOTS
+procedure read_words(var op: Operation);
+begin
+  -- The previous operation's status is final only after its compute, at
+  -- the start of this frame, so the class and read set are chosen here.
+  -- A previous operation that failed its tag check leaves the status as it
+  -- found it.
+  if READ_SET_AT_READ_FRAME & FORWARD_NEAR & has_slot(op) then
+    if op.near & op.action != NEW_FLOW & write_stage.action != EXPORT_FLOW then
+      op.status := write_stage.status;
+      if is_packet(op) then
+        classify(op);
+      end;
+    end;
+  end;
+
+  if has_slot(op) then
+    for w: Word do
+      if reads(op, w) then
+        if isundefined(memory[op.slot][w]) then
+          undefine op.data[w];
+        else
+          op.data[w] := memory[op.slot][w];
+        end;
+      end;
+    end;
+
+    -- A new flow has no reads, so it writes its tag in a read slot
+    if op.action = NEW_FLOW then
+      memory[op.slot][TAG_WORD] := op.flow;
+    end;
+  end;
+end;
+
+-- WRITE SLOTS
+procedure clear_marks();
+begin
+  for side: Side do
+    for p: Place do
+      queue[side].rejected[p] := false;
+    end;
+  end;
+end;
+
+procedure write_words(op: Operation);
+begin
+  if has_slot(op) then
+    for w: Word do
+      if op.written[w] & !(op.action = NEW_FLOW & w = TAG_WORD) then
+        memory[op.slot][w] := op.write[w];
+      end;
+    end;
+
+    if op.action = EXPORT_HEAD | op.action = RETRY then
+      -- Nothing written back
+    elsif op.action = EXPORT_FLOW then
+      -- The model drops a freed slot's words so that any later read of them
+      -- is an error. A new flow may already own the slot and have written
+      -- its tag in this frame's read slots.
+      undefine memory[op.slot];
+      if has_slot(read_stage) then
+        if read_stage.action = NEW_FLOW & read_stage.slot = op.slot then
+          memory[op.slot][TAG_WORD] := read_stage.flow;
+        end;
+      end;
+
+      undefine status[op.slot];
+      free[op.slot] := true;
+      clear_marks();
+      index[op.place].valid := false;
+      undefine index[op.place].flow;
+      undefine index[op.place].slot;
+    else
+      status[op.slot] := op.status;
+      if op.action = NEW_FLOW then
+        index[op.place].valid := true;
+        index[op.place].flow := op.flow;
+        index[op.place].slot := op.slot;
+        free[op.slot] := false;
+        clear_marks();
+      end;
+    end;
+  end;
+end;
+
+-- COMPUTE
+procedure take_near(var op: Operation; w: Word);
+begin
+  if FORWARD_NEAR & op.near then
+    if write_stage.written[w] then
+      op.data[w] := write_stage.write[w];
+    end;
+  end;
+end;
+
+procedure take_far(var op: Operation; w: Word);
+begin
+  if FORWARD_FAR & op.far then
+    if last_stage.written[w] then
+      op.data[w] := last_stage.write[w];
+    end;
+  end;
+end;
+
+function word(op: Operation; w: Word): Value;
+begin
+  if isundefined(op.data[w]) then
+    error "operation used an SRAM word that was never written";
+  end;
+  return op.data[w];
+end;
+
+procedure store(var op: Operation; w: Word; v: Value);
+begin
+  op.write[w] := v;
+  op.written[w] := true;
+end;
+
+procedure check_tag(op: Operation);
+begin
+  if word(op, TAG_WORD) != op.flow then
+    error "tag word does not match the looked up flow";
+  end;
+end;
+
+procedure pop_head(side: Side);
+var gone: Stamp;
+begin
+  gone := queue[side].entry[0].stamp;
+  for i: 0..DEPTH-1 do
+    if i + 1 < queue[side].count then
+      queue[side].entry[i] := queue[side].entry[i + 1];
+    end;
+  end;
+  queue[side].count := queue[side].count - 1;
+  undefine queue[side].entry[queue[side].count];
+
+  -- Stamps are kept as arrival ranks
+  for q: Side do
+    for i: 0..DEPTH-1 do
+      if i < queue[q].count then
+        if queue[q].entry[i].stamp > gone then
+          queue[q].entry[i].stamp := queue[q].entry[i].stamp - 1;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- The head leaves its FIFO once its tag is confirmed. A mismatch marks the
+-- candidate and sends the head round again in a later frame.
+procedure settle_head(var op: Operation);
+begin
+  if is_packet(op) then
+    queue[op.side].busy := false;
+    if op.action != NEW_FLOW & word(op, TAG_WORD) != op.flow then
+      queue[op.side].rejected[op.place] := true;
+      op.action := RETRY;
+    else
+      pop_head(op.side);
+      for p: Place do
+        queue[op.side].rejected[p] := false;
+      end;
+    end;
+  end;
+end;
+
+procedure end_probe(var op: Operation; peer: Side);
+begin
+  if op.status.probe = probe_of(peer) then
+    op.sample := word(op, PROBE_WORD);
+    op.status.probe := IDLE;
+  end;
+end;
+
+procedure compute(var op: Operation);
+var peer: Side;
+    old: Value;
+    count: Value;
+begin
+  if has_slot(op) then
+    -- Newest of the two previous writes wins over the SRAM read
+    for w: Word do
+      if reads(op, w) then
+        if NEWEST_WINS then
+          take_far(op, w);
+          take_near(op, w);
+        else
+          take_near(op, w);
+          take_far(op, w);
+        end;
+      end;
+    end;
+
+    undefine op.write;
+    for w: Word do
+      op.written[w] := false;
+    end;
+    if is_packet(op) then
+      peer := 1 - op.side;
+    end;
+    settle_head(op);
+
+    switch op.action
+    case NEW_FLOW:
+      store(op, TAG_WORD, op.flow);
+      store(op, count_word(op.side), initial_count(op.kind));
+      store(op, ack_word(op.side), op.ack);
+
+    case FIRST_OF_SIDE:
+      op.status.seen[op.side] := true;
+      end_probe(op, peer);
+      store(op, count_word(op.side), initial_count(op.kind));
+      store(op, ack_word(op.side), op.ack);
+
+    case DATA_UPDATE:
+      count := (word(op, count_word(op.side)) + 1) % 2;
+      store(op, count_word(op.side), count);
+      old := word(op, ack_word(op.side));
+      if op.ack > old then
+        store(op, ack_word(op.side), op.ack);
+      end;
+      if op.status.seen[peer] then
+        op.outcome := word(op, ack_word(peer));
+      end;
+
+      -- A packet that ends the peer's probe starts none
+      if op.status.probe = probe_of(peer) then
+        end_probe(op, peer);
+      elsif op.status.probe = IDLE & count = 0 then
+        op.status.probe := probe_of(op.side);
+        store(op, PROBE_WORD, op.ack);
+      end;
+
+    case ACK_UPDATE:
+      old := word(op, ack_word(op.side));
+      if op.ack > old then
+        store(op, ack_word(op.side), op.ack);
+      end;
+      end_probe(op, peer);
+
+    -- The record leaves for the export path word by word
+    case EXPORT_HEAD:
+      check_tag(op);
+      if op.status.seen[0] then
+        export_words[count_word(0)] := word(op, count_word(0));
+        export_words[ack_word(0)] := word(op, ack_word(0));
+      end;
+
+    case EXPORT_FLOW:
+      if op.status.seen[1] then
+        export_words[count_word(1)] := word(op, count_word(1));
+        export_words[ack_word(1)] := word(op, ack_word(1));
+      end;
+      if op.status.probe != IDLE then
+        export_words[PROBE_WORD] := word(op, PROBE_WORD);
+      end;
+    end;
+  end;
+end;
+
+-- RETIRE AND CHECK
+procedure check_flow(f: Flow);
+var entries: 0..PLACES;
+    slot: Slot;
+begin
+  entries := 0;
+  for p: Place do
+    if index[p].valid then
+      if index[p].flow = f then
+        entries := entries + 1;
+        slot := index[p].slot;
+      end;
+    end;
+  end;
+
+  if golden[f].live then
+    assert entries = 1 "live flow is not mapped to exactly one slot";
+    assert !isundefined(memory[slot][TAG_WORD]) "live flow has no tag";
+    assert memory[slot][TAG_WORD] = f "live flow's slot carries another tag";
+    assert !isundefined(status[slot].seen[0]) "live flow's status is cleared";
+    assert status[slot].probe = golden[f].probe "probe state differs from the golden state";
+    if golden[f].probe != IDLE then
+      assert !isundefined(memory[slot][PROBE_WORD]) "probe word lost";
+      assert memory[slot][PROBE_WORD] = golden[f].probe_word "probe word differs from the golden state";
+    end;
+    for s: Side do
+      assert status[slot].seen[s] = golden[f].seen[s] "seen bit differs from the golden state";
+      if golden[f].seen[s] then
+        assert !isundefined(memory[slot][count_word(s)]) "count word lost";
+        assert memory[slot][count_word(s)] = golden[f].count[s] "count word differs from the golden state";
+        assert !isundefined(memory[slot][ack_word(s)]) "ack word lost";
+        assert memory[slot][ack_word(s)] = golden[f].ack[s] "ack word differs from the golden state";
+      end;
+    end;
+  else
+    assert entries = 0 "exported or unknown flow still in the index";
+  end;
+end;
+
+function expected_action(op: Operation): Action;
+begin
+  if op.kind = EXPORT then
+    return (golden[op.flow].live ? EXPORT_HEAD : NO_FLOW);
+  elsif op.kind = EXPORT_TAIL then
+    return (golden[op.flow].live ? EXPORT_FLOW : NO_FLOW);
+  elsif !golden[op.flow].live then
+    return NEW_FLOW;
+  elsif !golden[op.flow].seen[op.side] then
+    return FIRST_OF_SIDE;
+  elsif op.kind = DATA then
+    return DATA_UPDATE;
+  else
+    return ACK_UPDATE;
+  end;
+end;
+
+procedure golden_end_probe(var g: Golden; op: Operation; peer: Side);
+begin
+  if g.probe = probe_of(peer) then
+    assert !isundefined(op.sample) "probe end missed";
+    assert op.sample = g.probe_word "probe ended with a stale probe word";
+    g.probe := IDLE;
+    undefine g.probe_word;
+  else
+    assert isundefined(op.sample) "probe ended that was not outstanding";
+  end;
+end;
+
+procedure retire(op: Operation);
+var peer: Side;
+begin
+  if op.valid then
+    assert op.order = retired "operation retired out of issue order";
+    retired := (retired + 1) % 4;
+    if op.action = RETRY then
+      for p: Place do
+        if index[p].valid then
+          assert !(index[p].flow = op.flow & index[p].slot = op.slot) "flow's own slot rejected by its tag";
+        end;
+      end;
+    else
+      assert op.action = expected_action(op) "operation classified from a stale flow state";
+    end;
+    if is_packet(op) then
+      peer := 1 - op.side;
+    end;
+
+    -- Golden state, updated atomically in issue order
+    alias g: golden[op.flow] do
+      switch op.action
+      case NEW_FLOW:
+        g.live := true;
+        g.seen[op.side] := true;
+        g.seen[peer] := false;
+        g.count[op.side] := initial_count(op.kind);
+        g.ack[op.side] := op.ack;
+        g.probe := IDLE;
+
+      case FIRST_OF_SIDE:
+        golden_end_probe(g, op, peer);
+        g.seen[op.side] := true;
+        g.count[op.side] := initial_count(op.kind);
+        g.ack[op.side] := op.ack;
+
+      case DATA_UPDATE:
+        if g.seen[peer] then
+          assert !isundefined(op.outcome) "data update did not see the peer ack";
+          assert op.outcome = g.ack[peer] "data update saw a stale peer ack";
+        end;
+        g.count[op.side] := (g.count[op.side] + 1) % 2;
+        if op.ack > g.ack[op.side] then
+          g.ack[op.side] := op.ack;
+        end;
+        if g.probe = probe_of(peer) then
+          golden_end_probe(g, op, peer);
+        else
+          assert isundefined(op.sample) "probe ended that was not outstanding";
+          if g.probe = IDLE & g.count[op.side] = 0 then
+            g.probe := probe_of(op.side);
+            g.probe_word := op.ack;
+          end;
+        end;
+
+      case ACK_UPDATE:
+        if op.ack > g.ack[op.side] then
+          g.ack[op.side] := op.ack;
+        end;
+        golden_end_probe(g, op, peer);
+
+      case EXPORT_FLOW:
+        assert op.status.probe = g.probe "exported record has a stale probe state";
+        if g.probe != IDLE then
+          assert export_words[PROBE_WORD] = g.probe_word "exported record has a stale probe word";
+        end;
+        for s: Side do
+          assert op.status.seen[s] = g.seen[s] "exported record has a stale seen bit";
+          if g.seen[s] then
+            assert !isundefined(export_words[count_word(s)]) "exported record misses a count";
+            assert export_words[count_word(s)] = g.count[s] "exported record has a stale count";
+            assert export_words[ack_word(s)] = g.ack[s] "exported record has a stale ack";
+          end;
+        end;
+        undefine export_words;
+        g.live := false;
+        undefine g.seen;
+        undefine g.count;
+        undefine g.ack;
+        undefine g.probe;
+        undefine g.probe_word;
+
+      case EXPORT_HEAD:
+      case RETRY:
+      case NO_FLOW:
+      end;
+    end;
+
+    for f: Flow do
+      check_flow(f);
+    end;
+  end;
+end;
+
+-- FRAME
+-- One step is one operation frame. The incoming operation was looked up
+-- before this frame's writes. Reads of the operation in the read stage
+-- (cycles 0 to 5) come before the writes of the one ahead (cycles 6 to 9).
+procedure trim_last();
+begin
+  if has_slot(last_stage) then
+    undefine last_stage.kind;
+    undefine last_stage.flow;
+    undefine last_stage.side;
+    undefine last_stage.ack;
+    undefine last_stage.action;
+    undefine last_stage.place;
+    undefine last_stage.order;
+    undefine last_stage.status;
+    undefine last_stage.sample;
+    undefine last_stage.near;
+    undefine last_stage.far;
+    undefine last_stage.data;
+    undefine last_stage.outcome;
+  else
+    undefine last_stage;
+    last_stage.valid := false;
+  end;
+end;
+
+procedure run_frame(incoming: Operation);
+begin
+  read_words(read_stage);
+  write_words(write_stage);
+  compute(read_stage);
+  retire(write_stage);
+
+  last_stage := write_stage;
+  trim_last();
+  write_stage := read_stage;
+  read_stage := incoming;
+end;
+
+-- ISSUE
+function older(a: Stamp; b: Stamp): boolean;
+begin
+  return a < b;
+end;
+
+-- A FIFO whose head is in flight takes no part in the select
+function head_ready(side: Side): boolean;
+begin
+  if queue[side].count = 0 | queue[side].busy then
+    return false;
+  elsif queue[1 - side].count > 0 & !queue[1 - side].busy then
+    return older(queue[side].entry[0].stamp, queue[1 - side].entry[0].stamp);
+  else
+    return true;
+  end;
+end;
+
+function any_head(): boolean;
+begin
+  return head_ready(0) | head_ready(1);
+end;
+
+function any_descriptor(): boolean;
+begin
+  return queue[0].count > 0 | queue[1].count > 0;
+end;
+
+function any_request(): boolean;
+begin
+  return exists f: Flow do export_request[f] | export_tail[f] end;
+end;
+
+-- Unless its frames are consecutive, an export's tail waits like any
+-- internal operation
+function tail_waiting(): boolean;
+begin
+  return EXPORT_CONSECUTIVE & exists f: Flow do export_tail[f] end;
+end;
+
+function busy(): boolean;
+begin
+  return read_stage.valid | write_stage.valid | last_stage.valid;
+end;
+
+procedure issue_packet(side: Side);
+var op: Operation;
+begin
+  undefine op;
+  op.valid := true;
+  op.kind := queue[side].entry[0].kind;
+  op.flow := queue[side].entry[0].flow;
+  op.ack := queue[side].entry[0].ack;
+  op.side := side;
+  queue[side].busy := true;
+
+  look_up(op);
+  run_frame(op);
+end;
+
+procedure issue_export(f: Flow; kind: Kind);
+var op: Operation;
+begin
+  undefine op;
+  op.valid := true;
+  op.kind := kind;
+  op.flow := f;
+
+  look_up(op);
+  if kind = EXPORT then
+    export_request[f] := false;
+    export_tail[f] := op.action = EXPORT_HEAD;
+  else
+    export_tail[f] := false;
+  end;
+  run_frame(op);
+end;
+
+-- START
+startstate "power up"
+begin
+  undefine memory;
+  undefine status;
+  for p: Place do
+    index[p].valid := false;
+    undefine index[p].flow;
+    undefine index[p].slot;
+  end;
+  for s: Slot do
+    free[s] := true;
+  end;
+
+  for side: Side do
+    queue[side].count := 0;
+    undefine queue[side].entry;
+    queue[side].busy := false;
+    for p: Place do
+      queue[side].rejected[p] := false;
+    end;
+  end;
+  sent := 0;
+  exports := 0;
+  for f: Flow do
+    export_request[f] := false;
+    export_tail[f] := false;
+    golden[f].live := false;
+    undefine golden[f].seen;
+    undefine golden[f].count;
+    undefine golden[f].ack;
+    undefine golden[f].probe;
+    undefine golden[f].probe_word;
+  end;
+
+  issued := 0;
+  retired := 0;
+  undefine read_stage;
+  read_stage.valid := false;
+  undefine write_stage;
+  write_stage.valid := false;
+  undefine last_stage;
+  last_stage.valid := false;
+  undefine export_words;
+end;
+
+-- ENVIRONMENT
+-- Port 0 carries endpoint A of both flows, port 1 endpoint B
+ruleset f: Flow; side: Side; kind: Kind; ack: Value do
+  rule "packet arrives"
+    (kind = DATA | kind = PURE_ACK) & sent < PACKETS & queue[side].count < DEPTH
+  ==>
+  begin
+    alias tail: queue[side].entry[queue[side].count] do
+      tail.flow := f;
+      tail.kind := kind;
+      tail.ack := ack;
+      tail.stamp := queue[0].count + queue[1].count;
+    end;
+    queue[side].count := queue[side].count + 1;
+    sent := sent + 1;
+  end;
+end;
+
+ruleset f: Flow do
+  rule "aging scan picks flow"
+    exports < EXPORTS & !export_request[f]
+    & exists p: Place do index[p].valid & index[p].flow = f end
+  ==>
+  begin
+    export_request[f] := true;
+    exports := exports + 1;
+  end;
+end;
+
+-- ENGINE
+ruleset side: Side do
+  rule "issue oldest head"
+    head_ready(side) & !tail_waiting()
+  ==>
+  begin
+    issue_packet(side);
+  end;
+end;
+
+-- An internal operation takes a free frame or its one frame in five, so it
+-- may issue whether or not a head is waiting
+ruleset f: Flow do
+  rule "issue export"
+    export_request[f] & !tail_waiting()
+  ==>
+  begin
+    issue_export(f, EXPORT);
+  end;
+
+  rule "issue export tail"
+    export_tail[f]
+  ==>
+  begin
+    issue_export(f, EXPORT_TAIL);
+  end;
+end;
+
+rule "empty frame"
+  !any_head() & !any_request() & busy()
+==>
+var bubble: Operation;
+begin
+  undefine bubble;
+  bubble.valid := false;
+  run_frame(bubble);
+end;
+
+rule "idle"
+  !any_descriptor() & !any_request() & !busy()
+==>
+begin
+end;
+
+-- OWNERSHIP
+invariant "slot owned by at most one index entry"
+  forall p: Place do forall q: Place do
+    (p != q & index[p].valid & index[q].valid) -> index[p].slot != index[q].slot
+  end end;
+
+invariant "flow has at most one index entry"
+  forall p: Place do forall q: Place do
+    (p != q & index[p].valid & index[q].valid) -> index[p].flow != index[q].flow
+  end end;
+
+invariant "indexed slot is allocated"
+  forall p: Place do
+    index[p].valid -> !free[index[p].slot]
+  end;
