@@ -1,0 +1,699 @@
+import bisect
+import heapq
+import itertools
+from collections import deque
+from dataclasses import dataclass, field, fields
+from fractions import Fraction
+
+from . import stim as stimulus_format
+from .descriptor import from_segment
+from .engine import Engine
+from .export import Exporter
+from .frames import mac_check, parse_frame
+from .slot import PROBE_OUT
+from .stats import Statistics
+
+MASK36 = (1 << 36) - 1
+SLOTS = 16384
+
+TRACE_LINK = 2
+TRACE_FLUSH = 3
+TRACE_DROP = 4
+TRACE_UNTRACKED = 5
+TRACE_STALL_START = 9
+TRACE_EXPORT_STALL = 11
+TRACE_EPOCH = 12
+TRACE_RESET = 14
+TRACE_RING = 4096
+RESULT_TRACE = {1: 6, 2: 7, 3: 8, 4: 10, 5: 13}
+RESET_CODES = {"sys": 0, "eng": 1, "mgmt_rx": 10, **{f"rx{port}": 2 + port for port in range(8)}}
+
+
+class Trace:
+    def __init__(self):
+        self.records = []
+
+    def add(self, now, kind, timestamp, detail):
+        epoch, time = timestamp
+        value = (kind << 60) | (epoch << 58) | ((time & MASK36) << 22) | detail
+        self.records.append((now, value))
+
+    def engine(self, now, kind, epoch, time, engine, port, slot, code=0):
+        detail = (engine << 21) | (port << 18) | (slot << 4) | code
+        self.add(now, kind, (epoch, time), detail)
+
+    def result(self, now, result, descriptor, timestamp=None):
+        if descriptor is not None:
+            timestamp = (descriptor.epoch, descriptor.time)
+        if result.kind == 6:
+            detail = (result.port << 19) | (result.engine << 18) | descriptor.bucket
+            self.add(now, TRACE_UNTRACKED, timestamp, detail)
+        elif result.kind in RESULT_TRACE:
+            code = result.value & 7 if result.kind == 5 else 0
+            self.engine(now, RESULT_TRACE[result.kind], timestamp[0], timestamp[1],
+                        result.engine, result.port, result.slot, code)
+
+    def clear(self, now):
+        self.records = [record for record in self.records if record[0] >= now]
+
+    def lines(self):
+        ordered = [value for _, value in sorted(self.records, key=lambda record: record[0])]
+        kept = ordered[:TRACE_RING]
+        lines = [f"trace {value:016x}" for value in kept]
+        if len(ordered) > len(kept):
+            lines.append(f"# trace ring full, {len(ordered) - len(kept)} records lost")
+        return lines
+
+
+@dataclass
+class Config:
+    time_offset: int = 0
+    sfd_offset_ns: int = 56
+    offer_latency_ns: int = 80
+    available_latency_ns: int = 150
+    pop_visible_ns: int = 60
+    loss_visible_ns: int = 100
+    fifo_depth: int = 50
+    frame_ns: Fraction = Fraction(320, 3)
+    packet_run: int = 4
+    idle_shift: int = 30
+    linger_shift: int = 27
+    rejoin_shift: int = 20
+    export_shift: int = 20
+    link_detect_ns: int = 200
+    records_per_frame: int = 22
+    export_frames: int = 3
+    record_fifo: int = 64
+
+    @classmethod
+    def from_params(cls, params):
+        config = cls()
+        names = {item.name.upper(): item.name for item in fields(cls)}
+        aliases = {"AGING_SHIFT": "idle_shift", "IDLE_SHIFT": "idle_shift",
+                   "LINGER_SHIFT": "linger_shift", "EXPORT_SHIFT": "export_shift",
+                   "REJOIN_SHIFT": "rejoin_shift"}
+        for name, value in params.items():
+            target = aliases.get(name.upper()) or names.get(name.upper())
+            if target is None:
+                raise stimulus_format.StimulusError(f"unknown param {name}")
+            setattr(config, target, value)
+        return config
+
+
+@dataclass
+class PortState:
+    number: int
+    enabled: bool = True
+    link_up: bool = True
+    clock_running: bool = True
+    in_reset: bool = False
+    stable_since: float = 0.0
+    loss: tuple = None
+    loss_visible_at: float = 0.0
+    counters: dict = field(default_factory=dict)
+    notes: dict = field(default_factory=dict)
+
+    def count(self, name, amount=1):
+        self.counters[name] = self.counters.get(name, 0) + amount
+
+    def note(self, name, amount=1):
+        self.notes[name] = self.notes.get(name, 0) + amount
+
+
+@dataclass
+class Queued:
+    available: float
+    descriptor: object
+
+
+class EngineState:
+    def __init__(self, number):
+        self.model = Engine(number)
+        self.busy_until = Fraction(0)
+        self.scheduled = False
+        self.packet_run = 0
+        self.visits = deque()
+        self.work = deque()
+        self.exporting = None
+        self.scan_position = {"idle": 0, "linger": 0}
+        self.wake_token = 0
+        self.export_waits = 0
+        self.export_waits_open = False
+        self.in_reset = False
+        self.flow_cache = None
+
+    def internal_pending(self):
+        return bool(self.visits or self.work or self.exporting)
+
+
+class Simulation:
+    def __init__(self, stimulus, config=None):
+        self.stimulus = stimulus
+        self.config = config or Config.from_params(stimulus.params)
+        self.events = []
+        self.sequence = itertools.count()
+        self.ports = [PortState(port) for port in range(8)]
+        self.engines = [EngineState(0), EngineState(1)]
+        self.fifos = {(port, engine): deque() for port in range(8)
+                      for engine in range(2)}
+        self.pops = {key: deque() for key in self.fifos}
+        self.written = {key: 0 for key in self.fifos}
+        self.dropping = set()
+        self.epoch = 0
+        self.origin = 0.0
+        self.time_invalid = None
+        self.statistics = Statistics()
+        self.exporter = Exporter(self.config)
+        self.trace = Trace()
+        self.notes = []
+        self.log = None
+        self.descriptors = None
+        self.results = None
+        self.now = 0.0
+
+    # TIME
+
+    def ticks(self, ns):
+        return (int((ns - self.origin) // 8) + self.config.time_offset) & MASK36
+
+    def timestamp(self, ns):
+        return self.epoch, self.ticks(ns)
+
+    def schedule(self, time, action, *arguments):
+        heapq.heappush(self.events, (time, next(self.sequence), action, arguments))
+
+    # RUN
+
+    def run(self):
+        for item in self.stimulus.items:
+            self.schedule(item.time, self.stimulus_item, item)
+        for port in range(8):
+            self.ports[port].enabled = False
+            self.schedule(8 * (1 << self.config.rejoin_shift), self.port_rejoin,
+                          port, 0.0)
+        end = self.stimulus.end
+        while self.events and self.events[0][0] <= end:
+            time, _, action, arguments = heapq.heappop(self.events)
+            self.now = time
+            action(*arguments)
+        self.now = end
+        return self
+
+    def stimulus_item(self, item):
+        getattr(self, "item_" + item.kind)(item)
+
+    # PORT
+
+    def port_accepts(self, port):
+        state = self.ports[port]
+        return (state.enabled and state.link_up and state.clock_running
+                and not state.in_reset)
+
+    def item_frame(self, item):
+        port = item.port
+        state = self.ports[port]
+        if not self.port_accepts(port):
+            state.note("ignored_while_down")
+            return
+        result = mac_check(item.data, rx_error=item.err_at is not None)
+        if not result.good:
+            state.count("bad")
+            state.count(result.cause)
+            return
+        state.count("frames")
+        segment = parse_frame(item.data)
+        if segment is None:
+            state.count("nontcp")
+            return
+        sfd = item.time + self.config.sfd_offset_ns
+        if self.time_invalid and self.time_invalid[0] <= sfd < self.time_invalid[1]:
+            state.count("drop")
+            self.record_loss(port, self.timestamp(sfd))
+            return
+        epoch, time = self.timestamp(sfd)
+        descriptor = from_segment(segment, port, epoch, time)
+        if self.descriptors is not None:
+            self.descriptors.append(f"descriptor {port} {descriptor.engine} "
+                                    f"{descriptor.pack_int():090x}")
+        frame_end = item.time + 8 * (8 + len(item.data))
+        self.schedule(frame_end + self.config.offer_latency_ns, self.offer,
+                      descriptor)
+
+    def offer(self, descriptor):
+        port = descriptor.port
+        state = self.ports[port]
+        if not self.port_accepts(port):
+            return
+        key = (port, descriptor.engine)
+        if self.engines[descriptor.engine].in_reset:
+            self.drop(port, descriptor)
+            return
+        visible = self.now - self.config.pop_visible_ns
+        pops = self.pops[key]
+        while pops and pops[0] <= visible:
+            pops.popleft()
+            self.written[key] -= 1
+        if self.written[key] >= self.config.fifo_depth:
+            self.drop(port, descriptor)
+            return
+        self.dropping.discard(key)
+        self.written[key] += 1
+        available = self.now + self.config.available_latency_ns
+        self.fifos[key].append(Queued(available, descriptor))
+        self.wake(descriptor.engine, available)
+
+    def drop(self, port, descriptor):
+        self.ports[port].count("drop")
+        self.record_loss(port, (descriptor.epoch, descriptor.time))
+        key = (port, descriptor.engine)
+        if key not in self.dropping:
+            self.dropping.add(key)
+            self.trace.add(self.now, TRACE_DROP, self.timestamp(self.now),
+                           (port << 19) | (descriptor.engine << 18))
+
+    def record_loss(self, port, timestamp):
+        state = self.ports[port]
+        state.loss = timestamp
+        state.loss_visible_at = self.now + self.config.loss_visible_ns
+
+    def loss_times(self):
+        return {state.number: state.loss for state in self.ports
+                if state.loss is not None and state.loss_visible_at <= self.now}
+
+    def item_link(self, item):
+        state = self.ports[item.port]
+        if item.state == "down":
+            if state.link_up:
+                state.link_up = False
+                self.schedule(self.now + self.config.link_detect_ns,
+                              self.port_lost, item.port)
+        else:
+            state.link_up = True
+            state.stable_since = self.now
+            self.trace_link(item.port)
+            self.schedule(self.now + 8 * (1 << self.config.rejoin_shift),
+                          self.port_rejoin, item.port, self.now)
+
+    def item_clockstop(self, item):
+        self.ports[item.port].clock_running = False
+        self.schedule(self.now + self.config.link_detect_ns, self.port_lost,
+                      item.port)
+
+    def item_clockstart(self, item):
+        state = self.ports[item.port]
+        state.clock_running = True
+        state.stable_since = self.now
+        self.trace_link(item.port)
+        self.schedule(self.now + 8 * (1 << self.config.rejoin_shift),
+                      self.port_rejoin, item.port, self.now)
+
+    def port_lost(self, port):
+        state = self.ports[port]
+        if not state.enabled:
+            return
+        state.enabled = False
+        self.trace_link(port)
+        self.flush_port(port)
+
+    def trace_link(self, port):
+        state = self.ports[port]
+        detail = ((port << 19) | (int(state.link_up) << 18)
+                  | (int(state.clock_running) << 17) | (int(state.enabled) << 16))
+        self.trace.add(self.now, TRACE_LINK, self.timestamp(self.now), detail)
+
+    def port_rejoin(self, port, since):
+        state = self.ports[port]
+        if state.stable_since != since or not state.link_up or not state.clock_running:
+            return
+        state.enabled = True
+        self.trace_link(port)
+
+    def item_reset(self, item):
+        domain = item.port
+        release = self.now + item.duration
+        if domain in RESET_CODES:
+            self.trace.add(release, TRACE_RESET, self.timestamp(release), RESET_CODES[domain])
+        if domain.startswith("rx"):
+            port = int(domain[2:])
+            self.ports[port].in_reset = True
+            self.flush_port(port)
+            self.schedule(release, self.release_port, port)
+        elif domain == "eng":
+            for engine in self.engines:
+                engine.in_reset = True
+            self.schedule(release, self.release_engines)
+        elif domain == "sys":
+            self.exporter.reset(self.now)
+        elif domain == "por":
+            self.notes.append(f"power-on reset at {self.now:.0f} ns is not modelled")
+
+    def discard(self, port):
+        discarded = 0
+        for engine in range(2):
+            key = (port, engine)
+            discarded += len(self.fifos[key])
+            self.pops[key].extend([self.now] * len(self.fifos[key]))
+            self.fifos[key].clear()
+        self.ports[port].count("flushed", discarded)
+        return discarded
+
+    def flush_port(self, port):
+        discarded = self.discard(port)
+        self.record_loss(port, self.timestamp(self.now))
+        self.trace.add(self.now, TRACE_FLUSH, self.timestamp(self.now),
+                       (port << 19) | min(discarded, 63))
+
+    def release_port(self, port):
+        self.ports[port].in_reset = False
+
+    def release_engines(self):
+        for number in range(2):
+            self.engines[number] = EngineState(number)
+        self.statistics = Statistics()
+        self.trace.clear(self.now)
+        for port in range(8):
+            self.discard(port)
+        for number in range(2):
+            self.engines[number].scan_position = {
+                kind: self.current_tick() // self.scan_step(kind) for kind in ("idle", "linger")}
+
+    def item_pll_unlock(self, item):
+        lock = self.now + item.duration
+        self.time_invalid = (self.now, lock + 16 * 8)
+        self.exporter.reset(self.now)
+        for engine in self.engines:
+            engine.in_reset = True
+        self.schedule(lock, self.pll_lock)
+
+    def pll_lock(self):
+        self.epoch = (self.epoch + 1) & 3
+        self.origin = self.now
+        self.config.time_offset = 0
+        self.release_engines()
+        self.trace.add(self.now, TRACE_EPOCH, self.timestamp(self.now), self.epoch)
+
+    def item_export_stall(self, item):
+        until = self.exporter.stall(self.now, item.duration)
+        self.schedule(until, self.export_tick)
+
+    # ENGINE
+
+    def grid(self, time):
+        frame = self.config.frame_ns
+        return -(-Fraction(time) // frame) * frame
+
+    def wake(self, number, time):
+        engine = self.engines[number]
+        if engine.scheduled:
+            return
+        start = max(self.grid(time), engine.busy_until)
+        engine.scheduled = True
+        self.schedule(float(start), self.engine_frame, number, start)
+
+    def heads(self, number):
+        ready = []
+        for port in range(8):
+            queue = self.fifos[(port, number)]
+            if queue and queue[0].available <= self.now:
+                ready.append((port, queue[0]))
+        return ready
+
+    def engine_frame(self, number, start):
+        engine = self.engines[number]
+        engine.scheduled = False
+        if engine.in_reset:
+            return
+        frames = 1
+        self.collect_visits(number)
+        ready = self.heads(number)
+        internal = engine.internal_pending()
+        if internal and (not ready or engine.packet_run >= self.config.packet_run):
+            engine.packet_run = 0
+            self.internal_step(number)
+        elif ready:
+            engine.packet_run += 1
+            current = self.timestamp(self.now)
+            port, queued = min(ready, key=lambda pair: age_key(pair[1].descriptor, pair[0], current))
+            self.fifos[(port, number)].popleft()
+            self.pops[(port, number)].append(self.now)
+            frames += self.packet(number, queued.descriptor)
+        else:
+            engine.packet_run = 0
+        engine.busy_until = start + frames * self.config.frame_ns
+        pending = [queue[0].available for port in range(8)
+                   for queue in [self.fifos[(port, number)]] if queue]
+        if engine.internal_pending():
+            pending.append(self.now)
+        if pending:
+            self.wake(number, min(pending))
+        else:
+            self.plan_visit_wake(number)
+
+    def packet(self, number, descriptor):
+        engine = self.engines[number].model
+        level_two = engine.index.level_counts[2]
+        results = engine.process(descriptor, self.loss_times())
+        if self.log is not None:
+            self.log.append(describe(self.now, number, descriptor, engine, results))
+        for result in results:
+            self.statistics.result(result)
+            self.trace.result(self.now, result, descriptor)
+            if self.results is not None:
+                self.results.append(f"result {result.engine} {result.slot} {result.port} "
+                                    f"{result.kind} {result.value}")
+        for slot, port in engine.stall_starts:
+            self.trace.engine(self.now, TRACE_STALL_START, descriptor.epoch,
+                              descriptor.time, number, port, slot)
+        engine.stall_starts.clear()
+        extra = engine.last_retries
+        if engine.index.level_counts[2] != level_two:
+            extra += 2
+        return extra
+
+    # AGING
+
+    def scan_step(self, kind):
+        shift = self.config.idle_shift if kind == "idle" else self.config.linger_shift
+        return 1 << max(shift - 14, 0)
+
+    def current_tick(self):
+        return int((self.now - self.origin) // 8) + self.config.time_offset
+
+    def flows(self, number):
+        engine = self.engines[number]
+        key = (engine.model.counters.new_flows, engine.model.counters.exports)
+        if engine.flow_cache is None or engine.flow_cache[0] != key:
+            engine.flow_cache = (key, engine.model.flows())
+        return engine.flow_cache[1]
+
+    def collect_visits(self, number):
+        engine = self.engines[number]
+        slots = self.flows(number)
+        due = []
+        for kind in ("idle", "linger"):
+            step = self.scan_step(kind)
+            current = self.current_tick() // step
+            last = engine.scan_position[kind]
+            engine.scan_position[kind] = current
+            if current <= last:
+                continue
+            for slot in slots_between(slots, last + 1, current):
+                index = last + 1 + (slot - last - 1) % SLOTS
+                due.append((index * step, kind, slot))
+        for _, kind, slot in sorted(due):
+            engine.visits.append((slot, kind))
+
+    def plan_visit_wake(self, number):
+        engine = self.engines[number]
+        slots = self.flows(number)
+        if not slots:
+            return
+        best = None
+        for kind in ("idle", "linger"):
+            step = self.scan_step(kind)
+            last = engine.scan_position[kind]
+            position = bisect.bisect_right(slots, (last + 1) % SLOTS - 1)
+            slot = slots[position] if position < len(slots) else slots[0]
+            index = last + 1 + (slot - last - 1) % SLOTS
+            tick = index * step
+            best = tick if best is None else min(best, tick)
+        engine.wake_token += 1
+        time = (best - self.config.time_offset) * 8 + self.origin
+        self.schedule(max(time, self.now + 1), self.visit_wake, number, engine.wake_token)
+
+    def visit_wake(self, number, token):
+        engine = self.engines[number]
+        if token != engine.wake_token:
+            return
+        self.collect_visits(number)
+        if engine.internal_pending():
+            self.wake(number, self.now)
+        else:
+            self.plan_visit_wake(number)
+
+    def internal_step(self, number):
+        engine = self.engines[number]
+        model = engine.model
+        if engine.exporting is not None:
+            slot, reason, frames = engine.exporting
+            if frames + 1 < self.config.export_frames:
+                engine.exporting = (slot, reason, frames + 1)
+            else:
+                engine.exporting = None
+                self.finish_export(number, slot, reason)
+            return
+        if engine.work:
+            work = engine.work[0]
+            if work[0] == "checkpoint":
+                engine.work.popleft()
+                if work[2] == 0 and work[1] in model.status:
+                    epoch, ticks = self.timestamp(self.now)
+                    for result in model.checkpoint(work[1], ticks, epoch):
+                        self.statistics.result(result)
+                        self.trace.result(self.now, result, None, (epoch, ticks))
+                return
+            slot, reason = work[1], work[2]
+            if slot not in model.status or model.status[slot].active:
+                engine.work.popleft()
+                return
+            if not self.export_credit():
+                if not engine.export_waits_open:
+                    engine.export_waits_open = True
+                    self.trace.add(self.now, TRACE_EXPORT_STALL, self.timestamp(self.now),
+                                   number << 21)
+                engine.export_waits += 1
+                return
+            engine.export_waits_open = False
+            engine.work.popleft()
+            model.begin_export(slot)
+            engine.exporting = (slot, reason, 1)
+            return
+        slot, kind = engine.visits.popleft()
+        status = model.status.get(slot)
+        if status is None:
+            return
+        closed = (status.fin_a and status.fin_b) or status.rst
+        if kind == "idle" and not closed:
+            if status.stall_a or status.stall_b or status.probe in PROBE_OUT:
+                for step in range(checkpoint_operations(status)):
+                    engine.work.append(("checkpoint", slot, step))
+            if status.active:
+                status.active = 0
+            else:
+                engine.work.append(("export", slot, 0))
+        elif kind == "linger" and closed:
+            if status.active:
+                status.active = 0
+            else:
+                engine.work.append(("export", slot, 1))
+
+    def export_credit(self):
+        waiting = sum(1 for engine in self.engines if engine.exporting is not None)
+        return self.exporter.occupancy(self.now) + waiting + 2 <= self.config.record_fifo
+
+    def finish_export(self, number, slot, reason):
+        model = self.engines[number].model
+        if slot not in model.status:
+            return
+        record = model.export(slot, reason)
+        record.export_epoch, record.export_time = self.timestamp(self.now)
+        record.rtt_min, record.rtt_count = self.statistics.take_summary(number, slot)
+        due = self.exporter.add(self.now, record)
+        if due is not None:
+            self.schedule(due, self.export_tick)
+
+    def export_tick(self):
+        due = self.exporter.send(self.now)
+        if due is not None and due > self.now:
+            self.schedule(due, self.export_tick)
+
+    # OUTPUT
+
+    def expect_lines(self):
+        lines = [f"# {line}" for line in self.stimulus.directives]
+        lines += [f"# {note}" for note in self.notes]
+        lines += self.exporter.lines(self.stimulus.end)
+        for port in self.ports:
+            for name in sorted(port.counters):
+                lines.append(f"counter {name} {port.number} {port.counters[name]}")
+        if self.statistics.rtt_count:
+            lines.append("# inexact counter rtt_sum")
+            lines.append("# inexact counter rtt_squares")
+        lines += self.statistics.lines()
+        lines += self.trace.lines()
+        lines.append("# inexact trace time of types 1 2 3 4 11 14 and count of types 2 4")
+        for engine in self.engines:
+            model = engine.model
+            number = model.number
+            lines.append(f"# engine {number} flows {len(model.status)} "
+                         f"stash {sum(1 for entry in model.index.stash if entry)} "
+                         f"level_one {model.index.level_counts[1]} "
+                         f"level_two {model.index.level_counts[2]} "
+                         f"retries {model.counters.retries} exports {model.counters.exports} "
+                         f"export_waits {engine.export_waits}")
+        for port in self.ports:
+            for name in sorted(port.notes):
+                lines.append(f"# {name} {port.number} {port.notes[name]}")
+        return lines
+
+
+def slots_between(slots, first, last):
+    if last - first + 1 >= SLOTS:
+        start = bisect.bisect_left(slots, first % SLOTS)
+        return slots[start:] + slots[:start]
+    low = first % SLOTS
+    high = last % SLOTS
+    if low <= high:
+        return slots[bisect.bisect_left(slots, low):bisect.bisect_right(slots, high)]
+    return slots[bisect.bisect_left(slots, low):] + slots[:bisect.bisect_right(slots, high)]
+
+
+def checkpoint_operations(status):
+    items = []
+    if status.probe in PROBE_OUT:
+        items.append((1, 0))
+    for endpoint in (0, 1):
+        if status.get("stall", endpoint):
+            items.append((2, 2) if status.get("cnt", endpoint) else (1, 3))
+    operations = 0
+    reads = writes = None
+    for item_reads, item_writes in items:
+        if (reads is None or reads + item_reads > 6 or writes + item_writes > 4
+                or reads + item_reads + writes + item_writes > 8):
+            operations += 1
+            reads, writes = 0, 0
+        reads += item_reads
+        writes += item_writes
+    return operations
+
+
+def age_key(descriptor, port, current):
+    epoch, time = current
+    epoch_age = (epoch - descriptor.epoch) & 3
+    time_age = (time - descriptor.time) & MASK36
+    return (-epoch_age, -time_age, port)
+
+
+def describe(now, number, descriptor, model, results):
+    operation = model.last_operation
+    kinds = ",".join(f"{result.kind}:{result.value}" for result in results)
+    status = model.status.get(operation.slot) if operation else None
+    return (f"{now:12.1f} e{number} p{descriptor.port} d{descriptor.dir} "
+            f"seq={descriptor.seq} ack={descriptor.ack} len={descriptor.payload_len} "
+            f"flags={descriptor.flags:02x} win={descriptor.window} "
+            f"op={operation.kind if operation else 'untracked'} "
+            f"slot={operation.slot if operation else '-'} "
+            f"probe={status.probe if status else '-'} "
+            f"reads={len(operation.reads) if operation else 0} "
+            f"writes={len(operation.writes) if operation else 0} results={kinds}")
+
+
+def run_file(path, config=None, log=False, descriptors=False, results=False):
+    simulation = Simulation(stimulus_format.read(path), config)
+    if log:
+        simulation.log = []
+    if descriptors:
+        simulation.descriptors = []
+    if results:
+        simulation.results = []
+    return simulation.run()

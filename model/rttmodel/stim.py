@@ -1,0 +1,182 @@
+from dataclasses import dataclass, field
+
+DOMAINS = {"sys", "eng", "mgmt_rx", "por"} | {f"rx{port}" for port in range(8)}
+
+
+@dataclass
+class Item:
+    kind: str
+    time: float
+    port: object = None
+    data: bytes = None
+    err_at: int = None
+    fix_fcs: bool = True
+    state: str = None
+    duration: float = 0.0
+    ppm: float = 0.0
+    drift: float = 0.0
+    seed: int = 0
+    name: str = None
+    value: int = None
+    line: int = 0
+
+
+@dataclass
+class Stimulus:
+    items: list = field(default_factory=list)
+    clocks: dict = field(default_factory=dict)
+    sram: dict = field(default_factory=dict)
+    params: dict = field(default_factory=dict)
+    directives: list = field(default_factory=list)
+    end: float = None
+
+    def frames(self):
+        return [item for item in self.items if item.kind == "frame"]
+
+
+class StimulusError(Exception):
+    pass
+
+
+def parse_port(text, allow_mgmt=False):
+    if allow_mgmt and text == "mgmt":
+        return "mgmt"
+    port = int(text)
+    if not 0 <= port <= 7:
+        raise StimulusError(f"port {text} out of range")
+    return port
+
+
+def read(path):
+    with open(path) as handle:
+        return parse(handle.read())
+
+
+def parse(text):
+    stimulus = Stimulus()
+    for number, raw in enumerate(text.splitlines(), 1):
+        comment = raw.split("#", 1)[1].strip() if "#" in raw else ""
+        if comment.startswith("inexact "):
+            stimulus.directives.append(comment)
+        words = comment.split()
+        if words[:2] == ["tb", "pll_unlock"] and len(words) == 4:
+            stimulus.items.append(Item("pll_unlock", float(words[2]),
+                                       duration=float(words[3]), line=number))
+        line = raw.split("#", 1)[0].strip()
+        if not line:
+            continue
+        words = line.split()
+        kind = words[0]
+        try:
+            item = parse_item(kind, words, number)
+        except (IndexError, ValueError) as error:
+            raise StimulusError(f"line {number}: {raw.strip()}: {error}") from error
+        if item.kind == "clock":
+            stimulus.clocks[item.port] = (item.ppm, item.drift)
+        elif item.kind == "sram":
+            stimulus.sram[item.port] = item.seed
+        elif item.kind == "param":
+            stimulus.params[item.name] = item.value
+        elif item.kind == "end":
+            stimulus.end = item.time
+        else:
+            stimulus.items.append(item)
+    stimulus.items.sort(key=lambda item: (item.time, item.line))
+    if stimulus.end is None:
+        raise StimulusError("no end line")
+    return stimulus
+
+
+def parse_item(kind, words, number):
+    if kind == "clock":
+        return Item("clock", 0.0, port=parse_port(words[1], True),
+                    ppm=float(words[2]), drift=float(words[3]), line=number)
+    if kind == "frame":
+        item = Item("frame", float(words[2]), port=parse_port(words[1]),
+                    data=bytes.fromhex(words[3]), line=number)
+        for option in words[4:]:
+            if option.startswith("err_at="):
+                item.err_at = int(option.split("=", 1)[1])
+            elif option == "no_fcs_fix":
+                item.fix_fcs = False
+            else:
+                raise ValueError(f"unknown option {option}")
+        return item
+    if kind == "link":
+        if words[3] not in ("up", "down"):
+            raise ValueError("link state must be up or down")
+        return Item("link", float(words[2]), port=parse_port(words[1]),
+                    state=words[3], line=number)
+    if kind in ("clockstop", "clockstart"):
+        return Item(kind, float(words[2]), port=parse_port(words[1]), line=number)
+    if kind == "reset":
+        if words[1] not in DOMAINS:
+            raise ValueError(f"unknown domain {words[1]}")
+        return Item("reset", float(words[2]), port=words[1],
+                    duration=float(words[3]), line=number)
+    if kind == "sram":
+        if words[2] != "random":
+            raise ValueError("sram line must say random")
+        return Item("sram", 0.0, port=int(words[1]), seed=int(words[3]),
+                    line=number)
+    if kind == "export_stall":
+        return Item("export_stall", float(words[1]), duration=float(words[2]),
+                    line=number)
+    if kind == "param":
+        return Item("param", 0.0, name=words[1], value=int(words[2], 0),
+                    line=number)
+    if kind == "end":
+        return Item("end", float(words[1]), line=number)
+    raise ValueError(f"unknown item {kind}")
+
+
+class Writer:
+    def __init__(self):
+        self.lines = []
+
+    def comment(self, text):
+        self.lines.append(f"# {text}")
+
+    def param(self, name, value):
+        self.lines.append(f"param {name} {value}")
+
+    def clock(self, port, ppm, drift):
+        self.lines.append(f"clock {port} {ppm:g} {drift:g}")
+
+    def sram(self, engine, seed):
+        self.lines.append(f"sram {engine} random {seed}")
+
+    def frame(self, port, start_ns, data, err_at=None, fix_fcs=True):
+        line = f"frame {port} {format_ns(start_ns)} {bytes(data).hex()}"
+        if err_at is not None:
+            line += f" err_at={err_at}"
+        if not fix_fcs:
+            line += " no_fcs_fix"
+        self.lines.append(line)
+
+    def link(self, port, ns, state):
+        self.lines.append(f"link {port} {format_ns(ns)} {state}")
+
+    def clockstop(self, port, ns):
+        self.lines.append(f"clockstop {port} {format_ns(ns)}")
+
+    def clockstart(self, port, ns):
+        self.lines.append(f"clockstart {port} {format_ns(ns)}")
+
+    def reset(self, domain, ns, duration):
+        self.lines.append(f"reset {domain} {format_ns(ns)} {format_ns(duration)}")
+
+    def export_stall(self, ns, duration):
+        self.lines.append(f"export_stall {format_ns(ns)} {format_ns(duration)}")
+
+    def end(self, ns):
+        self.lines.append(f"end {format_ns(ns)}")
+
+    def text(self):
+        return "\n".join(self.lines) + "\n"
+
+
+def format_ns(value):
+    if float(value).is_integer():
+        return str(int(value))
+    return f"{value:.3f}"
