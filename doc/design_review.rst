@@ -3,8 +3,14 @@ Design review
 
 The architecture was reviewed twice against the requirements alone. The
 first review gave R1..R13 and the second S1..S5, each with a failing case
-worked through with numbers. Every fix is in the specification. A test
-named ``tb_*`` is a case of the top-level testbench, ``model_*`` a Murphi
+worked through with numbers. The Murphi models of the engine pipeline and
+the register protocol then gave M1..M11, each the counterexample of a rule
+that the plan had left open, and M12 follows from the register protocol
+fix. Every fix is in the specification.
+
+A test named ``tb_reg_*`` is a section of the register unit testbench
+(``tb/unit/regbus/tb_regbus.v``, run by ``tb/unit/regbus/run.sh``), any
+other ``tb_*`` a case of the top-level testbench, ``model_*`` a Murphi
 model run by ``make model``, and ``run_full_pnr`` the full place and route
 of a release. No row is marked as passing until its check has run.
 
@@ -38,7 +44,7 @@ of a release. No row is marked as passing until its check has run.
        counters and the incomplete flag. Every case is tabulated at 8 or
        fewer.
      - ``tb_ping_pong``, ``tb_zero_window_cover``, ``model_engine``
-     - planned
+     - model run, tb planned
    * - R3
      - Descriptor fields need 316 to 333 bits against 8 x 36 = 288, leaving
        no room for a SACK block.
@@ -162,7 +168,7 @@ of a release. No row is marked as passing until its check has run.
      - The other bucket is ``(Hf(fp) - b) mod 4608`` with ``Hf`` odd, so it
        follows from the entry alone and never equals ``b``.
      - ``tb_relocation_full``, ``model_engine``
-     - planned
+     - model run, tb planned
    * - S4
      - With strict alternation, a bulk transfer whose receiver sends only
        pure ACKs gets one sample, because the receiver's reservation is never used
@@ -181,8 +187,114 @@ of a release. No row is marked as passing until its check has run.
      - The operation reads the sender's own acknowledgment word and keeps
        the later value, within the 8 accesses of every class.
      - ``tb_reordered_ack``, ``model_engine``
-     - planned
+     - model run, tb planned
+   * - M1
+     - Without forwarding from the operation two ahead, a packet issued two
+       frames behind a write to its slot is classified from a stale flow
+       state (7 steps).
+     - high
+     - Index, status, bitmap and SRAM words forwarded from n-1 and n-2.
+     - ``model_engine`` (``engine-no-far``), ``tb_forward_n2_recreate``
+     - model run, tb planned
+   * - M2
+     - Without forwarding from the operation ahead, two flows get one slot
+       (5 steps).
+     - high
+     - As M1, per index place and per bitmap bit.
+     - ``model_engine`` (``engine-no-near``), ``tb_back_to_back_create``
+     - model run, tb planned
+   * - M3
+     - When the older of the two operations ahead wins the forwarding, two
+       flows get one slot (12 steps).
+     - high
+     - Newest wins for each SRAM word, status word, index place and bitmap
+       bit.
+     - ``model_engine`` (``engine-oldest-wins``), ``tb_export_recreate``
+     - model run, tb planned
+   * - M4
+     - With the class and read set fixed at issue from the planned status of
+       the operation ahead, a packet misses the end of a probe (9 steps).
+     - high
+     - Class and read set chosen at the start of the read frame from the
+       status left by the compute of n-1.
+     - ``model_engine`` (``engine-read-set-at-issue``),
+       ``tb_probe_end_next_frame``
+     - model run, tb planned
+   * - M5
+     - When other operations may issue between the frames of an export, the
+       record carries a stale count (11 steps).
+     - high
+     - Export frames consecutive, entry checked again at issue.
+     - ``model_engine`` (``engine-split-export``),
+       ``tb_export_waiting_packet``
+     - model run, tb planned
+   * - M6
+     - With two flows of one fingerprint, a lookup that uses its tag
+       rejection marks while an index write is in flight classifies a
+       packet from a stale flow state (13 steps).
+     - high
+     - Marks ignored while an index write is in flight, cleared when one
+       commits and when the head pops.
+     - ``model_engine`` (``engine-marks-kept``), ``tb_same_fp_retry``
+     - model run, tb planned
+   * - M7
+     - Flow F0 is created from A. A packet of F1, with the same
+       fingerprint, from B is tried at F0's slot, and F0's next packet from
+       A, issued behind it, takes its planned status, sees B as seen and
+       reads an ACK_B that was never written (7 steps).
+     - high
+     - A mismatched operation writes nothing and nothing of it is
+       forwarded. Class chosen as in M4.
+     - ``model_engine`` (``engine-fingerprint``), ``tb_same_fp_status_leak``
+     - model run, tb planned
+   * - M8
+     - A device that executes any number other than the kept one executes
+       a late copy of request 0 that arrives after request 1 (7 steps).
+     - high
+     - A request with a write executes only with the kept number + 1.
+       Other numbers are ignored and counted.
+     - ``model_regproto`` (``regproto-any-other``), ``tb_reg_late_copy``
+     - model run, unit run
+   * - M9
+     - With numbers modulo 4 and four requests, a late copy aliases a new
+       number and executes again (13 steps). Moduli 2, 3 and 4 fail.
+     - high
+     - 32-bit numbers, never reused while an older copy can be in the
+       network.
+     - ``model_regproto`` (``regproto-short-sequence``, sweep),
+       ``tb_reg_wrap``
+     - model run, unit run
+   * - M10
+     - A device that ignores a repeat of the kept number leaves the
+       collector retransmitting forever after a lost response (liveness,
+       15 steps).
+     - high
+     - The kept response is sent again without execution.
+     - ``model_regproto`` (``regproto-no-replay``), ``tb_reg_lost_response``
+     - model run, unit run
+   * - M11
+     - A device reset that clears the kept number lets a copy of the last
+       request execute again (5 steps), the reset COMMAND write included.
+     - high
+     - Kept number, flag and response take only the power-on reset.
+     - ``model_regproto`` (``regproto-device-reset``),
+       ``tb_reg_sys_reset_copy``
+     - model run, unit run
+   * - M12
+     - Under M8, a collector that restarts does not know the kept number,
+       and every request with a write that it sends is ignored.
+     - medium
+     - Read-only requests execute whatever their number and change nothing
+       kept. KEPT_SEQUENCE and STATUS bit 5 give the kept number, and no
+       read has a side effect (TIME by request, trace taken by COMMAND).
+     - ``tb_reg_read_only`` (not in the model)
+     - unit run
 
-The register protocol's rule that a repeated sequence number gets the kept
-response without a second execution is checked by ``model_regproto``,
-status planned.
+The models were run with ``make -C formal`` and ``make -C formal
+mutants``. With distinct fingerprints the engine model reaches 4,410,385
+states, with one shared fingerprint 6,688,785, and the register protocol
+model 762, all without error. Each planted fault fails in the number of
+steps given in its row, and the sequence sweep fails for moduli 2 to 4 and
+passes for 5 and 6. The models' sizes and what they leave out are in the
+run record of the Murphi models. ``tb/unit/regbus/run.sh`` passes, and each
+of its fourteen bad runs fails as it must.

@@ -217,22 +217,24 @@ resource in the same cycle or overlap in time.
      - They execute in issue order, which is the service order (oldest head
        timestamp, then lower port). The younger reads the older's writes and
        status through forwarding, so the result equals sequential execution.
-   * - A retry and the operation behind it
-     - The retry goes first and the other waits one frame. Packets of one
-       flow keep their order.
+   * - A tag mismatch and the packets behind it
+     - The head stays in its FIFO and is looked up again when the FIFO next
+       wins the service order, without the rejected candidate. Packets of
+       one flow keep their order.
    * - Index insertion against a lookup
      - A lookup made after an insertion or deletion sees it, either in the
-       index or through the correction at issue. A search holds later
+       index or through forwarding at issue. A search holds later
        lookups until its moves are written. A lookup between two moves finds
        at worst a duplicate entry, which names the same slot.
    * - Two insertions
      - One at a time, in issue order. The second sees the first.
    * - Export against a packet operation on the same slot
      - Operations issued before the export's first frame are older and
-       their writes are in the record. From that frame on, a packet of the
-       flow finds the slot deleted and starts a new flow. An export whose
-       flow became active after its visit is dropped at issue and the flow
-       stays.
+       their writes are in the record. The export's frames are consecutive,
+       and a packet of the flow issued after them finds the entry deleted
+       and starts a new flow, which may take the freed slot. An export whose
+       entry is gone or whose flow became active after its visit is dropped
+       at issue and the flow stays.
    * - Aging visit or checkpoint against a packet operation
      - Ordinary operations in frame order. A checkpoint re-evaluates the
        status at issue, so a stall closed or a probe ended in between is
@@ -245,7 +247,7 @@ resource in the same cycle or overlap in time.
      - The record builder takes engine 0's record first. Credit covers both.
    * - Results of both engines in one cycle
      - Each enters its engine's queue. The queues are served alternately.
-       A full queue loses the result and counts it.
+       A full queue loses the result and counts it in RESULT_LOST.
    * - Snapshot command against counter and histogram updates
      - The snapshot describes one point of the result stream. Every result
        before it is included and none after. Results arriving during the
@@ -261,14 +263,16 @@ resource in the same cycle or overlap in time.
        taken.
    * - Reads of multi-word values
      - Snapshot registers do not change between snapshots, so their words
-       can be read in any order. TIME_HI holds the value latched by the
-       last read of TIME_LO.
-   * - TRACE_LO read against a record being stored
-     - The read removes the oldest record and the new one is appended. On
-       an empty ring the read returns zero and the new record stays.
+       can be read in any order. TIME_LO and TIME_HI give the time at which
+       the request started, so both words of one request agree.
+   * - Trace command against a record being stored
+     - The command takes the oldest record and the new one is appended. On
+       an empty ring TRACE_HI and TRACE_LO become zero and the new record
+       stays.
    * - Two trace writers in one cycle
      - Both enter their own queues. The ring takes engine 0's record, then
-       engine 1's, then the ``sys_clk`` events, one per cycle. Each record
+       engine 1's, then the ``eng_clk`` events, then the ``sys_clk``
+       events, one per cycle. Each record
        keeps its own time, so the ring order can differ from time order by
        up to the queue wait.
    * - Descriptor write and read of one FIFO
@@ -285,8 +289,12 @@ resource in the same cycle or overlap in time.
    * - Register request against an export frame
      - Frames never interleave. The response waits for the frame on the
        wire and then goes ahead of the next export frame.
-   * - Repeated register request
-     - The kept response is sent again and no command executes.
+   * - Copies of a register request with a write
+     - A copy with the kept number gets the kept response, sent to the
+       sender of that copy, and no command executes. A copy with any number
+       other than the kept one and its successor is ignored and counted in
+       LATE_REQUESTS. A request with only reads executes each time it
+       arrives.
    * - Reset of one domain against traffic
      - As the specification's reset table gives. No port accepts a transfer
        while the logic behind it is in reset, and the refused items are

@@ -248,10 +248,10 @@ A lookup reads b1 and b2 and compares the fingerprint with every valid
 entry and with every valid stash entry whose b1 equals the descriptor's b1.
 The candidates, in this order, are the matching entries of b1 ways 0..3,
 of b2 ways 0..3 and of stash entries 0..7. The operation tries the first
-candidate, and its TAG word decides (see *Operation frame*). A candidate
-whose TAG does not match is dropped from the list and the next one is tried
-in the following frame. When no candidate is left, the packet belongs to a
-new flow.
+candidate, and its TAG word decides. A candidate whose TAG does not match
+is marked, and the descriptor is looked up again in a later frame without
+it (see *Tag mismatch*). When no candidate is left, the packet belongs to
+a new flow.
 
 A false fingerprint match costs a frame on every packet of the affected
 flow, because the candidate order does not change. For a resident flow, the
@@ -315,14 +315,16 @@ entry whose b1 or ``other(b1, fp)`` equals b moves into that way in the
 same step.
 
 An aging visit that finds a flow to export queues the export. When the
-export's first frame issues, the engine checks the condition again with the
-forwarded status, and drops the export (the frame stays empty) when a
-packet has made the flow active since the visit. From the first frame of
-an export that goes ahead, its slot counts as deleted for every operation
-issued later, and a candidate naming that slot is dropped at issue as if
-its TAG had not matched. A packet of the exported flow that arrives after that
-point starts a new flow. Operations issued before it are older, and the
-export reads their writes through forwarding.
+export's first frame issues, the engine checks its index entry and the
+condition again with the forwarded index and status, and drops the export
+(the frame stays empty) when the entry is gone or a packet has made the
+flow active since the visit. The frames of an export are consecutive, so
+no other operation issues between them. Its index deletion and bitmap
+release are written in the write cycles of its last frame and forwarded
+like any other index write, so a packet of the flow issued after the
+export starts a new flow, and a new flow issued right behind the export
+may take the freed slot. Operations issued before the export are older,
+and it reads their writes through forwarding.
 
 Occupancy
 ~~~~~~~~~
@@ -430,9 +432,9 @@ Operations
 Service order
 ~~~~~~~~~~~~~
 
-An engine issues one operation per frame of ten ``eng_clk`` cycles. The
-first candidate for a frame is a retry (below). Next come packets, and the
-engine takes the non-empty FIFO whose head timestamp is oldest under
+An engine issues one operation per frame of ten ``eng_clk`` cycles. For a
+packet the engine takes, among the non-empty FIFOs whose head is not in
+flight (see *Tag mismatch*), the one whose head timestamp is oldest under
 ``later``, and on equal timestamps the lower port number. Internal
 operations (aging visits, export reads, checkpoints) take a frame when no
 FIFO head is present, and when internal work is pending and the four
@@ -452,14 +454,21 @@ the acknowledgment too, so they and the data are served first.
 Pipeline and frame template
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Operation n moves through four frames. In frame n-2 the engine selects a
-FIFO and reads the head's ten words, one per cycle, then pops it. In frame
-n-1 it looks the key up in the index and reads the status of the first
-candidate slot. In frame n it issues its reads in cycles 0..5. In frame n+1
-it issues its writes in cycles 6..9 and writes its status in cycle 9. The
-SRAM controller returns a word 5 cycles after its read cycle. An operation
-has at most 6 reads, 4 writes and 8 accesses in all. A new-flow creation
-reads nothing and may place writes in its own read cycles.
+An operation is issued in one frame, reads in the next and writes in the
+frame after. Operation n-1 is the one issued in the frame before n.
+
+* In the issue frame the engine looks the key up in the index, reads the
+  slot's status and, for a new flow, reads the free-slot bitmap. These
+  reads come before the writes of the same frame.
+* In the read frame the SRAM reads go out in cycles 0..5. The SRAM
+  controller returns a word 5 cycles after its read cycle, and the
+  operation computes its writes and new status.
+* In the write frame every write of the operation, to the SRAM, the status,
+  the index and the bitmap, goes out in cycles 6..9.
+
+The head's ten descriptor words are read from its FIFO before issue. An
+operation has at most 6 reads, 4 writes and 8 accesses in all. A new-flow
+creation reads nothing and may place writes in its own read cycles.
 
 Read cycles by class:
 
@@ -469,7 +478,7 @@ Class                            0      1      2      3      4      5
 data-bearing, both seen          TAG    SEQ_E  ACK_P  ACK_E  group  group
 pure ACK or RST, both seen       TAG    ACK_E  items  items  items  items
 first packet of E, P seen        TAG    \-     PRS    PRT    \-     \-
-new flow (writes)                TAG    KEY0   KEY1   FIRST  INIT_E OPT_E
+new flow (writes)                TAG    KEY0   KEY1   FIRST  \-     \-
 export, frame 1                  TAG    KEY0   KEY1   FIRST  SEQ_A  INIT_A
 export, frame 2                  OPT_A  CNT_A  STT_A  SEQ_B  INIT_B OPT_B
 export, frame 3                  CNT_B  STT_B  \-     \-     \-     \-
@@ -477,45 +486,77 @@ export, frame 3                  CNT_B  STT_B  \-     \-     \-     \-
 
 The items of a pure ACK take cycles 2..5 in the order PRS, PRT, STALL_E,
 STT_E, CNT_E, skipping those it does not read. A word that an operation
-does not need leaves its cycle idle. Writes go out
-in cycles 6..9 of the next frame in the order listed in the access table.
-A new flow writes SEQ_E and ACK_E in cycles 6 and 7 of the next frame.
+does not need leaves its cycle idle. Writes go out in cycles 6..9 of the
+write frame in the order listed in the access table. A new flow writes
+TAG, KEY0, KEY1 and FIRST in cycles 0..3 of its read frame and SEQ_E,
+ACK_E, INIT_E and OPT_E in cycles 6..9 of its write frame. Every packet
+operation writes its whole status word back.
 
-The class, and with it the reads of cycles 0 and 1, follows from the
-descriptor and the status at issue. The reads from cycle 2 on are chosen in
-cycle 2 from the status including the complete outcome of the operation of
-the previous frame, because a probe start, probe end or pending event is
-known only after that operation's own reads have returned. Every operation
-therefore has its outcome and new status ready by cycle 2 of the next
-frame (12 cycles after its first read).
+The class and the read set of operation n are chosen at the start of its
+read frame, from the status left by the compute of n-1, and not from the
+status seen at issue. At n's issue, n-1 has not computed yet, so its
+status is only a plan: n-1 may still fail its tag check, and it decides
+probe ends, probe starts and pending events only in its compute. Operation
+n-1 must therefore finish computing within its read frame. The word that
+n-1 reads in cycle 5 returns in cycle 0 of the next frame, so no status
+decision may wait for it, and n uses its class from cycle 1 on (cycle 0
+reads or writes TAG in every class, and whether n is a new flow is known at
+issue).
 
 Forwarding
 ~~~~~~~~~~
 
-At issue the slot of operation n is compared with the slots of the
-operations issued in the two previous frames, n-1 and n-2, and the result is
-registered. For each word it reads, operation n takes the write data of n-1
-if n-1 writes that word, else that of n-2 if n-2 writes it, else the SRAM
-data. Its status is taken the same way from the newer of n-1 and n-2 over
-the status RAM. An empty frame counts as an operation without writes, and
-the writes of a cancelled operation are not forwarded. The writes of the
-operation of frame n-3 ended before frame n, so the SRAM holds them.
+At n's issue, n-1 is in its read frame and n-2 writes later in the same
+frame, so neither's writes are in the index or status that n reads at
+issue. In the SRAM, n-1 writes after n's reads, and the data phase of the
+cycle 9 write of n-2 falls in cycle 1 of n's read frame, after n's first
+read. Operation n therefore takes the newest of the writes of n-1 and n-2
+over what it reads. The writes of n-3 are complete before n's issue.
 
-The index is forwarded in the same sense. The candidate list of a
-looked-up operation is corrected at issue for insertions and deletions
-made by older operations after its lookup. An insertion with the same b1
-and fp is appended, and a deleted slot is removed.
+* SRAM words. The slot of n is compared with those of n-1 and n-2 at issue,
+  and the result is registered. For each word it reads, n takes the write
+  data of n-1 if n-1 writes that word, else that of n-2, else the SRAM
+  data. Forwarding covers every word that n-1 and n-2 write, including
+  words that n did not plan to read at issue, because n's read set is
+  chosen only at the start of its read frame. All eight writes of a new
+  flow are forwarded, those of its read cycles included.
+* Status, index and bitmap, at issue. Newest wins for each status word,
+  each index place (a bucket way or a stash entry) and each bitmap bit, so
+  an insertion or deletion by n-1 or n-2 is seen by n's lookup and an
+  allocation or release by n-1 or n-2 by n's choice of a free slot.
+* An empty frame counts as an operation without writes.
+* An operation that fails its tag check has its SRAM, status, index and
+  bitmap writes and its results cancelled, and none of them is forwarded.
+  Its planned status belongs to the flow it looked up, which is not the
+  flow that owns the slot. Two flows with one fingerprint show why: a first
+  packet of B from flow F1 is tried at F0's slot, and F0's next packet,
+  issued behind it, must not see seen_b set and read an ACK_B that was
+  never written.
 
-Retries
-~~~~~~~
+Tag mismatch
+~~~~~~~~~~~~
 
-TAG data returns in cycle 5 of the operation's frame. When it does not
-match, the operation's writes, status write and results are cancelled and
-the same descriptor is issued again in the next frame with its next
-candidate, or as a new-flow creation when none is left. The operation that
-was looked up behind it is issued one frame later. A retry keeps the order
-of the packets of every flow, because a younger packet of the same flow has
-the same candidate list and meets the same mismatch first.
+TAG data returns in cycle 5 of the read frame. The head of a FIFO stays in
+the FIFO until its operation confirms the TAG or creates a flow, and is
+popped then. From the head's issue until its compute the FIFO takes no part
+in head select, so each port issues at most every other frame, 4.69 M/s
+against the 1.488 M/s of a port at line rate.
+
+An operation whose TAG does not match writes nothing (see *Forwarding*),
+and its FIFO marks the index place of the rejected candidate. The head is
+looked up again when its FIFO next wins the head select, and the lookup
+skips marked places, so it tries the next candidate, or creates a flow when
+none is left. Each FIFO has a mark for each candidate place (the four ways
+of b1 and of b2 and the eight stash entries).
+
+* Marks are ignored while an index write is in flight (n-1 or n-2 writes
+  the index), because a marked place may be refilled with another entry.
+* Marks are cleared when an index write commits and when the head pops.
+
+A younger packet of the same flow from the same port waits behind the
+head. One from the other port has the same candidates, meets the same
+mismatch and is marked in its own FIFO, and the oldest head again goes
+first, so the packets of a flow keep their order.
 
 Access table
 ------------
@@ -530,8 +571,8 @@ Packet operations:
 ===================================== ============================================= ================================= === === ===
 Case                                  Reads                                         Writes                            R   W   All
 ===================================== ============================================= ================================= === === ===
-new flow                              none                                          TAG KEY0 KEY1 FIRST INIT_E OPT_E  0   8   8
-                                                                                    SEQ_E ACK_E
+new flow                              none                                          TAG KEY0 KEY1 FIRST SEQ_E ACK_E   0   8   8
+                                                                                    INIT_E OPT_E
 first packet of E, P's probe not out  TAG                                           SEQ_E ACK_E INIT_E OPT_E          1   4   5
 first packet of E, P's probe out      TAG PRS PRT                                   SEQ_E ACK_E INIT_E OPT_E          3   4   7
 data (a): P's probe out               TAG SEQ_E ACK_P ACK_E PRS PRT                 SEQ_E ACK_E                       6   2   8
@@ -875,8 +916,9 @@ Statistics
 
 The statistics unit runs on ``eng_clk``. It takes the result messages of
 both engines through one queue per engine (32 entries) and serves the two
-queues alternately. A message that meets a full queue is lost and counted
-in the result overflow counter. Every counter below is an unsigned binary
+queues alternately, one message every four ``eng_clk`` cycles, so it drains
+23.4 M results per second. A message that meets a full queue is lost and
+counted in RESULT_LOST. Every counter below is an unsigned binary
 count that wraps at its width, and the host takes differences between
 snapshots.
 
@@ -922,17 +964,21 @@ Jitter sums
 Over the same samples the unit keeps the count (48 bits), the sum (64 bits)
 and the sum of squares (96 bits) of v. Because v is at most 2^30, a square
 is at most 2^60 and the sum of squares holds 2^36 samples of the largest
-value before it wraps. The square is formed from 18-bit halves in the four
-multipliers.
+value before it wraps. With ``v = 2^18 h + l`` (h below 2^13, l below
+2^18), ``v^2 = 2^36 h^2 + 2^19 h l + l^2``. The two cross products of the
+square are equal, so three MULT18X18D form ``h^2``, ``h l`` and ``l^2``.
+The requirements' table estimates four multipliers, which we keep as the
+estimate, and the design reports three.
 
 Snapshot
 ~~~~~~~~
 
 A snapshot command captures every statistic at one point of the result
 stream, covering the receive and flushed counters, the result counters, the
-histogram, the jitter sums, the engine counters and the result overflow
-count. The unit finishes the result in hand, latches the crossing counters
-and the time in the same ``eng_clk`` cycle, then copies the counter and bin
+histogram, the jitter sums, the engine counters and RESULT_LOST. The unit
+finishes the result in hand and latches the jitter sums and the time in
+one ``eng_clk`` cycle. The same strobe latches the receive, flushed and
+engine counters at the top level. The unit then copies the counter and bin
 memory to the snapshot memory while results wait in their queues. Register
 reads return the snapshot. ``snapshot_done`` goes high when the copy is
 complete, and a snapshot requested during a copy is taken after it.
@@ -1014,8 +1060,10 @@ frame.
 Register protocol
 ~~~~~~~~~~~~~~~~~
 
-A request is the UDP payload of a frame sent to the register port. Every
-field is big-endian.
+A request is the UDP payload of an IPv4 frame sent to the device address
+and the register port. A frame with IPv4 options (IHL other than 5), a
+fragment (MF set or a nonzero offset) or another address or port is not a
+request and is discarded without an answer. Every field is big-endian.
 
 ======= ====== ================================================================
 Offset  Bytes  Field
@@ -1030,9 +1078,9 @@ Offset  Bytes  Field
 A command is 8 bytes: operation (1 read, 2 write), a status byte (zero in a
 request), the 16-bit register address and 32 bits of data (ignored for a
 read). The IPv4 header checksum and the UDP checksum of a request are not
-checked. The response goes to the request's source MAC, IPv4 address and
-UDP port, from the register port, with the Ethernet, IPv4 and UDP headers
-of an export frame except that the identification is 0. It repeats the
+checked. A response goes to the source MAC, IPv4 address and UDP port of
+the request it answers, from the register port, with the Ethernet, IPv4
+and UDP headers of an export frame except that the identification is 0. It repeats the
 header with type 0x80 plus the response status, and every command with its
 status byte set and, for a read, the data read.
 
@@ -1053,18 +1101,50 @@ Code Response status
 0    request executed
 1    malformed (wrong version or type, n outside 1..128, an operation other than
      1 or 2, or a payload shorter than 8 + 8 n bytes). No command is executed,
-     the response carries only the header, and the kept response and sequence
-     number are unchanged
+     the response is payload bytes 0..7 of the request with type 0x81, and the
+     kept response and sequence number are unchanged
 ==== ================================================================================
 
 The port keeps the sequence number and the full response of the last
-executed request. A well-formed request whose sequence number equals the
-kept one is answered with the kept response and is not executed again, so a
-lost response never repeats a write. Any other sequence number is executed
-and its response replaces the kept one. After a ``sys_clk`` reset nothing is
-kept and the next request executes whatever its number. Requests that
-arrive while one is being executed wait in the frame FIFO, and a frame that
-finds the FIFO full is dropped and counted.
+executed request that contains a write (a COMMAND write included), with a
+flag that a number is kept. A well-formed request is handled by its
+commands and its number, modulo 2^32:
+
+* A request with only reads is executed whatever its number, and the kept
+  number and response are unchanged.
+* A request with a write and the kept number is answered with the kept
+  response and not executed again, so a lost response never repeats a
+  write.
+* A request with a write and the kept number + 1, or any number while none
+  is kept, is executed, and its number and response become the kept ones.
+* A request with a write and any other number is a late copy of an older
+  request. It is neither executed nor answered, and LATE_REQUESTS counts
+  it.
+
+The kept number, its flag and the kept response take only the power-on
+reset. If a ``sys_clk`` reset cleared them, a copy of the last request
+would execute again, the COMMAND write that caused the reset included.
+
+Sequence numbers are 32 bits. The collector numbers its requests with
+writes consecutively and never reuses a number while an older copy of it
+can still be in the network. No modulus is safe by itself, because a copy
+that outlives N requests aliases a new number modulo N, and 32 bits only
+make the interval between reuses long. Read-only requests may carry any number. A
+collector that restarts reads STATUS bit 5 and KEPT_SEQUENCE in a
+read-only request and continues with the next number. No register read
+has a side effect, so a read-only request may execute any number of times.
+After power-on nothing is kept, and the first request with a write
+executes whatever its number, so a late copy from before the power-on
+would execute if it came first.
+
+``model_regproto`` checks the successor rule, the replay of the kept
+number and the ignored late copies with lost, duplicated and reordered
+messages, the aliasing of short numbers, and, as a planted fault, a reset
+that forgets the kept number. The read-only path and a restarting collector
+are not in the model.
+
+Requests that arrive while one is being executed wait in the frame FIFO,
+and a frame that finds the FIFO full is dropped and counted.
 
 Register map
 ------------
@@ -1078,17 +1158,21 @@ Address         Name           Acc  Reset        Contents and side effects
 =============== ============== ==== ============ ==============================================================
 0x0000          ID             R    0x52545401   design identifier and format version
 0x0001          STATUS         R    \-           0 PLL locked, 2:1 epoch, 3 snapshot done (cleared by the next
-                                                 snapshot command), 4 trace overflow,
-                                                 15:8 port enabled, 23:16 link up, 31:24 clock alive
+                                                 snapshot command), 4 trace overflow, 5 a request number is
+                                                 kept, 15:8 port enabled, 23:16 link up, 31:24 clock alive
 0x0002          COMMAND        W    0            write 1 to act, reads 0: 0 snapshot, 1 forced export, 2 clear
                                                  trace overflow and lost count, 3 reset eng, 4 reset mgmt_rx,
-                                                 5 reset sys (after the response has been sent)
+                                                 5 reset sys (after the response has been sent), 6 move the
+                                                 oldest trace record to TRACE_HI and TRACE_LO
 0x0003          PORT_FORCE     RW   0x00000000   7:0 hold port k out (flushed and in reset) while bit k is set
 0x0004          MDIO           RW   0x00000000   write starts a clause 22 frame: 28 read, 25:21 PHY, 20:16
                                                  register, 15:0 data, ignored while busy. Read: 31 busy,
                                                  15:0 data of the last read frame
 0x0005          MGMT_DROPPED   R    0            frames dropped at a full management frame FIFO (counted in
                                                  ``mgmt_rx_clk``, power-on reset only)
+0x0006          KEPT_SEQUENCE  R    0            kept sequence number, valid while STATUS bit 5 is set
+0x0007          LATE_REQUESTS  R    0            requests with a write ignored as late copies (power-on reset
+                                                 only)
 0x0010          DEVICE_MAC_HI  RW   0x00000252   15:0 first two bytes of the device MAC
 0x0011          DEVICE_MAC_LO  RW   0x54540001   last four bytes of the device MAC
 0x0012          DEVICE_IP      RW   0xC000020A   device IPv4 address (192.0.2.10)
@@ -1100,8 +1184,8 @@ Address         Name           Acc  Reset        Contents and side effects
 0x0018          AGING          RW   0x00141B1E   5:0 cfg_idle_shift (30), 13:8 cfg_linger_shift (27),
                                                  21:16 cfg_export_shift (20)
 0x0019          REJOIN         RW   0x00000014   5:0 rejoin stable time shift (20)
-0x0020          TIME_LO        R    \-           time[31:0] now, and the read latches TIME_HI
-0x0021          TIME_HI        R    \-           5:4 epoch, 3:0 time[35:32] latched by the last TIME_LO read
+0x0020          TIME_LO        R    \-           time[31:0] when the request started to execute
+0x0021          TIME_HI        R    \-           5:4 epoch, 3:0 time[35:32] of the same moment
 0x0030          SNAP_COUNT     R    0            snapshots taken
 0x0031          SNAP_TIME_LO   R    0            time[31:0] of the last snapshot
 0x0032          SNAP_TIME_HI   R    0            5:4 epoch, 3:0 time[35:32] of the last snapshot
@@ -1120,23 +1204,28 @@ Address         Name           Acc  Reset        Contents and side effects
                                                  4 retries, 5 exports, 6 export waits, 7..15 read 0
 0x0300          TRACE_STATUS   R    0            12:0 records stored (0..4,096), 16 overflow
 0x0301          TRACE_LOST     R    0            records lost since the last clear, saturating
-0x0302          TRACE_HI       R    0            record bits 63:32 of the oldest stored record, no side effect
-0x0303          TRACE_LO       R    0            record bits 31:0 of the oldest stored record, and the read
-                                                 removes it (an empty ring reads zero in both)
+0x0302          TRACE_HI       R    0            bits 63:32 of the record taken by the last COMMAND bit 6
+0x0303          TRACE_LO       R    0            bits 31:0 of the same record (both zero when the ring was
+                                                 empty)
 =============== ============== ==== ============ ==============================================================
 
 Configuration registers (0x0010..0x0019) and PORT_FORCE take only the
 power-on reset. A new AGING value takes effect at the next visit, and new
-addresses and ports with the next frame sent. Reads of TIME_LO and TRACE_LO
-are the only reads with side effects. Every other address inside
-0x0000..0x0303 that is not listed reads 0 with command status 1.
+addresses and ports with the next frame sent. No read has a side effect.
+Every register from 0x0030 up is in the ``eng_clk`` domain and read-only,
+and a write to it returns status 2. COMMAND bits 0, 1, 2 and 6 act in the
+``eng_clk`` domain, and while it is in reset the write returns status 3
+and only the other bits act. An MDIO write while a frame is in progress is
+ignored. Every other address inside 0x0000..0x0303 that is not listed
+(the bins 0x01F5..0x01FF among them) reads 0 with command status 1.
 
 Event trace
 -----------
 
 The trace stores typed 64-bit records in a ring of 4,096 records (16 EBR,
 each record two 36-bit words of which 32 bits are used) that the host
-reads through TRACE_HI and TRACE_LO.
+takes one at a time with COMMAND bit 6 and reads through TRACE_HI and
+TRACE_LO.
 
 ========= ===========================================================
 Bits      Field
@@ -1174,15 +1263,21 @@ Type Record              Detail
 15   not used
 ==== =================== ==============================================================
 
-Each source (engine 0, engine 1, and the ``sys_clk`` events through a
-crossing FIFO) has a 4-record queue. In every ``eng_clk`` cycle the ring
-takes one record, from engine 0's queue first, then engine 1's, then the
-sys queue. A record that finds its queue full, or that would be stored
-into a full ring, is lost. A loss sets the sticky overflow flag and
-increments the lost count. While losses are pending, the next record
-stored is an overflow marker carrying their number, and the pending count
-restarts at zero. The flag and the lost count clear only by the COMMAND
-bit.
+Four sources have a queue of four records each: engine 0, engine 1, the
+``eng_clk`` events (port flush, descriptor drop) and the ``sys_clk``
+events through a crossing FIFO. In every ``eng_clk`` cycle the ring takes
+one record from the first non-empty queue in that order. A queue is full
+when it holds four records at the start of the cycle. A record that finds
+its queue full, or that would be stored into a full ring, is lost.
+
+* A loss sets the sticky overflow flag and increments the lost count and
+  the count waiting for the next marker.
+* While that count is above zero, an overflow marker carrying it is stored
+  as soon as the ring has room, ahead of the records waiting in the
+  queues, and the count restarts at zero.
+* COMMAND bit 2 clears the overflow flag and the lost count but not the
+  count waiting for the marker, so the marker still comes. Apart from the
+  command, only an ``eng_clk`` reset clears them.
 
 Resets
 ------
@@ -1219,8 +1314,8 @@ PLL lock loss    ``sys_clk`` and ``eng_clk`` domains reset while out of lock, ti
 ``sys_clk``      Register protocol, ARP, management transmit and the export frame
                  sequence number restart. The frame on the wire is cut short and its
                  records are lost, which the collector sees as the sequence restart.
-                 The kept response is cleared. The time base, port
-                 monitor state and configuration are kept.
+                 The kept number, its flag, the kept response and LATE_REQUESTS, the
+                 time base, port monitor state and configuration are kept.
 ``eng_clk``      Engines, SRAM controllers, statistics, trace and record builder
                  reset. Every flow is forgotten without export, statistics and the trace
                  ring are cleared. At release each descriptor FIFO is flushed and its
@@ -1241,9 +1336,10 @@ eight ports, so the table covers all eleven domains (``sys_clk``,
 Port flush and rejoin
 ---------------------
 
-The ``sys_clk`` port monitor counts edges of ``rx_clk[k] / 8`` over windows
-of 256 ``sys_clk`` cycles, where a running 125 MHz clock gives 64. A
-window with fewer than 60 or more than 68 marks the clock lost. The link is
+The ``sys_clk`` port monitor counts edges of ``rx_clk[k] / 16``, which the
+port unit supplies, over windows of 256 ``sys_clk`` cycles, where a running
+125 MHz clock gives 32. A window with fewer than 30 or more than 34 marks
+the clock lost. The link is
 lost when the in-band status shows link down or a speed other than 1000
 Mb/s. The port is taken out on a clock or link loss or by PORT_FORCE.
 

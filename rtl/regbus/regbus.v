@@ -75,6 +75,57 @@ module regbus #(
     localparam [10:0] HEADER_BYTES = 11'd42;
     localparam [11:0] TRAILER = FCS_BYTES;
 
+    // PROTOCOL RESET
+    // The domain reset passes through one flop, so it asserts on a clock
+    // edge. Asserted asynchronously near an edge, it could cut the commit
+    // pulse while the kept state, which takes only the power-on reset,
+    // loads, and leave that state half updated.
+    reg protocol_reset;
+
+    always @(posedge clk or posedge power_on_reset) begin
+        if (power_on_reset)
+            protocol_reset <= 1'b1;
+        else
+            protocol_reset <= reset;
+    end
+
+    // KEPT REQUEST
+    // Number, response and length of the last executed request that wrote
+    // anything. Power-on reset only, so a sys_clk reset never lets a copy of
+    // an executed request run again.
+    reg         kept_valid;
+    reg  [31:0] kept_sequence;
+    reg  [31:0] kept_next;                  // kept_sequence + 1
+    reg  [10:0] kept_length;
+    reg         kept_half;
+    reg  [31:0] late_requests;
+    reg         commit;
+    reg         late;
+    reg  [31:0] request_sequence;
+    reg  [10:0] payload_length;
+    wire        working_half = ~kept_half;
+
+    always @(posedge clk or posedge power_on_reset) begin
+        if (power_on_reset) begin
+            kept_valid <= 1'b0;
+            kept_sequence <= 32'd0;
+            kept_next <= 32'd0;
+            kept_length <= 11'd0;
+            kept_half <= 1'b1;
+            late_requests <= 32'd0;
+        end else begin
+            if (commit) begin
+                kept_valid <= 1'b1;
+                kept_sequence <= request_sequence;
+                kept_next <= request_sequence + 32'd1;
+                kept_length <= payload_length;
+                kept_half <= working_half;
+            end
+            if (late)
+                late_requests <= late_requests + 32'd1;
+        end
+    end
+
     // REGISTER FILE
     reg         access_start;
     wire        access_done;
@@ -82,10 +133,27 @@ module regbus #(
     wire [31:0] access_read_data;
     reg  [49:0] command;                    // {operation[1:0], address, data}
 
+    // STATES
+    localparam [3:0] RECEIVE = 4'd0;
+    localparam [3:0] DECIDE = 4'd1;
+    localparam [3:0] WEIGH = 4'd2;
+    localparam [3:0] DISPATCH = 4'd3;
+    localparam [3:0] FETCH = 4'd4;
+    localparam [3:0] ACCESS = 4'd5;
+    localparam [3:0] WRITEBACK = 4'd6;
+    localparam [3:0] FINISH = 4'd7;
+    localparam [3:0] SEND = 4'd8;
+
+    reg  [3:0]  state;
+
     register_file registers (
         .clk(clk),
         .power_on_reset(power_on_reset),
-        .reset(reset),
+        .reset(protocol_reset),
+        .request_start(state == DISPATCH),
+        .kept_valid(kept_valid),
+        .kept_sequence(kept_sequence),
+        .late_requests(late_requests),
         .access_start(access_start),
         .access_write(command[49]),
         .access_address(command[47:32]),
@@ -130,30 +198,16 @@ module regbus #(
         .mdio_in(mdio_in)
     );
 
-    // STATES
-    localparam [3:0] RECEIVE = 4'd0;
-    localparam [3:0] DECIDE = 4'd1;
-    localparam [3:0] WEIGH = 4'd2;
-    localparam [3:0] DISPATCH = 4'd3;
-    localparam [3:0] FETCH = 4'd4;
-    localparam [3:0] ACCESS = 4'd5;
-    localparam [3:0] WRITEBACK = 4'd6;
-    localparam [3:0] FINISH = 4'd7;
-    localparam [3:0] SEND = 4'd8;
-
-    reg [3:0] state;
-
-    assign frame_ready = state == RECEIVE;
+    assign frame_ready = state == RECEIVE && !protocol_reset;
 
     // RESPONSE MEMORY
     // Two halves of 2048 bytes, each holding the UDP payload of one request
     // from offset 0. A response is built in the working half over its
     // request, so each command's bytes are rewritten in place. The kept
-    // response stays in the other half until an executed request replaces
-    // it, and the halves then swap. The frame bytes before the payload wrap
-    // to the top of the half, which no payload reaches.
+    // response stays in the other half until an executed request with a
+    // write replaces it, and the halves then swap. The frame bytes before
+    // the payload wrap to the top of the half, which no payload reaches.
     reg  [7:0]  memory [0:4095];
-    reg         kept_half;
     reg         send_half;
     reg  [7:0]  command_slot;               // payload offset of the command, divided by 8
     reg  [2:0]  command_byte;
@@ -165,7 +219,6 @@ module regbus #(
     reg  [11:0] receive_address;
     reg  [7:0]  receive_data;
 
-    wire        working_half = ~kept_half;
     wire [11:0] read_address = (state == SEND) ? {send_half, response_offset}
                              : {working_half, command_slot, command_byte};
 
@@ -192,9 +245,9 @@ module regbus #(
     reg         version_ok;
     reg         type_ok;
     reg  [15:0] count;
-    reg  [31:0] request_sequence;
     reg  [11:0] command_end;                // 8 + 8 n
     reg         operations_ok;
+    reg         writes_seen;
 
     wire        in_head = index[10:6] == 5'd0;
     wire [5:0]  head = index[5:0];
@@ -233,8 +286,8 @@ module regbus #(
 
     // Received bytes are written one cycle late, from registers, to keep the
     // offset arithmetic out of the memory address path.
-    always @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always @(posedge clk or posedge protocol_reset) begin
+        if (protocol_reset) begin
             receive_write <= 1'b0;
             receive_address <= 12'd0;
             receive_data <= 8'd0;
@@ -245,8 +298,8 @@ module regbus #(
         end
     end
 
-    always @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always @(posedge clk or posedge protocol_reset) begin
+        if (protocol_reset) begin
             index <= 11'd0;
             request_ok <= 1'b0;
             udp_length <= 16'd0;
@@ -256,6 +309,7 @@ module regbus #(
             request_sequence <= 32'd0;
             command_end <= 12'd0;
             operations_ok <= 1'b0;
+            writes_seen <= 1'b0;
         end else if (accept) begin
             if (index != 11'h7ff)
                 index <= index + 11'd1;
@@ -265,6 +319,7 @@ module regbus #(
             if (index == 11'd0) begin
                 request_ok <= 1'b1;
                 operations_ok <= 1'b1;
+                writes_seen <= 1'b0;
                 udp_length <= 16'd0;
                 version_ok <= 1'b0;
                 type_ok <= 1'b0;
@@ -295,23 +350,20 @@ module regbus #(
 
             if (in_commands && payload_index[2:0] == 3'd0 && frame_data != 8'd1 && frame_data != 8'd2)
                 operations_ok <= 1'b0;
+            if (in_commands && payload_index[2:0] == 3'd0 && frame_data == 8'd2)
+                writes_seen <= 1'b1;
         end
     end
 
     // FRAME END
     reg [10:0] frame_bytes;
 
-    always @(posedge clk or posedge reset) begin
-        if (reset)
+    always @(posedge clk or posedge protocol_reset) begin
+        if (protocol_reset)
             frame_bytes <= 11'd0;
         else if (accept && frame_last)
             frame_bytes <= (index == 11'h7ff) ? index : index + 11'd1;
     end
-
-    // KEPT RESPONSE
-    reg         kept_valid;
-    reg  [31:0] kept_sequence;
-    reg  [10:0] kept_length;
 
     // DECISION
     // The tests take two register stages, through DECIDE and WEIGH, and are
@@ -329,23 +381,32 @@ module regbus #(
     wire count_ok = count != 16'd0 && count <= 16'd128;
     wire length_ok = udp_length >= {4'd0, udp_needed} && {1'b0, frame_bytes} >= frame_needed;
 
-    reg  [5:0] terms;
+    // A request with only reads executes whatever its number. One with a
+    // write executes only as the successor of the kept number, or as any
+    // number while nothing is kept. Every other number is a late copy.
+    reg  [6:0] terms;
     reg        is_request;
     reg        is_well_formed;
+    reg        is_read_only;
     reg        is_repeat;
+    reg        is_next;
 
-    always @(posedge clk or posedge reset) begin
-        if (reset) begin
-            terms <= 6'd0;
+    always @(posedge clk or posedge protocol_reset) begin
+        if (protocol_reset) begin
+            terms <= 7'd0;
             is_request <= 1'b0;
             is_well_formed <= 1'b0;
+            is_read_only <= 1'b0;
             is_repeat <= 1'b0;
+            is_next <= 1'b0;
         end else begin
             terms <= {frame_bytes >= HEADER_BYTES, own_ip == device_ip, own_port == register_port,
-                      count_ok, length_ok, request_sequence == kept_sequence};
-            is_request <= request_ok && terms[5] && terms[4] && terms[3];
-            is_well_formed <= version_ok && type_ok && operations_ok && terms[2] && terms[1];
-            is_repeat <= kept_valid && terms[0];
+                      count_ok, length_ok, request_sequence == kept_sequence, request_sequence == kept_next};
+            is_request <= request_ok && terms[6] && terms[5] && terms[4];
+            is_well_formed <= version_ok && type_ok && operations_ok && terms[3] && terms[2];
+            is_read_only <= !writes_seen;
+            is_repeat <= kept_valid && terms[1];
+            is_next <= !kept_valid || terms[0];
         end
     end
 
@@ -353,7 +414,7 @@ module regbus #(
     // Status, then the read data from its top byte down. The register file
     // holds both until the next access.
     reg         malformed;
-    reg  [10:0] payload_length;
+    reg         keep;
     reg  [7:0]  commands_left;
     reg  [3:0]  step;
     reg  [7:0]  read_byte;
@@ -371,13 +432,9 @@ module regbus #(
     end
 
     // SEQUENCE
-    always @(posedge clk or posedge reset) begin
-        if (reset) begin
+    always @(posedge clk or posedge protocol_reset) begin
+        if (protocol_reset) begin
             state <= RECEIVE;
-            kept_half <= 1'b1;
-            kept_valid <= 1'b0;
-            kept_sequence <= 32'd0;
-            kept_length <= 11'd0;
             send_half <= 1'b0;
             command_slot <= 8'd0;
             command_byte <= 3'd0;
@@ -387,14 +444,19 @@ module regbus #(
             response_valid <= 1'b0;
             response_length <= 11'd0;
             malformed <= 1'b0;
+            keep <= 1'b0;
             payload_length <= 11'd0;
             commands_left <= 8'd0;
             step <= 4'd0;
             command <= 50'd0;
             access_start <= 1'b0;
+            commit <= 1'b0;
+            late <= 1'b0;
         end else begin
             write_enable <= 1'b0;
             access_start <= 1'b0;
+            commit <= 1'b0;
+            late <= 1'b0;
 
             case (state)
                 RECEIVE: begin
@@ -414,6 +476,7 @@ module regbus #(
 
                 DISPATCH: begin
                     malformed <= !is_well_formed;
+                    keep <= is_well_formed && !is_read_only;
                     commands_left <= count[7:0];
                     command_slot <= 8'd1;
                     command_byte <= 3'd0;
@@ -422,13 +485,16 @@ module regbus #(
                     end else if (!is_well_formed) begin
                         payload_length <= 11'd8;
                         state <= FINISH;
+                    end else if (is_read_only || (is_next && !is_repeat)) begin
+                        payload_length <= command_end[10:0];
+                        state <= FETCH;
                     end else if (is_repeat) begin
                         send_half <= kept_half;
                         payload_length <= kept_length;
                         state <= SEND;
                     end else begin
-                        payload_length <= command_end[10:0];
-                        state <= FETCH;
+                        late <= 1'b1;
+                        state <= RECEIVE;
                     end
                 end
 
@@ -473,18 +539,15 @@ module regbus #(
                 end
 
                 // The request's header is still in place at offsets 0..7, so
-                // only the type byte changes.
+                // only the type byte changes. The commit comes in the cycle
+                // of that byte's memory write, so a reset stops both or
+                // neither.
                 FINISH: begin
                     write_enable <= 1'b1;
                     write_address <= {working_half, 11'd1};
                     write_data <= malformed ? 8'h81 : 8'h80;
+                    commit <= keep;
                     state <= SEND;
-                    if (!malformed) begin
-                        kept_half <= working_half;
-                        kept_valid <= 1'b1;
-                        kept_sequence <= request_sequence;
-                        kept_length <= payload_length;
-                    end
                 end
 
                 // The last write lands before transmit reads its first byte.

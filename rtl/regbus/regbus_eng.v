@@ -10,7 +10,7 @@ module regbus_eng (
     // side from before it rises until the acknowledgment has been seen.
     input  wire        bridge_request,
     input  wire        bridge_write,        // command bits, else a read
-    input  wire [9:0]  bridge_address,
+    input  wire [9:0]  bridge_address,      // on a command, bit 0 takes a trace record
     input  wire [2:0]  bridge_command,      // snapshot, forced export, trace clear
     output reg         bridge_acknowledge,
     output reg  [31:0] bridge_read_data,
@@ -65,6 +65,7 @@ module regbus_eng (
     wire in_results = address[9:8] == 2'b01;
     wire in_engine = address[9:5] == 5'b10000;
     wire in_trace = address[9:2] == 8'b11000000;
+    wire in_taken = in_trace && address[1];
 
     wire to_other = in_snapshot_info || (in_port_counters && address[3:0] < 4'd10)
                     || (in_engine && address[3:0] < 4'd7);
@@ -83,12 +84,21 @@ module regbus_eng (
             stats_address = {1'b0, address[7:0]};
     end
 
-    // SEQUENCE
-    localparam [1:0] IDLE = 2'd0;
-    localparam [1:0] WAIT = 2'd1;
-    localparam [1:0] HOLD = 2'd2;
+    // TAKEN TRACE RECORD
+    // The trace command moves the oldest record out of the ring into these
+    // words, which TRACE_HI and TRACE_LO then read, so a read never removes
+    // a record and a repeated request reads the same one.
+    reg [31:0] taken_high;
+    reg [31:0] taken_low;
 
-    reg [1:0] state;
+    // SEQUENCE
+    localparam [2:0] IDLE = 3'd0;
+    localparam [2:0] WAIT = 3'd1;
+    localparam [2:0] HOLD = 3'd2;
+    localparam [2:0] TAKE_HIGH = 3'd3;
+    localparam [2:0] TAKE_LOW = 3'd4;
+
+    reg [2:0] state;
     reg [9:0] wait_count;
 
     wire answer_valid = stats_read_valid || trace_read_valid || other_read_valid;
@@ -114,6 +124,8 @@ module regbus_eng (
             trace_read_select <= 2'd0;
             other_read_request <= 1'b0;
             other_read_address <= 10'd0;
+            taken_high <= 32'd0;
+            taken_low <= 32'd0;
         end else begin
             request_meta <= bridge_request;
             request_sync <= request_meta;
@@ -140,6 +152,16 @@ module regbus_eng (
                             trace_clear <= bridge_command[2];
                             if (bridge_command[0])
                                 snapshot_flag <= 1'b0;
+                            if (bridge_address[0]) begin
+                                trace_read_request <= 1'b1;
+                                trace_read_select <= 2'd2;
+                                state <= TAKE_HIGH;
+                            end else begin
+                                bridge_acknowledge <= 1'b1;
+                                state <= HOLD;
+                            end
+                        end else if (in_taken) begin
+                            bridge_read_data <= address[0] ? taken_low : taken_high;
                             bridge_acknowledge <= 1'b1;
                             state <= HOLD;
                         end else if (to_stats) begin
@@ -167,6 +189,35 @@ module regbus_eng (
                     wait_count <= wait_count + 10'd1;
                     if (answer_valid) begin
                         bridge_read_data <= answer_data;
+                        bridge_acknowledge <= 1'b1;
+                        state <= HOLD;
+                    end else if (wait_count == TIMEOUT) begin
+                        bridge_no_answer <= 1'b1;
+                        bridge_acknowledge <= 1'b1;
+                        state <= HOLD;
+                    end
+                end
+
+                // Bits 63:32 of the oldest record without removing it, then
+                // bits 31:0 with its removal. An empty ring gives zero.
+                TAKE_HIGH: begin
+                    wait_count <= wait_count + 10'd1;
+                    if (trace_read_valid) begin
+                        taken_high <= trace_read_data;
+                        trace_read_request <= 1'b1;
+                        trace_read_select <= 2'd3;
+                        state <= TAKE_LOW;
+                    end else if (wait_count == TIMEOUT) begin
+                        bridge_no_answer <= 1'b1;
+                        bridge_acknowledge <= 1'b1;
+                        state <= HOLD;
+                    end
+                end
+
+                TAKE_LOW: begin
+                    wait_count <= wait_count + 10'd1;
+                    if (trace_read_valid) begin
+                        taken_low <= trace_read_data;
                         bridge_acknowledge <= 1'b1;
                         state <= HOLD;
                     end else if (wait_count == TIMEOUT) begin

@@ -6,6 +6,12 @@ module register_file (
     input  wire        power_on_reset,
     input  wire        reset,
 
+    // REQUEST STATE
+    input  wire        request_start,       // a request starts to execute
+    input  wire        kept_valid,
+    input  wire [31:0] kept_sequence,
+    input  wire [31:0] late_requests,
+
     // ACCESS, ONE AT A TIME
     input  wire        access_start,
     input  wire        access_write,
@@ -47,7 +53,7 @@ module register_file (
     // BRIDGE TO ENG_CLK
     output reg         bridge_request,
     output reg         bridge_write,
-    output reg  [9:0]  bridge_address,
+    output reg  [9:0]  bridge_address,      // on a command, bit 0 takes a trace record
     output reg  [2:0]  bridge_command,
     input  wire        bridge_acknowledge,  // asynchronous level
     input  wire [31:0] bridge_read_data,    // stable while acknowledged
@@ -116,12 +122,13 @@ module register_file (
         end
     end
 
-    wire [31:0] status_word = {status_sync[26:3], 3'b000, status_sync[2:1], time_now[37:36], status_sync[0]};
+    wire [31:0] status_word = {status_sync[26:3], 2'b00, kept_valid, status_sync[2:1], time_now[37:36],
+                               status_sync[0]};
 
     // ADDRESS DECODE
     wire [15:0] address = access_address;
     wire high_zero = address[15:10] == 6'd0;
-    wire sys_low = address[15:3] == 13'd0 && address[2:0] <= 3'd5;
+    wire sys_low = address[15:3] == 13'd0;
     wire sys_config = address[15:4] == 12'h001 && address[3:0] <= 4'h9;
     wire sys_time = address[15:1] == 15'h0010;
     wire [9:0] low = address[9:0];
@@ -242,16 +249,17 @@ module register_file (
     end
 
     // SYS REGISTER READ
-    // The word is registered in the cycle of access_start like the ranges,
-    // with the upper time bits of the same cycle for TIME_HI.
-    reg [5:0]  time_high;
+    // The word is registered in the cycle of access_start like the ranges.
+    // TIME_LO and TIME_HI give the time at which the request started, so no
+    // read has a side effect and both words of one request agree.
+    reg [37:0] request_time;
     reg [31:0] sys_read;
     reg [31:0] sys_word;
-    reg [5:0]  time_upper;
 
     always @(posedge clk) begin
         sys_word <= sys_read;
-        time_upper <= time_now[37:32];
+        if (request_start)
+            request_time <= time_now;
     end
 
     always @(*) begin
@@ -262,8 +270,10 @@ module register_file (
             6'h03: sys_read = {24'd0, port_force};
             6'h04: sys_read = {mdio_busy, 15'd0, mdio_read_data};
             6'h05: sys_read = mgmt_dropped;
-            6'h20: sys_read = time_now[31:0];
-            6'h21: sys_read = {26'd0, time_high};
+            6'h06: sys_read = kept_sequence;
+            6'h07: sys_read = late_requests;
+            6'h20: sys_read = request_time[31:0];
+            6'h21: sys_read = {26'd0, request_time[37:32]};
             default: sys_read = 32'd0;
         endcase
     end
@@ -339,7 +349,6 @@ module register_file (
             access_done <= 1'b0;
             access_status <= STATUS_DONE;
             access_read_data <= 32'd0;
-            time_high <= 6'd0;
             command_bits <= 3'd0;
             bridge_request <= 1'b0;
             bridge_write <= 1'b0;
@@ -381,13 +390,11 @@ module register_file (
                     is_config_write <= access_write && range_config;
                     is_shadow_write <= access_write && sys_config;
                     is_mdio_write <= access_write && address == 16'h0004;
-                    if (!access_write && address == 16'h0020)
-                        time_high <= time_upper;
                     access_read_data <= (access_write || range_missing || range_eng) ? 32'd0
                                       : range_shadow ? shadow_word : sys_word;
                     command_bits <= access_data[5:3];
                     bridge_write <= access_write;
-                    bridge_address <= address[9:0];
+                    bridge_address <= access_write ? {9'd0, access_data[6]} : address[9:0];
                     bridge_command <= access_data[2:0];
                     state <= EXECUTE;
                 end
@@ -404,7 +411,7 @@ module register_file (
                     end else if (is_eng) begin
                         state <= BRIDGE_START;
                     end else if (is_command) begin
-                        state <= (bridge_command != 3'd0) ? BRIDGE_START : COMMAND_LOCAL;
+                        state <= (bridge_command != 3'd0 || bridge_address[0]) ? BRIDGE_START : COMMAND_LOCAL;
                     end else begin
                         access_done <= 1'b1;
                     end

@@ -1,4 +1,4 @@
-// Register protocol testbench: reset values, repeats, malformed requests, eng registers and resets.
+// Register protocol testbench: sequence numbers, repeats, malformed requests, eng registers and resets.
 `timescale 1ns / 1ps
 `default_nettype none
 
@@ -477,17 +477,30 @@ module tb_regbus;
         end
     endtask
 
+    // A request with a write carries the successor of the kept number.
+    reg [31:0] next_write;
+
     task write_register;
         input [15:0] address;
         input [31:0] data;
         begin
-            sequence_counter = sequence_counter + 1;
-            start_request(8'd1, 8'd0, 16'd1, sequence_counter);
+            start_request(8'd1, 8'd0, 16'd1, next_write);
+            next_write = next_write + 1;
             add_command(8'd2, address, data);
             send_request;
             take_reply(4000);
             check_headers(16);
             read_status = command_status(0);
+        end
+    endtask
+
+    // One snapshot command, which the eng side counts, under a given number.
+    task snapshot_request;
+        input [31:0] number;
+        begin
+            start_request(8'd1, 8'd0, 16'd1, number);
+            add_command(8'd2, 16'h0002, 32'h00000001);
+            send_request;
         end
     endtask
 
@@ -512,6 +525,10 @@ module tb_regbus;
     integer    snapshots_before;
     reg [31:0] repeat_sequence;
     reg        same;
+    reg [31:0] first;
+    reg [31:0] late_before;
+    reg [31:0] time_first;
+    reg [31:0] time_second;
 
     initial begin
         if (!$value$plusargs("bad=%d", bad))
@@ -524,6 +541,27 @@ module tb_regbus;
         sys_reset = 1'b0;
         eng_reset = 1'b0;
         #200;
+
+        // SEQUENCE NUMBER WRAP (tb_reg_wrap)
+        // Nothing is kept after power-on, so 0xfffffffe executes. 0xffffffff
+        // and 0 follow it across the wrap, and a late copy of 0xfffffffe
+        // must then be neither executed nor answered. A bad run sends 1 in
+        // place of 0, which is not the successor.
+        snapshots_before = snapshots;
+        snapshot_request(32'hfffffffe);
+        take_reply(4000);
+        check(response_bytes == 58 && snapshots == snapshots_before + 1, "wrap: any number executes while none is kept");
+        snapshot_request(32'hffffffff);
+        take_reply(4000);
+        check(response_bytes == 58 && snapshots == snapshots_before + 2, "wrap: 0xffffffff follows 0xfffffffe");
+        snapshot_request((bad == 9) ? 32'd1 : 32'd0);
+        take_reply(4000);
+        check(response_bytes == 58 && snapshots == snapshots_before + 3, "wrap: 0 follows 0xffffffff");
+        snapshot_request(32'hfffffffe);
+        take_reply(2000);
+        #2000;
+        check(response_bytes == 0 && snapshots == snapshots_before + 3, "wrap: late copy of 0xfffffffe ignored");
+        next_write = 32'd1;
 
         // RESET VALUES
         // A bad run changes AGING first, so its reset-value check must fail.
@@ -553,13 +591,30 @@ module tb_regbus;
         // STATUS AND TIME
         read_register(16'h0001);
         check(read_value[0] == 1'b1 && read_value[15:8] == 8'h0f && read_value[23:16] == 8'h3f
-              && read_value[31:24] == 8'hff && read_value[7:3] == 5'd0, "STATUS fields");
-        read_register(16'h0020);
-        check(read_status == 8'd0 && read_value != 32'd0, "TIME_LO");
-        expect_read(16'h0021, 32'd0, 8'd0, "TIME_HI latched by TIME_LO");
+              && read_value[31:24] == 8'hff && read_value[7:6] == 2'd0 && read_value[5] == 1'b1,
+              "STATUS fields with a number kept");
+
+        // TIME_LO and TIME_HI give the request's start time, so reading one
+        // changes nothing. A bad run takes the second TIME_LO from a later
+        // request.
+        sequence_counter = sequence_counter + 1;
+        start_request(8'd1, 8'd0, 16'd3, sequence_counter);
+        add_command(8'd1, 16'h0020, 32'h0);
+        add_command(8'd1, 16'h0021, 32'h0);
+        add_command(8'd1, 16'h0020, 32'h0);
+        send_request;
+        take_reply(4000);
+        time_first = command_data(0);
+        check(command_status(0) == 8'd0 && time_first != 32'd0 && command_data(1) == 32'd0, "TIME_LO and TIME_HI");
+        time_second = command_data(2);
+        if (bad == 14) begin
+            read_register(16'h0020);
+            time_second = read_value;
+        end
+        check(time_second == time_first, "two TIME_LO reads in one request agree");
 
         // ADDRESSES WITHOUT REGISTERS AND READ-ONLY WRITES
-        expect_read(16'h0006, 32'd0, 8'd1, "unlisted address 0x0006");
+        expect_read(16'h0008, 32'd0, 8'd1, "unlisted address 0x0008");
         expect_read(16'h01f5, 32'd0, 8'd1, "unlisted address 0x01f5");
         expect_read(16'h0304, 32'd0, 8'd1, "address past the map");
         expect_read(16'h8000, 32'd0, 8'd1, "address 0x8000");
@@ -586,22 +641,37 @@ module tb_regbus;
         expect_read(16'h0300, 32'h00000000, 8'd0, "TRACE_STATUS empty");
         expect_read(16'h0303, 32'h00000000, 8'd0, "TRACE_LO of an empty ring");
 
-        // A sys event crosses into the ring and is read back.
+        // A sys event crosses into the ring. Reads leave it there, and the
+        // trace command moves it to TRACE_HI and TRACE_LO. A bad run writes
+        // the command without its trace bit.
         @(posedge sys_clk);
         sys_event_valid <= 1'b1;
         @(posedge sys_clk);
         sys_event_valid <= 1'b0;
         #200;
         expect_read(16'h0300, 32'h00000001, 8'd0, "TRACE_STATUS one record");
-        expect_read(16'h0302, {4'd2, 2'b00, 26'h048d159}, 8'd0, "TRACE_HI of the sys record");
-        expect_read(16'h0303, {10'h389, 22'h2a5a5a}, 8'd0, "TRACE_LO of the sys record");
-        expect_read(16'h0300, 32'h00000000, 8'd0, "TRACE_STATUS after the read");
+        expect_read(16'h0303, 32'h00000000, 8'd0, "TRACE_LO before the trace command");
+        expect_read(16'h0300, 32'h00000001, 8'd0, "TRACE_STATUS unchanged by reads");
+        start_request(8'd1, 8'd0, 16'd4, next_write);
+        next_write = next_write + 1;
+        add_command(8'd2, 16'h0002, (bad == 13) ? 32'h0 : 32'h00000040);
+        add_command(8'd1, 16'h0302, 32'h0);
+        add_command(8'd1, 16'h0303, 32'h0);
+        add_command(8'd1, 16'h0300, 32'h0);
+        send_request;
+        take_reply(8000);
+        check(command_status(0) == 8'd0 && command_data(1) == {4'd2, 2'b00, 26'h048d159}
+              && command_data(2) == {10'h389, 22'h2a5a5a}, "trace command takes the sys record");
+        check(command_data(3) == 32'h00000000, "TRACE_STATUS after the trace command");
+        expect_read(16'h0303, {10'h389, 22'h2a5a5a}, 8'd0, "TRACE_LO read again");
 
-        // REQUEST WITH WRITES AND ITS REPEAT
-        // The snapshot command counts executions. The repeat must return
-        // the kept response byte for byte and execute nothing. A bad run
-        // changes the repeat's sequence number, so it executes again.
-        repeat_sequence = 32'h00c0ffee;
+        // LOST RESPONSE (tb_reg_lost_response)
+        // The snapshot command counts executions. The response is taken as
+        // lost and the request sent again, which must return the kept
+        // response byte for byte and execute nothing. A bad run sends the
+        // retransmission with the next number, so it executes again.
+        repeat_sequence = next_write;
+        next_write = next_write + 1;
         snapshots_before = snapshots;
         start_request(8'd1, 8'd0, 16'd5, repeat_sequence);
         add_command(8'd2, 16'h0002, 32'h00000001);
@@ -640,6 +710,53 @@ module tb_regbus;
             if (response[i] !== kept[i])
                 same = 1'b0;
         check(same, "repeat returned the kept response");
+
+        // LATE COPY (tb_reg_late_copy)
+        // Request n is duplicated in the network, n + 1 executes, and then
+        // the late copy of n arrives. It must be neither executed nor
+        // answered, and it is counted. A bad run sends the copy as n + 2.
+        read_register(16'h0007);
+        late_before = read_value;
+        first = next_write;
+        snapshot_request(first);
+        take_reply(4000);
+        snapshot_request(first + 1);
+        take_reply(4000);
+        snapshots_before = snapshots;
+        snapshot_request((bad == 10) ? first + 2 : first);
+        take_reply(2000);
+        #2000;
+        check(response_bytes == 0 && snapshots == snapshots_before, "late copy of n after n + 1 ignored");
+        expect_read(16'h0007, late_before + 1, 8'd0, "LATE_REQUESTS counts the late copy");
+        expect_read(16'h0006, first + 1, 8'd0, "KEPT_SEQUENCE after the late copy");
+        next_write = first + 2;
+
+        // READ-ONLY REQUESTS (tb_reg_read_only)
+        // A request with only reads executes whatever its number, here an
+        // arbitrary one and then the kept one, and leaves the kept number
+        // and response alone. A bad run adds a write, which turns the first
+        // into a late copy.
+        start_request(8'd1, 8'd0, (bad == 11) ? 16'd3 : 16'd2, 32'h5eed0000);
+        add_command(8'd1, 16'h0006, 32'h0);
+        add_command(8'd1, 16'h0012, 32'h0);
+        if (bad == 11)
+            add_command(8'd2, 16'h0003, 32'h000000a5);
+        send_request;
+        take_reply(4000);
+        check(response_bytes == 42 + 8 + 16 && response[43] == 8'h80 && command_data(0) == first + 1
+              && command_data(1) == 32'hc000020a, "read-only request with an arbitrary number executes");
+        start_request(8'd1, 8'd0, 16'd1, first + 1);
+        add_command(8'd1, 16'h0012, 32'h0);
+        send_request;
+        take_reply(4000);
+        check(response_bytes == 58 && command_data(0) == 32'hc000020a, "read-only request with the kept number executes");
+        snapshots_before = snapshots;
+        snapshot_request(first + 1);
+        take_reply(4000);
+        #2000;
+        check(response_bytes == 58 && snapshots == snapshots_before && command_status(0) == 8'd0,
+              "kept response unchanged by read-only requests");
+        expect_read(16'h0006, first + 1, 8'd0, "KEPT_SEQUENCE unchanged by read-only requests");
 
         // MALFORMED REQUESTS
         // None executes its write, none replaces the kept response. A bad
@@ -694,19 +811,11 @@ module tb_regbus;
         check(response[43] == 8'h81 && port_force == 8'ha5, "frame shorter than its commands is malformed");
 
         // The kept response survives malformed requests.
-        start_request(8'd1, 8'd0, 16'd5, repeat_sequence);
-        add_command(8'd2, 16'h0002, 32'h00000001);
-        add_command(8'd2, 16'h0003, 32'h000000a5);
-        add_command(8'd1, 16'h0003, 32'h0);
-        add_command(8'd2, 16'h0016, 32'h12345678);
-        add_command(8'd1, 16'h0016, 32'h0);
-        send_request;
-        take_reply(8000);
-        same = response_bytes == kept_bytes;
-        for (i = 0; i < response_bytes; i = i + 1)
-            if (response[i] !== kept[i])
-                same = 1'b0;
-        check(same && snapshots == snapshots_before + 1, "kept response unchanged by malformed requests");
+        snapshots_before = snapshots;
+        snapshot_request(first + 1);
+        take_reply(4000);
+        #2000;
+        check(response_bytes == 58 && snapshots == snapshots_before, "kept response unchanged by malformed requests");
 
         // SNAPSHOT DONE
         // The flag is set at the end of a copy and cleared by the next
@@ -767,6 +876,8 @@ module tb_regbus;
         expect_read(16'h0100, 32'd0, 8'd3, "eng register while eng is in reset");
         write_register(16'h0002, 32'h00000001);
         check(read_status == 8'd3, "eng command while eng is in reset");
+        write_register(16'h0002, 32'h00000040);
+        check(read_status == 8'd3, "trace command while eng is in reset");
         expect_read(16'h0012, 32'hc000020a, 8'd0, "sys register while eng is in reset");
         eng_reset <= 1'b0;
         #200;
@@ -781,33 +892,32 @@ module tb_regbus;
         check(!eng_reset_line && !eng_reset_command, "eng reset command released");
         expect_read(16'h0102, 32'h5a000002, 8'd0, "eng register after the commanded eng reset");
 
-        // SYS RESET
-        // The kept response is cleared, so the same sequence number executes
-        // again. Configuration keeps its value.
-        start_request(8'd1, 8'd0, 16'd5, repeat_sequence);
-        add_command(8'd2, 16'h0002, 32'h00000001);
-        add_command(8'd2, 16'h0003, 32'h000000a5);
-        add_command(8'd1, 16'h0003, 32'h0);
-        add_command(8'd2, 16'h0016, 32'h12345678);
-        add_command(8'd1, 16'h0016, 32'h0);
-        send_request;
-        take_reply(8000);
-        sys_reset <= bad != 6;
+        // SYS RESET BETWEEN A REQUEST AND ITS COPIES (tb_reg_sys_reset_copy)
+        // Request n executes and the sys domain is reset. A copy of n then
+        // gets the kept response and a late copy of n - 1 is ignored, and
+        // neither executes. Configuration keeps its value. A bad run pulses
+        // the power-on reset instead, which forgets the kept number.
+        first = next_write;
+        snapshot_request(first);
+        take_reply(4000);
+        next_write = first + 1;
+        if (bad == 6)
+            power_on_reset <= 1'b1;
+        else
+            sys_reset <= 1'b1;
         #100;
+        power_on_reset <= 1'b0;
         sys_reset <= 1'b0;
-        #100;
+        #200;
         snapshots_before = snapshots;
-        start_request(8'd1, 8'd0, 16'd5, repeat_sequence);
-        add_command(8'd2, 16'h0002, 32'h00000001);
-        add_command(8'd2, 16'h0003, 32'h000000a5);
-        add_command(8'd1, 16'h0003, 32'h0);
-        add_command(8'd2, 16'h0016, 32'h12345678);
-        add_command(8'd1, 16'h0016, 32'h0);
-        send_request;
-        take_reply(8000);
+        snapshot_request(first);
+        take_reply(4000);
         #2000;
-        check(snapshots == snapshots_before + 1 && command_data(2) == 32'h000000a5,
-              "after a sys reset the same number executes");
+        check(response_bytes == 58 && snapshots == snapshots_before, "copy after a sys reset gets the kept response");
+        snapshot_request(first - 1);
+        take_reply(2000);
+        #2000;
+        check(response_bytes == 0 && snapshots == snapshots_before, "late copy after a sys reset ignored");
         check(port_force == 8'ha5 && export_source_port == 16'h1234, "configuration kept across a sys reset");
 
         // The first request after the reset release is answered too.
@@ -821,11 +931,26 @@ module tb_regbus;
         take_reply(4000);
         check(response_bytes == 58 && command_data(0) == 32'h52545401, "request right after a sys reset");
 
-        // The sys reset command acts after its response has been sent.
+        // The sys reset command acts after its response has been sent. Its
+        // retransmission after the reset gets the kept response and must not
+        // reset the domain again. A bad run sends it with the next number.
         write_register(16'h0002, 32'h00000020);
         check(read_status == 8'd0, "sys reset command answered");
         repeat (4) @(posedge sys_clk);
         check(sys_reset_command, "sys reset command raised after the response");
+        wait (!sys_reset_command);
+        #200;
+        start_request(8'd1, 8'd0, 16'd1, (bad == 12) ? next_write : next_write - 1);
+        add_command(8'd2, 16'h0002, 32'h00000020);
+        send_request;
+        take_reply(4000);
+        same = 1'b0;
+        repeat (40) begin
+            @(posedge sys_clk);
+            if (sys_reset_command)
+                same = 1'b1;
+        end
+        check(response_bytes == 58 && !same, "retransmitted sys reset command does not reset again");
 
         if (failures == 0)
             $display("PASS tb_regbus (%0d checks)", checks);
