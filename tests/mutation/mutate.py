@@ -121,6 +121,13 @@ def draw(args):
     print("table has %d rows" % len(rows))
 
 
+def apply_none(out):
+    if out.exists():
+        shutil.rmtree(out)
+    shutil.copytree(ROOT, out, ignore=shutil.ignore_patterns(".git", "build", "__pycache__"), symlinks=False)
+    (out / "build").mkdir(exist_ok=True)
+
+
 def apply(row, out):
     if out.exists():
         shutil.rmtree(out)
@@ -151,6 +158,15 @@ def run(args):
         raise SystemExit("mutation table is empty")
     survivors = []
     checked = 0
+    if args.baseline:
+        # A check that fails on the unchanged tree tells nothing about a mutant.
+        out = Path(args.workdir) / "baseline"
+        apply_none(out)
+        for kind, command in (("rtl", args.rtl_check), ("constraint", args.constraint_check)):
+            result = subprocess.run(command, shell=True, cwd=out, timeout=args.timeout)
+            if result.returncode != 0:
+                raise SystemExit("baseline %s check fails on the unchanged tree" % kind)
+            print("baseline %s check passes" % kind, flush=True)
     for row in rows:
         if row["status"] not in ("live",):
             print("row %s %s" % (row["id"], row["status"]))
@@ -200,6 +216,7 @@ def main():
     run_parser.add_argument("--timeout", type=int, default=1800)
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--update", action="store_true")
+    run_parser.add_argument("--baseline", action="store_true")
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
