@@ -533,8 +533,10 @@ module tb_port_unit;
         end
     endtask
 
+    // The toggle is unknown until the power-on reset reaches it, and that
+    // first change is no loss.
     always @(posedge rx_clk) begin
-        if (loss_toggle !== last_toggle) begin
+        if ((loss_toggle === 1'b0 || loss_toggle === 1'b1) && loss_toggle !== last_toggle) begin
             last_toggle <= loss_toggle;
             loss_seen = loss_seen + 1;
             found = 1'b0;
