@@ -9,7 +9,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 TABLE = Path(__file__).with_name("table.tsv")
-COLUMNS = ["id", "kind", "file", "anchor", "occurrence", "operator", "before", "after", "status"]
+COLUMNS = ["id", "kind", "file", "anchor", "occurrence", "operator", "before", "after", "status", "note"]
 
 # FAULT OPERATORS
 RTL_OPERATORS = [
@@ -36,7 +36,9 @@ def read_table():
     rows = []
     for line in TABLE.read_text().splitlines()[1:]:
         if line.strip():
-            rows.append(dict(zip(COLUMNS, line.split("\t"))))
+            row = dict(zip(COLUMNS, line.split("\t")))
+            row.setdefault("note", "")
+            rows.append(row)
     return rows
 
 
@@ -113,7 +115,7 @@ def draw(args):
             "occurrence": str(occurrence), "operator": operator_name,
             "before": text.strip().replace("\t", " "),
             "after": mutate_line(text, operator_name, kind).strip().replace("\t", " "),
-            "status": "live",
+            "status": "live", "note": "",
         })
         next_id += 1
         added += 1
