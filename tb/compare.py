@@ -1,0 +1,525 @@
+#!/usr/bin/env python3
+
+import argparse
+import bisect
+import re
+import sys
+
+TIME_TOLERANCE = 2
+MASK36 = (1 << 36) - 1
+
+# Record fields as (name, word, high bit, low bit)
+RECORD_FIELDS = [
+    ("ip_lo", 0, 31, 0),
+    ("ip_hi", 1, 31, 0),
+    ("port_lo", 2, 31, 16),
+    ("port_hi", 2, 15, 0),
+    ("reason", 3, 31, 30),
+    ("incomplete", 3, 29, 29),
+    ("rst", 3, 28, 28),
+    ("engine", 3, 27, 27),
+    ("seen_a", 3, 26, 26),
+    ("seen_b", 3, 25, 25),
+    ("vlan_present", 3, 24, 24),
+    ("port_a", 3, 23, 21),
+    ("port_b", 3, 20, 18),
+    ("vlan", 3, 17, 6),
+    ("stall_a", 3, 5, 5),
+    ("stall_b", 3, 4, 4),
+    ("zero_3", 3, 3, 0),
+    ("first_epoch", 4, 31, 30),
+    ("export_epoch", 4, 29, 28),
+    ("first_time_high", 4, 27, 24),
+    ("export_time_high", 4, 23, 20),
+    ("zero_4", 4, 19, 14),
+    ("slot", 4, 13, 0),
+    ("first_time_low", 5, 31, 0),
+    ("export_time_low", 6, 31, 0),
+    ("rtt_min", 7, 31, 22),
+    ("rtt_count", 7, 21, 14),
+    ("zero_7", 7, 13, 0),
+]
+for side, base in (("a", 8), ("b", 12)):
+    RECORD_FIELDS += [
+        (f"{side}.bytes", base, 31, 0),
+        (f"{side}.retrans", base + 1, 31, 18),
+        (f"{side}.spurious", base + 1, 17, 8),
+        (f"{side}.stalls", base + 1, 7, 0),
+        (f"{side}.reorder", base + 2, 31, 20),
+        (f"{side}.mss", base + 2, 19, 4),
+        (f"{side}.wscale", base + 2, 3, 0),
+        (f"{side}.stall_time", base + 3, 31, 4),
+        (f"{side}.sack_ok", base + 3, 3, 3),
+        (f"{side}.ts_ok", base + 3, 2, 2),
+        (f"{side}.syn", base + 3, 1, 1),
+        (f"{side}.fin", base + 3, 0, 0),
+    ]
+
+FIELD_NAMES = {name for name, _, _, _ in RECORD_FIELDS}
+
+# Fields that are not compared for equality, with the reason
+SPECIAL_FIELDS = {
+    "slot",                # depends on service order within the crossing latency
+    "first_time_high", "first_time_low",    # within the time tolerance
+    "export_time_high", "export_time_low",  # not earlier than the decision
+    "export_epoch",
+}
+
+
+class FormatError(Exception):
+    pass
+
+
+class Result:
+    def __init__(self, path):
+        self.path = path
+        self.records = []
+        self.frames = []
+        self.counters = {}
+        self.histogram = {}
+        self.trace = []
+        self.inexact_counters = set()
+        self.inexact_fields = set()
+        self.inexact_frames = False
+        self.trace_time_free = set()
+        self.trace_count_free = set()
+
+    # Directives of the form "# inexact counter NAME", "# inexact record FIELD",
+    # "# inexact exportframe" and "# inexact trace time of types ... and count of types ..."
+    def directive(self, text, where):
+        words = text.split()
+        if words[:2] == ["inexact", "counter"] and len(words) == 3:
+            self.inexact_counters.add(words[2])
+        elif words[:2] == ["inexact", "record"] and len(words) == 3:
+            if words[2] not in FIELD_NAMES:
+                raise FormatError(f"{where}: unknown record field {words[2]}")
+            self.inexact_fields.add(words[2])
+        elif words == ["inexact", "exportframe"]:
+            self.inexact_frames = True
+        elif words[:2] == ["inexact", "trace"]:
+            time_types = re.search(r"time of types ([0-9 ]+)", text)
+            count_types = re.search(r"count of types ([0-9 ]+)", text)
+            if not time_types and not count_types:
+                raise FormatError(f"{where}: unreadable trace directive")
+            if time_types:
+                self.trace_time_free |= {int(value) for value in time_types.group(1).split()}
+            if count_types:
+                self.trace_count_free |= {int(value) for value in count_types.group(1).split()}
+        elif words[:1] == ["inexact"]:
+            raise FormatError(f"{where}: unknown directive {text}")
+
+
+def read_result(path):
+    result = Result(path)
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise FormatError(f"{path}: cannot read ({error.strerror})")
+    with handle:
+        for number, raw in enumerate(handle, 1):
+            line = raw.strip()
+            where = f"{path}:{number}"
+            if line.startswith("#"):
+                result.directive(line[1:].strip(), where)
+                continue
+            if not line:
+                continue
+            words = line.split()
+            try:
+                kind = words[0]
+                if kind == "record" and len(words) == 2:
+                    data = bytes.fromhex(words[1])
+                    if len(data) != 64:
+                        raise ValueError("record is not 64 bytes")
+                    result.records.append((data, where))
+                elif kind == "exportframe" and len(words) == 3:
+                    result.frames.append((int(words[1]), int(words[2]), where))
+                elif kind == "counter" and len(words) == 4:
+                    key = (words[1], words[2])
+                    if key in result.counters:
+                        raise ValueError(f"counter {words[1]} {words[2]} given twice")
+                    result.counters[key] = int(words[3])
+                elif kind == "rtt_hist" and len(words) == 3:
+                    result.histogram[int(words[1])] = int(words[2])
+                elif kind == "trace" and len(words) == 2:
+                    if len(words[1]) != 16:
+                        raise ValueError("trace record is not 64 bits")
+                    result.trace.append((int(words[1], 16), where))
+                else:
+                    raise ValueError("unknown or malformed line")
+            except (ValueError, IndexError) as error:
+                raise FormatError(f"{where}: {error}: {line[:80]}")
+    return result
+
+
+def fields(data):
+    words = [int.from_bytes(data[4 * i:4 * i + 4], "big") for i in range(16)]
+    values = {}
+    for name, word, high, low in RECORD_FIELDS:
+        values[name] = (words[word] >> low) & ((1 << (high - low + 1)) - 1)
+    values["first_time"] = (values["first_time_high"] << 32) | values["first_time_low"]
+    values["export_time"] = (values["export_time_high"] << 32) | values["export_time_low"]
+    return values
+
+
+# Signed ticks from b to a within one epoch, None across epochs
+def time_difference(epoch_a, time_a, epoch_b, time_b):
+    if epoch_a != epoch_b:
+        return None
+    difference = (time_a - time_b) & MASK36
+    if difference >= 1 << 35:
+        difference -= 1 << 36
+    return difference
+
+
+def describe(values):
+    return (f"{values['ip_lo']:08x}:{values['port_lo']} {values['ip_hi']:08x}:{values['port_hi']} "
+            f"first {values['first_epoch']}/{values['first_time']}")
+
+
+class Comparison:
+    def __init__(self, limit, offset):
+        self.mismatches = []
+        self.limit = limit
+        self.offset = offset
+        self.pairs = []
+
+    # Ticks from an expected time to a testbench time, less the time base offset
+    def lag(self, got_epoch, got_time, expected_epoch, expected_time):
+        return time_difference(got_epoch, (got_time - self.offset) & MASK36, expected_epoch, expected_time)
+
+    def mismatch(self, text):
+        self.mismatches.append(text)
+
+    def records(self, got, expected):
+        got_values = [(fields(data), where) for data, where in got.records]
+        expected_values = [(fields(data), where) for data, where in expected.records]
+        used = [False] * len(got_values)
+
+        for values, where in expected_values:
+            key = (values["ip_lo"], values["ip_hi"], values["port_lo"], values["port_hi"])
+            candidates = []
+            for index, (other, other_where) in enumerate(got_values):
+                if (other["ip_lo"], other["ip_hi"], other["port_lo"], other["port_hi"]) != key:
+                    continue
+                offset = self.lag(other["first_epoch"], other["first_time"],
+                                  values["first_epoch"], values["first_time"])
+                if offset is not None and abs(offset) <= TIME_TOLERANCE:
+                    candidates.append(index)
+            fresh = [index for index in candidates if not used[index]]
+            if not fresh:
+                if candidates:
+                    self.mismatch(f"record {describe(values)} ({where}) matched only records already used")
+                else:
+                    self.mismatch(f"record {describe(values)} ({where}) missing")
+                continue
+            index = fresh[0]
+            used[index] = True
+            self.pairs.append((got_values[index][0], values))
+            self.record_fields(got_values[index], (values, where), expected.inexact_fields)
+
+        for index, (values, where) in enumerate(got_values):
+            if not used[index]:
+                self.mismatch(f"record {describe(values)} ({where}) not expected")
+
+        seen = {}
+        for values, where in got_values:
+            key = (values["ip_lo"], values["ip_hi"], values["port_lo"], values["port_hi"],
+                   values["first_epoch"], values["first_time"])
+            if key in seen:
+                self.mismatch(f"record {describe(values)} exported twice ({seen[key]}, {where})")
+            seen[key] = where
+
+    def record_fields(self, got, expected, inexact):
+        got_values, got_where = got
+        values, where = expected
+        label = f"record {describe(values)} ({got_where} against {where})"
+        for name, _, _, _ in RECORD_FIELDS:
+            if name in SPECIAL_FIELDS or name in inexact:
+                continue
+            if got_values[name] != values[name]:
+                self.mismatch(f"{label}: {name} is {got_values[name]}, expected {values[name]}")
+
+        # The export time may lag the decision, never lead it
+        lag = self.lag(got_values["export_epoch"], got_values["export_time"],
+                       values["export_epoch"], values["export_time"])
+        if lag is None:
+            if ((got_values["export_epoch"] - values["export_epoch"]) & 3) not in (1, 2):
+                self.mismatch(f"{label}: export epoch {got_values['export_epoch']} is before "
+                              f"{values['export_epoch']}")
+        elif lag < -TIME_TOLERANCE:
+            self.mismatch(f"{label}: export time {got_values['export_time']} is {-lag} ticks before "
+                          f"the decision at {values['export_time']}")
+
+    def frames(self, got, expected):
+        # The sequence starts at 0 and restarts at 0 after a sys_clk reset
+        expected_next = 0
+        for sequence, _, where in got.frames:
+            if sequence not in (expected_next, 0):
+                self.mismatch(f"export frame sequence {sequence} ({where}), expected {expected_next} or 0")
+            expected_next = (sequence + 1) & 0xFFFFFFFF
+        total = sum(count for _, count, _ in got.frames)
+        if total != len(got.records):
+            self.mismatch(f"export frames announce {total} records, {len(got.records)} were captured")
+        got_counts = [count for _, count, _ in got.frames]
+        expected_counts = [count for _, count, _ in expected.frames]
+        if not expected.inexact_frames and got_counts != expected_counts:
+            self.mismatch(f"export frame record counts {got_counts[:12]} differ from {expected_counts[:12]}")
+
+    def counters(self, got, expected):
+        for key, value in sorted(expected.counters.items()):
+            if key not in got.counters:
+                self.mismatch(f"counter {key[0]} {key[1]} not read (expected {value})")
+            elif key[0] in expected.inexact_counters:
+                continue
+            elif got.counters[key] != value:
+                self.mismatch(f"counter {key[0]} {key[1]} is {got.counters[key]}, expected {value}")
+        for key, value in sorted(got.counters.items()):
+            if key not in expected.counters and value != 0 and key[0] not in expected.inexact_counters:
+                self.mismatch(f"counter {key[0]} {key[1]} is {value}, expected 0")
+
+    def histogram(self, got, expected):
+        if expected.histogram and not got.histogram:
+            self.mismatch(f"rtt histogram empty or not read, {len(expected.histogram)} bins expected")
+            return
+        for bin_number in sorted(set(got.histogram) | set(expected.histogram)):
+            have = got.histogram.get(bin_number, 0)
+            want = expected.histogram.get(bin_number, 0)
+            if have != want:
+                self.mismatch(f"rtt_hist bin {bin_number} is {have}, expected {want}")
+
+    # Each source writes its records in order, and the ring interleaves the
+    # sources cycle by cycle, so records are compared in order per source
+    def trace(self, got, expected):
+        if expected.trace and not got.trace:
+            self.mismatch(f"trace not read, {len(expected.trace)} records expected")
+            return
+        time_free = expected.trace_time_free
+        count_free = expected.trace_count_free
+
+        # Records whose count is free are compared by what they leave behind:
+        # the last link state of each port, the set of drop details
+        def streams(records):
+            by_source = {}
+            counted = {}
+            for value, where in records:
+                kind = value >> 60
+                detail = value & 0x3FFFFF
+                if kind in count_free:
+                    if kind == 2:
+                        counted.setdefault(kind, {})[detail >> 19] = detail
+                    else:
+                        counted.setdefault(kind, {})[detail] = detail
+                    continue
+                by_source.setdefault(trace_source(value), []).append((value, where))
+            return by_source, counted
+
+        got_streams, got_counted = streams(got.trace)
+        expected_streams, expected_counted = streams(expected.trace)
+        for source in sorted(set(got_streams) | set(expected_streams)):
+            have = got_streams.get(source, [])
+            want = expected_streams.get(source, [])
+            if len(have) != len(want):
+                self.mismatch(f"trace {source}: {len(have)} records, expected {len(want)}")
+            for (value, where), (other, other_where) in zip(have, want):
+                if not trace_match(value, other, time_free, self.offset):
+                    self.mismatch(f"trace {source}: {value:016x} ({where}) against {other:016x} ({other_where})")
+                    break
+        for kind in sorted(set(got_counted) | set(expected_counted)):
+            have = sorted(got_counted.get(kind, {}).values())
+            want = sorted(expected_counted.get(kind, {}).values())
+            if have != want:
+                self.mismatch(f"trace type {kind}: details {[hex(value) for value in have[:8]]} "
+                              f"differ from {[hex(value) for value in want[:8]]}")
+
+
+def trace_source(value):
+    kind = value >> 60
+    detail = value & 0x3FFFFF
+    if kind in (6, 7, 8, 9, 10, 11, 13):
+        return f"engine {(detail >> 21) & 1}"
+    if kind == 5:
+        return f"engine {(detail >> 18) & 1}"
+    return "ports and sys"
+
+
+def trace_match(value, other, time_free, offset):
+    kind = value >> 60
+    if kind != other >> 60 or (value & 0x3FFFFF) != (other & 0x3FFFFF):
+        return False
+    if kind in time_free:
+        return True
+    epoch = (value >> 58) & 3
+    time = (((value >> 22) & MASK36) - offset) & MASK36
+    lag = time_difference(epoch, time, (other >> 58) & 3, (other >> 22) & MASK36)
+    return lag is not None and abs(lag) <= TIME_TOLERANCE
+
+
+def read_sfd(path):
+    times = {port: [] for port in range(8)}
+    descriptors = []
+    try:
+        with open(path) as handle:
+            for number, raw in enumerate(handle, 1):
+                words = raw.split()
+                if len(words) == 3 and words[0] == "sfd":
+                    times[int(words[1])].append(int(words[2]))
+                elif len(words) == 5 and words[0] == "desc":
+                    descriptors.append((int(words[1]), int(words[2]), int(words[3]), int(words[4])))
+                else:
+                    raise FormatError(f"{path}:{number}: malformed line")
+    except OSError as error:
+        raise FormatError(f"{path}: cannot read ({error.strerror})")
+    except ValueError:
+        raise FormatError(f"{path}: malformed number")
+    return times, descriptors
+
+
+def nearest(times, target):
+    best = None
+    for time in times:
+        if best is None or abs(time - target) < abs(best - target):
+            best = time
+    return best
+
+
+# A descriptor is offered after its frame's FCS, so its SFD is the port's last
+# SFD edge before the descriptor appeared
+def sfd_edge(times, port, appeared_ps):
+    index = bisect.bisect_right(times[port], appeared_ps)
+    return times[port][index - 1] if index else None
+
+
+# Offset of each SFD timestamp from the SFD edge at the pins, per port. The
+# port units' descriptors give one per frame; without them the first-seen
+# times of the records are used.
+def port_offsets(comparison, sfd, limit_ps, ports_needed):
+    times, descriptors = sfd
+    offsets = {}
+    if descriptors:
+        # Each restart of the time base starts a new epoch with its own offset
+        source = "descriptors"
+        epochs = {}
+        for port, epoch, ticks, appeared in descriptors:
+            edge = sfd_edge(times, port, appeared)
+            if edge is not None:
+                epochs.setdefault(epoch, {}).setdefault(port, []).append(ticks * 8000 - edge)
+        for epoch in sorted(epochs)[:-1]:
+            check_spread(comparison, epochs[epoch], f"descriptors of epoch {epoch}", limit_ps)
+        offsets = epochs[max(epochs)] if epochs else {}
+        source = f"descriptors of epoch {max(epochs)}" if epochs else source
+    else:
+        source = "record first-seen times"
+        for got, expected in comparison.pairs:
+            nominal_ps = expected["first_time"] * 8000
+            best = None
+            for port in {got["port_a"], got["port_b"]}:
+                edge = nearest(times[port], nominal_ps)
+                if edge is not None and (best is None or abs(edge - nominal_ps) < abs(best[1] - nominal_ps)):
+                    best = (port, edge)
+            if best is not None:
+                offsets.setdefault(best[0], []).append(got["first_time"] * 8000 - best[1])
+    if len(offsets) < ports_needed:
+        comparison.mismatch(f"port offset measured on {len(offsets)} ports, {ports_needed} needed")
+    check_spread(comparison, offsets, source, limit_ps)
+
+
+def check_spread(comparison, offsets, source, limit_ps):
+    if not offsets:
+        return
+    for port in sorted(offsets):
+        values = offsets[port]
+        print(f"port {port} timestamp minus SFD edge {min(values) / 1000:.3f} .. {max(values) / 1000:.3f} ns "
+              f"over {len(values)} {source}")
+    every = [value for values in offsets.values() for value in values]
+    spread = max(every) - min(every)
+    print(f"timestamp offset spread across ports {spread / 1000:.3f} ns over {source} "
+          f"(limit {limit_ps / 1000:g} ns)")
+    if spread > limit_ps:
+        comparison.mismatch(f"timestamp offsets spread over {spread / 1000:.3f} ns, above {limit_ps / 1000:g} ns")
+
+
+# TIME BASE OFFSET
+# The reference model counts ticks from stimulus time zero, the design from
+# its own time base start. The constant between them is measured from the
+# descriptors' SFD timestamps against the SFD edges at the pins (an edge lies
+# 0..8 ns after the model's SFD time, 4 ns on average), or failing that from
+# the records' first-seen times matched by key alone.
+def estimate_offset(got, expected, sfd):
+    if sfd is not None and sfd[1]:
+        times, descriptors = sfd
+        lags = []
+        first_epoch = min(epoch for _, epoch, _, _ in descriptors)
+        for port, epoch, ticks, appeared in descriptors:
+            edge = sfd_edge(times, port, appeared)
+            if edge is not None and epoch == first_epoch:
+                lags.append(ticks * 8000 - edge)
+        lags.sort()
+        return round((lags[len(lags) // 2] + 4000) / 8000), "descriptor timestamps"
+    expected_first = {}
+    for data, _ in expected.records:
+        values = fields(data)
+        expected_first[(values["ip_lo"], values["ip_hi"], values["port_lo"], values["port_hi"])] = values
+    differences = []
+    for data, _ in got.records:
+        values = fields(data)
+        key = (values["ip_lo"], values["ip_hi"], values["port_lo"], values["port_hi"])
+        if key in expected_first:
+            difference = time_difference(values["first_epoch"], values["first_time"],
+                                         expected_first[key]["first_epoch"], expected_first[key]["first_time"])
+            if difference is not None:
+                differences.append(difference)
+    if not differences:
+        return 0, "nothing to measure"
+    differences.sort()
+    return differences[len(differences) // 2], "records matched by key"
+
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(description="compare a testbench result with the reference model")
+    parser.add_argument("result", help="testbench result (.out)")
+    parser.add_argument("expect", help="reference model expectation (.expect)")
+    parser.add_argument("--limit", type=int, default=40, help="mismatches to print")
+    parser.add_argument("--sfd", help="SFD times from the testbench, to measure the port offsets")
+    parser.add_argument("--sfd-ports", type=int, default=0, help="ports that must have an offset")
+    parser.add_argument("--time-offset", default="0", help="ticks the design's time base leads, or auto")
+    options = parser.parse_args(arguments)
+
+    try:
+        expected = read_result(options.expect)
+        got = read_result(options.result)
+        sfd = read_sfd(options.sfd) if options.sfd else None
+    except FormatError as error:
+        print(f"compare: {error}", file=sys.stderr)
+        return 2
+
+    if options.time_offset == "auto":
+        offset, source = estimate_offset(got, expected, sfd)
+        print(f"time base offset {offset} ticks, from {source}")
+    else:
+        offset = int(options.time_offset)
+    comparison = Comparison(options.limit, offset)
+    if expected.records and not got.records:
+        comparison.mismatch(f"no records in {got.path}, {len(expected.records)} expected")
+    # Offsets from descriptors come first, those from records need the matching
+    if sfd is not None and sfd[1]:
+        port_offsets(comparison, sfd, 16000, options.sfd_ports)
+    comparison.records(got, expected)
+    if sfd is not None and not sfd[1]:
+        port_offsets(comparison, sfd, 16000, options.sfd_ports)
+    comparison.frames(got, expected)
+    comparison.counters(got, expected)
+    comparison.histogram(got, expected)
+    comparison.trace(got, expected)
+
+    for text in comparison.mismatches[:options.limit]:
+        print(f"MISMATCH {text}")
+    if len(comparison.mismatches) > options.limit:
+        print(f"... {len(comparison.mismatches) - options.limit} more")
+    print(f"compare {got.path}: {len(got.records)} records against {len(expected.records)}, "
+          f"{len(comparison.mismatches)} mismatches")
+    return 1 if comparison.mismatches else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

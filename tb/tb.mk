@@ -1,0 +1,47 @@
+# TOP-LEVEL TESTBENCH
+
+TB_BUILD ?= build/tb
+TB_JOBS ?= 6
+
+TB_CASES ?= smoke min_frames_line_rate ping_pong zero_window_cover mid_stream slot_reuse \
+	dropped_retransmission full_engine long_stall ack_before_data relocation_full \
+	upload_reservation reordered_ack fcs_errors_runts link_loss_rejoin bad_frames \
+	domain_resets export_stall \
+	reset_sys reset_eng reset_mgmt_rx reset_rx0 reset_rx1 reset_rx2 reset_rx3 \
+	reset_rx4 reset_rx5 reset_rx6 reset_rx7 fifo_reset_one_side reset_eng_write_phase \
+	time_base_restart counts_across_flush port_offset_drift
+
+TB_COVERAGE_CASES ?= $(TB_CASES)
+
+.PHONY: tb tb-all tb-coverage tb-xcheck tb-cases
+
+tb:
+	@test -n "$(CASE)" || { echo "usage: make tb CASE=<name>" >&2; exit 2; }
+	@TB_BUILD=$(TB_BUILD) sh tb/run_case.sh $(CASE)
+
+# Cases run side by side, and the summary counts every one that did not pass
+tb-all:
+	@mkdir -p $(TB_BUILD)
+	@rm -f $(TB_BUILD)/all.results
+	@for name in $(TB_CASES); do echo $$name; done | \
+		xargs -P $(TB_JOBS) -I{} env TB_BUILD=$(TB_BUILD) sh -c 'if sh tb/run_case.sh {} > $(TB_BUILD)/{}.run 2>&1; \
+			then echo "PASS {}"; else echo "FAIL {}"; fi' | tee $(TB_BUILD)/all.results
+	@passed=$$(grep -c '^PASS' $(TB_BUILD)/all.results); \
+		failed=$$(grep -c '^FAIL' $(TB_BUILD)/all.results); \
+		echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+tb-coverage:
+	@mkdir -p $(TB_BUILD)
+	@rm -f $(TB_BUILD)/*.cov.dat
+	@for name in $(TB_COVERAGE_CASES); do echo $$name; done | \
+		xargs -P $(TB_JOBS) -I{} env TB_BUILD=$(TB_BUILD) sh -c 'sh tb/run_case.sh {} coverage > $(TB_BUILD)/{}.covrun 2>&1; true'
+	python3 tb/coverage.py $(patsubst %,$(TB_BUILD)/%.cov.dat,$(TB_COVERAGE_CASES))
+
+tb-xcheck:
+	@mkdir -p $(TB_BUILD)
+	iverilog -g2005 -o $(TB_BUILD)/xcheck.vvp tb/top/xcheck_tb.v tb/top/sim_primitives.v \
+		$(sort $(wildcard rtl/*/*.v))
+	vvp -n $(TB_BUILD)/xcheck.vvp
+
+tb-cases:
+	python3 tb/gen_cases.py tests/cases --expect

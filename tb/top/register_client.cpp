@@ -1,0 +1,380 @@
+#include "register_client.h"
+
+#include <cinttypes>
+#include <cstdio>
+
+#include "common.h"
+#include "rgmii_driver.h"
+
+static const char *SOURCE = "register_client";
+
+static const uint8_t DEVICE_MAC[6] = {0x02, 0x52, 0x54, 0x54, 0x00, 0x01};
+static const uint8_t HOST_MAC[6] = {0x02, 0x00, 0x00, 0x00, 0x00, 0xFE};
+static const uint32_t DEVICE_IP = 0xC000020A; // 192.0.2.10
+static const uint32_t HOST_IP = 0xC0000201;   // 192.0.2.1
+static const uint16_t REGISTER_PORT = 47001;
+static const uint16_t HOST_PORT = 50001;
+
+static const int64_t RESPONSE_TIMEOUT_PS = 200000000; // 200 us
+static const int MAX_TRIES = 3;
+static const int MAX_POLLS = 2000;
+static const size_t MAX_COMMANDS = 128;
+
+// REGISTERS
+static const uint16_t ID = 0x0000;
+static const uint32_t ID_VALUE = 0x52545401;
+static const uint16_t STATUS = 0x0001;
+static const uint16_t COMMAND = 0x0002;
+static const uint16_t KEPT_SEQUENCE = 0x0006;
+static const uint32_t COMMAND_SNAPSHOT = 1u << 0;
+static const uint32_t COMMAND_TRACE = 1u << 6;
+static const uint32_t STATUS_SNAPSHOT_DONE = 1u << 3;
+static const uint32_t STATUS_KEPT = 1u << 5;
+static const uint16_t RESULT_LOST = 0x0033;
+static const uint16_t RTT_COUNT = 0x0034;
+static const uint16_t RTT_SUM = 0x0036;
+static const uint16_t RTT_SQUARES = 0x0038;
+static const uint16_t PORT_COUNTERS = 0x0040;
+static const uint16_t RESULTS = 0x0100;
+static const uint16_t LOST = 0x0140;
+static const uint16_t RTT_BINS = 0x0180;
+static const int RTT_BIN_COUNT = 117;
+static const uint16_t TRACE_STATUS = 0x0300;
+static const uint16_t TRACE_HI = 0x0302;
+static const uint16_t TRACE_LO = 0x0303;
+
+static const char *PORT_COUNTER_NAMES[] = {"frames", "bad",     "fcs",     "runt", "oversize",
+                                           "rx_er",  "preamble", "nontcp", "drop", "flushed"};
+static const char *RESULT_NAMES[] = {"rtt", "retrans", "spurious", "reorder",
+                                     "stall_end", "lost", "untracked", "new_flow"};
+
+static void put16(std::vector<uint8_t> &out, uint32_t value) {
+    out.push_back(static_cast<uint8_t>(value >> 8));
+    out.push_back(static_cast<uint8_t>(value));
+}
+
+static void put32(std::vector<uint8_t> &out, uint32_t value) {
+    put16(out, value >> 16);
+    put16(out, value & 0xFFFF);
+}
+
+static uint32_t be16(const uint8_t *p) { return (p[0] << 8) | p[1]; }
+static uint32_t be32(const uint8_t *p) {
+    return (static_cast<uint32_t>(p[0]) << 24) | (p[1] << 16) | (p[2] << 8) | p[3];
+}
+
+static std::vector<uint8_t> request_frame(uint32_t sequence, const std::vector<RegisterClient::Command> &commands) {
+    std::vector<uint8_t> payload;
+    payload.push_back(1);
+    payload.push_back(0);
+    put16(payload, static_cast<uint32_t>(commands.size()));
+    put32(payload, sequence);
+    for (const auto &command : commands) {
+        payload.push_back(command.operation);
+        payload.push_back(0);
+        put16(payload, command.address);
+        put32(payload, command.data);
+    }
+
+    std::vector<uint8_t> frame(DEVICE_MAC, DEVICE_MAC + 6);
+    frame.insert(frame.end(), HOST_MAC, HOST_MAC + 6);
+    put16(frame, 0x0800);
+
+    size_t ip_start = frame.size();
+    frame.push_back(0x45);
+    frame.push_back(0x00);
+    put16(frame, static_cast<uint32_t>(20 + 8 + payload.size()));
+    put16(frame, sequence & 0xFFFF);
+    put16(frame, 0x4000);
+    frame.push_back(64);
+    frame.push_back(17);
+    put16(frame, 0);
+    put32(frame, HOST_IP);
+    put32(frame, DEVICE_IP);
+    uint32_t sum = 0;
+    for (size_t i = 0; i < 20; i += 2)
+        sum += be16(&frame[ip_start + i]);
+    while (sum >> 16)
+        sum = (sum & 0xFFFF) + (sum >> 16);
+    frame[ip_start + 10] = static_cast<uint8_t>(~sum >> 8);
+    frame[ip_start + 11] = static_cast<uint8_t>(~sum);
+
+    put16(frame, HOST_PORT);
+    put16(frame, REGISTER_PORT);
+    put16(frame, static_cast<uint32_t>(8 + payload.size()));
+    put16(frame, 0);
+    frame.insert(frame.end(), payload.begin(), payload.end());
+
+    while (frame.size() < 60)
+        frame.push_back(0);
+    uint32_t fcs = crc32_ethernet(frame.data(), frame.size());
+    for (int i = 0; i < 4; i++)
+        frame.push_back(static_cast<uint8_t>(fcs >> (8 * i)));
+    return frame;
+}
+
+void RegisterClient::start(int64_t time_ps) {
+    if (state == PROBE)
+        checker.fail(time_ps, SOURCE, "probe read still unanswered at the end");
+    state = KEPT;
+    waiting = false;
+    checker.note(time_ps, SOURCE, "statistics readout starts");
+}
+
+void RegisterClient::probe(int64_t time_ps, RgmiiDriver &phy) {
+    if (busy()) {
+        checker.fail(time_ps, SOURCE, "probe read requested while a request is outstanding");
+        return;
+    }
+    state = PROBE;
+    tries = 0;
+    next_batch();
+    send(time_ps, phy);
+}
+
+void RegisterClient::next_batch() {
+    batch.clear();
+    switch (state) {
+    case PROBE:
+        batch.push_back({1, ID, 0});
+        break;
+    case KEPT:
+        batch.push_back({1, STATUS, 0});
+        batch.push_back({1, KEPT_SEQUENCE, 0});
+        break;
+    case SNAPSHOT:
+        batch.push_back({2, COMMAND, COMMAND_SNAPSHOT});
+        break;
+    case POLL:
+        batch.push_back({1, STATUS, 0});
+        break;
+    case STATISTICS:
+        while (!pending_reads.empty() && batch.size() < MAX_COMMANDS) {
+            batch.push_back({1, pending_reads.front(), 0});
+            pending_reads.erase(pending_reads.begin());
+        }
+        break;
+    case TRACE_COUNT:
+        batch.push_back({1, TRACE_STATUS, 0});
+        break;
+    case TRACE:
+        // Each COMMAND bit 6 moves the oldest record into TRACE_HI and TRACE_LO
+        for (uint32_t i = 0; i < trace_left && batch.size() + 3 <= MAX_COMMANDS; i++) {
+            batch.push_back({2, COMMAND, COMMAND_TRACE});
+            batch.push_back({1, TRACE_HI, 0});
+            batch.push_back({1, TRACE_LO, 0});
+        }
+        break;
+    default:
+        break;
+    }
+}
+
+void RegisterClient::send(int64_t time_ps, RgmiiDriver &phy) {
+    bool writes = false;
+    for (const Command &command : batch)
+        writes |= command.operation == 2;
+    if (tries == 0)
+        sequence = writes ? next_write++ : next_read++;
+
+    StimFrame frame;
+    frame.port = -1;
+    frame.start_ps = time_ps;
+    frame.bytes = request_frame(sequence, batch);
+    phy.queue_frame(frame);
+    sent_ps = time_ps;
+    waiting = true;
+    answered = false;
+    requests++;
+}
+
+void RegisterClient::step(int64_t time_ps, RgmiiDriver &phy) {
+    if (!busy())
+        return;
+
+    if (waiting && !answered) {
+        if (time_ps - sent_ps < RESPONSE_TIMEOUT_PS)
+            return;
+        // A repeated sequence number is answered from the kept response
+        if (++tries < MAX_TRIES) {
+            resends++;
+            checker.note(time_ps, SOURCE, "no response, request " + std::to_string(sequence) + " sent again");
+            send(time_ps, phy);
+            return;
+        }
+        checker.fail(time_ps, SOURCE, "no response to request " + std::to_string(sequence) + " after " +
+                                          std::to_string(MAX_TRIES) + " tries");
+        state = FAILED;
+        return;
+    }
+
+    if (waiting && answered) {
+        waiting = false;
+        tries = 0;
+        switch (state) {
+        case PROBE:
+            if (answer[0].data != ID_VALUE)
+                checker.fail(time_ps, SOURCE, "ID register reads " + std::to_string(answer[0].data));
+            else
+                checker.note(time_ps, SOURCE, "probe read of ID answered");
+            state = IDLE;
+            return;
+        case KEPT:
+            if (answer[0].data & STATUS_KEPT)
+                next_write = answer[1].data + 1;
+            state = SNAPSHOT;
+            break;
+        case SNAPSHOT:
+            state = POLL;
+            break;
+        case POLL:
+            if (answer[0].data & STATUS_SNAPSHOT_DONE) {
+                for (uint16_t address = RESULT_LOST; address <= RTT_SQUARES + 2; address++)
+                    pending_reads.push_back(address);
+                for (int i = 0; i < 128; i++)
+                    pending_reads.push_back(static_cast<uint16_t>(PORT_COUNTERS + i));
+                for (int i = 0; i < 128; i++)
+                    pending_reads.push_back(static_cast<uint16_t>(RESULTS + i));
+                for (int i = 0; i < RTT_BIN_COUNT; i++)
+                    pending_reads.push_back(static_cast<uint16_t>(RTT_BINS + i));
+                state = STATISTICS;
+            } else if (++polls > MAX_POLLS) {
+                checker.fail(time_ps, SOURCE, "snapshot never reported done");
+                state = FAILED;
+                return;
+            }
+            break;
+        case STATISTICS:
+            for (const Command &command : answer)
+                values[command.address] = command.data;
+            if (pending_reads.empty())
+                state = TRACE_COUNT;
+            break;
+        case TRACE_COUNT:
+            trace_left = answer[0].data & 0x1FFF;
+            state = trace_left ? TRACE : DONE;
+            break;
+        case TRACE:
+            for (size_t i = 0; i + 2 < answer.size(); i += 3) {
+                uint64_t record = (static_cast<uint64_t>(answer[i + 1].data) << 32) | answer[i + 2].data;
+                trace.push_back(record);
+                trace_left--;
+            }
+            if (trace_left == 0)
+                state = DONE;
+            break;
+        default:
+            break;
+        }
+        if (state == DONE) {
+            checker.note(time_ps, SOURCE, "statistics readout done in " + std::to_string(requests) + " requests");
+            return;
+        }
+    }
+
+    next_batch();
+    send(time_ps, phy);
+}
+
+void RegisterClient::response(const std::vector<uint8_t> &frame, int64_t time_ps) {
+    const uint8_t *p = frame.data();
+    size_t length = frame.size() - 4;
+    auto bad = [&](const std::string &why) { checker.fail(time_ps, SOURCE, "register response " + why); };
+
+    for (int i = 0; i < 6; i++) {
+        if (p[i] != HOST_MAC[i])
+            return bad("is not addressed to the requesting MAC");
+        if (p[6 + i] != DEVICE_MAC[i])
+            return bad("source MAC is not the device MAC");
+    }
+    const uint8_t *ip = p + 14;
+    if (be32(ip + 12) != DEVICE_IP || be32(ip + 16) != HOST_IP)
+        return bad("IPv4 addresses are not device to host");
+    if (be16(ip + 4) != 0)
+        return bad("IPv4 identification is not 0");
+    const uint8_t *udp = ip + 20;
+    if (be16(udp + 2) != HOST_PORT)
+        return bad("is not sent to the requesting UDP port");
+    size_t udp_length = be16(udp + 4);
+    if (udp_length < 16 || 14 + 20 + udp_length > length)
+        return bad("UDP length " + std::to_string(udp_length) + " does not fit");
+
+    const uint8_t *payload = udp + 8;
+    size_t count = be16(payload + 2);
+    uint32_t number = be32(payload + 4);
+    if (payload[0] != 1)
+        return bad("version is not 1");
+    if (payload[1] != 0x80)
+        return bad("status " + std::to_string(payload[1]) + " is not 0x80 (executed)");
+    if (!waiting || answered) {
+        checker.note(time_ps, SOURCE, "response " + std::to_string(number) + " arrived unasked");
+        return;
+    }
+    if (number != sequence)
+        return bad("sequence " + std::to_string(number) + ", expected " + std::to_string(sequence));
+    if (count != batch.size() || udp_length != 16 + 8 * count)
+        return bad("carries " + std::to_string(count) + " commands, " + std::to_string(batch.size()) + " were sent");
+
+    answer.clear();
+    for (size_t i = 0; i < count; i++) {
+        const uint8_t *command = payload + 8 + 8 * i;
+        Command echoed{command[0], static_cast<uint16_t>(be16(command + 2)), be32(command + 4)};
+        if (echoed.operation != batch[i].operation || echoed.address != batch[i].address)
+            return bad("command " + std::to_string(i) + " is not echoed");
+        if (command[1] != 0) {
+            char text[96];
+            snprintf(text, sizeof text, "command at 0x%04x has status %d", echoed.address, command[1]);
+            return bad(text);
+        }
+        answer.push_back(echoed);
+    }
+    answered = true;
+}
+
+uint64_t RegisterClient::value(uint16_t address) const {
+    auto found = values.find(address);
+    return found == values.end() ? 0 : found->second;
+}
+
+static std::string decimal(unsigned __int128 value) {
+    std::string text;
+    do {
+        text.insert(text.begin(), static_cast<char>('0' + static_cast<int>(value % 10)));
+        value /= 10;
+    } while (value);
+    return text;
+}
+
+std::vector<std::string> RegisterClient::result_lines() const {
+    std::vector<std::string> lines;
+    for (int port = 0; port < 8; port++) {
+        for (int i = 0; i < 10; i++)
+            lines.push_back(std::string("counter ") + PORT_COUNTER_NAMES[i] + " " + std::to_string(port) + " " +
+                            std::to_string(value(static_cast<uint16_t>(PORT_COUNTERS + 16 * port + i))));
+        for (int kind = 0; kind < 8; kind++)
+            lines.push_back(std::string("counter ") + RESULT_NAMES[kind] + " " + std::to_string(port) + " " +
+                            std::to_string(value(static_cast<uint16_t>(RESULTS + 8 * port + kind))));
+        for (int code = 0; code < 8; code++)
+            lines.push_back("counter lost_code" + std::to_string(code) + " " + std::to_string(port) + " " +
+                            std::to_string(value(static_cast<uint16_t>(LOST + 8 * port + code))));
+    }
+    for (int bin = 0; bin < RTT_BIN_COUNT; bin++) {
+        uint64_t count = value(static_cast<uint16_t>(RTT_BINS + bin));
+        if (count)
+            lines.push_back("rtt_hist " + std::to_string(bin) + " " + std::to_string(count));
+    }
+    uint64_t rtt_count = value(RTT_COUNT) | (value(RTT_COUNT + 1) << 32);
+    uint64_t rtt_sum = value(RTT_SUM) | (value(RTT_SUM + 1) << 32);
+    unsigned __int128 squares = value(RTT_SQUARES) | (value(RTT_SQUARES + 1) << 32);
+    squares |= static_cast<unsigned __int128>(value(RTT_SQUARES + 2)) << 64;
+    lines.push_back("counter rtt_count all " + std::to_string(rtt_count));
+    lines.push_back("counter rtt_sum all " + std::to_string(rtt_sum));
+    lines.push_back("counter rtt_squares all " + decimal(squares));
+    lines.push_back("counter result_lost all " + std::to_string(value(RESULT_LOST)));
+    for (uint64_t record : trace) {
+        char text[32];
+        snprintf(text, sizeof text, "trace %016" PRIx64, record);
+        lines.push_back(text);
+    }
+    return lines;
+}

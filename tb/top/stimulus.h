@@ -1,0 +1,50 @@
+#pragma once
+
+#include <cstdint>
+#include <map>
+#include <string>
+#include <vector>
+
+struct StimFrame {
+    int port = 0;
+    int64_t start_ps = 0;
+    std::vector<uint8_t> bytes;
+    int err_at = -1;
+    bool fix_fcs = true;
+    int line = 0;
+};
+
+struct StimEvent {
+    enum Kind { LINK_UP, LINK_DOWN, CLOCK_STOP, CLOCK_START, RESET, EXPORT_STALL };
+    Kind kind;
+    int64_t time_ps = 0;
+    int port = 0;
+    std::string domain;
+    int64_t duration_ps = 0;
+    int line = 0;
+};
+
+struct ClockSetting {
+    double ppm = 0.0;
+    double drift_ppm_per_ms = 0.0;
+};
+
+struct Stimulus {
+    std::vector<StimFrame> frames;
+    std::vector<StimEvent> events;
+    ClockSetting port_clock[8];
+    ClockSetting mgmt_clock;
+    std::map<int, uint64_t> sram_seed;
+    std::map<std::string, int64_t> params;
+    int64_t end_ps = -1;
+
+    // Testbench directives carried in comments, which the reference model ignores
+    int64_t pll_unlock_ps = -1;
+    int64_t pll_unlock_length_ps = 0;
+    bool align_eng_reset = false;
+};
+
+// Throws std::runtime_error naming the line on any malformed item
+Stimulus read_stimulus(const std::string &path);
+
+int64_t ns_to_ps(double ns);
