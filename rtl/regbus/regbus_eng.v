@@ -101,6 +101,12 @@ module regbus_eng (
     reg [2:0] state;
     reg [9:0] wait_count;
 
+    // A sys reset drops the request while a unit may still be answering.
+    // That answer is taken and then dropped without an acknowledgment, so
+    // the next request cannot receive it.
+    reg  withdrawn;
+    wire answer_wanted = request_sync && !withdrawn;
+
     wire answer_valid = stats_read_valid || trace_read_valid || other_read_valid;
     wire [31:0] answer_data = stats_read_valid ? stats_read_data
                             : trace_read_valid ? trace_read_data : other_read_data;
@@ -111,6 +117,7 @@ module regbus_eng (
             request_sync <= 1'b0;
             state <= IDLE;
             wait_count <= 10'd0;
+            withdrawn <= 1'b0;
             bridge_acknowledge <= 1'b0;
             bridge_read_data <= 32'd0;
             bridge_no_answer <= 1'b0;
@@ -139,6 +146,11 @@ module regbus_eng (
 
             if (snapshot_done)
                 snapshot_flag <= 1'b1;
+
+            if (state == IDLE)
+                withdrawn <= 1'b0;
+            else if (!request_sync)
+                withdrawn <= 1'b1;
 
             case (state)
                 IDLE: begin
@@ -189,12 +201,12 @@ module regbus_eng (
                     wait_count <= wait_count + 10'd1;
                     if (answer_valid) begin
                         bridge_read_data <= answer_data;
-                        bridge_acknowledge <= 1'b1;
-                        state <= HOLD;
+                        bridge_acknowledge <= answer_wanted;
+                        state <= answer_wanted ? HOLD : IDLE;
                     end else if (wait_count == TIMEOUT) begin
                         bridge_no_answer <= 1'b1;
-                        bridge_acknowledge <= 1'b1;
-                        state <= HOLD;
+                        bridge_acknowledge <= answer_wanted;
+                        state <= answer_wanted ? HOLD : IDLE;
                     end
                 end
 
@@ -209,8 +221,8 @@ module regbus_eng (
                         state <= TAKE_LOW;
                     end else if (wait_count == TIMEOUT) begin
                         bridge_no_answer <= 1'b1;
-                        bridge_acknowledge <= 1'b1;
-                        state <= HOLD;
+                        bridge_acknowledge <= answer_wanted;
+                        state <= answer_wanted ? HOLD : IDLE;
                     end
                 end
 
@@ -218,12 +230,12 @@ module regbus_eng (
                     wait_count <= wait_count + 10'd1;
                     if (trace_read_valid) begin
                         taken_low <= trace_read_data;
-                        bridge_acknowledge <= 1'b1;
-                        state <= HOLD;
+                        bridge_acknowledge <= answer_wanted;
+                        state <= answer_wanted ? HOLD : IDLE;
                     end else if (wait_count == TIMEOUT) begin
                         bridge_no_answer <= 1'b1;
-                        bridge_acknowledge <= 1'b1;
-                        state <= HOLD;
+                        bridge_acknowledge <= answer_wanted;
+                        state <= answer_wanted ? HOLD : IDLE;
                     end
                 end
 

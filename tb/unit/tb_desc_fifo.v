@@ -125,11 +125,42 @@ module tb_desc_fifo;
     integer    i;
     integer    spacing;
 
+    // Two power-on releases come first, with the reader held in reset. Both
+    // writer resets fall together, as from the port's reset synchronizers,
+    // and the offer comes in the first cycle after the release, then in the
+    // second, when the reader reset flops have taken their first clock.
+    integer    release_delay;
+    reg        writer_started = 1'b0;
+
     initial begin
+        for (release_delay = 0; release_delay < 2; release_delay = release_delay + 1) begin
+            repeat (3) @(posedge wr_clk);
+            #1 wr_power_on_reset = 1'b0;
+            wr_reset = 1'b0;
+            repeat (release_delay) @(posedge wr_clk);
+            #1;
+
+            wr_valid = 1'b1;
+            wr_select = 1'b1;
+            wr_data = descriptor_of(next_sequence);
+            offered = offered + 1;
+            if (!wr_full)
+                fail("offer accepted after power-on with the reader in reset");
+            refused = refused + 1;
+            next_sequence = next_sequence + 1;
+            @(posedge wr_clk);
+            #1 wr_valid = 1'b0;
+            repeat (11) @(posedge wr_clk);
+            #1 wr_data = {360{1'bx}};
+            wr_power_on_reset = 1'b1;
+            wr_reset = 1'b1;
+        end
+
         repeat (3) @(posedge wr_clk);
         #1 wr_power_on_reset = 1'b0;
         repeat (2) @(posedge wr_clk);
         #1 wr_reset = 1'b0;
+        writer_started = 1'b1;
 
         for (i = 0; i < offers; i = i + 1) begin
             spacing = 12 + ($random(seed) & 31);
@@ -229,6 +260,7 @@ module tb_desc_fifo;
     endtask
 
     initial begin
+        wait (writer_started);
         repeat (3) @(posedge rd_clk);
         #1 rd_power_on_reset = 1'b0;
         repeat (2) @(posedge rd_clk);
@@ -311,12 +343,22 @@ module tb_desc_fifo;
     end
 
     // READER RESET SEEN AS FULL
+    // A reader reset that starts in mid-traffic is seen after the
+    // synchronizer. One held since the writer's power-on reset is seen from
+    // the first write cycle on.
     integer reset_age = 0;
+    reg     reset_since_power_on = 1'b1;
 
     always @(posedge wr_clk) begin
         reset_age <= rd_reset ? reset_age + 1 : 0;
+        if (!rd_reset)
+            reset_since_power_on <= 1'b0;
+        else if (wr_power_on_reset)
+            reset_since_power_on <= 1'b1;
         if (reset_age > 4 && !wr_full && !wr_power_on_reset)
             fail("not full while the reader is in reset");
+        if (reset_since_power_on && !wr_full && !wr_power_on_reset)
+            fail("not full after power-on with the reader in reset");
     end
 
     // FAULTS

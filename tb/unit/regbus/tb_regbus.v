@@ -135,6 +135,30 @@ module tb_regbus;
         .mdio_in(mdio_line)
     );
 
+    // REGISTER FILE ACCESSES
+    // Every access_done answers exactly one access_start of the protocol
+    // sequence. The two share one reset, and a done left over from before a
+    // reset, or raised by the reset, would complete an access that has not
+    // started.
+    reg access_open = 1'b0;
+    integer access_errors = 0;
+
+    always @(posedge sys_clk) begin
+        if (dut.protocol_reset) begin
+            access_open <= 1'b0;
+        end else begin
+            if (dut.access_start)
+                access_open <= 1'b1;
+            if (dut.access_done) begin
+                if (!access_open) begin
+                    access_errors = access_errors + 1;
+                    $display("FAIL %0t: access_done with no access started", $time);
+                end
+                access_open <= 1'b0;
+            end
+        end
+    end
+
     // MDIO PHY
     // Samples the line at every MDC rise. In a read frame it drives the
     // turnaround zero and the data, each 100 ns after the MDC rise before
@@ -931,6 +955,26 @@ module tb_regbus;
         take_reply(4000);
         check(response_bytes == 58 && command_data(0) == 32'h52545401, "request right after a sys reset");
 
+        // SYS RESET DURING A BRIDGE READ
+        // The reset cuts a read that the eng side is still waiting on, here
+        // at the unit that never answers. The next eng read must get its own
+        // answer, not the timeout of the one that was cut.
+        sequence_counter = sequence_counter + 1;
+        start_request(8'd1, 8'd0, 16'd1, sequence_counter);
+        add_command(8'd1, 16'h0031, 32'h0);
+        send_request;
+        wait (bridge_request);
+        #400;
+        sys_reset <= 1'b1;
+        #100;
+        @(posedge sys_clk);
+        sys_reset <= 1'b0;
+        take_reply(200);
+        check(response_bytes == 0, "read cut by a sys reset is not answered");
+        expect_read(16'h0103, 32'h5a000003, 8'd0, "eng register read after a sys reset cut a bridge read");
+        #12000;
+        expect_read(16'h0104, 32'h5a000004, 8'd0, "eng register read once the cut read has timed out");
+
         // The sys reset command acts after its response has been sent. Its
         // retransmission after the reset gets the kept response and must not
         // reset the domain again. A bad run sends it with the next number.
@@ -951,6 +995,8 @@ module tb_regbus;
                 same = 1'b1;
         end
         check(response_bytes == 58 && !same, "retransmitted sys reset command does not reset again");
+
+        check(access_errors == 0, "register file accesses");
 
         if (failures == 0)
             $display("PASS tb_regbus (%0d checks)", checks);
