@@ -1,0 +1,111 @@
+PYTHON ?= /usr/bin/python3
+BUILD := build
+RTL := $(sort $(wildcard rtl/*/*.v))
+PRIMITIVES := tb/top/sim_primitives.v
+
+SEED ?= 1
+OTHER_SEEDS ?= 2 3 4
+PLACER ?= static
+
+.PHONY: ci lint model test model-test unit tb-short mutants synth pins-check pnr pack full ooc clean
+
+ci: lint model-test tb-short pack
+
+# LINT
+# The top and then every module alone, so a module that is not yet
+# instantiated is linted too.
+lint:
+	@mkdir -p $(BUILD)/lint
+	@test -f $(PRIMITIVES) || { echo "lint: $(PRIMITIVES) missing" >&2; exit 1; }
+	verilator --lint-only -Wall --timescale 1ps/1ps flow/lint.vlt -v $(PRIMITIVES) --top-module rtt_top $(RTL)
+	@failed=0; for file in $(RTL); do \
+		module=$$(basename $$file .v); \
+		verilator --lint-only -Wall --timescale 1ps/1ps flow/lint.vlt -v $(PRIMITIVES) \
+			--top-module $$module $(RTL) > $(BUILD)/lint/$$module.log 2>&1 \
+			|| { echo "lint: $$module"; grep '%' $(BUILD)/lint/$$module.log | head -5; failed=1; }; \
+	done; test $$failed -eq 0
+	$(PYTHON) flow/pins.py --write $(BUILD)/lint/rtt_top.lpf
+	cmp $(BUILD)/lint/rtt_top.lpf constraints/rtt_top.lpf
+
+# MODELS AND TESTS
+model:
+	$(MAKE) -C formal
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/tests
+
+unit:
+	flow/unit_tests.sh
+
+TB_SHORT ?= smoke
+
+tb-short:
+	$(MAKE) tb-all TB_CASES="$(TB_SHORT)"
+
+test: model-test unit tb-short
+
+-include tb/tb.mk
+
+# PLANTED FAULTS
+# Each live row of tests/mutation/table.tsv is applied to a copy of the
+# tree, and the check of its kind must fail on it.
+mutants:
+	$(PYTHON) tests/mutation/mutate.py run --workdir $(BUILD)/mutants \
+		--rtl-check "$(MAKE) tb-short" --constraint-check "$(MAKE) lint"
+
+# SYNTHESIS
+$(BUILD)/synth/rtt_top.json: $(RTL) flow/synth.tcl
+	@mkdir -p $(BUILD)/synth
+	RTL_SOURCES="$(RTL)" SYNTH_JSON=$@ yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+
+synth: $(BUILD)/synth/rtt_top.json
+	$(PYTHON) flow/report.py --yosys $(BUILD)/synth/yosys.log
+
+pins-check: $(BUILD)/synth/rtt_top.json
+	$(PYTHON) flow/pins.py --check constraints/rtt_top.lpf --netlist $<
+
+# PLACE AND ROUTE
+$(BUILD)/pnr/seed%/rtt_top.config: $(BUILD)/synth/rtt_top.json constraints/rtt_top.lpf
+	flow/pnr.sh $< $* $(PLACER) $(BUILD)/pnr/seed$*
+
+pnr: pins-check $(BUILD)/pnr/seed$(SEED)/rtt_top.config
+	$(PYTHON) flow/report.py --nextpnr $(BUILD)/pnr/seed$(SEED)/nextpnr.log
+
+$(BUILD)/rtt_top.bit: $(BUILD)/pnr/seed$(SEED)/rtt_top.config
+	ecppack --compress $< $@
+
+pack: pnr $(BUILD)/rtt_top.bit
+
+# FULL RUN
+# Four seeds side by side, each reported. Timing must close on the committed
+# seed and on at least one other.
+full: pins-check
+	@mkdir -p $(BUILD)/full
+	@rm -f $(BUILD)/full/*.md
+	printf '%s\n' $(SEED) $(OTHER_SEEDS) | xargs -P 4 -I{} $(MAKE) --no-print-directory $(BUILD)/pnr/seed{}/rtt_top.config
+	$(PYTHON) flow/report.py --yosys $(BUILD)/synth/yosys.log > $(BUILD)/full/synthesis.md
+	@for seed in $(SEED) $(OTHER_SEEDS); do \
+		echo "seed $$seed" >> $(BUILD)/full/seeds.md; \
+		$(PYTHON) flow/report.py --nextpnr $(BUILD)/pnr/seed$$seed/nextpnr.log \
+			--json $(BUILD)/full/seed$$seed.json >> $(BUILD)/full/seeds.md || exit 1; \
+	done; cat $(BUILD)/full/seeds.md
+	$(PYTHON) flow/crossings.py $(BUILD)/pnr/seed$(SEED)/report.json > $(BUILD)/full/crossings.md; \
+		status=$$?; cat $(BUILD)/full/crossings.md; exit $$status
+	$(PYTHON) flow/picture.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/full/placement.png
+	ecppack --compress $(BUILD)/pnr/seed$(SEED)/rtt_top.config $(BUILD)/rtt_top.bit
+	@test ! -f $(BUILD)/pnr/seed$(SEED)/timing_missed || { echo "full: committed seed $(SEED) misses timing" >&2; exit 1; }
+	@closed=0; for seed in $(OTHER_SEEDS); do \
+		test -f $(BUILD)/pnr/seed$$seed/timing_missed || closed=1; \
+	done; test $$closed -eq 1 || { echo "full: no other seed closes timing" >&2; exit 1; }
+
+# OUT OF CONTEXT
+# Each line of flow/ooc.txt is one unit, timed a third above its clock
+ooc:
+	@mkdir -p $(BUILD)/ooc
+	@rm -f $(BUILD)/ooc/*.txt
+	@grep -v '^#' flow/ooc.txt | grep . | xargs -P 8 -L 1 sh -c 'flow/ooc.sh "$$0" "$$@" > $(BUILD)/ooc/$$0.txt 2>&1; echo "$$0 exit $$?"'
+	@for file in $(BUILD)/ooc/*.txt; do echo "== $$file"; grep -E '^\| [a-z]' $$file | grep -v '|---' || true; done
+	@! grep -l -E 'FAIL|ooc:|report:' $(BUILD)/ooc/*.txt
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,143 @@
+// Clock crossings between one receive port and the sys and eng domains.
+`default_nettype none
+
+module port_crossing #(
+    parameter COUNTS = 4
+) (
+    // SYS SIDE
+    input  wire                 sys_clk,
+    // Released on sys_clk, where reset_ctrl also samples it to find the release
+    /* verilator lint_off SYNCASYNCNET */
+    input  wire                 time_hold,       // PLL out of lock
+    /* verilator lint_on SYNCASYNCNET */
+    input  wire [38:0]          time_gray,       // {valid, epoch, gray(count)}
+    input  wire                 enable,          // from the port monitor
+
+    // RX SIDE
+    input  wire                 rx_clk,
+    input  wire                 rx_power_on_reset,
+    output wire [37:0]          rx_time,
+    output wire                 rx_time_valid,
+    input  wire [COUNTS*32-1:0] counts,
+    input  wire [37:0]          loss_time,       // held until acknowledged
+    input  wire                 loss_toggle,
+
+    // ENG SIDE
+    input  wire                 eng_clk,
+    input  wire                 eng_power_on_reset,
+    /* verilator lint_off SYNCASYNCNET */
+    input  wire                 eng_reset,       // released on eng_clk
+    /* verilator lint_on SYNCASYNCNET */
+    input  wire [37:0]          eng_time,
+    output reg                  loss_ack,
+    output reg                  port_enabled,
+    output reg  [37:0]          port_loss_time,
+    output wire [COUNTS*32-1:0] port_counts      // Gray code
+);
+
+    // TIME BASE
+    // A copy per port keeps the last sys_clk route short and alike for all
+    // eight ports. The attribute on the process stops synthesis from merging
+    // the eight copies into one. The valid bit drops at once when the PLL
+    // loses lock, since sys_clk may stop with it.
+    reg [37:0] time_copy;
+    reg        time_copy_valid;
+
+    (* keep *)
+    always @(posedge sys_clk)
+        time_copy <= time_gray[37:0];
+
+    (* keep *)
+    always @(posedge sys_clk or posedge time_hold) begin
+        if (time_hold)
+            time_copy_valid <= 1'b0;
+        else
+            time_copy_valid <= time_gray[38];
+    end
+
+    time_rx receive (
+        .clk(rx_clk),
+        .time_gray({time_copy_valid, time_copy}),
+        .time_now(rx_time),
+        .time_valid(rx_time_valid));
+
+    // COUNTERS
+    // Each counter steps by at most one per rx_clk cycle, so its Gray code
+    // changes one bit at a time and crosses with two flops. The counters
+    // stay in Gray code on the eng side, and only the snapshot read turns
+    // one of them back into binary.
+    reg [COUNTS*32-1:0] count_gray;
+    integer n;
+
+    always @(posedge rx_clk or posedge rx_power_on_reset) begin
+        if (rx_power_on_reset)
+            count_gray <= {COUNTS*32{1'b0}};
+        else
+            for (n = 0; n < COUNTS; n = n + 1)
+                count_gray[32*n +: 32] <= counts[32*n +: 32] ^ (counts[32*n +: 32] >> 1);
+    end
+
+    (* keep *) reg [COUNTS*32-1:0] count_meta;
+    reg [COUNTS*32-1:0] count_stable;
+
+    always @(posedge eng_clk or posedge eng_power_on_reset) begin
+        if (eng_power_on_reset) begin
+            count_meta <= {COUNTS*32{1'b0}};
+            count_stable <= {COUNTS*32{1'b0}};
+        end else begin
+            count_meta <= count_gray;
+            count_stable <= count_meta;
+        end
+    end
+
+    assign port_counts = count_stable;
+
+    // LOSS TIME HANDSHAKE
+    // The port holds loss_time steady from its toggle until the
+    // acknowledgment, so it is captured straight into loss_captured.
+    (* keep *) reg loss_toggle_meta;
+    reg loss_toggle_sync;
+    reg loss_new;
+    reg [37:0] loss_captured;
+
+    // ENABLE
+    // A disable also records a loss at the current time, so every probe
+    // that spans the outage is cancelled.
+    (* keep *) reg enable_meta;
+    reg enable_sync;
+
+    always @(posedge eng_clk or posedge eng_reset) begin
+        if (eng_reset) begin
+            loss_toggle_meta <= 1'b0;
+            loss_toggle_sync <= 1'b0;
+            loss_ack <= 1'b0;
+            loss_new <= 1'b0;
+            loss_captured <= 38'd0;
+            port_loss_time <= 38'd0;
+            enable_meta <= 1'b0;
+            enable_sync <= 1'b0;
+            port_enabled <= 1'b0;
+        end else begin
+            loss_toggle_meta <= loss_toggle;
+            loss_toggle_sync <= loss_toggle_meta;
+            loss_ack <= loss_toggle_sync;
+            loss_new <= loss_toggle_sync != loss_ack;
+            if (loss_toggle_sync != loss_ack)
+                loss_captured <= loss_time;
+
+            enable_meta <= enable;
+            enable_sync <= enable_meta;
+            port_enabled <= enable_sync;
+
+            // A loss reported while the port is disabled is older than the
+            // disable, which already stands as the latest loss.
+            if (port_enabled && !enable_sync)
+                port_loss_time <= eng_time;
+            else if (loss_new && port_enabled)
+                port_loss_time <= loss_captured;
+        end
+    end
+
+endmodule
+
+`default_nettype wire

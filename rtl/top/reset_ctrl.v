@@ -1,0 +1,115 @@
+// Domain resets for the sys, eng and mgmt_rx clocks, and the time base restart.
+`default_nettype none
+
+module reset_ctrl #(
+    parameter ENG_REQUEST_CYCLES = 32
+) (
+    input  wire reset_n,                 // board power-on reset
+    input  wire locked,
+
+    input  wire sys_clk,
+    input  wire eng_clk,
+    input  wire mgmt_rx_clk,
+
+    input  wire sys_command,             // asynchronous levels
+    input  wire eng_command,
+    input  wire mgmt_rx_command,
+
+    output wire power_on_reset,          // asynchronous
+    output wire sys_power_on_reset,
+    output wire sys_reset,
+    output wire time_hold,               // out of lock, released on sys_clk
+    output wire time_restart,            // one sys_clk cycle after each relock
+    output wire eng_power_on_reset,
+    output wire eng_reset_request,
+    output wire eng_reset,
+    output wire mgmt_rx_power_on_reset,
+    output wire mgmt_rx_reset
+);
+
+    assign power_on_reset = ~reset_n;
+
+    // SYS DOMAIN
+    reset_sync sys_power_on_release (
+        .clk(sys_clk), .async_reset(power_on_reset), .reset(sys_power_on_reset));
+
+    reset_sync sys_release (
+        .clk(sys_clk), .async_reset(power_on_reset | ~locked | sys_command), .reset(sys_reset));
+
+    // TIME BASE RESTART
+    // The first lock after power-on is no restart. Each later lock restarts
+    // the count and moves the epoch on.
+    //
+    // lock_held is released on sys_clk, and is sampled on sys_clk only to
+    // find that release.
+    /* verilator lint_off SYNCASYNCNET */
+    wire lock_held;
+    /* verilator lint_on SYNCASYNCNET */
+    reg  lock_seen;
+    reg  lock_last;
+
+    reset_sync lock_release (
+        .clk(sys_clk), .async_reset(power_on_reset | ~locked), .reset(lock_held));
+
+    always @(posedge sys_clk or posedge sys_power_on_reset) begin
+        if (sys_power_on_reset) begin
+            lock_seen <= 1'b0;
+            lock_last <= 1'b0;
+        end else begin
+            lock_last <= !lock_held;
+            if (!lock_held)
+                lock_seen <= 1'b1;
+        end
+    end
+
+    assign time_hold = lock_held;
+    assign time_restart = !lock_held && !lock_last && lock_seen;
+
+    // ENG DOMAIN
+    // A commanded engine reset is announced for ENG_REQUEST_CYCLES first, so
+    // the engines can finish the write slots of the frame in flight. Loss of
+    // lock stops eng_clk, so that case asserts at once.
+    localparam [5:0] REQUEST_LAST = ENG_REQUEST_CYCLES;
+
+    reset_sync eng_power_on_release (
+        .clk(eng_clk), .async_reset(power_on_reset), .reset(eng_power_on_reset));
+
+    (* keep *) reg eng_command_meta;
+    reg eng_command_sync;
+    reg [5:0] eng_request_count;
+    reg eng_command_late;
+
+    always @(posedge eng_clk or posedge eng_power_on_reset) begin
+        if (eng_power_on_reset) begin
+            eng_command_meta <= 1'b0;
+            eng_command_sync <= 1'b0;
+            eng_request_count <= 6'd0;
+            eng_command_late <= 1'b0;
+        end else begin
+            eng_command_meta <= eng_command;
+            eng_command_sync <= eng_command_meta;
+
+            if (!eng_command_sync)
+                eng_request_count <= 6'd0;
+            else if (eng_request_count != REQUEST_LAST)
+                eng_request_count <= eng_request_count + 6'd1;
+
+            eng_command_late <= eng_command_sync && eng_request_count == REQUEST_LAST;
+        end
+    end
+
+    assign eng_reset_request = eng_command_sync;
+
+    reset_sync eng_release (
+        .clk(eng_clk), .async_reset(power_on_reset | ~locked | eng_command_late), .reset(eng_reset));
+
+    // MGMT RX DOMAIN
+    reset_sync mgmt_rx_power_on_release (
+        .clk(mgmt_rx_clk), .async_reset(power_on_reset), .reset(mgmt_rx_power_on_reset));
+
+    reset_sync mgmt_rx_release (
+        .clk(mgmt_rx_clk), .async_reset(power_on_reset | mgmt_rx_command), .reset(mgmt_rx_reset));
+
+endmodule
+
+`default_nettype wire
