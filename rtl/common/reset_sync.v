@@ -7,7 +7,12 @@ module reset_sync (
     output wire reset
 );
 
-    (* keep *) reg [1:0] stage;
+    // Starts in reset, as the device's set-type flops do after configuration.
+    // A clock that first runs after the asynchronous reset has gone away
+    // therefore still gets its domain reset on its first two edges.
+    /* verilator lint_off PROCASSINIT */
+    (* keep *) reg [1:0] stage = 2'b11;
+    /* verilator lint_on PROCASSINIT */
 
     always @(posedge clk or posedge async_reset) begin
         if (async_reset)

@@ -5,7 +5,11 @@
 module mgmt_rx (
     // RECEIVE SIDE
     input  wire        rx_clk,              // mgmt_rx_clk
+    // The system side samples rx_power_on_reset through flops as well, to
+    // read no frame while the receive side has not yet been reset.
+    /* verilator lint_off SYNCASYNCNET */
     input  wire        rx_power_on_reset,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire        rx_reset,
     input  wire [3:0]  rgmii_rxd,
     input  wire        rgmii_rx_ctl,
@@ -318,11 +322,29 @@ module mgmt_rx (
         .count(consumed_synced)
     );
 
+    // WRITER IN RESET
+    // The frame count of a receive side whose clock has not yet run means
+    // nothing, so no frame is read while its power-on reset is seen here.
+    // The last three stages cover the four-cycle latency of the count
+    // crossing, which starts from zero on the same receive edge.
+    (* keep *) reg writer_reset_meta;
+    reg [2:0]      writer_reset;
+
+    always @(posedge sys_clk or posedge sys_power_on_reset) begin
+        if (sys_power_on_reset) begin
+            writer_reset_meta <= 1'b1;
+            writer_reset <= 3'b111;
+        end else begin
+            writer_reset_meta <= rx_power_on_reset;
+            writer_reset <= {writer_reset[1:0], writer_reset_meta};
+        end
+    end
+
     // A frame is read only while no ARP reply waits, so the reply fields
     // stay put, and only while the register protocol can take it, so a
     // request that arrives during execution waits here. Memory words are registered once more before use, so the
     // reader issues two addresses past the last byte and drops their words.
-    wire frame_waiting = committed_synced != consumed;
+    wire frame_waiting = committed_synced != consumed && writer_reset == 3'b000;
     wire [8:0]  read_register = high_register_select ? high_register : low_register;
     reg  [11:0] offset_read;                // offset of read_low and read_high
     reg  [11:0] offset_register;            // offset of read_register

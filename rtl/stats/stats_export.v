@@ -30,7 +30,7 @@ module stats_export (
     output wire         snapshot_strobe,
     output wire         snapshot_done,
     input  wire         read_request,
-    input  wire [9:0]   read_address,
+    input  wire [9:0]   read_address,       // statistics word number
     output wire         read_valid,
     output wire [31:0]  read_data,
 
@@ -56,6 +56,25 @@ module stats_export (
     wire        record_commit;
     wire [6:0]  record_free;
 
+    // READ ADDRESS
+    // The register bridge numbers the statistics words 0x000..0x0FF for
+    // RESULTS, LOST and RTT_BINS, 0x100..0x106 for the RTT sums and 0x107
+    // for RESULT_LOST. Other numbers read 0.
+    reg  [9:0]  register_address;
+
+    always @(*) begin
+        if (read_address[9])
+            register_address = 10'h000;
+        else if (!read_address[8])
+            register_address = {2'b01, read_address[7:0]};
+        else if (read_address[7:0] == 8'h07)
+            register_address = 10'h033;
+        else if (read_address[7:0] < 8'h07)
+            register_address = 10'h034 + {2'b00, read_address[7:0]};
+        else
+            register_address = 10'h000;
+    end
+
     stats_unit statistics (
         .clk(eng_clk),
         .reset(eng_reset),
@@ -74,7 +93,7 @@ module stats_export (
         .snapshot_strobe(snapshot_strobe),
         .snapshot_done(snapshot_done),
         .read_request(read_request),
-        .read_address(read_address),
+        .read_address(register_address),
         .read_valid(read_valid),
         .read_data(read_data)
     );
