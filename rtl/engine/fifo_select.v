@@ -1,0 +1,101 @@
+// Picks the FIFO whose head descriptor is oldest, one head per cycle.
+
+`default_nettype none
+
+module fifo_select (
+    input  wire         clk,
+    input  wire         reset,
+    input  wire         start,              // begins a scan of eight cycles
+    input  wire [7:0]   head_valid,
+    input  wire [303:0] head_time,          // {epoch, time} of FIFO k at [38k+37:38k]
+    input  wire [7:0]   allowed,
+    output wire         done,               // nine cycles after start
+    output wire         found,
+    output wire [2:0]   choice
+);
+
+    // later(a, b) of the specification. Within an epoch a - b lies in
+    // 1 .. 2^35-1 exactly when a - b has bit 35 clear and b - a has it
+    // set, which avoids a zero test after the subtraction.
+    function later;
+        input [37:0] a;
+        input [37:0] b;
+        reg   [1:0]  epochs;
+        begin
+            epochs = a[37:36] - b[37:36];
+            if (epochs == 2'd0)
+                later = a[35:0] - b[35:0] < 36'h800000000 && b[35:0] - a[35:0] >= 36'h800000000;
+            else
+                later = epochs == 2'd1 || epochs == 2'd2;
+        end
+    endfunction
+
+    // HEAD STAGE
+    reg [2:0]  index;
+    reg        scanning;
+    reg        head_valid_q;
+    reg [37:0] head_time_q;
+    reg [2:0]  head_index_q;
+    reg        head_last_q;
+
+    wire [2:0] pick = start ? 3'd0 : index;
+
+    // The allowed mask is applied a cycle later, in the candidate stage
+    always @(posedge clk) begin
+        head_valid_q <= (start || scanning) && head_valid[pick];
+        head_time_q <= head_time[38 * pick +: 38];
+        head_index_q <= pick;
+        head_last_q <= scanning && index == 3'd7;
+        if (reset) begin
+            scanning <= 1'b0;
+            index <= 3'd0;
+        end else if (start) begin
+            scanning <= 1'b1;
+            index <= 3'd1;
+        end else if (scanning) begin
+            scanning <= index != 3'd7;
+            index <= index + 3'd1;
+        end
+    end
+
+    // CANDIDATE STAGE
+    // A head is compared one cycle ahead with both values the best can
+    // take next, the best so far and the candidate before it, so the
+    // choice in this stage is a two-way select.
+    reg        candidate_valid;
+    reg [37:0] candidate_time;
+    reg [2:0]  candidate_index;
+    reg        candidate_last;
+    reg [37:0] best_time;
+    reg        best_valid;
+    reg [2:0]  best_index;
+    reg        older_than_best;
+    reg        older_than_candidate;
+    reg        took;
+
+    wire take = candidate_valid && (!best_valid || (took ? older_than_candidate : older_than_best));
+
+    always @(posedge clk) begin
+        candidate_valid <= head_valid_q && allowed[head_index_q];
+        candidate_time <= head_time_q;
+        candidate_index <= head_index_q;
+        candidate_last <= head_last_q;
+        older_than_best <= later(best_time, head_time_q);
+        older_than_candidate <= later(candidate_time, head_time_q);
+        took <= take && !start;
+        if (reset || start) begin
+            best_valid <= 1'b0;
+        end else if (take) begin
+            best_valid <= 1'b1;
+            best_time <= candidate_time;
+            best_index <= candidate_index;
+        end
+    end
+
+    assign done = candidate_last && !reset;
+    assign found = best_valid || candidate_valid;
+    assign choice = take ? candidate_index : best_index;
+
+endmodule
+
+`default_nettype wire

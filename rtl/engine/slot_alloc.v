@@ -1,0 +1,355 @@
+// Free-slot bitmap that offers the next free SRAM slot after the last one taken.
+
+`default_nettype none
+
+module slot_alloc (
+    input  wire        clk,
+    input  wire        reset,
+
+    output wire        ready,               // bitmap cleared after reset
+    output reg         available,
+    output reg  [13:0] slot,                // offered while available
+    input  wire        take,
+    input  wire        release_valid,
+    input  wire [13:0] release_slot,
+    output reg  [14:0] used_count
+);
+
+    // STORAGE
+    // The bitmap holds one bit per slot (1 = used) in 512 words of 32. A
+    // word is full when all its slots are used, and a group of 32 words is
+    // full when all its words are. The word summary is one small RAM with
+    // a single address, so the search reads it in turn.
+    reg [31:0] bitmap [0:511];
+    reg [31:0] word_full [0:15];
+    reg [15:0] group_full;
+
+    reg  [8:0]  bitmap_read_address;
+    reg  [31:0] bitmap_port;
+    reg  [31:0] bitmap_read_data;       // registered again, two cycles after the address
+    reg         bitmap_write;
+    reg  [8:0]  bitmap_write_address;
+    reg  [31:0] bitmap_write_data;
+
+    always @(posedge clk) begin
+        if (bitmap_write)
+            bitmap[bitmap_write_address] <= bitmap_write_data;
+        bitmap_port <= bitmap[bitmap_read_address];
+        bitmap_read_data <= bitmap_port;
+    end
+
+    reg  [3:0]  summary_address;
+    reg         summary_write;
+    reg  [31:0] summary_write_data;
+    wire [31:0] summary = word_full[summary_address];
+
+    always @(posedge clk)
+        if (summary_write)
+            word_full[summary_address] <= summary_write_data;
+
+    // SEARCH LOGIC
+    // Each step registers its 32 candidate bits, with the positions below
+    // the search start marked as used, and finds the lowest zero a cycle
+    // later. The masks follow the search start.
+    reg  [31:0] candidates;
+    reg  [31:0] below_next;             // bits below next[4:0]
+    reg  [31:0] up_to_word;             // bits up to next[9:5]
+    reg  [15:0] up_to_group;            // groups up to next[13:10]
+    reg  [5:0]  lowest;                 // {none, index}
+    reg  [4:0]  lowest_group;           // {none, index}
+    integer     position;
+
+    always @(*) begin
+        lowest = 6'b100000;
+        for (position = 31; position >= 0; position = position - 1)
+            if (!candidates[position])
+                lowest = {1'b0, position[4:0]};
+
+        lowest_group = 5'b10000;
+        for (position = 15; position >= 0; position = position - 1)
+            if (!candidates[position])
+                lowest_group = {1'b0, position[3:0]};
+    end
+
+    // SEQUENCER
+    // Next fit searches from the slot after the last one taken: first the
+    // rest of that word, then the later words of its group, then the later
+    // groups, and finally from slot 0.
+    localparam CLEAR       = 5'd0;
+    localparam IDLE        = 5'd1;
+    localparam FIRST_WAIT  = 5'd2;
+    localparam FIRST_CHECK = 5'd3;
+    localparam FIRST_PICK  = 5'd4;
+    localparam LATER_WORD  = 5'd5;
+    localparam LATER_PICK  = 5'd6;
+    localparam LATER_GROUP = 5'd7;
+    localparam GROUP_PICK  = 5'd8;
+    localparam ANY_GROUP   = 5'd9;
+    localparam ANY_PICK    = 5'd10;
+    localparam FIND_WORD   = 5'd11;
+    localparam WORD_PICK   = 5'd12;
+    localparam WORD_WAIT   = 5'd13;
+    localparam FIND_BIT    = 5'd14;
+    localparam BIT_PICK    = 5'd15;
+    localparam OFFER       = 5'd16;
+    localparam TAKEN       = 5'd17;
+    localparam FREE_READ   = 5'd18;
+    localparam FREE_WAIT   = 5'd19;
+    localparam FREE_WRITE  = 5'd20;
+    localparam FULL        = 5'd21;
+
+    reg [4:0]  state;
+    reg [9:0]  clear_count;
+    reg [13:0] next;                    // search starts here
+    reg [8:0]  word;
+    reg [31:0] word_data;
+    reg        release_pending;
+    reg [13:0] release_held;
+    reg [13:0] freeing;
+    reg        word_now_full;
+    reg        waited;
+
+    wire [31:0] slot_bit = 32'd1 << slot[4:0];
+    wire [31:0] word_bit = 32'd1 << word[4:0];
+    wire [31:0] freeing_bit = 32'd1 << freeing[4:0];
+    wire [31:0] freeing_word_bit = 32'd1 << freeing[9:5];
+
+    assign ready = state != CLEAR;
+
+    always @(posedge clk) begin
+        for (position = 0; position < 32; position = position + 1) begin
+            below_next[position] <= position < {27'd0, next[4:0]};
+            up_to_word[position] <= position <= {27'd0, next[9:5]};
+        end
+        for (position = 0; position < 16; position = position + 1)
+            up_to_group[position] <= position <= {28'd0, next[13:10]};
+    end
+
+
+    always @(posedge clk) begin
+        bitmap_write <= 1'b0;
+        summary_write <= 1'b0;
+        if (state != FIRST_WAIT && state != WORD_WAIT && state != FREE_WAIT)
+            waited <= 1'b0;
+
+        if (release_valid) begin
+            release_pending <= 1'b1;
+            release_held <= release_slot;
+        end
+
+        case (state)
+            CLEAR: begin
+                bitmap_write <= 1'b1;
+                bitmap_write_address <= clear_count[8:0];
+                bitmap_write_data <= 32'd0;
+                summary_address <= clear_count[3:0];
+                summary_write <= 1'b1;
+                summary_write_data <= 32'd0;
+                group_full <= 16'd0;
+                clear_count <= clear_count + 10'd1;
+                if (clear_count[9])
+                    state <= IDLE;
+            end
+
+            // Frees go first, and every free restarts the search
+            IDLE: begin
+                if (release_pending) begin
+                    state <= FREE_READ;
+                end else begin
+                    bitmap_read_address <= next[13:5];
+                    summary_address <= next[13:10];
+                    state <= FIRST_WAIT;
+                end
+            end
+
+            FIRST_WAIT: begin
+                waited <= !waited;
+                if (waited)
+                    state <= FIRST_CHECK;
+            end
+
+            FIRST_CHECK: begin
+                word <= next[13:5];
+                word_data <= bitmap_read_data;
+                candidates <= bitmap_read_data | below_next;
+                state <= FIRST_PICK;
+            end
+
+            FIRST_PICK: begin
+                if (!lowest[5]) begin
+                    slot <= {word, lowest[4:0]};
+                    available <= 1'b1;
+                    state <= OFFER;
+                end else begin
+                    state <= LATER_WORD;
+                end
+            end
+
+            LATER_WORD: begin
+                candidates <= summary | up_to_word;
+                state <= LATER_PICK;
+            end
+
+            LATER_PICK: begin
+                if (!lowest[5]) begin
+                    word <= {next[13:10], lowest[4:0]};
+                    bitmap_read_address <= {next[13:10], lowest[4:0]};
+                    state <= WORD_WAIT;
+                end else begin
+                    state <= LATER_GROUP;
+                end
+            end
+
+            LATER_GROUP: begin
+                candidates <= {16'hFFFF, group_full | up_to_group};
+                state <= GROUP_PICK;
+            end
+
+            GROUP_PICK: begin
+                if (!lowest_group[4]) begin
+                    summary_address <= lowest_group[3:0];
+                    state <= FIND_WORD;
+                end else begin
+                    state <= ANY_GROUP;
+                end
+            end
+
+            ANY_GROUP: begin
+                candidates <= {16'hFFFF, group_full};
+                state <= ANY_PICK;
+            end
+
+            ANY_PICK: begin
+                if (!lowest_group[4]) begin
+                    summary_address <= lowest_group[3:0];
+                    state <= FIND_WORD;
+                end else begin
+                    state <= FULL;
+                end
+            end
+
+            FIND_WORD: begin
+                candidates <= summary;
+                state <= WORD_PICK;
+            end
+
+            WORD_PICK: begin
+                word <= {summary_address, lowest[4:0]};
+                bitmap_read_address <= {summary_address, lowest[4:0]};
+                state <= WORD_WAIT;
+            end
+
+            WORD_WAIT: begin
+                waited <= !waited;
+                if (waited)
+                    state <= FIND_BIT;
+            end
+
+            FIND_BIT: begin
+                word_data <= bitmap_read_data;
+                candidates <= bitmap_read_data;
+                state <= BIT_PICK;
+            end
+
+            BIT_PICK: begin
+                slot <= {word, lowest[4:0]};
+                available <= 1'b1;
+                state <= OFFER;
+            end
+
+            // Holds the offer until it is taken or a free arrives
+            OFFER: begin
+                summary_address <= word[8:5];
+                if (take) begin
+                    available <= 1'b0;
+                    bitmap_write <= 1'b1;
+                    bitmap_write_address <= word;
+                    bitmap_write_data <= word_data | slot_bit;
+                    word_now_full <= &(word_data | slot_bit);
+                    used_count <= used_count + 15'd1;
+                    next <= slot + 14'd1;
+                    state <= TAKEN;
+                end else if (release_pending) begin
+                    available <= 1'b0;
+                    state <= FREE_READ;
+                end
+            end
+
+            // Summaries follow a word that has just filled up
+            TAKEN: begin
+                if (word_now_full) begin
+                    summary_write <= 1'b1;
+                    summary_write_data <= summary | word_bit;
+                    if (&(summary | word_bit))
+                        group_full[word[8:5]] <= 1'b1;
+                end
+                state <= IDLE;
+            end
+
+            FULL: begin
+                if (release_pending)
+                    state <= FREE_READ;
+            end
+
+            FREE_READ: begin
+                freeing <= release_held;
+                release_pending <= release_valid;
+                bitmap_read_address <= release_held[13:5];
+                summary_address <= release_held[13:10];
+                state <= FREE_WAIT;
+            end
+
+            FREE_WAIT: begin
+                waited <= !waited;
+                if (waited)
+                    state <= FREE_WRITE;
+            end
+
+            FREE_WRITE: begin
+                bitmap_write <= 1'b1;
+                bitmap_write_address <= freeing[13:5];
+                bitmap_write_data <= bitmap_read_data & ~freeing_bit;
+                summary_write <= 1'b1;
+                summary_write_data <= summary & ~freeing_word_bit;
+                group_full[freeing[13:10]] <= 1'b0;
+                if (bitmap_read_data[freeing[4:0]])
+                    used_count <= used_count - 15'd1;
+                state <= IDLE;
+            end
+
+            default:
+                state <= IDLE;
+        endcase
+
+        // A free abandons a search in progress
+        if (release_pending && state >= FIRST_WAIT && state <= BIT_PICK) begin
+            available <= 1'b0;
+            state <= FREE_READ;
+        end
+
+        if (reset) begin
+            state <= CLEAR;
+            clear_count <= 10'd0;
+            available <= 1'b0;
+            release_pending <= 1'b0;
+            used_count <= 15'd0;
+            next <= 14'd0;
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!reset && release_valid && release_pending && state != FREE_READ) begin
+            $display("%m: second release before the first was taken at %0t", $time);
+            $fatal(1);
+        end
+        if (!reset && take && !available) begin
+            $display("%m: take without an offered slot at %0t", $time);
+            $fatal(1);
+        end
+    end
+`endif
+
+endmodule
+
+`default_nettype wire

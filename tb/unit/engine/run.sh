@@ -1,0 +1,117 @@
+#!/bin/sh
+set -u
+cd "$(dirname "$0")/../../.."
+out=build/engine/unit
+mkdir -p $out
+status=0
+engine="rtl/engine/flow_engine.v rtl/engine/flow_index.v rtl/engine/slot_alloc.v rtl/engine/slot_status.v
+        rtl/engine/fifo_select.v rtl/engine/aging_scan.v rtl/engine/sram_ctrl.v"
+
+pass() { echo "PASS $1"; }
+fail() { echo "FAIL $1"; status=1; }
+
+# expect <name> <log> <must pass: 1|0>
+expect() {
+    if grep -q "^PASS" "$2" && ! grep -q "^FAIL" "$2"; then
+        passed=1
+    else
+        passed=0
+    fi
+    if [ "$passed" = "$3" ]; then
+        pass "$1"
+    else
+        fail "$1"
+        grep -E "^FAIL|FATAL|error" "$2" | head -10
+    fi
+}
+
+compile() {
+    name=$1
+    shift
+    if ! iverilog -g2012 -o $out/$name "$@" > $out/$name.compile 2>&1; then
+        fail "$name: compile"
+        cat $out/$name.compile
+        return 1
+    fi
+}
+
+# LINT
+if verilator --lint-only -Wall --timescale 1ns/1ps --top-module flow_engine tb/unit/engine/lint.vlt \
+        $engine -v tb/top/sim_primitives.v > $out/lint.log 2>&1; then
+    pass lint
+else
+    fail lint
+    head -20 $out/lint.log
+fi
+
+# PARTS
+if compile tb_sram_ctrl -s tb_sram_ctrl tb/unit/engine/tb_sram_ctrl.v tb/unit/engine/nobl_sram.v \
+        rtl/engine/sram_ctrl.v tb/top/sim_primitives.v; then
+    vvp -n $out/tb_sram_ctrl > $out/sram_ctrl.log 2>&1
+    expect sram_ctrl $out/sram_ctrl.log 1
+    vvp -n $out/tb_sram_ctrl +latency=4 > $out/sram_ctrl.bad.log 2>&1
+    expect "sram_ctrl with a wrong read latency fails" $out/sram_ctrl.bad.log 0
+fi
+
+if compile tb_fifo_select -s tb_fifo_select tb/unit/engine/tb_fifo_select.v rtl/engine/fifo_select.v; then
+    vvp -n $out/tb_fifo_select > $out/fifo_select.log 2>&1
+    expect fifo_select $out/fifo_select.log 1
+    vvp -n $out/tb_fifo_select +flip=1 > $out/fifo_select.bad.log 2>&1
+    expect "fifo_select against a wrong reference fails" $out/fifo_select.bad.log 0
+fi
+
+if compile tb_slot_alloc -s tb_slot_alloc tb/unit/engine/tb_slot_alloc.v rtl/engine/slot_alloc.v; then
+    vvp -n $out/tb_slot_alloc > $out/slot_alloc.log 2>&1
+    expect slot_alloc $out/slot_alloc.log 1
+    vvp -n $out/tb_slot_alloc +skew=1 > $out/slot_alloc.bad.log 2>&1
+    expect "slot_alloc against a wrong reference fails" $out/slot_alloc.bad.log 0
+fi
+
+if compile tb_flow_index -s tb_flow_index tb/unit/engine/tb_flow_index.v rtl/engine/flow_index.v; then
+    vvp -n $out/tb_flow_index +replacements=${REPLACEMENTS:-20000} > $out/flow_index.log 2>&1
+    grep -E "^(fill|churn)" $out/flow_index.log
+    expect flow_index $out/flow_index.log 1
+    vvp -n $out/tb_flow_index +replacements=10 +spoil=3 > $out/flow_index.bad.log 2>&1
+    expect "flow_index lookups with a wrong fingerprint fail" $out/flow_index.bad.log 0
+fi
+
+# ENGINE
+if compile tb_flow_engine -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/unit/engine/nobl_sram.v \
+        $engine tb/top/sim_primitives.v; then
+    vvp -n $out/tb_flow_engine > $out/engine.log 2>&1
+    grep -E "^engine:" $out/engine.log
+    expect "engine scenarios" $out/engine.log 1
+
+    vvp -n $out/tb_flow_engine +aging > $out/aging.log 2>&1
+    grep -E "^aging:" $out/aging.log
+    expect "engine aging visits and checkpoint" $out/aging.log 1
+
+    for run in 3:48 11:48 29:8 57:8; do
+        seed=${run%:*}
+        flows=${run#*:}
+        (cd $out && vvp -n tb_flow_engine +random +seed=$seed +flows=$flows > engine_random_$seed.vvp.log 2>&1)
+        python3 tb/unit/engine/check_engine.py $out/engine_random.log > $out/engine_random_$seed.log 2>&1
+        cat $out/engine_random_$seed.vvp.log >> $out/engine_random_$seed.log
+        tail -1 $out/engine_random_$seed.vvp.log | grep -q finish || echo "FAIL simulation did not finish" >> $out/engine_random_$seed.log
+        grep -E "operations, " $out/engine_random_$seed.log
+        expect "engine random traffic, seed $seed, $flows flows, against the reference model" $out/engine_random_$seed.log 1
+    done
+fi
+
+# The comparison must see a pipeline that loses its newest forwarding
+mutant=build/engine/mutant
+mkdir -p $mutant
+sed 's/if (read_near \&\& write_list_valid\[entry\]/if (1'"'"'b0 \&\& write_list_valid[entry]/' \
+    rtl/engine/flow_engine.v > $mutant/flow_engine.v
+if cmp -s rtl/engine/flow_engine.v $mutant/flow_engine.v; then
+    fail "forwarding mutant could not be made"
+elif compile mutant_engine -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/unit/engine/nobl_sram.v \
+        $mutant/flow_engine.v $(echo $engine | tr ' ' '\n' | grep -v flow_engine.v) tb/top/sim_primitives.v; then
+    vvp -n $out/mutant_engine > $out/mutant.log 2>&1
+    expect "engine scenarios without forwarding from the previous operation fail" $out/mutant.log 0
+    (cd $out && vvp -n mutant_engine +random +seed=29 +flows=8 > mutant.vvp.log 2>&1)
+    python3 tb/unit/engine/check_engine.py $out/engine_random.log > $out/mutant_random.log 2>&1
+    expect "random traffic without forwarding from the previous operation fails" $out/mutant_random.log 0
+fi
+
+exit $status

@@ -1,0 +1,636 @@
+// Engine scenarios for creation, probes, retransmission, stalls, retries, export, aging and reset.
+
+`timescale 1ns / 1ps
+`default_nettype none
+
+module tb_flow_engine;
+
+    reg clk = 1'b0;
+    always #5.333 clk = !clk;
+
+    reg          reset;
+    reg          reset_request;
+    reg  [7:0]   fifo_head_valid;
+    reg  [303:0] fifo_head_time;
+    wire [31:0]  fifo_rd_word;
+    reg  [287:0] fifo_rd_data;
+    wire [7:0]   fifo_pop;
+    wire [7:0]   fifo_flush;
+    reg  [303:0] port_loss_time;
+    reg  [7:0]   port_enabled;
+    reg  [37:0]  now;
+    reg          force_export;
+    reg          aging_mode;
+    reg  [5:0]   idle_shift;
+    reg  [5:0]   linger_shift;
+    reg          export_ready;
+    reg          export_credit;
+
+    wire         result_valid;
+    wire         result_engine;
+    wire [13:0]  result_slot;
+    wire [2:0]   result_port;
+    wire [2:0]   result_kind;
+    wire [35:0]  result_value;
+    wire         export_valid, export_first, export_last;
+    wire [4:0]   export_index;
+    wire [35:0]  export_word;
+    wire         trace_valid;
+    wire [3:0]   trace_type;
+    wire [59:0]  trace_data;
+    wire [223:0] engine_counts;
+
+    wire         sram_clk;
+    wire [18:0]  sram_a;
+    wire         sram_cen_n, sram_ce_n, sram_we_n, sram_adv, sram_oe_n;
+    wire [3:0]   sram_bw_n;
+    wire [35:0]  sram_dq_out, sram_dq_t, sram_dq;
+
+    flow_engine #(.ENGINE(0)) dut (
+        .clk(clk), .reset(reset), .reset_request(reset_request),
+        .fifo_head_valid(fifo_head_valid), .fifo_head_time(fifo_head_time),
+        .fifo_rd_word(fifo_rd_word), .fifo_rd_data(fifo_rd_data),
+        .fifo_pop(fifo_pop), .fifo_flush(fifo_flush),
+        .port_loss_time(port_loss_time), .port_enabled(port_enabled), .now(now),
+        .cfg_idle_shift(idle_shift), .cfg_linger_shift(linger_shift), .force_export(force_export),
+        .result_valid(result_valid), .result_engine(result_engine), .result_slot(result_slot),
+        .result_port(result_port), .result_kind(result_kind), .result_value(result_value),
+        .export_valid(export_valid), .export_first(export_first), .export_last(export_last),
+        .export_index(export_index), .export_word(export_word),
+        .export_ready(export_ready), .export_credit(export_credit),
+        .trace_valid(trace_valid), .trace_type(trace_type), .trace_data(trace_data),
+        .engine_counts(engine_counts),
+        .sram_clk(sram_clk), .sram_a(sram_a), .sram_cen_n(sram_cen_n), .sram_ce_n(sram_ce_n),
+        .sram_we_n(sram_we_n), .sram_adv(sram_adv), .sram_bw_n(sram_bw_n), .sram_oe_n(sram_oe_n),
+        .sram_dq_out(sram_dq_out), .sram_dq_t(sram_dq_t), .sram_dq_in(sram_dq)
+    );
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 36; bit_index = bit_index + 1) begin : pad
+            assign sram_dq[bit_index] = sram_dq_t[bit_index] ? 1'bz : sram_dq_out[bit_index];
+        end
+    endgenerate
+
+    nobl_sram sram (
+        .clk(sram_clk), .a(sram_a), .cen_n(sram_cen_n), .ce_n(sram_ce_n), .we_n(sram_we_n),
+        .adv(sram_adv), .bw_n(sram_bw_n), .oe_n(sram_oe_n), .dq(sram_dq)
+    );
+
+    // DESCRIPTOR FIFOS
+    // Each port keeps up to 64 descriptors. A popped head is replaced after
+    // three cycles, as the real FIFO refetches its head time.
+    reg [359:0] queue [0:7][0:63];
+    integer     queue_head [0:7];
+    integer     queue_tail [0:7];
+    integer     refill [0:7];
+    integer     port_index, errors, cycle;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        now <= now + (aging_mode ? 38'd2 : 38'd1);
+        for (port_index = 0; port_index < 8; port_index = port_index + 1) begin
+            fifo_rd_data[36 * port_index +: 36] <= queue[port_index][queue_head[port_index] % 64][36 * fifo_rd_word[4 * port_index +: 4] +: 36];
+            if (fifo_pop[port_index]) begin
+                if (!fifo_head_valid[port_index]) begin
+                    $display("FAIL pop of port %0d without a head", port_index);
+                    errors = errors + 1;
+                end
+                queue_head[port_index] = queue_head[port_index] + 1;
+                refill[port_index] = 3;
+                fifo_head_valid[port_index] <= 1'b0;
+            end else if (refill[port_index] > 0) begin
+                refill[port_index] = refill[port_index] - 1;
+            end else begin
+                fifo_head_valid[port_index] <= queue_head[port_index] != queue_tail[port_index];
+                fifo_head_time[38 * port_index +: 38] <= {queue[port_index][queue_head[port_index] % 64][69:68],
+                                                           queue[port_index][queue_head[port_index] % 64][251:216]};
+            end
+        end
+    end
+
+    // FLOW HASH OF THE SPECIFICATION
+    function [31:0] rotate_left;
+        input [31:0] value;
+        input integer amount;
+        rotate_left = (value << amount) | (value >> (32 - amount));
+    endfunction
+
+    function [31:0] key_hash;
+        input [31:0] ip_lo;
+        input [31:0] ip_hi;
+        input [15:0] port_lo;
+        input [15:0] port_hi;
+        reg   [31:0] x;
+        begin
+            x = ip_lo ^ rotate_left(ip_hi, 16) ^ {port_lo, port_hi};
+            x = x ^ (x >> 15);
+            x = x + (x << 7);
+            x = x ^ (x >> 13);
+            x = x + (x << 11);
+            key_hash = x ^ (x >> 16);
+        end
+    endfunction
+
+    localparam [7:0] FIN = 8'h01, SYN = 8'h02, RST = 8'h04, PSH = 8'h08, ACK = 8'h10;
+
+    // Builds a descriptor from the sender's view and queues it on a port
+    task send;
+        input [2:0]  port;
+        input [31:0] source_ip;
+        input [15:0] source_port;
+        input [31:0] destination_ip;
+        input [15:0] destination_port;
+        input [31:0] seq;
+        input [31:0] ack;
+        input [7:0]  flags;
+        input [15:0] window;
+        input [11:0] payload;
+        reg   [359:0] d;
+        reg   [31:0] ip_lo, ip_hi, hash;
+        reg   [15:0] port_lo, port_hi;
+        reg          side;
+        begin
+            if ({source_ip, source_port} <= {destination_ip, destination_port}) begin
+                ip_lo = source_ip; port_lo = source_port; ip_hi = destination_ip; port_hi = destination_port; side = 1'b0;
+            end else begin
+                ip_lo = destination_ip; port_lo = destination_port; ip_hi = source_ip; port_hi = source_port; side = 1'b1;
+            end
+            hash = key_hash(ip_lo, ip_hi, port_lo, port_hi);
+            d = 360'd0;
+            d[35:0] = {side, port, ip_lo};
+            d[71:36] = {1'b0, 1'b0, now[37:36], ip_hi};
+            d[107:72] = {4'd0, port_hi, port_lo};
+            d[143:108] = {4'd0, seq};
+            d[179:144] = {4'd0, ack};
+            d[215:180] = {payload, flags, window};
+            d[251:216] = now[35:0];
+            d[287:252] = {20'd0, 16'd1460};
+            d[323:288] = {14'd0, (hash[9:1] == 9'd0 ? 9'd1 : hash[9:1]), 13'(hash[31:14] % 4608)};
+            queue[port][queue_tail[port] % 64] = d;
+            queue_tail[port] = queue_tail[port] + 1;
+        end
+    endtask
+
+    // OPERATION LOG
+    // Every packet operation that is not retried is written with its
+    // descriptor, and its results with its number, for the reference model.
+    integer log_file, operations_logged, write_operation, word_number, loss_seed;
+    reg     random_mode;
+
+    always @(posedge clk) begin
+        if (random_mode && dut.phase == 4'd7 && dut.accept) begin
+            $fwrite(log_file, "op %0d", operations_logged);
+            for (word_number = 0; word_number < 9; word_number = word_number + 1)
+                $fwrite(log_file, " %h", dut.read_words[word_number]);
+            $fwrite(log_file, "\n");
+            operations_logged = operations_logged + 1;
+        end
+        // Losses change only in cycle 5, so each operation sees one set
+        if (random_mode && dut.phase == 4'd5 && ($random(loss_seed) % 61) == 0) begin
+            port_index = {$random(loss_seed)} % 8;
+            port_loss_time[38 * port_index +: 38] <= now;
+            $fwrite(log_file, "loss %0d %0d %0d\n", port_index, now[37:36], now[35:0]);
+        end
+        if (random_mode && result_valid)
+            $fwrite(log_file, "result %0d %0d %0d %0d %0d\n", write_operation, result_slot, result_port, result_kind, result_value);
+        if (dut.phase == 4'd9)
+            write_operation = operations_logged - 1;
+    end
+
+    // RESULTS
+    integer result_count [0:7];
+    reg [35:0] last_value [0:7];
+    reg [13:0] last_slot [0:7];
+    integer export_words, checkpoints, stall_units;
+    reg [2:0] exported_reasons;
+
+    always @(posedge clk) begin
+        if (result_valid) begin
+            result_count[result_kind] = result_count[result_kind] + 1;
+            last_value[result_kind] = result_value;
+            last_slot[result_kind] = result_slot;
+            if (!random_mode)
+                $display("%0d result slot %0d port %0d kind %0d value %0d", cycle, result_slot, result_port, result_kind, result_value);
+        end
+        if (trace_valid && !random_mode)
+            $display("%0d trace type %0d data %h", cycle, trace_type, trace_data);
+        if (export_valid && export_ready && export_first)
+            exported_reasons[export_word[34:33]] = 1'b1;
+        if (export_valid && export_ready && export_index == 5'd17 && export_word != 36'd0)
+            stall_units = export_word[27:0];
+        if (dut.phase == 4'd7 && dut.compute_valid && dut.compute_kind == 2'd3)
+            checkpoints = checkpoints + 1;
+        if (export_valid && export_ready) begin
+            export_words = export_words + 1;
+            $display("%0d export first %b last %b index %0d word %h", cycle, export_first, export_last, export_index, export_word);
+        end
+    end
+
+    task expect_count;
+        input [2:0] kind;
+        input integer count;
+        begin
+            if (result_count[kind] != count) begin
+                $display("FAIL kind %0d: %0d results, expected %0d", kind, result_count[kind], count);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task expect_word;
+        input [13:0] slot;
+        input [4:0]  word;
+        input [35:0] value;
+        begin
+            if (sram.memory[{slot, word}] !== value) begin
+                $display("FAIL slot %0d word %0d is %h, expected %h", slot, word, sram.memory[{slot, word}], value);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    // Status of a slot, gathered from the status RAM's bit columns
+    function [17:0] status_of;
+        input [13:0] slot;
+        status_of = {dut.status_ram.status_bit[17].bits[slot], dut.status_ram.status_bit[16].bits[slot], dut.status_ram.status_bit[15].bits[slot], dut.status_ram.status_bit[14].bits[slot], dut.status_ram.status_bit[13].bits[slot], dut.status_ram.status_bit[12].bits[slot], dut.status_ram.status_bit[11].bits[slot], dut.status_ram.status_bit[10].bits[slot], dut.status_ram.status_bit[9].bits[slot], dut.status_ram.status_bit[8].bits[slot], dut.status_ram.status_bit[7].bits[slot], dut.status_ram.status_bit[6].bits[slot], dut.status_ram.status_bit[5].bits[slot], dut.status_ram.status_bit[4].bits[slot], dut.status_ram.status_bit[3].bits[slot], dut.status_ram.status_bit[2].bits[slot], dut.status_ram.status_bit[1].bits[slot], dut.status_ram.status_bit[0].bits[slot]};
+    endfunction
+
+    task expect_status;
+        input [13:0] slot;
+        input [17:0] value;
+        begin
+            if (status_of(slot) !== value) begin
+                $display("FAIL slot %0d status %h, expected %h", slot, status_of(slot), value);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task wait_idle;
+        input integer cycles;
+        begin
+            repeat (cycles) @(posedge clk);
+        end
+    endtask
+
+    localparam [31:0] CLIENT = 32'h0A000001;
+    localparam [31:0] SERVER = 32'h0A000002;
+    localparam [15:0] CLIENT_PORT = 16'd51000;
+    localparam [15:0] SERVER_PORT = 16'd443;
+
+    integer kind_index, slot0, rtt_start;
+
+    // RANDOM TRAFFIC
+    // Flows between clients and servers on random port pairs. Segments are
+    // new, repeated or out of order, acknowledgments cover, repeat or lag,
+    // windows close and open, and some flows share bucket and fingerprint.
+    localparam FLOWS = 48;
+    reg [31:0] flow_client [0:FLOWS-1];
+    reg [31:0] flow_server [0:FLOWS-1];
+    reg [15:0] flow_client_port [0:FLOWS-1];
+    reg [2:0]  flow_port_c [0:FLOWS-1];
+    reg [2:0]  flow_port_s [0:FLOWS-1];
+    reg [31:0] flow_next [0:FLOWS-1][0:1];
+    reg [31:0] flow_acked [0:FLOWS-1][0:1];
+    reg        flow_open [0:FLOWS-1][0:1];
+    integer    flow, side, choice, gap, packets, seed, length, flows_used;
+    reg [31:0] seq_now, ack_now;
+    reg [7:0]  flags_now;
+    reg [15:0] window_now;
+
+    task random_traffic;
+        begin
+            for (flow = 0; flow < FLOWS; flow = flow + 1) begin
+                if (flow % 8 == 7) begin
+                    // same x0 as the flow before: same bucket and fingerprint
+                    flow_client[flow] = flow_client[flow - 1] ^ 32'h00000001;
+                    flow_server[flow] = flow_server[flow - 1] ^ 32'h00010000;
+                    flow_client_port[flow] = flow_client_port[flow - 1];
+                end else begin
+                    flow_client[flow] = 32'h0A000000 | ($random(seed) & 32'h00FFFFFF);
+                    flow_server[flow] = 32'hC0000000 | ($random(seed) & 32'h00FFFFFF);
+                    flow_client_port[flow] = 16'd1024 + ($random(seed) & 16'h3FFF);
+                end
+                flow_port_c[flow] = $random(seed);
+                flow_port_s[flow] = $random(seed);
+                flow_next[flow][0] = $random(seed);
+                flow_next[flow][1] = $random(seed);
+                flow_acked[flow][0] = flow_next[flow][0];
+                flow_acked[flow][1] = flow_next[flow][1];
+                flow_open[flow][0] = 1'b1;
+                flow_open[flow][1] = 1'b1;
+            end
+            if (!$value$plusargs("flows=%d", flows_used))
+                flows_used = FLOWS;
+            for (packets = 0; packets < 2400; packets = packets + 1) begin
+                flow = {$random(seed)} % flows_used;
+                side = {$random(seed)} % 2;
+                choice = {$random(seed)} % 16;
+                length = 1 + {$random(seed)} % 1400;
+                seq_now = flow_next[flow][side];
+                ack_now = flow_next[flow][1 - side];
+                flags_now = ACK;
+                window_now = 16'd8192;
+                if (choice < 6) begin
+                    flow_next[flow][side] = seq_now + length;
+                end else if (choice < 8) begin
+                    seq_now = seq_now - length;
+                end else if (choice == 8) begin
+                    seq_now = seq_now + length;
+                    flow_next[flow][side] = seq_now + length;
+                end else if (choice == 9) begin
+                    length = 0;
+                    window_now = 16'd0;
+                end else if (choice == 10) begin
+                    length = 0;
+                    ack_now = flow_acked[flow][side];
+                end else if (choice == 11) begin
+                    length = 0;
+                    flags_now = ACK | FIN;
+                    flow_next[flow][side] = seq_now + 1;
+                end else if (choice == 12 && packets % 97 == 0) begin
+                    length = 0;
+                    flags_now = RST | ACK;
+                end else begin
+                    length = 0;
+                end
+                if (packets < 2 * flows_used && choice < 12) begin
+                    flags_now = flags_now | SYN;
+                end
+                flow_acked[flow][side] = ack_now;
+                if (side == 0)
+                    send(flow_port_c[flow], flow_client[flow], flow_client_port[flow], flow_server[flow], 16'd443,
+                         seq_now, ack_now, flags_now, window_now, length[11:0]);
+                else
+                    send(flow_port_s[flow], flow_server[flow], 16'd443, flow_client[flow], flow_client_port[flow],
+                         seq_now, ack_now, flags_now, window_now, length[11:0]);
+                gap = {$random(seed)} % 24;
+                repeat (gap) @(posedge clk);
+                while (queue_tail[flow_port_c[flow]] - queue_head[flow_port_c[flow]] > 40
+                       || queue_tail[flow_port_s[flow]] - queue_head[flow_port_s[flow]] > 40)
+                    @(posedge clk);
+            end
+            // drain, then let the last operations write
+            choice = 0;
+            while (choice < 200000 && (queue_tail[0] != queue_head[0] || queue_tail[1] != queue_head[1]
+                    || queue_tail[2] != queue_head[2] || queue_tail[3] != queue_head[3]
+                    || queue_tail[4] != queue_head[4] || queue_tail[5] != queue_head[5]
+                    || queue_tail[6] != queue_head[6] || queue_tail[7] != queue_head[7])) begin
+                @(posedge clk);
+                choice = choice + 1;
+            end
+            wait_idle(100);
+            for (port_index = 0; port_index < 8; port_index = port_index + 1)
+                if (queue_tail[port_index] != queue_head[port_index]) begin
+                    $display("FAIL port %0d still holds %0d descriptors", port_index,
+                             queue_tail[port_index] - queue_head[port_index]);
+                    errors = errors + 1;
+                end
+            // final contents of every slot in use
+            for (word_number = 0; word_number < 16384; word_number = word_number + 1)
+                if (status_of(word_number[13:0]) != 18'd0) begin
+                    $fwrite(log_file, "slot %0d %h", word_number, status_of(word_number[13:0]));
+                    for (kind_index = 0; kind_index < 20; kind_index = kind_index + 1)
+                        $fwrite(log_file, " %h", sram.memory[{word_number[13:0], kind_index[4:0]}]);
+                    $fwrite(log_file, "\n");
+                end
+        end
+    endtask
+
+    initial begin
+        errors = 0;
+        cycle = 0;
+        operations_logged = 0;
+        write_operation = 0;
+        random_mode = $test$plusargs("random");
+        aging_mode = $test$plusargs("aging");
+        loss_seed = 17;
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 3;
+        idle_shift = random_mode ? 6'd33 : aging_mode ? 6'd22 : 6'd30;
+        linger_shift = random_mode ? 6'd33 : aging_mode ? 6'd22 : 6'd27;
+        if (random_mode)
+            log_file = $fopen("engine_random.log", "w");
+        export_words = 0;
+        checkpoints = 0;
+        stall_units = 0;
+        exported_reasons = 3'd0;
+        for (port_index = 0; port_index < 8; port_index = port_index + 1) begin
+            queue_head[port_index] = 0;
+            queue_tail[port_index] = 0;
+            refill[port_index] = 0;
+        end
+        for (kind_index = 0; kind_index < 8; kind_index = kind_index + 1)
+            result_count[kind_index] = 0;
+        fifo_head_valid = 8'd0;
+        fifo_head_time = 304'd0;
+        port_loss_time = 304'd0;
+        port_enabled = 8'hFF;
+        now = $test$plusargs("aging") ? 38'd4153568 : 38'd1000;
+        force_export = 1'b0;
+        export_ready = 1'b1;
+        export_credit = 1'b1;
+        reset_request = 1'b0;
+        reset = 1'b1;
+        repeat (5) @(posedge clk);
+        reset <= 1'b0;
+        wait (dut.engine_ready);
+        repeat (20) @(posedge clk);
+
+        // AGING
+        // Time runs 2 ticks per cycle and starts so that both scans, with a
+        // period of 2^22 ticks, reach slot 0 a few thousand cycles after the
+        // engine is ready. The open flow with a zero window has its active
+        // bit cleared and its stall checkpointed, the closed flow has its
+        // active bit cleared. Exports follow one period later and are not
+        // waited for here.
+        if (aging_mode) begin
+            send(0, CLIENT, CLIENT_PORT, SERVER, SERVER_PORT, 32'd1000, 32'd0, SYN, 16'd65535, 12'd0);
+            wait_idle(100);
+            send(1, SERVER, SERVER_PORT, CLIENT, CLIENT_PORT, 32'd5000, 32'd1001, SYN | ACK, 16'd65535, 12'd0);
+            wait_idle(100);
+            send(1, SERVER, SERVER_PORT, CLIENT, CLIENT_PORT, 32'd5001, 32'd1001, ACK, 16'd0, 12'd0);
+            wait_idle(100);
+            send(2, 32'h0B000009, 16'd2000, 32'hC0000009, 16'd80, 32'd1, 32'd0, SYN, 16'd1000, 12'd0);
+            wait_idle(100);
+            send(2, 32'h0B000009, 16'd2000, 32'hC0000009, 16'd80, 32'd2, 32'd0, FIN | ACK, 16'd1000, 12'd0);
+            wait_idle(100);
+            send(3, 32'hC0000009, 16'd80, 32'h0B000009, 16'd2000, 32'd9, 32'd3, FIN | ACK, 16'd1000, 12'd0);
+            wait_idle(12000);
+            if (checkpoints != 1) begin
+                $display("FAIL aging: %0d checkpoints, expected 1", checkpoints);
+                errors = errors + 1;
+            end
+            if (status_of(14'd0) !== 18'h0100b || status_of(14'd1) !== 18'h06203) begin
+                $display("FAIL aging: status %h and %h after the visits", status_of(14'd0), status_of(14'd1));
+                errors = errors + 1;
+            end
+            if (sram.memory[{14'd0, 5'd17}] == 36'd0) begin
+                $display("FAIL aging: no stall time checkpointed");
+                errors = errors + 1;
+            end
+            $display("aging: %0d checkpoints, STT_B %h, %0d export words", checkpoints,
+                     sram.memory[{14'd0, 5'd17}], export_words);
+            if (errors == 0)
+                $display("PASS");
+            else
+                $display("FAIL (%0d errors)", errors);
+            $finish;
+        end
+
+        if (random_mode) begin
+            random_traffic;
+            $fclose(log_file);
+            $display("engine: %0d operations counted, worst %0d reads %0d writes %0d accesses, %0d retries",
+                     dut.operations_counted, dut.worst_reads, dut.worst_writes, dut.worst_accesses,
+                     engine_counts[4 * 32 +: 32]);
+            $display("random traffic done, %0d operations logged, %0d errors", operations_logged, errors);
+            $finish;
+        end
+
+        // CREATION AND FIRST PACKET OF THE PEER
+        // Client 10.0.0.1:51000 is endpoint A (lower), server 10.0.0.2:443 is B.
+        send(0, CLIENT, CLIENT_PORT, SERVER, SERVER_PORT, 32'd1000, 32'd0, SYN, 16'd65535, 12'd0);
+        wait_idle(100);
+        expect_count(7, 1);
+        slot0 = last_slot[7];
+        if (sram.memory[{slot0[13:0], 5'd0}][31:0] !== {SERVER_PORT, CLIENT_PORT}) begin
+            $display("FAIL tag %h", sram.memory[{slot0[13:0], 5'd0}]);
+            errors = errors + 1;
+        end
+        expect_word(slot0, 5'd4, {1'b0, 1'b0, 1'b0, 1'b1, 32'd1001});
+        expect_status(slot0, 18'h20001);
+
+        send(1, SERVER, SERVER_PORT, CLIENT, CLIENT_PORT, 32'd5000, 32'd1001, SYN | ACK, 16'd65535, 12'd0);
+        wait_idle(100);
+        expect_word(slot0, 5'd11, {1'b0, 1'b0, 1'b0, 1'b1, 32'd5001});
+        expect_word(slot0, 5'd12, {1'b0, 1'b1, 2'b00, 32'd1001});
+        expect_status(slot0, 18'h20003);
+
+        // PROBE: client data, server acknowledgment 300 ticks later
+        send(0, CLIENT, CLIENT_PORT, SERVER, SERVER_PORT, 32'd1001, 32'd5001, ACK, 16'd65535, 12'd100);
+        rtt_start = now;
+        wait_idle(300);
+        send(1, SERVER, SERVER_PORT, CLIENT, CLIENT_PORT, 32'd5001, 32'd1101, ACK, 16'd65535, 12'd0);
+        wait_idle(100);
+        expect_count(0, 1);
+        $display("rtt sample %0d ticks", last_value[0]);
+        if (last_value[0] < 300 || last_value[0] > 304) begin
+            $display("FAIL rtt sample %0d", last_value[0]);
+            errors = errors + 1;
+        end
+
+        // SPURIOUS: the same segment again, already acknowledged
+        send(0, CLIENT, CLIENT_PORT, SERVER, SERVER_PORT, 32'd1001, 32'd5001, ACK, 16'd65535, 12'd100);
+        wait_idle(100);
+        expect_count(2, 1);
+
+        // FORWARDING: the server's probe and its acknowledgment in consecutive frames
+        send(1, SERVER, SERVER_PORT, CLIENT, CLIENT_PORT, 32'd5001, 32'd1101, ACK, 16'd65535, 12'd50);
+        @(posedge clk);
+        send(0, CLIENT, CLIENT_PORT, SERVER, SERVER_PORT, 32'd1101, 32'd5051, ACK, 16'd65535, 12'd0);
+        wait_idle(200);
+        expect_count(0, 2);
+        if (last_value[0] > 3) begin
+            $display("FAIL back-to-back rtt sample %0d", last_value[0]);
+            errors = errors + 1;
+        end
+
+        // RETRANSMISSION: the client's probe is out and a segment is sent again
+        send(0, CLIENT, CLIENT_PORT, SERVER, SERVER_PORT, 32'd1101, 32'd5051, ACK, 16'd65535, 12'd100);
+        wait_idle(60);
+        send(0, CLIENT, CLIENT_PORT, SERVER, SERVER_PORT, 32'd1201, 32'd5051, ACK, 16'd65535, 12'd100);
+        wait_idle(60);
+        send(0, CLIENT, CLIENT_PORT, SERVER, SERVER_PORT, 32'd1101, 32'd5051, ACK, 16'd65535, 12'd100);
+        wait_idle(100);
+        expect_count(1, 1);
+        expect_count(5, 1);
+        if (last_value[5] != 36'd4) begin
+            $display("FAIL lost measurement code %0d, expected 4", last_value[5]);
+            errors = errors + 1;
+        end
+        send(1, SERVER, SERVER_PORT, CLIENT, CLIENT_PORT, 32'd5051, 32'd1301, ACK, 16'd65535, 12'd0);
+        wait_idle(100);
+
+        // STALL: zero window from the server, reopened 2,000 ticks later
+        send(1, SERVER, SERVER_PORT, CLIENT, CLIENT_PORT, 32'd5051, 32'd1301, ACK, 16'd0, 12'd0);
+        wait_idle(2000);
+        send(1, SERVER, SERVER_PORT, CLIENT, CLIENT_PORT, 32'd5051, 32'd1301, ACK, 16'd1000, 12'd0);
+        wait_idle(100);
+        expect_count(4, 1);
+        $display("stall %0d ticks", last_value[4]);
+
+        // TAG MISMATCH
+        // Two keys with one x0 share bucket and fingerprint and differ in
+        // their check. The second one's packets meet the first one's slot
+        // first, are retried and create their own flow.
+        send(2, 32'h0B000000, 16'd1000, 32'hC0000000, 16'd80, 32'd1, 32'd0, SYN, 16'd1000, 12'd0);
+        wait_idle(100);
+        send(3, 32'h0B000001, 16'd1000, 32'hC0010000, 16'd80, 32'd7, 32'd0, SYN, 16'd1000, 12'd0);
+        wait_idle(200);
+        expect_count(7, 3);
+        send(3, 32'h0B000001, 16'd1000, 32'hC0010000, 16'd80, 32'd8, 32'd0, ACK, 16'd1000, 12'd10);
+        wait_idle(200);
+        if (engine_counts[4 * 32 +: 32] != 32'd2) begin
+            $display("FAIL %0d retries, expected 2", engine_counts[4 * 32 +: 32]);
+            errors = errors + 1;
+        end
+        expect_word(last_slot[7], 5'd4, {1'b0, 1'b0, 1'b0, 1'b1, 32'd18});
+
+        // EXPORT
+        force_export <= 1'b1;
+        @(posedge clk);
+        force_export <= 1'b0;
+        wait_idle(200000);
+        if (export_words != 45) begin
+            $display("FAIL export of %0d words", export_words);
+            errors = errors + 1;
+        end
+        expect_status(slot0, 18'h0);
+
+        // ENGINE RESET IN MID-TRAFFIC
+        // The reset is announced 32 cycles ahead, as the top does. Writes in
+        // flight finish, the SRAM model flags any write without data, and
+        // the engine works again from slot 0 afterwards.
+        for (kind_index = 0; kind_index < 12; kind_index = kind_index + 1)
+            send(kind_index % 2 ? 1 : 0, kind_index % 2 ? SERVER : CLIENT, kind_index % 2 ? SERVER_PORT : CLIENT_PORT,
+                 kind_index % 2 ? CLIENT : SERVER, kind_index % 2 ? CLIENT_PORT : SERVER_PORT,
+                 32'd1301 + kind_index, 32'd5051, ACK, 16'd1000, 12'd1);
+        wait_idle(75);
+        kind_index = sram.writes;
+        reset_request <= 1'b1;
+        wait_idle(32);
+        $display("%0d SRAM writes between the reset request and the reset", sram.writes - kind_index);
+        reset <= 1'b1;
+        wait_idle(4);
+        reset <= 1'b0;
+        reset_request <= 1'b0;
+        for (port_index = 0; port_index < 8; port_index = port_index + 1)
+            queue_head[port_index] = queue_tail[port_index];
+        wait (dut.engine_ready);
+        wait_idle(20);
+        kind_index = result_count[7];
+        send(4, CLIENT, 16'd7, SERVER, 16'd8, 32'd1, 32'd0, SYN, 16'd1000, 12'd0);
+        wait_idle(100);
+        if (result_count[7] != kind_index + 1 || last_slot[7] != 14'd0) begin
+            $display("FAIL no new flow at slot 0 after the engine reset");
+            errors = errors + 1;
+        end
+        if (sram.errors != 0) begin
+            $display("FAIL %0d SRAM protocol errors", sram.errors);
+            errors = errors + 1;
+        end
+
+        $display("engine: %0d operations counted, worst %0d reads %0d writes %0d accesses",
+                 dut.operations_counted, dut.worst_reads, dut.worst_writes, dut.worst_accesses);
+        if (errors == 0)
+            $display("PASS");
+        else
+            $display("FAIL (%0d errors)", errors);
+        $finish;
+    end
+
+endmodule
+
+`default_nettype wire
