@@ -7,9 +7,10 @@ SEED ?= 1
 OTHER_SEEDS ?= 2 3 4
 PLACER ?= static
 
-.PHONY: ci lint model test model-test unit tb-short mutants synth pins-check pnr pack full ooc clean
+.PHONY: ci lint model test model-test unit tb-short mutants synth pins-check pack-check pnr pack full ooc clean
 
-ci: lint model-test tb-short pack
+ci: lint model-test tb-short unit mutants pack-check
+	@echo "ci: every stage passed; known failures are listed in tests/known_failures.txt" 
 
 # LINT
 # The top and then every module alone, so a module that is not yet
@@ -48,10 +49,13 @@ test: model-test unit tb-short
 
 # PLANTED FAULTS
 # Each live row of tests/mutation/table.tsv is applied to a copy of the
-# tree, and the check of its kind must fail on it.
+# tree, and the check of its kind must fail on it. An RTL copy runs the unit
+# benches of its module. The unchanged tree passed the same checks in lint
+# and unit, which ci runs first.
 mutants:
 	$(PYTHON) tests/mutation/mutate.py run --workdir $(BUILD)/mutants \
-		--rtl-check "$(MAKE) tb-short" --constraint-check "$(MAKE) lint"
+		--rtl-check "bash flow/unit_tests.sh {tests}" \
+		--constraint-check "$(PYTHON) flow/pins.py --write build/check.lpf && cmp build/check.lpf constraints/rtt_top.lpf"
 
 # SYNTHESIS
 $(BUILD)/synth/rtt_top.json: $(RTL) flow/synth.tcl
@@ -63,6 +67,16 @@ synth: $(BUILD)/synth/rtt_top.json
 
 pins-check: $(BUILD)/synth/rtt_top.json
 	$(PYTHON) flow/pins.py --check constraints/rtt_top.lpf --netlist $<
+
+# PACK CHECK
+# nextpnr's packer maps the netlist onto the device's cells and I/O
+# registers without placing it. A routed run takes about two hours, so ci
+# stops here and the bitstream comes from pack or full.
+pack-check: pins-check
+	@mkdir -p $(BUILD)/packcheck
+	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/rtt_top.lpf \
+		--json $(BUILD)/synth/rtt_top.json --pack-only -l $(BUILD)/packcheck/nextpnr.log > /dev/null
+	$(PYTHON) flow/report.py --yosys $(BUILD)/synth/yosys.log
 
 # PLACE AND ROUTE
 $(BUILD)/pnr/seed%/rtt_top.config: $(BUILD)/synth/rtt_top.json constraints/rtt_top.lpf

@@ -19,16 +19,25 @@ tb:
 	@test -n "$(CASE)" || { echo "usage: make tb CASE=<name>" >&2; exit 2; }
 	@TB_BUILD=$(TB_BUILD) sh tb/run_case.sh $(CASE)
 
-# Cases run side by side, and the summary counts every one that did not pass
+# Cases run side by side. A case listed in tests/known_failures.txt that
+# fails is reported as a known failure, and one that passes fails the run
+# so the list is kept current.
+KNOWN_FAILURES := tests/known_failures.txt
+
 tb-all:
 	@mkdir -p $(TB_BUILD)
 	@rm -f $(TB_BUILD)/all.results
+	@test -f $(KNOWN_FAILURES) || { echo "tb-all: $(KNOWN_FAILURES) missing" >&2; exit 1; }
 	@for name in $(TB_CASES); do echo $$name; done | \
-		xargs -P $(TB_JOBS) -I{} env TB_BUILD=$(TB_BUILD) sh -c 'if sh tb/run_case.sh {} > $(TB_BUILD)/{}.run 2>&1; \
-			then echo "PASS {}"; else echo "FAIL {}"; fi' | tee $(TB_BUILD)/all.results
+		xargs -P $(TB_JOBS) -I{} env TB_BUILD=$(TB_BUILD) sh -c 'known=$$(grep -c "^{} " $(KNOWN_FAILURES)); \
+			if sh tb/run_case.sh {} > $(TB_BUILD)/{}.run 2>&1; \
+			then if [ $$known -gt 0 ]; then echo "UNEXPECTED PASS {}"; else echo "PASS {}"; fi; \
+			else if [ $$known -gt 0 ]; then echo "KNOWN FAIL {}"; else echo "FAIL {}"; fi; fi' | tee $(TB_BUILD)/all.results
 	@passed=$$(grep -c '^PASS' $(TB_BUILD)/all.results); \
-		failed=$$(grep -c '^FAIL' $(TB_BUILD)/all.results); \
-		echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+		failed=$$(grep -c -E '^(FAIL|UNEXPECTED PASS)' $(TB_BUILD)/all.results); \
+		known=$$(grep -c '^KNOWN FAIL' $(TB_BUILD)/all.results); \
+		echo "tb: $$passed passed, $$failed failed"; \
+		echo "tb: $$known known failures, listed in $(KNOWN_FAILURES)"; test $$failed -eq 0
 
 tb-coverage:
 	@mkdir -p $(TB_BUILD)

@@ -154,6 +154,20 @@ def apply(row, out):
     return "gone"
 
 
+def unit_tests_for(rtl_file):
+    # Unit benches that name the module, and those beside its unit folder.
+    module = Path(rtl_file).stem
+    folder = Path(rtl_file).parent.name
+    names = set()
+    for bench in sorted((ROOT / "tb" / "unit").rglob("tb_*.v")):
+        text = bench.read_text()
+        if re.search(r"\b%s\b" % re.escape(module), text) or bench.parent.name == folder:
+            names.add(bench.stem)
+    if not names:
+        names = {bench.stem for bench in (ROOT / "tb" / "unit").rglob("tb_*.v")}
+    return sorted(names)
+
+
 def run(args):
     rows = read_table()
     if not rows:
@@ -182,14 +196,18 @@ def run(args):
             row["status"] = "gone"
             continue
         command = args.rtl_check if row["kind"] == "rtl" else args.constraint_check
+        command = command.replace("{tests}", " ".join(unit_tests_for(row["file"])))
         print("row %s: %s %s:%s -> %s" % (row["id"], row["operator"], row["file"], row["before"], command), flush=True)
-        result = subprocess.run(command, shell=True, cwd=out, timeout=args.timeout)
+        log = Path(args.workdir) / ("mutant_%s.log" % row["id"])
+        with open(log, "w") as handle:
+            result = subprocess.run(command, shell=True, cwd=out, timeout=args.timeout,
+                                    stdout=handle, stderr=subprocess.STDOUT)
         checked += 1
         if result.returncode == 0:
             survivors.append(row["id"])
             print("row %s: NOT CAUGHT" % row["id"])
         else:
-            print("row %s: caught (exit %d)" % (row["id"], result.returncode))
+            print("row %s: caught (exit %d, see %s)" % (row["id"], result.returncode, log))
     if args.update:
         write_table(rows)
     if checked == 0:
