@@ -14,6 +14,15 @@ other ``tb_*`` a case of the top-level testbench, ``model_*`` a Murphi
 model run by ``make model``, and ``run_full_pnr`` the full place and route
 of a release. No row is marked as passing until its check has run.
 
+The top-level cases drop the ``tb_`` prefix in ``tests/cases``, and four
+have other names there: ``tb_one_sided_reset`` is ``fifo_reset_one_side``,
+``tb_engine_reset_write`` is ``reset_eng_write_phase``,
+``tb_timebase_restart`` is ``time_base_restart``, ``tb_flush_counts`` is
+``counts_across_flush`` and ``tb_port_offset`` is ``port_offset_drift``.
+Every top-level case has run and fails its compare with the reference
+model, because no record is exported yet (``tests/known_failures.txt``).
+The status says so, and names the testbench checks that held on the way.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 8 31 12 6
@@ -33,7 +42,7 @@ of a release. No row is marked as passing until its check has run.
        buckets, breadth-first search two moves deep, 8-entry stash and a
        free-slot bitmap.
      - ``tb_full_engine``, ``tb_relocation_full``
-     - planned
+     - tb fails
    * - R2
      - A covering acknowledgment with a zero window needs 6 reads and 4
        writes, and a request-response packet that ends one probe and starts
@@ -44,7 +53,7 @@ of a release. No row is marked as passing until its check has run.
        counters and the incomplete flag. Every case is tabulated at 8 or
        fewer.
      - ``tb_ping_pong``, ``tb_zero_window_cover``, ``model_engine``
-     - model run, tb planned
+     - model run, tb fails
    * - R3
      - Descriptor fields need 316 to 333 bits against 8 x 36 = 288, leaving
        no room for a SACK block.
@@ -52,7 +61,7 @@ of a release. No row is marked as passing until its check has run.
      - Ten 36-bit words with exactly 64 bits reserved, 50 descriptors per
        FIFO.
      - ``tb_dropped_retransmission`` (overload at this depth)
-     - planned
+     - tb fails
    * - R4
      - A per-flow summary of 36 or more bits for 32,768 flows needs 64 to
        128 EBR, past the 40 planned.
@@ -60,7 +69,7 @@ of a release. No row is marked as passing until its check has run.
      - Summary cut to an RTT minimum float and sample count in 18 bits (32
        EBR). Event counts live in the slot.
      - ``run_full_pnr``, ``tb_ping_pong``
-     - planned
+     - pnr run once (171 EBR), tb fails
    * - R5
      - A flow picked up mid-stream, or a reused slot, reads its second
        endpoint's words from random or stale SRAM, so about half such flows
@@ -69,7 +78,7 @@ of a release. No row is marked as passing until its check has run.
      - Per-slot seen and count-initialized bits. An unseen endpoint writes
        its words without reading them.
      - ``tb_mid_stream``, ``tb_slot_reuse``
-     - planned
+     - tb fails
    * - R6
      - Resetting one side of an asynchronous FIFO alone replays up to a
        whole FIFO of old descriptors or re-sends exported records.
@@ -78,7 +87,7 @@ of a release. No row is marked as passing until its check has run.
        the read pointer from the synchronized write pointer and counts the
        discards.
      - ``tb_one_sided_reset``
-     - planned
+     - tb fails
    * - R7
      - A retransmission whose descriptor is dropped lets the covering
        acknowledgment end the probe, so a sample is taken from a
@@ -87,7 +96,7 @@ of a release. No row is marked as passing until its check has run.
      - Each port's latest loss time crosses to the engines. A probe is
        cancelled when either of its ports has a loss later than its start.
      - ``tb_dropped_retransmission``
-     - planned
+     - tb fails
    * - R8
      - An engine reset between a write's address and data phases stores an
        undriven bus into a live slot.
@@ -96,7 +105,7 @@ of a release. No row is marked as passing until its check has run.
        registers and forwarded clock not reset, CE# high during and two
        cycles after.
      - ``tb_engine_reset_write``
-     - planned
+     - tb fails, no undriven write seen
    * - R9
      - A ``sys_clk`` reset restarted the time base and turned outstanding
        probes into RTTs of about 310 s. A stall longer than 549.8 s wraps
@@ -106,7 +115,7 @@ of a release. No row is marked as passing until its check has run.
        timestamp, cross-epoch samples and stalls discarded and counted,
        checkpoints within 2^34 ticks.
      - ``tb_timebase_restart``
-     - planned
+     - tb fails
    * - R10
      - A 64-bit sum of squares wraps in 0.72 s at 655,360 samples of 50 ms
        per second, and count, sum and sum of squares read one after another
@@ -122,7 +131,7 @@ of a release. No row is marked as passing until its check has run.
      - high
      - Cumulative per-port counters crossing continuously in Gray code.
      - ``tb_flush_counts``
-     - planned
+     - tb fails
    * - R12
      - Gray bus routes of 0.5 ns to one port and 7.9 ns to another both pass
        a per-route check yet put the two ports 16.4 ns apart.
@@ -130,14 +139,14 @@ of a release. No row is marked as passing until its check has run.
      - Time base registered beside each port group, spread of the routed
        delays checked within 1.5 ns.
      - ``run_full_pnr``, ``tb_port_offset``
-     - planned
+     - tb spread 7.99 ns, route spread 0.87 ns on the one full run
    * - R13
      - The plan quoted 2.5 M records per second. A 22-record frame is 1,482
        bytes on the wire, so 1 Gb/s carries 1.86 M.
      - low
      - Figure corrected.
      - ``tb_full_engine`` (forced export of a full engine)
-     - planned
+     - tb fails
    * - S1
      - A data segment waits behind 10 descriptors in port 0's FIFO while its
        acknowledgment reaches an empty FIFO on port 1. Round-robin serves
@@ -146,7 +155,7 @@ of a release. No row is marked as passing until its check has run.
      - high
      - The engine serves the FIFO whose head has the oldest timestamp.
      - ``tb_ack_before_data``
-     - planned
+     - tb fails
    * - S2
      - An asynchronous reset of a receive domain while its clock runs can
        land in the setup window of the published write pointer or a
@@ -159,7 +168,7 @@ of a release. No row is marked as passing until its check has run.
        and the reset asserts after that. Only with the clock stopped is it
        asserted directly.
      - ``tb_reset_during_commit``
-     - planned
+     - unit run (tb_port_unit)
    * - S3
      - An index entry holds only a fingerprint and a slot, so with two
        independent key hashes its other bucket needs the key from SRAM, two
@@ -168,7 +177,7 @@ of a release. No row is marked as passing until its check has run.
      - The other bucket is ``(Hf(fp) - b) mod 4608`` with ``Hf`` odd, so it
        follows from the entry alone and never equals ``b``.
      - ``tb_relocation_full``, ``model_engine``
-     - model run, tb planned
+     - model run, tb fails
    * - S4
      - With strict alternation, a bulk transfer whose receiver sends only
        pure ACKs gets one sample, because the receiver's reservation is never used
@@ -177,7 +186,7 @@ of a release. No row is marked as passing until its check has run.
      - A reservation is released when its owner sends a pure ACK or data
        with no new data.
      - ``tb_upload_reservation``
-     - planned
+     - tb fails
    * - S5
      - Two acknowledgments from one sender arrive reordered (5,000 then
        4,000). A blind write leaves 4,000 in the word, so the peer's later
@@ -187,7 +196,7 @@ of a release. No row is marked as passing until its check has run.
      - The operation reads the sender's own acknowledgment word and keeps
        the later value, within the 8 accesses of every class.
      - ``tb_reordered_ack``, ``model_engine``
-     - model run, tb planned
+     - model run, tb fails
    * - M1
      - Without forwarding from the operation two ahead, a packet issued two
        frames behind a write to its slot is classified from a stale flow

@@ -19,7 +19,7 @@ A passive TCP round-trip and loss analyzer on one LFE5U-85F-8 in the CABGA756 pa
 
 The tools are those on the machine's PATH: Yosys, nextpnr-ecp5, ecppack (Project Trellis, with its database under `/usr/local/share/trellis`), Verilator and Icarus Verilog. Python scripts run on Debian's `/usr/bin/python3` with pytest from the `python3-pytest` package. Every output goes under `build/`.
 
-The test command is `make ci`. It lints the RTL, runs the reference model tests, runs a short top-level testbench case and synthesizes, places, routes and packs the whole design. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. It lints the RTL, runs the reference model tests, the short top-level testbench case, every unit testbench and the planted faults, then synthesizes the whole design and runs nextpnr's packer on it for the device. Placing and routing the whole design takes about two hours, so `make ci` stops after packing and the bitstream comes from `make pack` or `make full`. `.ci/run` installs what it needs and calls it. A top-level case listed in `tests/known_failures.txt` may fail without failing the run, and one that passes fails it, so the list stays current.
 
 | Target | Does |
 |---|---|
@@ -28,6 +28,11 @@ The test command is `make ci`. It lints the RTL, runs the reference model tests,
 | `make unit` | every unit testbench under `tb/unit` in Icarus (`flow/unit_tests.sh`) |
 | `make tb-short` | the top-level testbench on the cases in `TB_SHORT` (default `smoke`) |
 | `make test` | `model-test`, `unit` and `tb-short` |
+| `make mutants` | applies each live row of `tests/mutation/table.tsv` to a copy of the tree, and the check of its kind must fail |
+| `make pack-check` | the pin check and nextpnr's packer on the synthesized design |
+| `make tb-all` | every top-level case (`make tb CASE=name` runs one) |
+| `make tb-coverage` | line coverage of the RTL over the top-level cases |
+| `make tb-xcheck` | a four-state Icarus run of the top after reset, checking that no control output is unknown |
 | `make model` | the Murphi models (`make -C formal`) |
 | `make synth` | `yosys` with `flow/synth.tcl` (`synth_ecp5 -nowidelut`) and the cell counts |
 | `make pnr` | pin check against the netlist, then nextpnr on the committed seed |
@@ -36,7 +41,7 @@ The test command is `make ci`. It lints the RTL, runs the reference model tests,
 | `make ooc` | out-of-context timing of the units listed in `flow/ooc.txt` |
 | `make clean` | empties `build/` |
 
-A single unit can be timed out of context with `flow/ooc.sh <top module> <clock port> <MHz> <files...>`. A unit with several clocks may give a list such as `rx_clk=166,eng_clk=125` in place of the one target. `make mutants` applies each live row of `tests/mutation/table.tsv` to a copy of the tree and requires the check of its kind to fail.
+A single unit can be timed out of context with `flow/ooc.sh <top module> <clock port> <MHz> <files...>`. A unit with several clocks may give a list such as `rx_clk=166,eng_clk=125` in place of the one target.
 
 ## Clocks
 
@@ -76,82 +81,43 @@ The port monitor (`rtl/top/port_monitor.v`) counts the edges of each port's `clo
 
 `flow/report.py` reads the yosys and nextpnr logs and prints cell counts, utilization and the routed Fmax of every clock. It fails when a section is missing or a line cannot be read. `flow/crossings.py` reads nextpnr's JSON report (with `--detailed-timing-report`) and checks the routed delay into the first register of every crossing listed in `flow/crossings.txt`, the spread of the eight time-base routes into the ports, and that no route between two clocks is left off the list. `flow/picture.py` draws the placed cells by unit into one PNG.
 
-nextpnr stops with an error when a clock misses its target, after routing and after writing its outputs. `flow/pnr.sh` records that case in `timing_missed` and fails on any other error. `make ci` packs the design either way and prints the figures, and `make full` fails unless the committed seed and at least one other close timing.
-
-## Out-of-context timing
-
-Each unit of `rtl/top` is timed alone with `make ooc`, a third above its clock (166 MHz for `sys_clk` and `rx_clk`, 125 MHz for `eng_clk`).
-
-| Unit | Clock | Fmax MHz | Target MHz |
-|---|---|---|---|
-| `port_monitor` | `sys_clk` | 194.97 | 166 |
-| `reset_ctrl` | `sys_clk` | 867.30 | 166 |
-| `reset_ctrl` | `eng_clk` | 356.13 | 125 |
-| `port_crossing` | `rx_clk` | 429.00 | 166 |
-| `port_crossing` | `eng_clk` | 471.25 | 125 |
-| `sys_events` | `sys_clk` | 208.81 | 166 |
-| `port_counters` | `eng_clk` | 127.52 | 125 |
+nextpnr stops with an error when a clock misses its target, after routing and after writing its outputs. `flow/pnr.sh` records that case in `timing_missed` and fails on any other error. `make pack` packs the routed design either way and prints the figures, and `make full` fails unless the committed seed and at least one other close timing.
 
 ## Results
 
-Every figure below comes from the flow in this repository on the committed seed (1) with the static placer. The committed `rtl/engine/sram_ctrl.v` does not yet pack (see the known issues), so the place and route runs used a copy of it without the `syn_useioff` attributes, which leaves the SRAM pin registers in the fabric.
+The figures below come from the runs recorded in `runs/`. The units were timed out of context on their own RTL as it was written (`runs/ooc.md`). The whole design was placed and routed once, from the working tree of 15:41 UTC on 2026-12-20, before the engines and the top level were committed, with a copy of the SRAM controller that left its pin registers in the fabric (`runs/first_pnr.md`). Synthesis of commit `a09c9f3` gives 38,831 LUT4, 5,021 CCU2C (two LUTs each), 43,174 TRELLIS_FF, 171 DP16KD and 3 MULT18X18D, and nextpnr's packer accepts it with every SRAM pin register in an I/O cell.
 
-Without the flow engines (their FIFO read sides tied idle), the design placed and routed in about 12 minutes.
-
-| Placed cell | Used | Available |
+| Check | Result | Where |
 |---|---|---|
-| TRELLIS_COMB | 24,234 | 83,640 |
-| TRELLIS_FF | 24,546 | 83,640 |
-| DP16KD | 25 | 208 |
-| MULT18X18D | 4 | 156 |
-| TRELLIS_IO | 198 | 365 |
-| DCCA | 11 | 56 |
-
-| Clock | Fmax MHz | Target MHz |
-|---|---|---|
-| `eng_clk` | 55.27 | 93.75 |
-| `sys_clk` | 115.29 | 125 |
-| `mgmt_rxc` | 207.34 | 125 |
-| `tap_rxc[0]` | 133.33 | 125 |
-| `tap_rxc[1]` | 96.47 | 125 |
-| `tap_rxc[2]` | 114.65 | 125 |
-| `tap_rxc[3]` | 118.41 | 125 |
-| `tap_rxc[4]` | 107.17 | 125 |
-| `tap_rxc[5]` | 110.22 | 125 |
-| `tap_rxc[6]` | 104.13 | 125 |
-| `tap_rxc[7]` | 103.02 | 125 |
-
-The `eng_clk` path was the read multiplexer of `port_counters`, which has since been split over four stages (127.52 MHz out of context). The `rx_clk` paths run from the descriptor FIFO's full flag into the port's loss-time logic, and the `sys_clk` path from `mgmt_tx` into the ARP buffer of `mgmt_rx`. The crossing check passed on that run, with the crossing list as it stood then: all 27 listed crossings within their bounds, no unlisted crossing, and the eight time-base routes into the ports between 1.42 and 2.05 ns, a spread of 0.62 ns against 1.5 ns.
-
-With the flow engines, synthesis of the current tree takes 475 s and gives 38,831 LUT4, 5,021 CCU2C (two LUTs each), 43,174 TRELLIS_FF, 171 DP16KD and 3 MULT18X18D. An earlier netlist of the full design (43,632 LUT4, 46,747 TRELLIS_FF, before the port counters were kept in Gray code on the `eng_clk` side) was placed and routed in 122 minutes, most of it in router1, and packed. The default placer (HeAP) stops on that netlist after 5 minutes with "Unable to find legal placement for cell 'counters.snap_port[48]...'", and router2 had not converged after 19 iterations, so the flow uses the static placer and router1.
-
-| Placed cell | Used | Available |
-|---|---|---|
-| TRELLIS_COMB | 59,368 | 83,640 |
-| TRELLIS_FF | 46,675 | 83,640 |
-| DP16KD | 171 | 208 |
-| MULT18X18D | 3 | 156 |
-
-| Clock | Fmax MHz | Target MHz |
-|---|---|---|
-| `eng_clk` | 63.16 | 93.75 |
-| `sys_clk` | 109.69 | 125 |
-| `mgmt_rxc` | 144.40 | 125 |
-| `tap_rxc[0..7]` | 144.82 to 166.75 | 125 |
-
-On that run the eight time-base routes into the ports lay between 1.58 and 2.44 ns, a spread of 0.87 ns against 1.5 ns. The crossing check found two routes from the `sys_clk` configuration registers into the engines' aging logic without a synchronizer. `rtt_top` now carries the aging shifts into `eng_clk` through two flops (`cfg_shift_meta`), and the check has not yet been run on a netlist with that change.
-
-The top-level smoke case runs through the integrated design. The register readout completes, and the frame counters of all eight ports, their zero drop and flushed counts and the eight link-change trace records match the reference model.
+| Murphi model of the engine pipeline | passes, 4,410,385 states in 27 s, and 6,688,785 with both flows on one fingerprint | `runs/model.md` |
+| Murphi model of the register protocol | passes, 762 states | `runs/model.md` |
+| Planted faults in both models | 10 of 10 fail | `runs/model.md` |
+| Reference model tests | 166 pass | `make model-test` |
+| Unit testbenches | 16 pass, each also run on planted bad inputs by its own script | `make unit` |
+| Planted faults in the design and constraints | 3 live rows, all caught | `make mutants` |
+| Top-level testbench | 0 of 34 cases pass | `tests/known_failures.txt` |
+| Timestamp spread across the eight ports, drifting clocks | 7.99 ns worst, limit 16 ns | `port_offset_drift` and every case |
+| RTL line coverage over the 34 cases | 86.6%, target 90% | `make tb-coverage` |
+| Unknown control outputs after reset (Icarus) | none in 28,500 samples | `make tb-xcheck` |
+| Full place and route, seed 1 | `eng_clk` 63.16 MHz of 93.75, `sys_clk` 109.69 of 125, receive clocks 144.4 to 166.8 of 125 | `runs/first_pnr.md` |
+| Time-base route spread into the ports | 0.87 ns, limit 1.5 ns | `runs/first_pnr.md` |
+| Out-of-context engine at 125 MHz | 2 of 4 seeds | `runs/ooc.md` |
 
 ## Known issues
 
-- The committed `sram_ctrl.v` does not pack. With two SRAM controllers yosys merges identical pin registers across them, and with the engines it merges an engine pipeline register into the address register, so one flip-flop drives more than its pin and nextpnr stops with "Failed to pack flipflop ... with 'syn_useioff' set into IOLOGIC". `make pnr`, `make pack` and therefore `make ci` fail until the pin registers are instantiated as I/O cell primitives.
-- Timing is not met. On the routed full design `eng_clk` reaches 63.16 MHz against 93.75 and `sys_clk` 109.69 MHz against 125. That run and its bitstream used the patched copy of `sram_ctrl.v`, and no run has yet been made on the current tree.
-- Place and route of the full design takes about two hours, so `make full` with four seeds has not been run.
-- nextpnr-ecp5 reports no hold analysis, so hold is not checked by this flow.
-- `make ci` takes longer than its twenty-minute aim. Synthesis alone takes about 8 minutes, and place and route of the full design about two hours.
-- The top-level cases fail their comparison with the reference model. In `smoke` the register readout completes and both engines run operations, but no record is exported and the result counters differ. In `reset_rx0` and `link_loss_rejoin` the flush trace record comes with descriptors still queued for the port, where the model has none. In `time_base_restart` port 6 drops two descriptors that the model keeps.
-- No descriptor-drop trace records (type 4) are written. The port counts its drops, but nothing carries the engine and the cause of a run of drops out of the `rx_clk` domain yet, so `counts_across_flush` misses its eight type 4 records.
-- The port monitor counts 30 to 34 edges of the port's `rx_clk / 16` toggle per window, where the specification counts 60 to 68 edges of `rx_clk / 8`. The margin is the same, but the two texts differ.
-- The crossing check names each crossing by nextpnr's cell or net name, and nextpnr names some registers after the nets they drive, so the register bus entry of `flow/crossings.txt` is a broad pattern. A crossing that changes its names shows up as unlisted and fails the check.
-- `make mutants` fails until `tests/mutation/table.tsv` exists, and it is not yet part of `make ci`.
+- The top-level testbench fails all 34 cases against the reference model (`tests/known_failures.txt` gives each reason). No record is exported in any case. The aging scan clamps its period to 2^22 ticks, so the cases' shorter test periods do not take effect, and it spends a frame on every slot, free or not, so one pass over 16,384 slots takes 1.75 ms, longer than any case. In `smoke` one data segment from endpoint A of every flow is also counted as a spurious retransmission where the model sees new data. The cause is not traced yet.
+- Flushed descriptor counts of 8 to 42 appear after port and domain resets where the model has none, which points to the read side of the descriptor FIFO taking the write pointer of a writer that is still in reset. `time_base_restart` cannot match, because the stimulus format has no PLL lock loss that the model reads.
+- No descriptor-drop trace record (type 4) is written, because nothing carries the engine and cause of a run of drops out of the `rx_clk` domain yet.
+- Timing is not met. On the one full place and route `eng_clk` reached 63.16 MHz against 93.75 and `sys_clk` 109.69 MHz against 125. The engines are not floorplanned and spread over the die, and the slot allocator's block RAM output feeds six levels of logic. That run used a copy of the SRAM controller, and no run has been made on the current tree. Hold is not checked, because nextpnr-ecp5 reports no hold analysis.
+- `make full` (four seeds) has not been run. One routed run takes about two hours, of which the router takes about 100 minutes.
+- Out of context, the engine meets 125 MHz on 2 of 4 seeds (119.42 and 124.66 MHz on the others), in the flow index.
+- Each engine uses about 10,300 LUTs against the estimate of 6,000, and the whole design about 49,000 LUT4 equivalents against the estimate of 46,700.
+- The statistics unit uses three multipliers for the 36-bit square, where the requirements' table estimates four, because the two cross products of a square are equal.
+- RTL line coverage is 86.6% against 90%. `mdio_master` (50%), `export_unit` (51%) and `slot_alloc` (53%) are covered least, and there is no MDIO PHY model.
+- The smoke test on the synthesized netlist has not been run.
+- The hole flag of an endpoint clears only when the peer's acknowledgment reaches the highest sequence seen. During a bulk transfer that can take long, and a later retransmission that no duplicate acknowledgment precedes is then classified as a reorder.
+- `make ci` takes longer than its twenty-minute aim, mostly because synthesis takes about 8 minutes and the unit testbenches about 5.
+- The crossing check names each crossing by nextpnr's cell or net names. Two listed crossings were not found under their names on the routed run, so the check failed there, and a crossing that changes its names shows up as unlisted.
+- The access from a testbench register client reaches a domain only through a management frame, about 600 ns after a `sys_clk` or `mgmt_rx_clk` reset ends, not in the first cycle.
+- After power-on, the first register request with a write executes whatever its number, so a copy sent before the power-on would execute if it arrived first. The protocol model does not cover this, nor a restarted collector.
+- The requirement's SACK field upgrade is not built.

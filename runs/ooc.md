@@ -1,0 +1,50 @@
+# Out-of-context timing of the units
+
+Each unit was synthesized alone with `synth_ecp5 -nowidelut` and placed and routed with `nextpnr-ecp5 --out-of-context --85k --package CABGA756 --speed 8`, its clocks constrained a third above their real frequency: 166 MHz for `rx_clk` and `sys_clk`, 125 MHz for `eng_clk`. Seeds ran side by side. `flow/ooc.sh` and `make ooc` repeat these runs. The tables give the figures of the runs made while the units were written, on the RTL of that day. Later edits of a unit have not all been timed again.
+
+## Results
+
+| Unit | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| `flow_engine` with index, status RAM and SRAM controller | `eng_clk` | 125 | 125.44 | 125.30 | 119.42 | 124.66 |
+| `port_unit` with its two FIFOs | `rx_clk` | 166 | 195.1 | 193.5 | 195.7 | 182.7 |
+| `port_unit` with its two FIFOs | `eng_clk` | 125 | 164.5 | 168.7 | 166.8 | 180.9 |
+| `stats_export` | `eng_clk` | 125 | 150.6 | 154.0 | 161.3 | |
+| `stats_export` | `sys_clk` | 166 | 227.0 | 232.6 | 217.2 | |
+| `mgmt_tx` | `sys_clk` | 166 | 170.2 | 169.0 | 170.2 | |
+| `mgmt_rx` | `rx_clk` | 166 | 177.5 | 170.3 | 158.0 | |
+| `mgmt_rx` | `sys_clk` | 166 | 199.5 | 172.3 | 197.8 | |
+| `regbus` | `sys_clk` | 166 | 187.0 | 191.5 | 183.0 | 189.1 |
+| `regbus_eng` | `eng_clk` | 125 | 258.2 | 268.2 | 297.4 | 286.1 |
+| `event_trace` | `eng_clk` | 125 | 139.2 | 142.5 | 136.6 | 145.1 |
+| `port_monitor` | `sys_clk` | 166 | 194.97 | | | |
+| `port_crossing` | `rx_clk` | 166 | 429.00 | | | |
+| `port_counters` | `eng_clk` | 125 | 127.52 | | | |
+
+The engine misses its margin on seeds 3 and 4. Both worst paths are in the flow index: the block RAM output through the three-way row select, and the scan of the lookup candidates. The engine began at 52 to 72 MHz, and the forwarding loop into the compute stage stayed registered and never became the worst path. `mgmt_rx` misses on seed 3 inside the receive MAC, and `mgmt_tx` has 1 to 2% margin, its worst path being the block RAM clock-to-output of 4.1 ns and a route into a register.
+
+The IDDRX1F input cells cannot be packed out of context without a pin, so the port and management receive runs used a fabric stand-in for them, kept in the build folder. The RGMII input capture is therefore timed only in the full design.
+
+## Fixes made on the way
+
+| Unit | Before | Cause | Fix |
+|---|---|---|---|
+| `port_unit` | 129.6 MHz `rx_clk` | FIFO full flag computed through a subtract and compare into the drop and loss-time logic | full flag and drop decision registered |
+| `gray_sync` | 133 MHz `eng_clk` | 32-bit Gray-to-binary conversion in one cycle | conversion split over two stages |
+| `stats_export` | failing | 32:1 select after the summary RAMs, a nine-term checksum sum, block RAM outputs into logic | banked select with a register per bank, sum over two cycles, RAM outputs registered |
+| `regbus` | failing | request-validity and address decode in one cycle | both registered, configuration reads from a small LUT RAM |
+| `flow_engine` | 52 to 72 MHz | index and pipeline logic after block RAM outputs | registers and pipeline stages added in the free cycles of the frame |
+
+## Resources
+
+| Unit | LUTs | FF | EBR | Multipliers |
+|---|---|---|---|---|
+| `flow_engine`, each | 10,301 | 6,074 | 51 | 0 |
+| `port_unit` with two FIFOs | 1,156 and 230 CCU2C | 1,360 | 2 | 0 |
+| `stats_export` | 3,533 | 2,371 | 36 | 3 |
+| `mgmt_tx` | 1,473 | | 1 | 0 |
+| `mgmt_rx` | 850 | | 2 | 0 |
+| `regbus` | 1,325 | 1,171 | 2 | 0 |
+| `event_trace` | 1,039 | 406 | 16 | 0 |
+
+Each engine is about 10,300 LUTs against the estimate of 6,000. The pipeline (forwarding, classification, write-list assembly, loss-time check, export buffer) takes about 5,040 of them and the index about 2,930.
