@@ -75,7 +75,7 @@ pins-check: $(BUILD)/synth/rtt_top.json
 pack-check: pins-check
 	@mkdir -p $(BUILD)/packcheck
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/rtt_top.lpf \
-		--json $(BUILD)/synth/rtt_top.json --pack-only -l $(BUILD)/packcheck/nextpnr.log > /dev/null
+		--json $(BUILD)/synth/rtt_top.json --pack-only -q -l $(BUILD)/packcheck/nextpnr.log
 	$(PYTHON) flow/report.py --yosys $(BUILD)/synth/yosys.log
 
 # PLACE AND ROUTE

@@ -115,6 +115,7 @@ The figures below come from the runs recorded in `runs/`. The units were timed o
 - The statistics unit uses three multipliers for the 36-bit square, where the requirements' table estimates four, because the two cross products of a square are equal.
 - RTL line coverage is 86.6% against 90%. `mdio_master` (50%), `export_unit` (51%) and `slot_alloc` (53%) are covered least, and there is no MDIO PHY model.
 - The smoke test on the synthesized netlist has not been run.
+- Yosys warns of drivers conflicting with a constant on the integer loop variables of `flow_engine.v` (for example `slot_index`), which it turns into registers. The warnings are not yet cleared, and the synthesis step does not fail on them.
 - The hole flag of an endpoint clears only when the peer's acknowledgment reaches the highest sequence seen. During a bulk transfer that can take long, and a later retransmission that no duplicate acknowledgment precedes is then classified as a reorder.
 - `make ci` takes longer than its twenty-minute aim, mostly because synthesis takes about 8 minutes and the unit testbenches about 5.
 - The crossing check names each crossing by nextpnr's cell or net names. Two listed crossings were not found under their names on the routed run, so the check failed there, and a crossing that changes its names shows up as unlisted.
