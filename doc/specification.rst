@@ -442,7 +442,10 @@ previous frames all carried packet operations. A frame may also be empty
 (nothing to do, or the index is busy with a search).
 
 Oldest-head-first service keeps a segment and its acknowledgment in tap
-order, which round-robin service does not. The receiver acknowledges only
+order, which round-robin service does not, as long as no FIFO head is left
+out of the choice. A FIFO whose head is in flight is left out, so under a
+backlog a later acknowledgment on another port can still overtake a data
+segment that waits behind that head. This case is open. The receiver acknowledges only
 after the whole segment has passed the tap, so the acknowledgment's SFD
 follows the end of the data frame, and its descriptor is complete at least
 512 ns (64 bytes) after that SFD. The data descriptor is written within 10
@@ -998,10 +1001,13 @@ Each engine runs two scans over its slots. The idle scan uses
 ``I = cfg_idle_shift`` and the linger scan ``L = cfg_linger_shift``. Slot s
 is visited by the idle scan when ``time mod 2^I`` passes ``s * 2^(I-14)``
 and by the linger scan when ``time mod 2^L`` passes ``s * 2^(L-14)``, so
-each scan visits every slot once per period. A visit is an internal
-operation that reads the status and writes it back. A visit that falls due
-while the engine is busy waits, and the scan catches up in later internal
-frames.
+each scan passes every slot once per period. The scans read the free-slot
+bitmap 32 slots at a time and pass a free slot without a frame. A slot in
+use gets a visit, an internal operation that reads the status and writes
+it back. A visit that falls due while the engine is busy waits, and the
+scan catches up in later internal frames. The two scans take turns at
+every bitmap word. A slot allocated while its bitmap word is being read
+can miss one visit in that period.
 
 A flow is closed when both fin bits or rst are set.
 
@@ -1021,7 +1027,8 @@ the nearest limit. The upper limit keeps the probe age check and the stall
 checkpoints within 2^34 ticks. The lower one keeps the visits of both scans,
 2^15 / 2^22 per tick, below one frame in ten (an engine has 0.075 frames
 per tick). A simulation parameter of ``rtt_top`` may set shorter periods
-for tests with light traffic. ``cfg_export_shift`` is used as written.
+for tests with light traffic, down to a shift of 14, where consecutive
+slots fall due one tick apart. ``cfg_export_shift`` is used as written.
 
 An engine exports one flow at a time. An export starts only while
 ``export_credit`` is high, and a scan does not pass a flow that is waiting
@@ -1318,7 +1325,10 @@ PLL lock loss    ``sys_clk`` and ``eng_clk`` domains reset while out of lock, ti
                  time base, port monitor state and configuration are kept.
 ``eng_clk``      Engines, SRAM controllers, statistics, trace and record builder
                  reset. Every flow is forgotten without export, statistics and the trace
-                 ring are cleared. At release each descriptor FIFO is flushed and its
+                 ring are cleared. An engine serves packets again once its index is
+                 clear (about 2,304 cycles). Its status RAM is cleared behind that, in
+                 every cycle without a status write, and a slot not yet cleared reads
+                 as zero. At release each descriptor FIFO is flushed and its
                  discards counted, and a record half written into the record FIFO is
                  discarded. Receive counters reappear unchanged through their crossings.
 ``rx_clk[k]``    Port k's MAC, parser and hash restart and the frame in progress is

@@ -5,17 +5,23 @@
 module aging_scan (
     input  wire        clk,
     input  wire        reset,
-    input  wire [32:8] now_time,        // time bits that place the scans
+    input  wire [32:0] now_time,        // time bits that place the scans
     input  wire [5:0]  cfg_idle_shift,
     input  wire [5:0]  cfg_linger_shift,
     input  wire        force_export,
     input  wire        hold,                // an export or checkpoint is waiting
 
+    // FREE-SLOT BITMAP
+    output reg         peek_request,
+    output reg  [8:0]  peek_word,
+    input  wire        peek_grant,
+    input  wire        peek_valid,
+    input  wire [31:0] peek_data,           // 1 = slot in use
+
     output wire        visit_valid,
     output wire [13:0] visit_slot,
     output wire [1:0]  visit_scan,          // 0 idle, 1 linger, 2 forced
-    input  wire        visit_taken,         // a cycle after the visit was offered
-    input  wire [1:0]  taken_scan
+    input  wire        visit_taken          // a cycle after the visit was offered
 );
 
     localparam IDLE_SCAN = 2'd0;
@@ -23,29 +29,21 @@ module aging_scan (
     localparam FORCED_SCAN = 2'd2;
 
     // DUE SLOT
-    // The slot due in a scan of period 2^shift is time[shift-1:shift-14],
-    // with the shift held to 22..33.
+    // The slot due in a scan of period 2^shift is time[shift-1:shift-14].
+    // Shifts below 14 are taken as 14, where slots are one tick apart, and
+    // above 33 as 33. The register limit of 22 is applied at the top.
     function [13:0] due_slot;
-        input [32:8] time_now;
+        input [32:0] time_now;
         input [5:0]  shift;
+        reg   [4:0]  base;
         begin
-            if (shift <= 6'd22)
-                due_slot = time_now[21:8];
+            if (shift <= 6'd14)
+                base = 5'd0;
             else if (shift >= 6'd33)
-                due_slot = time_now[32:19];
+                base = 5'd19;
             else
-                case (shift)
-                    6'd23: due_slot = time_now[22:9];
-                    6'd24: due_slot = time_now[23:10];
-                    6'd25: due_slot = time_now[24:11];
-                    6'd26: due_slot = time_now[25:12];
-                    6'd27: due_slot = time_now[26:13];
-                    6'd28: due_slot = time_now[27:14];
-                    6'd29: due_slot = time_now[28:15];
-                    6'd30: due_slot = time_now[29:16];
-                    6'd31: due_slot = time_now[30:17];
-                    default: due_slot = time_now[31:18];
-                endcase
+                base = shift[4:0] - 5'd14;
+            due_slot = time_now[{1'b0, base} +: 14];
         end
     endfunction
 
@@ -82,28 +80,61 @@ module aging_scan (
     wire        idle_behind = started && behind(idle_due, idle_next);
     wire        linger_behind = started && behind(linger_due, linger_next);
 
-    // The idle and linger scans take turns when both are behind
+    // The idle and linger scans take turns at every word read when both
+    // are behind, since a scan that passes free slots is behind again
+    // almost at once
     reg  linger_first;
     wire idle_pick = idle_behind && (!linger_behind || !linger_first);
 
-    // Offers are registered; a visit taken holds the scans for longer than
-    // the offer is late.
-    reg        offer_valid;
-    reg [1:0]  offer_scan;
+    // SKIP SEQUENCER
+    // One scan at a time reads the bitmap word of its next slot. Free slots
+    // up to the due slot are passed without a visit, and the first slot in
+    // use that is due is offered. A slot taken while its word is being read
+    // may be passed once, which costs it one visit of this period only.
+    localparam LOOK   = 3'd0;
+    localparam WAIT   = 3'd1;
+    localparam FIND   = 3'd2;
+    localparam DECIDE = 3'd3;
+    localparam OFFER  = 3'd4;
+
+    reg [2:0]  state;
+    reg [1:0]  scan;                        // scan being advanced
+    reg [13:0] position;                    // its next slot
+    reg [31:0] from_position;               // bits at or after the position
+    reg [31:0] word_used;                   // slots in use from the position on
+    reg        found_any;
+    reg [4:0]  found_index;
     reg [13:0] offer_slot;
 
-    always @(posedge clk) begin
-        offer_valid <= !hold && !visit_taken && (forced_active || idle_behind || linger_behind) && !reset;
-        offer_scan <= forced_active ? FORCED_SCAN : idle_pick ? IDLE_SCAN : LINGER_SCAN;
-        offer_slot <= forced_active ? forced_next : idle_pick ? idle_next : linger_next;
+    always @(posedge clk)
+        from_position <= ~((32'd1 << position[4:0]) - 32'd1);
+
+    // Lowest slot in use, isolated by x & -x and then encoded
+    wire [31:0] lowest_used = word_used & (~word_used + 32'd1);
+    reg  [4:0]  lowest_index;
+    integer     bit_index;
+
+    always @(*) begin
+        lowest_index = 5'd0;
+        for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)
+            if (lowest_used[bit_index])
+                lowest_index = lowest_index | bit_index[4:0];
     end
 
-    assign visit_valid = offer_valid && !hold;
-    assign visit_scan = offer_scan;
+    wire [13:0] scan_due = scan == LINGER_SCAN ? linger_due : idle_due;
+    wire [13:0] word_last = {position[13:5], 5'd31};
+    wire        word_done = scan == FORCED_SCAN || behind(scan_due, word_last);
+    wire [13:0] found_slot = {position[13:5], found_index};
+    wire        found_due = found_any && (scan == FORCED_SCAN || behind(scan_due, found_slot));
+
+    assign visit_valid = state == OFFER && !hold;
+    assign visit_scan = scan;
     assign visit_slot = offer_slot;
 
     always @(posedge clk) begin
         if (reset) begin
+            state <= LOOK;
+            peek_request <= 1'b0;
             linger_first <= 1'b0;
             started <= 1'b0;
             reset_cycles <= 1'b0;
@@ -124,20 +155,73 @@ module aging_scan (
                 forced_next <= 14'd0;
             end
 
-            if (visit_taken) begin
-                linger_first <= taken_scan == IDLE_SCAN;
-                case (taken_scan)
-                    FORCED_SCAN: begin
-                        forced_next <= forced_next + 14'd1;
-                        if (forced_next == 14'd16383)
-                            forced_active <= 1'b0;
+            case (state)
+                LOOK: begin
+                    if (forced_active || idle_behind || linger_behind) begin
+                        scan <= forced_active ? FORCED_SCAN : idle_pick ? IDLE_SCAN : LINGER_SCAN;
+                        position <= forced_active ? forced_next : idle_pick ? idle_next : linger_next;
+                        peek_word <= forced_active ? forced_next[13:5] : idle_pick ? idle_next[13:5] : linger_next[13:5];
+                        peek_request <= 1'b1;
+                        if (!forced_active)
+                            linger_first <= idle_pick;
+                        state <= WAIT;
                     end
-                    IDLE_SCAN:
-                        idle_next <= idle_next + 14'd1;
-                    default:
-                        linger_next <= linger_next + 14'd1;
-                endcase
-            end
+                end
+
+                WAIT: begin
+                    if (peek_grant)
+                        peek_request <= 1'b0;
+                    if (peek_valid && !peek_request) begin
+                        word_used <= peek_data & from_position;
+                        state <= FIND;
+                    end
+                end
+
+                FIND: begin
+                    found_any <= word_used != 32'd0;
+                    found_index <= lowest_index;
+                    state <= DECIDE;
+                end
+
+                // The scan moves to the slot offered, past the free slots
+                // of its word, or just past its due slot
+                DECIDE: begin
+                    if (found_due) begin
+                        offer_slot <= found_slot;
+                        state <= OFFER;
+                    end else begin
+                        state <= LOOK;
+                        case (scan)
+                            FORCED_SCAN: begin
+                                forced_next <= {position[13:5] + 9'd1, 5'd0};
+                                if (position[13:5] == 9'd511)
+                                    forced_active <= 1'b0;
+                            end
+                            IDLE_SCAN:
+                                idle_next <= word_done ? {position[13:5] + 9'd1, 5'd0} : scan_due + 14'd1;
+                            default:
+                                linger_next <= word_done ? {position[13:5] + 9'd1, 5'd0} : scan_due + 14'd1;
+                        endcase
+                    end
+                end
+
+                default: begin
+                    if (visit_taken) begin
+                        state <= LOOK;
+                        case (scan)
+                            FORCED_SCAN: begin
+                                forced_next <= offer_slot + 14'd1;
+                                if (offer_slot == 14'd16383)
+                                    forced_active <= 1'b0;
+                            end
+                            IDLE_SCAN:
+                                idle_next <= offer_slot + 14'd1;
+                            default:
+                                linger_next <= offer_slot + 14'd1;
+                        endcase
+                    end
+                end
+            endcase
         end
     end
 

@@ -264,6 +264,11 @@ module flow_engine #(
     reg         slot_release;
     reg  [13:0] slot_released;
     wire [14:0] slots_used;
+    wire        peek_request;
+    wire [8:0]  peek_word;
+    wire        peek_grant;
+    wire        peek_valid;
+    wire [31:0] peek_data;
 
     slot_alloc allocator (
         .clk(clk),
@@ -274,7 +279,12 @@ module flow_engine #(
         .take(slot_take),
         .release_valid(slot_release),
         .release_slot(slot_released),
-        .used_count(slots_used)
+        .used_count(slots_used),
+        .peek_request(peek_request),
+        .peek_word(peek_word),
+        .peek_grant(peek_grant),
+        .peek_valid(peek_valid),
+        .peek_data(peek_data)
     );
 
     wire        status_ready;
@@ -1754,16 +1764,18 @@ module flow_engine #(
     reg [1:0]  message_epoch;
     reg [12:0] message_bucket;
 
+    integer    copy_index;
+
     always @(posedge clk) begin
         if (phase == 4'd4) begin
             write_list_valid <= list_valid & {4{compute_valid && write_op_valid}};
-            for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
-                write_list_word[slot_index] <= list_word[slot_index];
-                write_list_data[slot_index] <= list_data[slot_index];
-                message_kind[slot_index] <= entry_kind[slot_index];
-                message_type[slot_index] <= entry_type[slot_index];
-                message_value[slot_index] <= entry_value[slot_index];
-                message_port[slot_index] <= entry_port[slot_index];
+            for (copy_index = 0; copy_index < 4; copy_index = copy_index + 1) begin
+                write_list_word[copy_index] <= list_word[copy_index];
+                write_list_data[copy_index] <= list_data[copy_index];
+                message_kind[copy_index] <= entry_kind[copy_index];
+                message_type[copy_index] <= entry_type[copy_index];
+                message_value[copy_index] <= entry_value[copy_index];
+                message_port[copy_index] <= entry_port[copy_index];
             end
             message_result <= entry_result & {4{compute_valid && write_op_valid}};
             message_trace <= entry_trace & {4{compute_valid && write_op_valid}};
@@ -1832,16 +1844,20 @@ module flow_engine #(
     aging_scan scans (
         .clk(clk),
         .reset(reset),
-        .now_time(now[32:8]),
+        .now_time(now[32:0]),
         .cfg_idle_shift(cfg_idle_shift),
         .cfg_linger_shift(cfg_linger_shift),
         .force_export(force_export),
         .hold(export_waiting || check_waiting || export_running || visit_in_flight),
+        .peek_request(peek_request),
+        .peek_word(peek_word),
+        .peek_grant(peek_grant),
+        .peek_valid(peek_valid),
+        .peek_data(peek_data),
         .visit_valid(visit_valid),
         .visit_slot(visit_slot),
         .visit_scan(visit_scan),
-        .visit_taken(visit_taken),
-        .taken_scan(issue_scan)
+        .visit_taken(visit_taken)
     );
 
     wire export_may_start = export_waiting && !export_running && export_credit && export_count == 5'd0;
@@ -2148,10 +2164,14 @@ module flow_engine #(
                     issue_valid <= 1'b1;
                     issue_kind <= KIND_PACKET;
                     issue_fifo <= fetch_fifo;
-                    // W7, read last, arrives on this very edge
+                    // W7 is read last. It is taken from the FIFO when it
+                    // arrives on this very edge, else from the fetch
+                    // registers, because a fetch can wait a frame or more
+                    // behind a busy issue stage.
                     for (word_index = 0; word_index < 9; word_index = word_index + 1)
                         issue_words[word_index] <= fetch_words[word_index];
-                    issue_words[7] <= fifo_rd_data[36 * fetch_fifo +: 36];
+                    if (fetch_arriving)
+                        issue_words[7] <= fifo_rd_data[36 * fetch_fifo +: 36];
                     issue_lookup_done <= fetch_lookup_done || (index_done && index_command == 2'd0 && !lookup_for_issue);
                     issue_found <= index_done && !lookup_for_issue ? index_found : fetch_found;
                     issue_found_slot <= index_done && !lookup_for_issue ? index_found_slot : fetch_found_slot;

@@ -12,7 +12,14 @@ module slot_alloc (
     input  wire        take,
     input  wire        release_valid,
     input  wire [13:0] release_slot,
-    output reg  [14:0] used_count
+    output reg  [14:0] used_count,
+
+    // Bitmap words for the aging scans, read while the search is idle
+    input  wire        peek_request,
+    input  wire [8:0]  peek_word,
+    output wire        peek_grant,
+    output reg         peek_valid,          // three cycles after the grant
+    output wire [31:0] peek_data
 );
 
     // STORAGE
@@ -116,13 +123,28 @@ module slot_alloc (
 
     assign ready = state != CLEAR;
 
+    // PEEKS
+    // The search leaves the read port alone while it offers a slot or the
+    // bitmap is full, and it sets its own address before any later read.
+    reg [1:0] peek_stage;
+
+    assign peek_grant = peek_request && (state == OFFER || state == FULL);
+    assign peek_data = bitmap_read_data;
+
     always @(posedge clk) begin
-        for (position = 0; position < 32; position = position + 1) begin
-            below_next[position] <= position < {27'd0, next[4:0]};
-            up_to_word[position] <= position <= {27'd0, next[9:5]};
+        peek_stage <= {peek_stage[0], peek_grant && !reset};
+        peek_valid <= peek_stage[1] && !reset;
+    end
+
+    integer     mask_index;
+
+    always @(posedge clk) begin
+        for (mask_index = 0; mask_index < 32; mask_index = mask_index + 1) begin
+            below_next[mask_index] <= mask_index < {27'd0, next[4:0]};
+            up_to_word[mask_index] <= mask_index <= {27'd0, next[9:5]};
         end
-        for (position = 0; position < 16; position = position + 1)
-            up_to_group[position] <= position <= {28'd0, next[13:10]};
+        for (mask_index = 0; mask_index < 16; mask_index = mask_index + 1)
+            up_to_group[mask_index] <= mask_index <= {28'd0, next[13:10]};
     end
 
 
@@ -136,6 +158,9 @@ module slot_alloc (
             release_pending <= 1'b1;
             release_held <= release_slot;
         end
+
+        if (peek_grant)
+            bitmap_read_address <= peek_word;
 
         case (state)
             CLEAR: begin

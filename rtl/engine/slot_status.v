@@ -5,7 +5,7 @@
 module slot_status (
     input  wire        clk,
     input  wire        reset,
-    output wire        ready,
+    output reg         ready,
 
     input  wire [13:0] read_slot,
     output reg  [17:0] read_status,         // two cycles after read_slot
@@ -15,13 +15,19 @@ module slot_status (
     input  wire [17:0] write_status
 );
 
+    // CLEARING
+    // The clear runs behind the ready flag, in every cycle without a write,
+    // and slots it has not reached read as zero. Slots are allocated upwards
+    // from 0 after a reset at most once a frame, so no slot is written before
+    // the clear has passed it.
     reg [17:0] status_port;
     reg [14:0] clear_count;
+    reg        unreached;               // the slot read was not yet cleared
 
     wire        clearing = !clear_count[14];
     wire        write_enable = clearing || write;
-    wire [13:0] write_address = clearing ? clear_count[13:0] : write_slot;
-    wire [17:0] write_data = clearing ? 18'd0 : write_status;
+    wire [13:0] write_address = write ? write_slot : clear_count[13:0];
+    wire [17:0] write_data = write ? write_status : 18'd0;
 
     // One block RAM of 16K x 1 per bit, so no read multiplexer follows
     // the block RAM outputs
@@ -38,17 +44,27 @@ module slot_status (
         end
     endgenerate
 
-    always @(posedge clk)
-        read_status <= status_port;
+    always @(posedge clk) begin
+        unreached <= clearing && {1'b0, read_slot} >= clear_count;
+        read_status <= unreached ? 18'd0 : status_port;
+    end
 
     always @(posedge clk) begin
+        ready <= !reset;
         if (reset)
             clear_count <= 15'd0;
-        else if (clearing)
+        else if (clearing && !write)
             clear_count <= clear_count + 15'd1;
     end
 
-    assign ready = !clearing;
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!reset && write && clearing && {1'b0, write_slot} >= clear_count) begin
+            $display("%m: status of slot %0d written before it was cleared at %0t", write_slot, $time);
+            $fatal(1);
+        end
+    end
+`endif
 
 endmodule
 

@@ -150,8 +150,15 @@ module rtt_top #(
     wire [5:0]  register_rejoin_shift;
     wire [7:0]  port_force;
 
-    wire [5:0] idle_shift = AGING_SHIFT != 0 ? AGING_SHIFT[5:0] : register_idle_shift;
-    wire [5:0] linger_shift = LINGER_SHIFT != 0 ? LINGER_SHIFT[5:0] : register_linger_shift;
+    // Register values are held to 22..33. A test parameter may set a
+    // shorter period, which the engines take down to 14.
+    function [5:0] register_limit;
+        input [5:0] shift;
+        register_limit = shift < 6'd22 ? 6'd22 : shift > 6'd33 ? 6'd33 : shift;
+    endfunction
+
+    wire [5:0] idle_shift = AGING_SHIFT != 0 ? AGING_SHIFT[5:0] : register_limit(register_idle_shift);
+    wire [5:0] linger_shift = LINGER_SHIFT != 0 ? LINGER_SHIFT[5:0] : register_limit(register_linger_shift);
     wire [5:0] cfg_export_shift = EXPORT_SHIFT != 0 ? EXPORT_SHIFT[5:0] : register_export_shift;
     wire [5:0] cfg_rejoin_shift = REJOIN_SHIFT != 0 ? REJOIN_SHIFT[5:0] : register_rejoin_shift;
 

@@ -19,7 +19,7 @@ A passive TCP round-trip and loss analyzer on one LFE5U-85F-8 in the CABGA756 pa
 
 The tools are those on the machine's PATH: Yosys, nextpnr-ecp5, ecppack (Project Trellis, with its database under `/usr/local/share/trellis`), Verilator and Icarus Verilog. Python scripts run on Debian's `/usr/bin/python3` with pytest from the `python3-pytest` package. Every output goes under `build/`.
 
-The test command is `make ci`. It lints the RTL, runs the reference model tests, the short top-level testbench case, every unit testbench and the planted faults, then synthesizes the whole design and runs nextpnr's packer on it for the device. Placing and routing the whole design takes about two hours, so `make ci` stops after packing and the bitstream comes from `make pack` or `make full`. `.ci/run` installs what it needs and calls it. A top-level case listed in `tests/known_failures.txt` may fail without failing the run, and one that passes fails it, so the list stays current.
+The test command is `make ci`. It lints the RTL, runs the reference model tests, the short top-level testbench case, every unit testbench and the planted faults, then synthesizes the whole design and runs nextpnr's packer on it for the device. Placing and routing the whole design takes about two hours, so `make ci` stops after packing and the bitstream comes from `make pack` or `make full`. `.ci/run` installs what it needs and calls it, and took 14 minutes in a clean clone. A top-level case listed in `tests/known_failures.txt` may fail without failing the run, and one that passes fails it, so the list stays current.
 
 | Target | Does |
 |---|---|
@@ -95,9 +95,9 @@ The figures below come from the runs recorded in `runs/`. The units were timed o
 | Reference model tests | 166 pass | `make model-test` |
 | Unit testbenches | 16 pass, each also run on planted bad inputs by its own script | `make unit` |
 | Planted faults in the design and constraints | 3 live rows, all caught | `make mutants` |
-| Top-level testbench | 0 of 34 cases pass | `tests/known_failures.txt` |
+| Top-level testbench | 19 of 34 cases pass, the other 15 are listed with their reasons | `make tb-all`, `tests/known_failures.txt` |
 | Timestamp spread across the eight ports, drifting clocks | 7.99 ns worst, limit 16 ns | `port_offset_drift` and every case |
-| RTL line coverage over the 34 cases | 86.6%, target 90% | `make tb-coverage` |
+| RTL line coverage over the 34 cases, before the aging fix | 86.6%, target 90% | `make tb-coverage` |
 | Unknown control outputs after reset (Icarus) | none in 28,500 samples | `make tb-xcheck` |
 | Full place and route, seed 1 | `eng_clk` 63.16 MHz of 93.75, `sys_clk` 109.69 of 125, receive clocks 144.4 to 166.8 of 125 | `runs/first_pnr.md` |
 | Time-base route spread into the ports | 0.87 ns, limit 1.5 ns | `runs/first_pnr.md` |
@@ -105,19 +105,20 @@ The figures below come from the runs recorded in `runs/`. The units were timed o
 
 ## Known issues
 
-- The top-level testbench fails all 34 cases against the reference model (`tests/known_failures.txt` gives each reason). No record is exported in any case. The aging scan clamps its period to 2^22 ticks, so the cases' shorter test periods do not take effect, and it spends a frame on every slot, free or not, so one pass over 16,384 slots takes 1.75 ms, longer than any case. In `smoke` one data segment from endpoint A of every flow is also counted as a spurious retransmission where the model sees new data. The cause is not traced yet.
-- Flushed descriptor counts of 8 to 42 appear after port and domain resets where the model has none, which points to the read side of the descriptor FIFO taking the write pointer of a writer that is still in reset. `time_base_restart` cannot match, because the stimulus format has no PLL lock loss that the model reads.
+- 15 of the 34 top-level cases fail their comparison with the reference model, each listed with its reason in `tests/known_failures.txt`. Under churn (`full_engine`, `slot_reuse`) the ports drop hundreds of descriptors that the model keeps. Across a port reset the port counts one good frame fewer than the model, and an engine reset, the one-sided FIFO reset and the engine reset in a write phase differ in drop, flush and flow counts by one or two. `time_base_restart` cannot match, because the stimulus format has no PLL lock loss that the model reads.
+- A FIFO whose head is in flight is left out of the oldest-head choice, so under a backlog an acknowledgment on another port can still overtake the data segment it covers and end its probe wrongly. The specification marks this case open.
+- The engine unit bench's aging scenario (`tb/unit/engine/run.sh`, `+aging`) fails since the engine became ready about 14,000 cycles sooner after reset: the scenario's start time assumes the old start-up, so slot 0 is not yet due when it checks.
+- After an export waited for credit, a scan that catches up can visit a flow created after its due time, which the model does not, so one record in `export_stall` leaves a period early. The specification does not yet say which is right.
 - No descriptor-drop trace record (type 4) is written, because nothing carries the engine and cause of a run of drops out of the `rx_clk` domain yet.
 - Timing is not met. On the one full place and route `eng_clk` reached 63.16 MHz against 93.75 and `sys_clk` 109.69 MHz against 125. The engines are not floorplanned and spread over the die, and the slot allocator's block RAM output feeds six levels of logic. That run used a copy of the SRAM controller, and no run has been made on the current tree. Hold is not checked, because nextpnr-ecp5 reports no hold analysis.
 - `make full` (four seeds) has not been run. One routed run takes about two hours, of which the router takes about 100 minutes.
-- Out of context, the engine meets 125 MHz on 2 of 4 seeds (119.42 and 124.66 MHz on the others), in the flow index.
-- Each engine uses about 10,300 LUTs against the estimate of 6,000, and the whole design about 49,000 LUT4 equivalents against the estimate of 46,700.
+- Out of context, the engine met 125 MHz on 2 of 4 seeds before the aging change. After it, seed 1 gives 119.59 MHz, with the worst path in the forwarding from the operation two ahead, and seeds 2 to 4 have not been rerun.
+- Each engine uses about 8,600 to 10,300 LUTs against the estimate of 6,000, and the whole design about 49,000 LUT4 equivalents against the estimate of 46,700.
 - The statistics unit uses three multipliers for the 36-bit square, where the requirements' table estimates four, because the two cross products of a square are equal.
 - RTL line coverage is 86.6% against 90%. `mdio_master` (50%), `export_unit` (51%) and `slot_alloc` (53%) are covered least, and there is no MDIO PHY model.
 - The smoke test on the synthesized netlist has not been run.
-- Yosys warns of drivers conflicting with a constant on the integer loop variables of `flow_engine.v` (for example `slot_index`), which it turns into registers. The warnings are not yet cleared, and the synthesis step does not fail on them.
+- Yosys warns of drivers conflicting with a constant on a multiplexer of the integer `slot_index` in the write-list block of `flow_engine.v`. The warning is not yet cleared, and the synthesis step does not fail on it.
 - The hole flag of an endpoint clears only when the peer's acknowledgment reaches the highest sequence seen. During a bulk transfer that can take long, and a later retransmission that no duplicate acknowledgment precedes is then classified as a reorder.
-- `make ci` takes longer than its twenty-minute aim, mostly because synthesis takes about 8 minutes and the unit testbenches about 5.
 - The crossing check names each crossing by nextpnr's cell or net names. Two listed crossings were not found under their names on the routed run, so the check failed there, and a crossing that changes its names shows up as unlisted.
 - The access from a testbench register client reaches a domain only through a management frame, about 600 ns after a `sys_clk` or `mgmt_rx_clk` reset ends, not in the first cycle.
 - After power-on, the first register request with a write executes whatever its number, so a copy sent before the power-on would execute if it arrived first. The protocol model does not cover this, nor a restarted collector.
