@@ -19,9 +19,8 @@ have other names there: ``tb_one_sided_reset`` is ``fifo_reset_one_side``,
 ``tb_engine_reset_write`` is ``reset_eng_write_phase``,
 ``tb_timebase_restart`` is ``time_base_restart``, ``tb_flush_counts`` is
 ``counts_across_flush`` and ``tb_port_offset`` is ``port_offset_drift``.
-Every top-level case has run and fails its compare with the reference
-model, because no record is exported yet (``tests/known_failures.txt``).
-The status says so, and names the testbench checks that held on the way.
+Every top-level case has run. A case that fails its compare with the
+reference model is listed with its reason in ``tests/known_failures.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +41,7 @@ The status says so, and names the testbench checks that held on the way.
        buckets, breadth-first search two moves deep, 8-entry stash and a
        free-slot bitmap.
      - ``tb_full_engine``, ``tb_relocation_full``
-     - tb fails
+     - tb: relocation_full passes, full_engine fails
    * - R2
      - A covering acknowledgment with a zero window needs 6 reads and 4
        writes, and a request-response packet that ends one probe and starts
@@ -53,7 +52,7 @@ The status says so, and names the testbench checks that held on the way.
        counters and the incomplete flag. Every case is tabulated at 8 or
        fewer.
      - ``tb_ping_pong``, ``tb_zero_window_cover``, ``model_engine``
-     - model run, tb fails
+     - model run, tb passes
    * - R3
      - Descriptor fields need 316 to 333 bits against 8 x 36 = 288, leaving
        no room for a SACK block.
@@ -69,7 +68,7 @@ The status says so, and names the testbench checks that held on the way.
      - Summary cut to an RTT minimum float and sample count in 18 bits (32
        EBR). Event counts live in the slot.
      - ``run_full_pnr``, ``tb_ping_pong``
-     - pnr run once (171 EBR), tb fails
+     - pnr run once (171 EBR), tb ping_pong passes
    * - R5
      - A flow picked up mid-stream, or a reused slot, reads its second
        endpoint's words from random or stale SRAM, so about half such flows
@@ -78,7 +77,7 @@ The status says so, and names the testbench checks that held on the way.
      - Per-slot seen and count-initialized bits. An unseen endpoint writes
        its words without reading them.
      - ``tb_mid_stream``, ``tb_slot_reuse``
-     - tb fails
+     - tb: mid_stream passes, slot_reuse fails
    * - R6
      - Resetting one side of an asynchronous FIFO alone replays up to a
        whole FIFO of old descriptors or re-sends exported records.
@@ -139,7 +138,7 @@ The status says so, and names the testbench checks that held on the way.
      - Time base registered beside each port group, spread of the routed
        delays checked within 1.5 ns.
      - ``run_full_pnr``, ``tb_port_offset``
-     - tb spread 7.99 ns, route spread 0.87 ns on the one full run
+     - tb passes (spread 7.99 ns), route spread 0.87 ns on the one full run
    * - R13
      - The plan quoted 2.5 M records per second. A 22-record frame is 1,482
        bytes on the wire, so 1 Gb/s carries 1.86 M.
@@ -155,7 +154,7 @@ The status says so, and names the testbench checks that held on the way.
      - high
      - The engine serves the FIFO whose head has the oldest timestamp.
      - ``tb_ack_before_data``
-     - tb fails
+     - tb passes
    * - S2
      - An asynchronous reset of a receive domain while its clock runs can
        land in the setup window of the published write pointer or a
@@ -177,7 +176,7 @@ The status says so, and names the testbench checks that held on the way.
      - The other bucket is ``(Hf(fp) - b) mod 4608`` with ``Hf`` odd, so it
        follows from the entry alone and never equals ``b``.
      - ``tb_relocation_full``, ``model_engine``
-     - model run, tb fails
+     - model run, tb passes
    * - S4
      - With strict alternation, a bulk transfer whose receiver sends only
        pure ACKs gets one sample, because the receiver's reservation is never used
@@ -186,7 +185,7 @@ The status says so, and names the testbench checks that held on the way.
      - A reservation is released when its owner sends a pure ACK or data
        with no new data.
      - ``tb_upload_reservation``
-     - tb fails
+     - tb passes
    * - S5
      - Two acknowledgments from one sender arrive reordered (5,000 then
        4,000). A blind write leaves 4,000 in the word, so the peer's later
@@ -196,7 +195,7 @@ The status says so, and names the testbench checks that held on the way.
      - The operation reads the sender's own acknowledgment word and keeps
        the later value, within the 8 accesses of every class.
      - ``tb_reordered_ack``, ``model_engine``
-     - model run, tb fails
+     - model run, tb passes
    * - M1
      - Without forwarding from the operation two ahead, a packet issued two
        frames behind a write to its slot is classified from a stale flow
