@@ -115,11 +115,12 @@ The figures below come from the runs recorded in `runs/`. The units were timed o
 - Out of context, the engine met 125 MHz on 2 of 4 seeds before the aging change. After it, seed 1 gives 119.59 MHz, with the worst path in the forwarding from the operation two ahead, and seeds 2 to 4 have not been rerun.
 - Each engine uses about 8,600 to 10,300 LUTs against the estimate of 6,000, and the whole design about 49,000 LUT4 equivalents against the estimate of 46,700.
 - The statistics unit uses three multipliers for the 36-bit square, where the requirements' table estimates four, because the two cross products of a square are equal.
-- RTL line coverage is 86.6% against 90%. `mdio_master` (50%), `export_unit` (51%) and `slot_alloc` (53%) are covered least, and there is no MDIO PHY model.
+- RTL line coverage is 86.6% against 90%, measured before the aging fix. `mdio_master` (50%), `export_unit` (51%) and `slot_alloc` (53%) are covered least, and there is no MDIO PHY model.
 - The smoke test on the synthesized netlist has not been run.
 - Yosys warns of drivers conflicting with a constant on a multiplexer of the integer `slot_index` in the write-list block of `flow_engine.v`. The warning is not yet cleared, and the synthesis step does not fail on it.
 - The hole flag of an endpoint clears only when the peer's acknowledgment reaches the highest sequence seen. During a bulk transfer that can take long, and a later retransmission that no duplicate acknowledgment precedes is then classified as a reorder.
 - The crossing check names each crossing by nextpnr's cell or net names. Two listed crossings were not found under their names on the routed run, so the check failed there, and a crossing that changes its names shows up as unlisted.
 - The access from a testbench register client reaches a domain only through a management frame, about 600 ns after a `sys_clk` or `mgmt_rx_clk` reset ends, not in the first cycle.
 - After power-on, the first register request with a write executes whatever its number, so a copy sent before the power-on would execute if it arrived first. The protocol model does not cover this, nor a restarted collector.
+- The counterexamples of the engine model (M1 to M7 in `doc/design_review.rst`) are named there as top-level tests but not yet written as cases. The register protocol's counterexamples are sections of the register unit bench.
 - The requirement's SACK field upgrade is not built.
