@@ -54,3 +54,7 @@ The worst `sys_clk` path runs from the management transmit index through the reg
 - Floorplan each engine with its index and SRAM controller beside its SRAM's banks (engine 0 top left, engine 1 top right), as the architecture intends.
 - Instantiate the SRAM pin registers as I/O-cell primitives so the committed `sram_ctrl.v` packs, and route the committed netlist rather than a copy.
 - Try router2 again once the engines are floorplanned. On this netlist it had not converged after 23 iterations, with about 7,000 wires still overused.
+
+## Other placers
+
+The default placer (HeAP) stopped on the same netlist after 5 minutes with "Unable to find legal placement for cell 'counters.snap_port[48]...'", so the flow uses the static placer. The design without the engines, their FIFO read sides tied idle, placed and routed in about 12 minutes with the static placer.
