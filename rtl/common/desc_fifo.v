@@ -10,6 +10,7 @@ module desc_fifo (
     input  wire         wr_select,         // offered to this FIFO
     input  wire [35:0]  wr_word,           // Wk in the (k+1)th cycle after wr_valid
     output wire         wr_full,
+    output wire         wr_reader_reset,   // full because the reader is in reset
 
     // READ SIDE
     input  wire         rd_clk,
@@ -128,6 +129,7 @@ module desc_fifo (
     end
 
     assign wr_full = busy || publish || publish_last || reader_reset_seen || at_depth;
+    assign wr_reader_reset = reader_reset_seen;
 
     always @(posedge wr_clk or posedge wr_reset) begin
         if (wr_reset) begin

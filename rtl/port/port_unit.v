@@ -38,6 +38,11 @@ module port_unit #(
     output reg          loss_toggle,
     input  wire         loss_ack,          // toggle from eng_clk
 
+    output reg  [1:0]   drop_event,        // {time not valid, engine} of a run's first drop
+    output reg          drop_toggle,
+    input  wire         drop_ack,          // toggle from eng_clk
+    input  wire [1:0]   fifo_reader_reset, // FIFO full because its reader is in reset
+
     output wire         link_up,
     output wire         clock_alive        // rx_clk / 16
 );
@@ -305,6 +310,75 @@ module port_unit #(
                 waiting_time <= lost_time;
                 waiting <= 1'b1;
             end
+        end
+    end
+
+    // DROP RUNS
+    // A run of drops into one engine's FIFO ends at the next descriptor that
+    // FIFO accepts, and only its first drop is reported. A run that begins
+    // while the FIFO's reader is in reset is not reported, because the trace
+    // ring is in reset with the reader and is cleared at the release.
+    reg [1:0] dropping;
+    reg [1:0] run_start;
+    reg       run_time_drop;
+
+    wire offer_full = desc_valid && fifo_full[desc_engine];
+    wire run_first = (offer_full || time_drop) && !dropping[desc_engine];
+
+    always @(posedge rx_clk or posedge rx_power_on_reset) begin
+        if (rx_power_on_reset) begin
+            dropping <= 2'b00;
+            run_start <= 2'b00;
+            run_time_drop <= 1'b0;
+        end else begin
+            run_start <= 2'b00;
+            if (offer_full || time_drop)
+                dropping[desc_engine] <= 1'b1;
+            else if (desc_valid)
+                dropping[desc_engine] <= 1'b0;
+            if (run_first && !fifo_reader_reset[desc_engine]) begin
+                run_start[desc_engine] <= 1'b1;
+                run_time_drop <= time_drop;
+            end
+        end
+    end
+
+    // DROP HANDSHAKE
+    // drop_event holds until the engine side echoes the toggle. A run that
+    // begins meanwhile waits by engine, engine 0 first. Two runs into one
+    // FIFO need an accepted descriptor between them, a whole frame, which
+    // is far longer than the handshake.
+    (* keep *) reg drop_ack_meta;
+    reg drop_ack_sync;
+    reg [1:0] drop_waiting;
+    reg [1:0] drop_waiting_time;
+
+    wire       drop_idle = drop_toggle == drop_ack_sync;
+    wire       drop_pick = !drop_waiting[0];
+    wire [1:0] drop_sent = drop_idle && drop_waiting != 2'b00 ? (drop_pick ? 2'b10 : 2'b01) : 2'b00;
+
+    always @(posedge rx_clk or posedge rx_power_on_reset) begin
+        if (rx_power_on_reset) begin
+            drop_ack_meta <= 1'b0;
+            drop_ack_sync <= 1'b0;
+            drop_event <= 2'b00;
+            drop_toggle <= 1'b0;
+            drop_waiting <= 2'b00;
+            drop_waiting_time <= 2'b00;
+        end else begin
+            drop_ack_meta <= drop_ack;
+            drop_ack_sync <= drop_ack_meta;
+
+            if (drop_sent != 2'b00) begin
+                drop_event <= {drop_waiting_time[drop_pick], drop_pick};
+                drop_toggle <= !drop_toggle;
+            end
+
+            drop_waiting <= (drop_waiting & ~drop_sent) | run_start;
+            if (run_start[0])
+                drop_waiting_time[0] <= run_time_drop;
+            if (run_start[1])
+                drop_waiting_time[1] <= run_time_drop;
         end
     end
 

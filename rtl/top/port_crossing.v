@@ -21,6 +21,8 @@ module port_crossing #(
     input  wire [COUNTS*32-1:0] counts,
     input  wire [37:0]          loss_time,       // held until acknowledged
     input  wire                 loss_toggle,
+    input  wire [1:0]           drop_event,      // held until acknowledged
+    input  wire                 drop_toggle,
 
     // ENG SIDE
     input  wire                 eng_clk,
@@ -32,7 +34,11 @@ module port_crossing #(
     output reg                  loss_ack,
     output reg                  port_enabled,
     output reg  [37:0]          port_loss_time,
-    output wire [COUNTS*32-1:0] port_counts      // Gray code
+    output wire [COUNTS*32-1:0] port_counts,     // Gray code
+    output reg                  drop_ack,
+    output reg                  drop_valid,      // held until taken
+    output reg  [1:0]           drop_detail,     // {time not valid, engine}
+    input  wire                 drop_taken
 );
 
     // TIME BASE
@@ -92,14 +98,6 @@ module port_crossing #(
 
     assign port_counts = count_stable;
 
-    // LOSS TIME HANDSHAKE
-    // The port holds loss_time steady from its toggle until the
-    // acknowledgment, so it is captured straight into loss_captured.
-    (* keep *) reg loss_toggle_meta;
-    reg loss_toggle_sync;
-    reg loss_new;
-    reg [37:0] loss_captured;
-
     // ENABLE
     // A disable also records a loss at the current time, so every probe
     // that spans the outage is cancelled.
@@ -108,15 +106,34 @@ module port_crossing #(
 
     always @(posedge eng_clk or posedge eng_reset) begin
         if (eng_reset) begin
+            enable_meta <= 1'b0;
+            enable_sync <= 1'b0;
+            port_enabled <= 1'b0;
+        end else begin
+            enable_meta <= enable;
+            enable_sync <= enable_meta;
+            port_enabled <= enable_sync;
+        end
+    end
+
+    // LOSS TIME HANDSHAKE
+    // The port holds loss_time steady from its toggle until the
+    // acknowledgment, so it is captured straight into loss_captured. The
+    // loss time and both handshakes take only the power-on reset, so an
+    // eng_clk reset neither repeats nor loses a report in flight.
+    (* keep *) reg loss_toggle_meta;
+    reg loss_toggle_sync;
+    reg loss_new;
+    reg [37:0] loss_captured;
+
+    always @(posedge eng_clk or posedge eng_power_on_reset) begin
+        if (eng_power_on_reset) begin
             loss_toggle_meta <= 1'b0;
             loss_toggle_sync <= 1'b0;
             loss_ack <= 1'b0;
             loss_new <= 1'b0;
             loss_captured <= 38'd0;
             port_loss_time <= 38'd0;
-            enable_meta <= 1'b0;
-            enable_sync <= 1'b0;
-            port_enabled <= 1'b0;
         end else begin
             loss_toggle_meta <= loss_toggle;
             loss_toggle_sync <= loss_toggle_meta;
@@ -125,16 +142,45 @@ module port_crossing #(
             if (loss_toggle_sync != loss_ack)
                 loss_captured <= loss_time;
 
-            enable_meta <= enable;
-            enable_sync <= enable_meta;
-            port_enabled <= enable_sync;
-
             // A loss reported while the port is disabled is older than the
             // disable, which already stands as the latest loss.
             if (port_enabled && !enable_sync)
                 port_loss_time <= eng_time;
             else if (loss_new && port_enabled)
                 port_loss_time <= loss_captured;
+        end
+    end
+
+    // DROP RECORD HANDSHAKE
+    // The port holds drop_event from its toggle until the acknowledgment,
+    // which is sent once the trace record is taken. A report that arrives
+    // during an eng_clk reset waits for the release, because the trace
+    // unit accepts nothing before it.
+    (* keep *) reg drop_toggle_meta;
+    reg drop_toggle_sync;
+
+    always @(posedge eng_clk or posedge eng_power_on_reset) begin
+        if (eng_power_on_reset) begin
+            drop_toggle_meta <= 1'b0;
+            drop_toggle_sync <= 1'b0;
+            drop_ack <= 1'b0;
+            drop_valid <= 1'b0;
+            drop_detail <= 2'b00;
+        end else begin
+            drop_toggle_meta <= drop_toggle;
+            drop_toggle_sync <= drop_toggle_meta;
+
+            if (eng_reset) begin
+                drop_valid <= 1'b0;
+            end else if (drop_valid) begin
+                if (drop_taken) begin
+                    drop_valid <= 1'b0;
+                    drop_ack <= !drop_ack;
+                end
+            end else if (drop_toggle_sync != drop_ack) begin
+                drop_valid <= 1'b1;
+                drop_detail <= drop_event;
+            end
         end
     end
 

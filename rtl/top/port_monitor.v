@@ -33,30 +33,52 @@ module port_monitor #(
     localparam [4:0] QUIET_LIMIT = 5'd16;
     localparam [4:0] JOIN_LAST = JOIN_CYCLES - 1;
 
-    // Shifts above 31 are taken as 31
+    // STABLE TIME LIMIT
+    // The bits below the rejoin shift, registered here because the
+    // register file sits far from the monitor. Shifts above 31 are taken
+    // as 31.
     wire [4:0] shift = rejoin_shift[5] ? 5'd31 : rejoin_shift[4:0];
+    reg [31:0] below_shift;
 
+    always @(posedge sys_clk or posedge reset) begin
+        if (reset)
+            below_shift <= 32'd0;
+        else
+            below_shift <= ~(32'hffffffff << shift);
+    end
+
+    // WINDOW
     // A loss of lock leaves the ports running, and only sys_clk itself is in
     // doubt. The clock judgement is therefore frozen from the loss until two
-    // whole windows after lock returns.
+    // whole windows after lock returns. The window end and the judgement
+    // are registered a cycle ahead, because all eight ports use them.
     reg [7:0] window;
     reg [1:0] unsure_windows;
+    reg       window_end;
+    reg       judging;
+    reg [1:0] unsure_next;
+
+    always @(*) begin
+        unsure_next = unsure_windows;
+        if (clock_unsure)
+            unsure_next = 2'd2;
+        else if (window_end && unsure_windows != 2'd0)
+            unsure_next = unsure_windows - 2'd1;
+    end
 
     always @(posedge sys_clk or posedge reset) begin
         if (reset) begin
             window <= 8'd0;
             unsure_windows <= 2'd2;
+            window_end <= 1'b0;
+            judging <= 1'b0;
         end else begin
             window <= window + 8'd1;
-            if (clock_unsure)
-                unsure_windows <= 2'd2;
-            else if (window == 8'hff && unsure_windows != 2'd0)
-                unsure_windows <= unsure_windows - 2'd1;
+            window_end <= window == 8'hfe;
+            unsure_windows <= unsure_next;
+            judging <= unsure_next == 2'd0;
         end
     end
-
-    wire window_end = window == 8'hff;
-    wire judging = unsure_windows == 2'd0;
 
     // PORT STATE
     localparam [1:0] UP = 2'd0;
@@ -80,14 +102,55 @@ module port_monitor #(
             reg commanded;
             reg [7:0] edges;
             reg [4:0] silent;
+            reg stopped;
+            reg stopped_next;
             reg rate_good;
+            reg rate_good_next;
+            reg running;                 // rate_good && !stopped
             reg [1:0] state;
+            reg [1:0] state_next;
+            reg enabled;
+            reg requested;
             reg [4:0] join_count;
             reg [31:0] stable_count;
+            reg stable;
 
             wire toggled = alive_sync != alive_last;
-            wire stopped = silent == QUIET_LIMIT;
-            wire good = rate_good && !stopped && link_sync && !force_sync && !command_sync;
+            wire good = running && link_sync && !force_sync && !command_sync;
+
+            // CLOCK WATCH
+            // running is registered from the next values of rate_good and
+            // stopped, which takes a level off the stable count's enable.
+            always @(*) begin
+                stopped_next = stopped;
+                if (toggled || !judging)
+                    stopped_next = 1'b0;
+                else if (!stopped)
+                    stopped_next = silent == QUIET_LIMIT - 5'd1;
+
+                rate_good_next = rate_good;
+                if (window_end && judging)
+                    rate_good_next = edges >= EDGES_LOW && edges <= EDGES_HIGH;
+            end
+
+            wire restart = !good || !quiet_sync || state != DOWN;
+
+            always @(*) begin
+                state_next = state;
+                case (state)
+                    UP:
+                        if (!good)
+                            state_next = DOWN;
+                    DOWN:
+                        if (stable || (commanded && good && quiet_sync))
+                            state_next = JOIN;
+                    default:
+                        if (!good)
+                            state_next = DOWN;
+                        else if (join_count == JOIN_LAST)
+                            state_next = UP;
+                endcase
+            end
 
             always @(posedge sys_clk or posedge reset) begin
                 if (reset) begin
@@ -105,10 +168,15 @@ module port_monitor #(
                     commanded <= 1'b0;
                     edges <= 8'd0;
                     silent <= QUIET_LIMIT;
+                    stopped <= 1'b1;
                     rate_good <= 1'b0;
+                    running <= 1'b0;
                     state <= DOWN;
+                    enabled <= 1'b0;
+                    requested <= 1'b1;
                     join_count <= 5'd0;
                     stable_count <= 32'd0;
+                    stable <= 1'b0;
                 end else begin
                     alive_meta <= clock_alive[k];
                     alive_sync <= alive_meta;
@@ -122,25 +190,32 @@ module port_monitor #(
                     command_meta <= reset_command[k];
                     command_sync <= command_meta;
 
-                    // clock watch
+                    // silence count
                     if (toggled || !judging)
                         silent <= 5'd0;
                     else if (!stopped)
                         silent <= silent + 5'd1;
+                    stopped <= stopped_next;
+                    rate_good <= rate_good_next;
+                    running <= rate_good_next && !stopped_next;
 
                     if (window_end) begin
-                        if (judging)
-                            rate_good <= edges >= EDGES_LOW && edges <= EDGES_HIGH;
                         edges <= {7'd0, toggled};
                     end else if (toggled && edges != 8'hff) begin
                         edges <= edges + 8'd1;
                     end
 
-                    // stable time, counted only once the port sits in reset
-                    if (!good || !quiet_sync || state != DOWN)
+                    // Stable time, counted only once the port sits in reset.
+                    // The count stops at 2^shift, and stable is set with the
+                    // step that reaches it: the bits below the shift are all
+                    // ones just before.
+                    if (restart) begin
                         stable_count <= 32'd0;
-                    else if (!stable_count[shift])
+                        stable <= 1'b0;
+                    end else if (!stable) begin
                         stable_count <= stable_count + 32'd1;
+                        stable <= &(stable_count | ~below_shift);
+                    end
 
                     // A commanded reset of the port rejoins as soon as it ends,
                     // without the stable time that a loss needs.
@@ -149,35 +224,25 @@ module port_monitor #(
                     else if (command_sync)
                         commanded <= 1'b1;
 
-                    case (state)
-                        UP: begin
-                            if (!good)
-                                state <= DOWN;
-                        end
-                        DOWN: begin
-                            join_count <= 5'd0;
-                            if (stable_count[shift] || (commanded && good && quiet_sync))
-                                state <= JOIN;
-                        end
-                        default: begin
-                            join_count <= join_count + 5'd1;
-                            if (!good)
-                                state <= DOWN;
-                            else if (join_count == JOIN_LAST)
-                                state <= UP;
-                        end
-                    endcase
+                    state <= state_next;
+                    enabled <= state_next != DOWN;
+                    requested <= state_next != UP;
+                    if (state == DOWN)
+                        join_count <= 5'd0;
+                    else if (state == JOIN)
+                        join_count <= join_count + 5'd1;
                 end
             end
 
             // OUTPUTS
             // Rejoin enables the engines' side first and releases the port
             // JOIN_CYCLES later, so the flush has ended before the port can
-            // write again.
-            assign enable[k] = state == UP || state == JOIN;
-            assign reset_request[k] = state != UP;
+            // write again. The reset request is a register, because the
+            // port takes it as an asynchronous reset.
+            assign enable[k] = enabled;
+            assign reset_request[k] = requested;
             assign clock_stopped[k] = stopped;
-            assign clock_running[k] = rate_good && !stopped;
+            assign clock_running[k] = running;
             assign link_good[k] = link_sync;
         end
     endgenerate

@@ -207,6 +207,9 @@ module rtt_top #(
     wire [95:0]   flush_count;
     wire [303:0]  port_loss_time;
     wire [2303:0] receive_counts;
+    wire [7:0]    drop_valid;
+    wire [15:0]   drop_detail;
+    wire [7:0]    drop_taken;
 
     genvar k;
     generate
@@ -223,6 +226,10 @@ module rtt_top #(
             wire [37:0]  loss_time;
             wire         loss_toggle;
             wire         loss_ack;
+            wire [1:0]   drop_event;
+            wire         drop_toggle;
+            wire         drop_ack;
+            wire [1:0]   fifo_reader_reset;
 
             // The FIFOs take the descriptor word by word, so the port's
             // whole-descriptor bus is left open.
@@ -241,6 +248,8 @@ module rtt_top #(
                 .count_preamble(counts[223:192]), .count_nontcp(counts[255:224]),
                 .count_drop(counts[287:256]),
                 .loss_time(loss_time), .loss_toggle(loss_toggle), .loss_ack(loss_ack),
+                .drop_event(drop_event), .drop_toggle(drop_toggle), .drop_ack(drop_ack),
+                .fifo_reader_reset(fifo_reader_reset),
                 .link_up(link_up[k]), .clock_alive(clock_alive[k]));
             /* verilator lint_on PINCONNECTEMPTY */
 
@@ -252,14 +261,17 @@ module rtt_top #(
                 .eng_clk(eng_clk), .eng_power_on_reset(eng_power_on_reset), .eng_reset(eng_reset),
                 .eng_time(now), .loss_ack(loss_ack), .port_enabled(port_enabled[k]),
                 .port_loss_time(port_loss_time[38*k +: 38]),
-                .port_counts(receive_counts[288*k +: 288]));
+                .port_counts(receive_counts[288*k +: 288]),
+                .drop_event(drop_event), .drop_toggle(drop_toggle), .drop_ack(drop_ack),
+                .drop_valid(drop_valid[k]), .drop_detail(drop_detail[2*k +: 2]),
+                .drop_taken(drop_taken[k]));
 
             genvar e;
             for (e = 0; e < 2; e = e + 1) begin : fifo
                 desc_fifo queue (
                     .wr_clk(tap_rxc[k]), .wr_power_on_reset(rx_power_on_reset), .wr_reset(rx_reset),
                     .wr_valid(desc_valid), .wr_select(e == 0 ? !desc_engine : desc_engine), .wr_word(desc_word),
-                    .wr_full(fifo_full[e]),
+                    .wr_full(fifo_full[e]), .wr_reader_reset(fifo_reader_reset[e]),
                     .rd_clk(eng_clk), .rd_power_on_reset(eng_power_on_reset), .rd_reset(eng_reset),
                     .head_valid(head_valid[e][k]), .head_time(head_time[e][38*k +: 38]),
                     .rd_word(read_word[e][4*k +: 4]), .rd_data(read_data[e][36*k +: 36]),
@@ -351,19 +363,20 @@ module rtt_top #(
     wire [9:0]  other_read_address;
     wire        other_read_valid;
     wire [31:0] other_read_data;
-    wire        flush_trace_valid;
-    wire [3:0]  flush_trace_type;
-    wire [21:0] flush_trace_detail;
+    wire        port_trace_valid;
+    wire [3:0]  port_trace_type;
+    wire [21:0] port_trace_detail;
 
     port_counters counters (
         .clk(eng_clk), .power_on_reset(eng_power_on_reset), .now(now),
         .receive_counts(receive_counts), .port_enabled(port_enabled),
         .flush_done(flush_done), .flush_count(flush_count), .engine_counts(engine_counts),
+        .drop_valid(drop_valid), .drop_detail(drop_detail), .drop_taken(drop_taken),
         .snapshot_strobe(snapshot_strobe),
         .read_request(other_read_request), .read_address(other_read_address),
         .read_valid(other_read_valid), .read_data(other_read_data),
-        .trace_valid(flush_trace_valid), .trace_type(flush_trace_type),
-        .trace_detail(flush_trace_detail));
+        .trace_valid(port_trace_valid), .trace_type(port_trace_type),
+        .trace_detail(port_trace_detail));
 
     // STATISTICS AND EXPORT
     wire        snapshot;
@@ -416,7 +429,7 @@ module rtt_top #(
     event_trace trace (
         .clk(eng_clk), .power_on_reset(eng_power_on_reset), .reset(eng_reset), .now(now),
         .engine_valid(engine_trace_valid), .engine_type(engine_trace_type), .engine_data(engine_trace_data),
-        .unit_valid(flush_trace_valid), .unit_type(flush_trace_type), .unit_detail(flush_trace_detail),
+        .unit_valid(port_trace_valid), .unit_type(port_trace_type), .unit_detail(port_trace_detail),
         .sys_clk(sys_clk), .sys_power_on_reset(sys_power_on_reset),
         .sys_valid(sys_trace_valid), .sys_type(sys_trace_type), .sys_detail(sys_trace_detail),
         .clear(trace_clear), .read_request(trace_read_request), .read_select(trace_read_select),

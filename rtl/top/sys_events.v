@@ -40,13 +40,17 @@ module sys_events (
     // One record leaves every PACE cycles at most, because the trace unit's
     // sys queue holds four records and drains on eng_clk. A burst, such as
     // eight ports joining at once, then waits here instead of being lost.
+    // The pace count starts from the OR of the open bits, not from the
+    // grant, which comes through a carry chain.
     localparam [3:0] PACE = 4'd15;
 
     reg  [3:0]  pace_count;
+    reg         pace_idle;           // pace_count == 0
     reg  [19:0] grant;
     wire [19:0] pending = {reset_pending, epoch_pending, link_pending};
     wire [19:0] open = pending & ~grant;
-    wire [19:0] pick = pace_count == 4'd0 ? open & (~open + 20'd1) : 20'd0;
+    wire        start = pace_idle && |open;
+    wire [19:0] pick = pace_idle ? open & (~open + 20'd1) : 20'd0;
 
     wire [7:0]  link_grant = grant[7:0];
     wire [10:0] reset_grant = grant[19:9];
@@ -80,6 +84,7 @@ module sys_events (
             reset_pending <= 11'd0;
             grant <= 20'd0;
             pace_count <= 4'd0;
+            pace_idle <= 1'b1;
             trace_valid <= 1'b0;
             trace_type <= 4'd0;
             trace_detail <= 22'd0;
@@ -90,10 +95,13 @@ module sys_events (
             link_last <= link_now;
             epoch_last <= epoch;
             grant <= pick;
-            if (|pick)
+            if (start) begin
                 pace_count <= PACE;
-            else if (pace_count != 4'd0)
+                pace_idle <= 1'b0;
+            end else if (!pace_idle) begin
                 pace_count <= pace_count - 4'd1;
+                pace_idle <= pace_count == 4'd1;
+            end
 
             trace_valid <= |grant;
             if (|link_grant) begin

@@ -40,6 +40,7 @@ module tb_desc_fifo;
     reg  [359:0] wr_data = 360'd0;
     reg  [35:0]  wr_word = 36'd0;
     wire         wr_full;
+    wire         wr_reader_reset;
     reg          rd_power_on_reset = 1'b1;
     reg          rd_reset = 1'b1;
     wire         head_valid;
@@ -54,6 +55,7 @@ module tb_desc_fifo;
     desc_fifo dut (
         .wr_clk(wr_clk), .wr_power_on_reset(wr_power_on_reset), .wr_reset(wr_reset),
         .wr_valid(wr_valid), .wr_select(wr_select), .wr_word(wr_word), .wr_full(wr_full),
+        .wr_reader_reset(wr_reader_reset),
         .rd_clk(rd_clk), .rd_power_on_reset(rd_power_on_reset), .rd_reset(rd_reset),
         .head_valid(head_valid), .head_time(head_time), .rd_word(rd_word),
         .rd_data(rd_data), .pop(pop), .flush(flush), .flush_count(flush_count),
@@ -347,10 +349,16 @@ module tb_desc_fifo;
     // synchronizer. One held since the writer's power-on reset is seen from
     // the first write cycle on.
     integer reset_age = 0;
+    integer release_age = 0;
     reg     reset_since_power_on = 1'b1;
 
     always @(posedge wr_clk) begin
         reset_age <= rd_reset ? reset_age + 1 : 0;
+        release_age <= rd_reset ? 0 : release_age + 1;
+        if (reset_age > 4 && wr_reader_reset !== 1'b1 && !wr_power_on_reset)
+            fail("reader reset not reported");
+        if (release_age > 4 && wr_reader_reset !== 1'b0 && !wr_power_on_reset)
+            fail("reader reset reported after its release");
         if (!rd_reset)
             reset_since_power_on <= 1'b0;
         else if (wr_power_on_reset)
@@ -375,6 +383,8 @@ module tb_desc_fifo;
             force dut.flush_count = 6'd0;
         if (fault == 2)
             force dut.wr_full = 1'b0;
+        if (fault == 5)
+            force dut.wr_reader_reset = 1'b0;
         if (fault == 4) begin
             wait (next_sequence == offers - 2);
             force dut.publish = 1'b0;

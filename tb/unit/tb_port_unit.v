@@ -55,6 +55,9 @@ module tb_port_unit;
     reg        rgmii_rx_ctl = 1'b0;
     reg [1:0]  fifo_full = 2'b00;
     reg        loss_ack = 1'b0;
+    reg        drop_ack = 1'b0;
+    reg [1:0]  fifo_reader_reset = 2'b00;
+    wire [1:0] reader_reset_pins = fifo_reader_reset;
 
     wire         quiet;
     wire         rx_power_on_reset;
@@ -74,6 +77,8 @@ module tb_port_unit;
     wire [31:0]  count_preamble;
     wire [37:0]  loss_time;
     wire         loss_toggle;
+    wire [1:0]   drop_event;
+    wire         drop_toggle;
     wire         link_up;
     wire         clock_alive;
 
@@ -91,6 +96,8 @@ module tb_port_unit;
         .count_oversize(count_oversize), .count_rx_er(count_rx_er),
         .count_preamble(count_preamble),
         .loss_time(loss_time), .loss_toggle(loss_toggle), .loss_ack(loss_ack),
+        .drop_event(drop_event), .drop_toggle(drop_toggle), .drop_ack(drop_ack),
+        .fifo_reader_reset(reader_reset_pins),
         .link_up(link_up), .clock_alive(clock_alive));
 
     integer errors = 0;
@@ -335,6 +342,18 @@ module tb_port_unit;
         end
     endtask
 
+    function frame_engine;
+        input dummy;
+        reg dir;
+        reg [31:0] hash;
+        begin
+            dir = {f_src_ip, f_src_port} > {f_dst_ip, f_dst_port};
+            hash = dir ? key_hash(f_dst_ip, f_src_ip, f_dst_port, f_src_port)
+                       : key_hash(f_src_ip, f_dst_ip, f_src_port, f_dst_port);
+            frame_engine = hash[0];
+        end
+    endfunction
+
     // EXPECTED DESCRIPTORS
     reg [359:0] expected [0:4095];
     reg         expected_engine [0:4095];
@@ -394,6 +413,7 @@ module tb_port_unit;
                 dir, PORT_NUMBER, ip_lo};
             expected_engine[expected_in] = hash[0];
             last_drop = fifo_full[hash[0]];
+            expect_run(hash[0], last_drop, 1'b0);
             expected_drop[expected_in] = last_drop;
             expected_in = expected_in + 1;
         end
@@ -511,6 +531,42 @@ module tb_port_unit;
             alive_changes = alive_changes + 1;
     end
 
+    // DROP RUNS
+    // The first drop into a FIFO after a descriptor it accepted is reported
+    // once, unless the FIFO is full because its reader is in reset. The
+    // engine side echoes the toggle after drop_ack_delay.
+    reg [1:0] expected_run [0:255];
+    integer   run_in = 0;
+    integer   run_seen = 0;
+    integer   drop_ack_delay = 100;
+    reg [1:0] tb_dropping = 2'b00;
+    reg       last_drop_toggle = 1'b0;
+
+    task expect_run;
+        input engine;
+        input dropped;
+        input time_drop;
+        begin
+            if (dropped && !tb_dropping[engine] && !fifo_reader_reset[engine]) begin
+                expected_run[run_in] = {time_drop, engine};
+                run_in = run_in + 1;
+            end
+            tb_dropping[engine] = dropped;
+        end
+    endtask
+
+    always @(posedge rx_clk) begin
+        if ((drop_toggle === 1'b0 || drop_toggle === 1'b1) && drop_toggle !== last_drop_toggle) begin
+            last_drop_toggle <= drop_toggle;
+            if (run_seen >= run_in)
+                fail("drop record with none expected");
+            else if (drop_event !== expected_run[run_seen])
+                fail("drop record engine or cause");
+            run_seen = run_seen + 1;
+            drop_ack <= #(drop_ack_delay) drop_toggle;
+        end
+    end
+
     // LOSS HANDSHAKE
     // The engine side echoes the toggle after ack_delay. Each new loss time
     // must be a loss newer than the one before, and the last one the latest.
@@ -583,6 +639,12 @@ module tb_port_unit;
             force dut.rgmii.link_up = 1'b1;
         if (fault == 8)
             force dut.rx_reset = 1'b0;
+        if (fault == 10)
+            force dut.dropping = 2'b00;
+        if (fault == 11)
+            force dut.run_time_drop = 1'b0;
+        if (fault == 12)
+            force reader_reset_pins = 2'b00;
 
         hash_vector(32'h0A000001, 16'd443, 32'h0A000002, 16'd51000, 32'hF6755408, 13'd3541, 9'd4);
         hash_vector(32'h0A010203, 16'd80, 32'hC0A80105, 16'd40000, 32'hA38D618D, 13'd1589, 9'd198);
@@ -722,23 +784,27 @@ module tb_port_unit;
 
         // DROPS
         // The acknowledge is slow here, so later losses wait and the middle
-        // one is overwritten.
+        // one is overwritten, and a run on the second engine waits too.
         ack_delay = 3000;
+        drop_ack_delay = 3000;
         fifo_full = 2'b11;
         for (k = 0; k < 3; k = k + 1) begin
             frame_defaults;
-            f_src_port = 16'd4000 + k;
+            f_src_port = k == 1 ? 16'd4003 : 16'd4000 + k;
             good(12);
         end
         fifo_full = 2'b00;
         idle(800);
         ack_delay = 200;
+        drop_ack_delay = 100;
         frame_defaults;
         fifo_full = 2'b01;
         f_src_port = 16'd4100;
         good(12);
         fifo_full = 2'b00;
         idle(100);
+        frame_defaults;
+        good(12);
 
         // SFD while the time base restarts
         frame_defaults;
@@ -746,6 +812,7 @@ module tb_port_unit;
         expect_frames = expect_frames + 1;
         expect_drop = expect_drop + 1;
         expect_loss(38'd0, 1'b1);
+        expect_run(frame_engine(1'b0), 1'b1, 1'b1);
         fork
             send_frame(7, -1, 12);
             begin
@@ -759,6 +826,19 @@ module tb_port_unit;
             end
         join
         idle(200);
+
+        // Drops while the reader is in reset start an unreported run, which
+        // goes on after the release until the FIFO accepts a descriptor.
+        for (k = 0; k < 5; k = k + 1) begin
+            frame_defaults;
+            f_src_port = 16'd4200;
+            fifo_full = k == 0 || k == 3 ? 2'b00 : 2'b11;
+            fifo_reader_reset = k == 1 ? 2'b11 : 2'b00;
+            good(12);
+        end
+        fifo_full = 2'b00;
+        fifo_reader_reset = 2'b00;
+        idle(100);
 
         // BACK TO BACK
         for (i = 0; i < 400; i = i + 1) begin
@@ -785,8 +865,12 @@ module tb_port_unit;
             fail("latest loss not delivered");
         if (loss_seen < 2)
             fail("loss handshake did not run");
-        $display("frames %0d bad %0d nontcp %0d drop %0d, %0d descriptors checked, %0d losses",
-            count_frames, count_bad, count_nontcp, count_drop, checked, loss_seen);
+        if (run_seen !== run_in)
+            fail("drop record missing");
+        if (run_in < 4)
+            fail("too few drop runs");
+        $display("frames %0d bad %0d nontcp %0d drop %0d, %0d descriptors checked, %0d losses, %0d drop runs",
+            count_frames, count_bad, count_nontcp, count_drop, checked, loss_seen, run_seen);
 
         // DOMAIN RESET IN MID-FRAME
         frame_defaults;
