@@ -92,32 +92,25 @@ module mgmt_rx (
     // Frames are stored whole and published by count, so every crossing
     // pointer steps by one. The writer learns the free space from the count
     // of frames the reader has consumed and the start address kept for each
-    // of up to 15 frames in flight. Each bank's output is registered before
-    // the bank select, because the block RAM clock-to-output delay leaves no
-    // time for a select in the same cycle.
-    reg [8:0]  bank_low [0:2047];
-    reg [8:0]  bank_high [0:2047];
+    // of up to 15 frames in flight. Each bank's output register comes
+    // before the bank select.
     reg        write_enable;
     reg [11:0] write_address;
     reg [8:0]  write_word;
 
-    always @(posedge rx_clk) begin
-        if (write_enable && !write_address[11])
-            bank_low[write_address[10:0]] <= write_word;
-        if (write_enable && write_address[11])
-            bank_high[write_address[10:0]] <= write_word;
-    end
-
     // DESTINATION FILTER
     // The device MAC is quasi-static (it changes only by a register write)
     // and is sampled through two flops. Only frames to the device MAC or to
-    // broadcast are kept.
+    // broadcast are kept. The address bytes are reversed and padded to
+    // eight, so the byte number selects without arithmetic.
     (* keep *) reg [47:0] device_mac_meta;
     reg  [47:0] device_mac_rx;
     reg  [2:0]  byte_number;
     reg         to_device;
     reg         to_broadcast;
-    wire [7:0]  device_byte = device_mac_rx[47 - 8 * byte_number -: 8];
+    wire [63:0] device_bytes = {16'd0, device_mac_rx[7:0], device_mac_rx[15:8], device_mac_rx[23:16],
+                                device_mac_rx[31:24], device_mac_rx[39:32], device_mac_rx[47:40]};
+    wire [7:0]  device_byte = device_bytes[{byte_number, 3'd0} +: 8];
 
     always @(posedge rx_clk) begin
         device_mac_meta <= device_mac;
@@ -283,20 +276,43 @@ module mgmt_rx (
     reg         read_issued;
     reg  [11:0] frame_length;
     reg         frame_done;
+    reg         frame_long;                 // frame_index >= 45
 
     wire [11:0] read_address = read_base + read_offset;
-    reg  [8:0]  read_low;
-    reg  [8:0]  read_high;
-    reg  [8:0]  low_register;
-    reg  [8:0]  high_register;
+    wire [8:0]  low_register;
+    wire [8:0]  high_register;
     reg         high_read;
     reg         high_register_select;
 
+    block_ram #(
+        .WIDTH(9),
+        .ADDRESS_WIDTH(11),
+        .DUAL_CLOCK(1)
+    ) bank_low (
+        .write_clock(rx_clk),
+        .write_enable(write_enable && !write_address[11]),
+        .write_address(write_address[10:0]),
+        .write_data(write_word),
+        .read_clock(sys_clk),
+        .read_address(read_address[10:0]),
+        .read_data(low_register)
+    );
+
+    block_ram #(
+        .WIDTH(9),
+        .ADDRESS_WIDTH(11),
+        .DUAL_CLOCK(1)
+    ) bank_high (
+        .write_clock(rx_clk),
+        .write_enable(write_enable && write_address[11]),
+        .write_address(write_address[10:0]),
+        .write_data(write_word),
+        .read_clock(sys_clk),
+        .read_address(read_address[10:0]),
+        .read_data(high_register)
+    );
+
     always @(posedge sys_clk) begin
-        read_low <= bank_low[read_address[10:0]];
-        read_high <= bank_high[read_address[10:0]];
-        low_register <= read_low;
-        high_register <= read_high;
         high_read <= read_address[11];
         high_register_select <= high_read;
     end
@@ -342,11 +358,12 @@ module mgmt_rx (
 
     // A frame is read only while no ARP reply waits, so the reply fields
     // stay put, and only while the register protocol can take it, so a
-    // request that arrives during execution waits here. Memory words are registered once more before use, so the
-    // reader issues two addresses past the last byte and drops their words.
+    // request that arrives during execution waits here. A memory word comes
+    // out two cycles after its address, so the reader issues two addresses
+    // past the last byte and drops their words.
     wire frame_waiting = committed_synced != consumed && writer_reset == 3'b000;
     wire [8:0]  read_register = high_register_select ? high_register : low_register;
-    reg  [11:0] offset_read;                // offset of read_low and read_high
+    reg  [11:0] offset_read;                // offset in the address registers
     reg  [11:0] offset_register;            // offset of read_register
     reg         register_valid;
 
@@ -363,6 +380,7 @@ module mgmt_rx (
             frame_valid <= 1'b0;
             frame_data <= 8'd0;
             frame_index <= 11'd0;
+            frame_long <= 1'b0;
             frame_last <= 1'b0;
         end else begin
             frame_done <= 1'b0;
@@ -385,6 +403,7 @@ module mgmt_rx (
                 frame_valid <= 1'b1;
                 frame_data <= read_register[7:0];
                 frame_index <= offset_register[10:0];
+                frame_long <= offset_register[10:0] >= 11'd45;
                 if (read_register[8]) begin
                     frame_last <= 1'b1;
                     frame_done <= 1'b1;
@@ -418,15 +437,35 @@ module mgmt_rx (
         end
     end
 
-    wire request = fixed == 80'h0806_0001_0800_06_04_0001;
+    // The operation bytes end at least 24 cycles before the frame does, so
+    // the request compare is registered.
+    reg request;
+
+    always @(posedge sys_clk)
+        request <= fixed == 80'h0806_0001_0800_06_04_0001;
 
     assign arp_length = 11'd42;
 
     wire [335:0] reply = {sender_mac, device_mac, 16'h0806, 16'h0001, 16'h0800, 8'd6, 8'd4, 16'h0002,
                           device_mac, device_ip, sender_mac, sender_ip};
 
+    // The reply is padded to 64 bytes and byte-reversed, so the offset
+    // selects its byte without arithmetic.
+    wire [511:0] reply_bytes;
+
+    genvar byte_index;
+    generate
+        for (byte_index = 0; byte_index < 64; byte_index = byte_index + 1) begin : reply_byte
+            if (byte_index < 42) begin : used
+                assign reply_bytes[8 * byte_index +: 8] = reply[335 - 8 * byte_index -: 8];
+            end else begin : padding
+                assign reply_bytes[8 * byte_index +: 8] = 8'd0;
+            end
+        end
+    endgenerate
+
     always @(posedge sys_clk) begin
-        arp_data <= (arp_offset < 11'd42) ? reply[335 - 8 * arp_offset[5:0] -: 8] : 8'd0;
+        arp_data <= (arp_offset[10:6] == 5'd0) ? reply_bytes[{arp_offset[5:0], 3'd0} +: 8] : 8'd0;
     end
 
     always @(posedge sys_clk or posedge sys_reset) begin
@@ -436,7 +475,7 @@ module mgmt_rx (
         end else begin
             if (arp_done)
                 arp_valid <= 1'b0;
-            if (frame_done && frame_index >= 11'd45 && request && target_ip == device_ip) begin
+            if (frame_done && frame_long && request && target_ip == device_ip) begin
                 arp_valid <= 1'b1;
                 count_arp_replies <= count_arp_replies + 32'd1;
             end

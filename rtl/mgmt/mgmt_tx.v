@@ -20,14 +20,14 @@ module mgmt_tx (
     // RECORDS
     input  wire [6:0]  record_count,
     output reg  [8:0]  record_offset,
-    input  wire [31:0] record_data,         // one cycle after record_offset
+    input  wire [31:0] record_data,         // two cycles after record_offset
     output reg         record_release,
     output reg  [4:0]  record_release_count,
 
     // ARP REPLY, WHOLE FRAME WITHOUT FCS
     input  wire        arp_valid,           // held until arp_done
     input  wire [10:0] arp_length,
-    output wire [10:0] arp_offset,
+    output reg  [10:0] arp_offset,
     input  wire [7:0]  arp_data,            // one cycle after arp_offset
     output reg         arp_done,
 
@@ -37,8 +37,8 @@ module mgmt_tx (
     input  wire [31:0] response_ip,
     input  wire [15:0] response_port,
     input  wire [10:0] response_length,     // 8..1032 bytes
-    output wire [10:0] response_offset,
-    input  wire [7:0]  response_data,       // one cycle after response_offset
+    output reg  [10:0] response_offset,
+    input  wire [7:0]  response_data,       // two cycles after response_offset
     output reg         response_done,
 
     // EXPORT HOLD
@@ -74,21 +74,24 @@ module mgmt_tx (
     reg  [4:0]   frame_records;
     reg  [4:0]   in_flight;                 // records of the frame on the wire
     reg  [399:0] header;
+    reg          header_load;               // next cycle loads the header
+    reg          header_shift;              // next cycle sends a header byte
     reg  [31:0]  record_word;
     reg  [19:0]  checksum_sum;
 
     // FRAME FIELDS
-    // Latched when a frame is chosen, so a configuration write takes effect
-    // with the next frame.
+    // Loaded in every idle cycle for the frame that would start there, and
+    // held through the frame, so a configuration write takes effect with the
+    // next frame. Loading them whether or not a frame starts keeps the start
+    // decision off their enables.
     reg  [47:0] destination_mac;
     reg  [31:0] destination_ip;
     reg  [15:0] source_port;
     reg  [15:0] destination_port;
     reg  [15:0] identification;
     reg  [10:0] payload_length;             // UDP payload bytes
-
-    wire [15:0] ip_length = {5'd0, payload_length} + 16'd28;
-    wire [15:0] udp_length = {5'd0, payload_length} + 16'd8;
+    reg  [15:0] ip_length;                  // payload_length + 28
+    reg  [15:0] udp_length;                 // payload_length + 8
 
     // ARRIVAL TIMES
     // Each record is stamped with the tick count when it becomes visible
@@ -101,12 +104,9 @@ module mgmt_tx (
     // Head and tail meet only while the queue is empty, when the age is
     // ignored anyway, so the memory needs no read-during-write logic.
     reg  [35:0] tick_count;
-    (* no_rw_check *)
-    reg  [35:0] stamps [0:63];
     reg  [6:0]  stamp_head;
     reg  [6:0]  stamp_tail;
-    reg  [35:0] stamp_read;
-    reg  [35:0] oldest_stamp;
+    wire [35:0] oldest_stamp;
     reg  [35:0] oldest_age;
     reg  [35:0] age_mask;                   // bits at and above cfg_export_shift
     reg  [2:0]  settle;
@@ -114,13 +114,25 @@ module mgmt_tx (
 
     wire arrival = stamp_tail != stamp_head + record_count;
 
+    integer mask_bit;
+
+    block_ram #(
+        .WIDTH(36),
+        .ADDRESS_WIDTH(6)
+    ) stamps (
+        .write_clock(clk),
+        .write_enable(arrival),
+        .write_address(stamp_tail[5:0]),
+        .write_data(tick_count),
+        .read_clock(clk),
+        .read_address(stamp_head[5:0]),
+        .read_data(oldest_stamp)
+    );
+
     always @(posedge clk) begin
-        if (arrival)
-            stamps[stamp_tail[5:0]] <= tick_count;
-        stamp_read <= stamps[stamp_head[5:0]];
-        oldest_stamp <= stamp_read;
         oldest_age <= tick_count - oldest_stamp;
-        age_mask <= (cfg_export_shift >= 6'd36) ? 36'd0 : ~((36'd1 << cfg_export_shift) - 36'd1);
+        for (mask_bit = 0; mask_bit < 36; mask_bit = mask_bit + 1)
+            age_mask[mask_bit] <= mask_bit >= cfg_export_shift;
     end
 
     wire export_due = record_count >= FULL_FRAME || (record_count != 7'd0 && flush_due);
@@ -178,15 +190,15 @@ module mgmt_tx (
 
     // PAYLOAD SOURCES
     // A frame shorter than 60 bytes before its FCS is padded with zeros.
+    // Both offsets leave from registers, because the sources decode them
+    // into wide byte selects. The ARP offset runs one byte ahead of the
+    // payload index, and the response offset two bytes ahead, because the
+    // response memory answers two cycles after its address.
     wire        sending_arp = kind == KIND_ARP;
-    wire [10:0] payload_offset = (state == STATE_PAYLOAD) ? index + 11'd1 : 11'd0;
     wire [10:0] arp_last = (arp_length < 11'd60) ? 11'd59 : arp_length - 11'd1;
     wire [10:0] response_last = (response_length < 11'd18) ? 11'd17 : response_length - 11'd1;
     wire [10:0] payload_end = sending_arp ? arp_length : payload_length;
     wire [7:0]  payload_byte = sending_arp ? arp_data : response_data;
-
-    assign arp_offset = sending_arp ? payload_offset : 11'd0;
-    assign response_offset = sending_arp ? 11'd0 : payload_offset;
 
     // FRAME SEQUENCER
     reg        s1_valid;
@@ -202,7 +214,8 @@ module mgmt_tx (
             index <= 11'd0;
             last_index <= 11'd0;
             frame_records <= 5'd0;
-            header <= 400'd0;
+            header_load <= 1'b0;
+            header_shift <= 1'b0;
             record_word <= 32'd0;
             record_offset <= 9'd0;
             checksum_sum <= 20'd0;
@@ -214,6 +227,8 @@ module mgmt_tx (
             destination_port <= 16'd0;
             identification <= 16'd0;
             payload_length <= 11'd0;
+            ip_length <= 16'd28;
+            udp_length <= 16'd8;
             record_release <= 1'b0;
             record_release_count <= 5'd0;
             arp_done <= 1'b0;
@@ -224,6 +239,8 @@ module mgmt_tx (
             s1_crc <= 1'b0;
             s1_fcs <= 1'b0;
             s1_fcs_index <= 2'd0;
+            arp_offset <= 11'd0;
+            response_offset <= 11'd0;
         end else begin
             record_release <= 1'b0;
             arp_done <= 1'b0;
@@ -232,12 +249,37 @@ module mgmt_tx (
             s1_byte <= 8'd0;
             s1_crc <= 1'b0;
             s1_fcs <= 1'b0;
+            arp_offset <= 11'd0;
+            response_offset <= 11'd0;
+            header_load <= 1'b0;
+            header_shift <= 1'b0;
             index <= index + 11'd1;
 
             case (state)
                 STATE_IDLE: begin
                     index <= 11'd0;
                     record_offset <= 9'd0;
+                    frame_records <= (record_count >= FULL_FRAME) ? FULL_FRAME[4:0] : record_count[4:0];
+                    if (response_valid) begin
+                        destination_mac <= response_mac;
+                        destination_ip <= response_ip;
+                        source_port <= register_port;
+                        destination_port <= response_port;
+                        identification <= 16'd0;
+                        payload_length <= response_length;
+                        ip_length <= {5'd0, response_length} + 16'd28;
+                        udp_length <= {5'd0, response_length} + 16'd8;
+                    end else begin
+                        destination_mac <= collector_mac;
+                        destination_ip <= collector_ip;
+                        source_port <= export_source_port;
+                        destination_port <= export_destination_port;
+                        identification <= frame_sequence[15:0];
+                        payload_length <= (record_count >= FULL_FRAME) ? 11'd1416 : {record_count[4:0], 6'd0} + 11'd8;
+                        ip_length <= (record_count >= FULL_FRAME) ? 16'd1444 : {5'd0, record_count[4:0], 6'd0} + 16'd36;
+                        udp_length <= (record_count >= FULL_FRAME) ? 16'd1424 : {5'd0, record_count[4:0], 6'd0} + 16'd16;
+                    end
+
                     if (in_flight != 5'd0) begin
                         record_release <= !record_release;
                         record_release_count <= in_flight;
@@ -248,23 +290,10 @@ module mgmt_tx (
                     end else if (response_valid) begin
                         state <= STATE_CHECKSUM;
                         kind <= KIND_RESPONSE;
-                        destination_mac <= response_mac;
-                        destination_ip <= response_ip;
-                        source_port <= register_port;
-                        destination_port <= response_port;
-                        identification <= 16'd0;
-                        payload_length <= response_length;
                         last_index <= response_last;
                     end else if (export_start) begin
                         state <= STATE_CHECKSUM;
                         kind <= KIND_EXPORT;
-                        frame_records <= (record_count >= FULL_FRAME) ? FULL_FRAME[4:0] : record_count[4:0];
-                        destination_mac <= collector_mac;
-                        destination_ip <= collector_ip;
-                        source_port <= export_source_port;
-                        destination_port <= export_destination_port;
-                        identification <= frame_sequence[15:0];
-                        payload_length <= (record_count >= FULL_FRAME) ? 11'd1416 : {record_count[4:0], 6'd0} + 11'd8;
                     end
                     if (!arp_valid && !response_valid && export_due && export_hold)
                         count_hold_cycles <= count_hold_cycles + 32'd1;
@@ -276,14 +305,11 @@ module mgmt_tx (
                     checksum_sum <= sum_addresses + sum_lengths + sum_constant;
                     if (kind == KIND_EXPORT)
                         last_index <= {frame_records, 6'd0} - 11'd1;
+                    if (index == 11'd1)
+                        header_load <= 1'b1;
                     if (index == 11'd2) begin
                         state <= STATE_PREAMBLE;
                         index <= 11'd0;
-                        header <= {destination_mac, device_mac, 16'h0800,
-                                   16'h4500, ip_length, identification, 16'h4000, 8'd64, 8'd17, ip_checksum,
-                                   device_ip, destination_ip,
-                                   source_port, destination_port, udp_length, 16'd0,
-                                   EXPORT_VERSION, 3'd0, frame_records, 16'd0, frame_sequence};
                     end
                 end
 
@@ -293,6 +319,10 @@ module mgmt_tx (
                     if (index == 11'd7) begin
                         state <= sending_arp ? STATE_PAYLOAD : STATE_HEADER;
                         index <= 11'd0;
+                        if (sending_arp)
+                            arp_offset <= 11'd1;
+                        else
+                            header_shift <= 1'b1;
                     end
                 end
 
@@ -301,13 +331,18 @@ module mgmt_tx (
                     s1_valid <= 1'b1;
                     s1_crc <= 1'b1;
                     s1_byte <= header[399:392];
-                    header <= {header[391:0], 8'd0};
+                    header_shift <= 1'b1;
+                    if (kind == KIND_RESPONSE && index == 11'd40)
+                        response_offset <= 11'd1;
                     if (kind == KIND_RESPONSE && index == 11'd41) begin
                         state <= STATE_PAYLOAD;
                         index <= 11'd0;
+                        response_offset <= 11'd2;
+                        header_shift <= 1'b0;
                     end
                     if (kind == KIND_EXPORT && index == 11'd49) begin
                         state <= STATE_RECORDS;
+                        header_shift <= 1'b0;
                         index <= 11'd0;
                         record_word <= record_data;
                         record_offset <= record_offset + 9'd1;
@@ -336,6 +371,10 @@ module mgmt_tx (
                     if (index == last_index) begin
                         state <= STATE_FCS;
                         index <= 11'd0;
+                    end else if (sending_arp) begin
+                        arp_offset <= index + 11'd2;
+                    end else begin
+                        response_offset <= index + 11'd3;
                     end
                 end
 
@@ -361,6 +400,23 @@ module mgmt_tx (
                 end
             endcase
         end
+    end
+
+    // HEADER
+    // Loaded in the last checksum cycle and shifted out from the top byte.
+    // The two enables are decoded a cycle early, because they reach all 400
+    // flops.
+    always @(posedge clk or posedge reset) begin
+        if (reset)
+            header <= 400'd0;
+        else if (header_load)
+            header <= {destination_mac, device_mac, 16'h0800,
+                       16'h4500, ip_length, identification, 16'h4000, 8'd64, 8'd17, ip_checksum,
+                       device_ip, destination_ip,
+                       source_port, destination_port, udp_length, 16'd0,
+                       EXPORT_VERSION, 3'd0, frame_records, 16'd0, frame_sequence};
+        else if (header_shift)
+            header <= {header[391:0], 8'd0};
     end
 
     // FRAME SEQUENCE NUMBER

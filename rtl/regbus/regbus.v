@@ -24,7 +24,7 @@ module regbus #(
     output reg  [15:0] response_port,
     output reg  [10:0] response_length,     // 8..1032 bytes
     input  wire [10:0] response_offset,
-    output reg  [7:0]  response_data,       // one cycle after response_offset
+    output wire [7:0]  response_data,       // two cycles after response_offset
     input  wire        response_done,
 
     // CONFIGURATION
@@ -207,14 +207,12 @@ module regbus #(
     // response stays in the other half until an executed request with a
     // write replaces it, and the halves then swap. The frame bytes before
     // the payload wrap to the top of the half, which no payload reaches.
-    reg  [7:0]  memory [0:4095];
     reg         send_half;
     reg  [7:0]  command_slot;               // payload offset of the command, divided by 8
     reg  [2:0]  command_byte;
     reg         write_enable;
     reg  [11:0] write_address;
     reg  [7:0]  write_data;
-    reg  [7:0]  fetched_byte;
     reg         receive_write;
     reg  [11:0] receive_address;
     reg  [7:0]  receive_data;
@@ -222,14 +220,18 @@ module regbus #(
     wire [11:0] read_address = (state == SEND) ? {send_half, response_offset}
                              : {working_half, command_slot, command_byte};
 
-    always @(posedge clk) begin
-        if (receive_write)
-            memory[receive_address] <= receive_data;
-        else if (write_enable)
-            memory[write_address] <= write_data;
-        response_data <= memory[read_address];
-        fetched_byte <= response_data;
-    end
+    block_ram #(
+        .WIDTH(8),
+        .ADDRESS_WIDTH(12)
+    ) memory (
+        .write_clock(clk),
+        .write_enable(receive_write || write_enable),
+        .write_address(receive_write ? receive_address : write_address),
+        .write_data(receive_write ? receive_data : write_data),
+        .read_clock(clk),
+        .read_address(read_address),
+        .read_data(response_data)
+    );
 
     // FRAME FIELDS
     // Constant fields are checked as they pass. The request must be IPv4
@@ -499,13 +501,11 @@ module regbus #(
                 end
 
                 // The command bytes except the status byte, each taken two
-                // cycles after its address. The memory output goes straight
-                // into fetched_byte, because the block RAM clock-to-output
-                // delay leaves no time for logic in the same cycle.
+                // cycles after its address from the memory's output register.
                 FETCH: begin
                     step <= step + 4'd1;
                     if (step >= 4'd2 && step != 4'd3)
-                        command <= {command[41:0], fetched_byte};
+                        command <= {command[41:0], response_data};
                     if (step < 4'd7)
                         command_byte <= command_byte + 3'd1;
                     if (step == 4'd9) begin

@@ -18,24 +18,16 @@ module record_fifo (
     input  wire        rd_reset,
     output reg  [6:0]  rd_count,           // whole records queued
     input  wire [8:0]  rd_offset,          // word offset from the head record
-    output reg  [31:0] rd_data,            // one cycle after rd_offset
+    output wire [31:0] rd_data,            // two cycles after rd_offset
     input  wire        rd_release,
     input  wire [4:0]  rd_release_count    // records removed from the head
 );
-
-    // MEMORY
-    reg [31:0] memory [0:1023];
 
     // WRITE POINTER
     // Counts records modulo 128 and takes only the power-on reset.
     reg  [6:0] write_pointer;
     wire [6:0] write_pointer_synced;
     wire [6:0] read_pointer_synced;
-
-    always @(posedge wr_clk) begin
-        if (wr_enable)
-            memory[{write_pointer[5:0], wr_word}] <= wr_data;
-    end
 
     always @(posedge wr_clk or posedge wr_power_on_reset) begin
         if (wr_power_on_reset)
@@ -103,10 +95,22 @@ module record_fifo (
             rd_count <= write_pointer_synced - head;
     end
 
+    // MEMORY
     wire [5:0] read_record = head[5:0] + {1'b0, rd_offset[8:4]};
 
-    always @(posedge rd_clk)
-        rd_data <= memory[{read_record, rd_offset[3:0]}];
+    block_ram #(
+        .WIDTH(32),
+        .ADDRESS_WIDTH(10),
+        .DUAL_CLOCK(1)
+    ) memory (
+        .write_clock(wr_clk),
+        .write_enable(wr_enable),
+        .write_address({write_pointer[5:0], wr_word}),
+        .write_data(wr_data),
+        .read_clock(rd_clk),
+        .read_address({read_record, rd_offset[3:0]}),
+        .read_data(rd_data)
+    );
 
     gray_sync #(
         .WIDTH(7)

@@ -161,6 +161,8 @@ module stats_unit (
     reg  [5:0]  snapshot_wait;
     reg         copy_active;
     reg  [7:0]  copy_address;
+    reg         copy_read;                  // copy word in the address register
+    reg  [7:0]  copy_read_address;
     reg         copy_write;
     reg  [7:0]  copy_write_address;
     reg  [2:0]  read_stage;
@@ -268,14 +270,11 @@ module stats_unit (
     // Live values sit in one memory: counters at 0..63 as {port, kind}, lost
     // measurements at 64..127 as {port, code} and bins at 128..255. A
     // snapshot stops the rounds and copies them into the snapshot memory,
-    // which the read port serves.
-    reg [31:0] live_memory [0:255];
-    reg [31:0] snapshot_memory [0:255];
-
+    // which the read port serves. The memory answers two cycles after its
+    // address, so the counter read in phase 0 is written back in phase 2 and
+    // the bin read in phase 1 in phase 3.
     reg  [7:0]  live_read_address;
-    reg  [31:0] live_data;
-    reg  [31:0] counter_old;
-    reg  [31:0] bin_old;
+    wire [31:0] live_data;
 
     wire is_result = op_type == OP_RESULT;
     wire is_rtt = is_result && op_kind == KIND_RTT;
@@ -292,30 +291,22 @@ module stats_unit (
             live_read_address = {2'b00, counter_index};
     end
 
-    always @(posedge clk) begin
-        live_data <= live_memory[live_read_address];
-        if (phase == 2'd1)
-            counter_old <= live_data;
-        if (phase == 2'd2)
-            bin_old <= live_data;
-    end
-
     wire        counter_write = phase == 2'd2 && is_result;
     wire        bin_write = phase == 2'd3 && (is_rtt || is_lost);
     wire [7:0]  write_address = bin_write ? second_address : {2'b00, counter_index};
-    wire [31:0] old_value = bin_write ? bin_old : counter_old;
 
-    always @(posedge clk) begin
-        if (clearing)
-            live_memory[clear_address] <= 32'd0;
-        else if (counter_write || bin_write)
-            live_memory[write_address] <= old_value + 32'd1;
-
-        if (clearing)
-            snapshot_memory[clear_address] <= 32'd0;
-        else if (copy_write)
-            snapshot_memory[copy_write_address] <= live_data;
-    end
+    block_ram #(
+        .WIDTH(32),
+        .ADDRESS_WIDTH(8)
+    ) live_memory (
+        .write_clock(clk),
+        .write_enable(clearing || counter_write || bin_write),
+        .write_address(clearing ? clear_address : write_address),
+        .write_data(clearing ? 32'd0 : live_data + 32'd1),
+        .read_clock(clk),
+        .read_address(live_read_address),
+        .read_data(live_data)
+    );
 
     // CLEARING
     // After a reset both memories are zeroed, like the sums, before the first
@@ -384,6 +375,8 @@ module stats_unit (
             snapshot_done <= 1'b0;
             copy_active <= 1'b0;
             copy_address <= 8'd0;
+            copy_read <= 1'b0;
+            copy_read_address <= 8'd0;
             copy_write <= 1'b0;
             copy_write_address <= 8'd0;
             snap_count <= 48'd0;
@@ -393,8 +386,10 @@ module stats_unit (
             snap_taken <= 32'd0;
             snap_time <= 38'd0;
         end else begin
-            copy_write <= copy_active;
-            copy_write_address <= copy_address;
+            copy_read <= copy_active;
+            copy_read_address <= copy_address;
+            copy_write <= copy_read;
+            copy_write_address <= copy_read_address;
 
             if (snapshot) begin
                 snapshot_pending <= 1'b1;
@@ -431,35 +426,41 @@ module stats_unit (
     // 255. A zero word is an empty summary. A new flow and an export both
     // write zero, which also clears words left by a slot's previous flow.
     // The memory is sixteen banks of 2048 entries, each bank two 9-bit wide
-    // block RAMs. Every bank output is registered before the final select,
-    // because the block RAM clock-to-output delay leaves no time to reach a
-    // select placed across the array.
+    // block RAMs. The final select takes the banks' output registers.
     reg  [3:0]   bank_delayed;
     reg  [3:0]   bank_selected;
     wire [287:0] bank_data;
     reg  [17:0]  summary_old;
     reg  [17:0]  summary_new;
-    wire         summary_write = phase == 2'd3 && (op_type == OP_FETCH || is_result && (op_kind == KIND_NEW_FLOW || op_kind == KIND_RTT));
     wire [14:0]  summary_write_address = {op_engine, op_slot};
+    reg  [15:0]  summary_bank_write;        // phase 3 write, one bit per bank
+
+    // The bank decode is registered in phase 2, because its enables reach
+    // block RAMs spread over the die.
+    always @(posedge clk or posedge reset) begin
+        if (reset)
+            summary_bank_write <= 16'd0;
+        else if (phase == 2'd2 && (op_type == OP_FETCH || is_result && (op_kind == KIND_NEW_FLOW || op_kind == KIND_RTT)))
+            summary_bank_write <= 16'd1 << summary_write_address[14:11];
+        else
+            summary_bank_write <= 16'd0;
+    end
 
     genvar bank_index;
     generate
         for (bank_index = 0; bank_index < 16; bank_index = bank_index + 1) begin : summary_bank
-            reg [8:0]  high [0:2047];
-            reg [8:0]  low [0:2047];
-            reg [17:0] bank_read;
-            reg [17:0] bank_register;
-
-            always @(posedge clk) begin
-                if (summary_write && summary_write_address[14:11] == bank_index) begin
-                    high[summary_write_address[10:0]] <= summary_new[17:9];
-                    low[summary_write_address[10:0]] <= summary_new[8:0];
-                end
-                bank_read <= {high[summary_read_address[10:0]], low[summary_read_address[10:0]]};
-                bank_register <= bank_read;
-            end
-
-            assign bank_data[18 * bank_index +: 18] = bank_register;
+            block_ram #(
+                .WIDTH(18),
+                .ADDRESS_WIDTH(11)
+            ) memory (
+                .write_clock(clk),
+                .write_enable(summary_bank_write[bank_index]),
+                .write_address(summary_write_address[10:0]),
+                .write_data(summary_new),
+                .read_clock(clk),
+                .read_address(summary_read_address[10:0]),
+                .read_data(bank_data[18 * bank_index +: 18])
+            );
         end
     endgenerate
 
@@ -496,16 +497,38 @@ module stats_unit (
     end
 
     // READ PORT
-    // Reads wait while a copy runs and then see the snapshot. The memory
-    // output is registered once more before the final select.
+    // Reads wait while a copy runs and then see the snapshot. The final
+    // select takes the memory's output register. The address holds from the
+    // request to the answer, at least four cycles, so its decode is
+    // registered as well.
+    localparam [3:0] FIELD_MEMORY = 4'd11;
+    localparam [3:0] FIELD_ZERO = 4'd15;
+
     reg        read_pending;
     reg  [9:0] read_latched;
-    reg [31:0] snapshot_data;
-    reg [31:0] snapshot_word;
+    reg  [3:0] read_field;
+    wire [31:0] snapshot_word;
+
+    block_ram #(
+        .WIDTH(32),
+        .ADDRESS_WIDTH(8)
+    ) snapshot_memory (
+        .write_clock(clk),
+        .write_enable(clearing || copy_write),
+        .write_address(clearing ? clear_address : copy_write_address),
+        .write_data(clearing ? 32'd0 : live_data),
+        .read_clock(clk),
+        .read_address(read_latched[7:0]),
+        .read_data(snapshot_word)
+    );
 
     always @(posedge clk) begin
-        snapshot_data <= snapshot_memory[read_latched[7:0]];
-        snapshot_word <= snapshot_data;
+        casez (read_latched)
+            10'b00_0011_0???, 10'b00_0011_100?, 10'b00_0011_1010:
+                            read_field <= read_latched[3:0];
+            10'b01_????_????: read_field <= FIELD_MEMORY;
+            default:        read_field <= FIELD_ZERO;
+        endcase
     end
 
     always @(posedge clk or posedge reset) begin
@@ -524,26 +547,26 @@ module stats_unit (
                 read_latched <= read_address;
             end
 
-            if (read_pending && read_stage == 3'd0 && !copy_active && !copy_write && !clearing && !decide_copy)
+            if (read_pending && read_stage == 3'd0 && !copy_active && !copy_read && !copy_write && !clearing && !decide_copy)
                 read_stage <= 3'd1;
 
             if (read_stage[2]) begin
                 read_pending <= 1'b0;
                 read_valid <= 1'b1;
-                casez (read_latched)
-                    10'h030:        read_data <= snap_taken;
-                    10'h031:        read_data <= snap_time[31:0];
-                    10'h032:        read_data <= {26'd0, snap_time[37:32]};
-                    10'h033:        read_data <= snap_overflow;
-                    10'h034:        read_data <= snap_count[31:0];
-                    10'h035:        read_data <= {16'd0, snap_count[47:32]};
-                    10'h036:        read_data <= snap_sum[31:0];
-                    10'h037:        read_data <= snap_sum[63:32];
-                    10'h038:        read_data <= snap_square_sum[31:0];
-                    10'h039:        read_data <= snap_square_sum[63:32];
-                    10'h03a:        read_data <= snap_square_sum[95:64];
-                    10'b01_????_????: read_data <= snapshot_word;
-                    default:        read_data <= 32'd0;
+                case (read_field)
+                    4'h0:         read_data <= snap_taken;
+                    4'h1:         read_data <= snap_time[31:0];
+                    4'h2:         read_data <= {26'd0, snap_time[37:32]};
+                    4'h3:         read_data <= snap_overflow;
+                    4'h4:         read_data <= snap_count[31:0];
+                    4'h5:         read_data <= {16'd0, snap_count[47:32]};
+                    4'h6:         read_data <= snap_sum[31:0];
+                    4'h7:         read_data <= snap_sum[63:32];
+                    4'h8:         read_data <= snap_square_sum[31:0];
+                    4'h9:         read_data <= snap_square_sum[63:32];
+                    4'ha:         read_data <= snap_square_sum[95:64];
+                    FIELD_MEMORY: read_data <= snapshot_word;
+                    default:      read_data <= 32'd0;
                 endcase
             end
         end

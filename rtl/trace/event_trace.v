@@ -186,18 +186,25 @@ module event_trace (
     end
 
     // RING
-    // The ring output is read continuously at the read pointer. A record is
-    // counted one cycle before its write lands, so a read answers three cycles
-    // after its request, which puts the read edge after every write that the
-    // count at the request includes.
-    reg [63:0] ring [0:4095];
-    reg [63:0] ring_head;
+    // The ring output is read continuously at the read pointer and comes out
+    // of the output register two cycles later. A record is counted one cycle
+    // before its write lands, and a read answers three cycles after its
+    // request, which puts the read edge after every write that the count at
+    // the request includes.
+    wire [63:0] ring_head;
 
-    always @(posedge clk) begin
-        if (write_enable)
-            ring[write_address] <= write_record;
-        ring_head <= ring[read_pointer];
-    end
+    block_ram #(
+        .WIDTH(64),
+        .ADDRESS_WIDTH(12)
+    ) ring (
+        .write_clock(clk),
+        .write_enable(write_enable),
+        .write_address(write_address),
+        .write_data(write_record),
+        .read_clock(clk),
+        .read_address(read_pointer),
+        .read_data(ring_head)
+    );
 
     // REGISTER READS
     reg  [2:0]  read_stage;

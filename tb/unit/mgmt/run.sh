@@ -35,8 +35,8 @@ run() {
 
 BAD_RUNS="1 2 3"
 run tb_mgmt_tx tb/unit/mgmt/tb_mgmt_tx.v rtl/mgmt/mgmt_tx.v rtl/mgmt/rgmii_tx.v \
-    rtl/common/crc32_8.v tb/top/sim_primitives.v
+    rtl/common/crc32_8.v rtl/common/block_ram.v tb/top/sim_primitives.v
 run tb_mgmt_rx tb/unit/mgmt/tb_mgmt_rx.v rtl/mgmt/mgmt_rx.v rtl/port/rgmii_rx.v rtl/port/mac_rx.v \
-    rtl/common/crc32_8.v rtl/common/gray_sync.v tb/top/sim_primitives.v
+    rtl/common/crc32_8.v rtl/common/gray_sync.v rtl/common/block_ram.v tb/top/sim_primitives.v
 
 exit $status

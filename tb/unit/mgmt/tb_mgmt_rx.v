@@ -361,6 +361,20 @@ module tb_mgmt_rx;
         send_frame;
         expect_stream(9, "after reader reset");
 
+        // ARP REPLY FOR THE DEVICE
+        // Only a request (operation 1) is answered. The reply count restarted
+        // with the reader reset.
+        arp_request(32'hC000020A);
+        frame[21] = 8'h02;
+        add_fcs(1'b0);
+        send_frame;
+        expect_stream(10, "arp operation 2");
+        repeat (20) @(posedge sys_clk);
+        if (reply_valid || count_arp_replies != 32'd0) begin
+            $display("FAIL operation 2 answered: reply %b, %0d replies", reply_valid, count_arp_replies);
+            errors = errors + 1;
+        end
+
         if (errors == 0)
             $display("PASS tb_mgmt_rx");
         else

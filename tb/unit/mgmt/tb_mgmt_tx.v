@@ -98,8 +98,14 @@ module tb_mgmt_tx;
 
     assign record_count = source_used;
 
+    // Both sources answer two cycles after their offset, as the block RAMs
+    // behind them do.
+    reg [31:0] record_read;
+    reg [7:0]  response_read;
+
     always @(posedge clk) begin
-        record_data <= source[{source_head + record_offset[8:4], record_offset[3:0]}];
+        record_read <= source[{source_head + record_offset[8:4], record_offset[3:0]}];
+        record_data <= record_read;
         if (record_release) begin
             source_head <= source_head + {1'b0, record_release_count};
             source_used <= source_used - {2'd0, record_release_count};
@@ -122,7 +128,8 @@ module tb_mgmt_tx;
     // REPLY SOURCES
     always @(posedge clk) begin
         reply_data <= 8'h10 + reply_offset[7:0];
-        response_data <= 8'h30 + response_offset[7:0];
+        response_read <= 8'h30 + response_offset[7:0];
+        response_data <= response_read;
     end
 
     // RGMII CAPTURE

@@ -9,7 +9,7 @@ name=tb_regbus
 
 if ! iverilog -g2005 -Wall -Wno-timescale -o $out/$name.vvp tb/unit/regbus/$name.v \
         rtl/regbus/regbus.v rtl/regbus/register_file.v rtl/regbus/mdio_master.v rtl/regbus/regbus_eng.v \
-        rtl/trace/event_trace.v rtl/trace/trace_crossing.v > $out/$name.compile 2>&1; then
+        rtl/trace/event_trace.v rtl/trace/trace_crossing.v rtl/common/block_ram.v > $out/$name.compile 2>&1; then
     echo "FAIL $name: compile"
     cat $out/$name.compile
     exit 1

@@ -422,11 +422,12 @@ module tb_regbus;
                 {response[30], response[31], response[32], response[33]} = response_ip;
                 {response[34], response[35], response[36], response[37]} = {register_port, response_port};
                 {response[38], response[39], response[40], response[41]} = {udp_total, 16'd0};
-                for (i = 0; i <= response_length; i = i + 1) begin
+                // Each byte follows its offset by two cycles.
+                for (i = 0; i <= response_length + 1; i = i + 1) begin
                     response_offset <= i;
                     @(posedge sys_clk);
-                    if (i > 0)
-                        response[42 + i - 1] = response_data;
+                    if (i > 1)
+                        response[42 + i - 2] = response_data;
                 end
                 response_done <= 1'b1;
                 @(posedge sys_clk);

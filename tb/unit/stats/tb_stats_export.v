@@ -138,9 +138,11 @@ module tb_stats_export;
             @(posedge sys_clk);
             while (record_count == 7'd0)
                 @(posedge sys_clk);
-            // The offset is taken at the next edge and the word follows it.
+            // The offset is taken at the next edge and the word follows it
+            // one edge later.
             for (position = 0; position < 16; position = position + 1) begin
                 record_offset <= position[8:0];
+                @(posedge sys_clk);
                 @(posedge sys_clk);
                 #1;
                 received[position] = record_data;

@@ -8,7 +8,7 @@ status=0
 name=tb_event_trace
 
 if ! iverilog -g2005 -Wall -Wno-timescale -o $out/$name.vvp tb/unit/trace/$name.v \
-        rtl/trace/event_trace.v rtl/trace/trace_crossing.v > $out/$name.compile 2>&1; then
+        rtl/trace/event_trace.v rtl/trace/trace_crossing.v rtl/common/block_ram.v > $out/$name.compile 2>&1; then
     echo "FAIL $name: compile"
     cat $out/$name.compile
     exit 1
