@@ -7,6 +7,9 @@ import sys
 
 TIME_TOLERANCE = 2
 MASK36 = (1 << 36) - 1
+DETAIL_MASK = 0x3FFFFF
+TRACE_FLUSH = 3
+FLUSH_COUNT_MASK = 0x3F
 
 # Record fields as (name, word, high bit, low bit)
 RECORD_FIELDS = [
@@ -83,6 +86,7 @@ class Result:
         self.inexact_frames = False
         self.trace_time_free = set()
         self.trace_count_free = set()
+        self.epoch_origins = {}
 
     # Directives of the form "# inexact counter NAME", "# inexact record FIELD",
     # "# inexact exportframe" and "# inexact trace time of types ... and count of types ..."
@@ -107,6 +111,8 @@ class Result:
                 self.trace_count_free |= {int(value) for value in count_types.group(1).split()}
         elif words[:1] == ["inexact"]:
             raise FormatError(f"{where}: unknown directive {text}")
+        elif words[:1] == ["epoch"] and words[2:3] == ["origin"] and len(words) == 4:
+            self.epoch_origins[int(words[1])] = float(words[3])
 
 
 def read_result(path):
@@ -177,16 +183,25 @@ def describe(values):
             f"first {values['first_epoch']}/{values['first_time']}")
 
 
+# The time base offset of each epoch, since every restart at PLL lock has its
+# own; an epoch without a measurement takes the first epoch's
+def epoch_offset(offsets, epoch):
+    if epoch in offsets:
+        return offsets[epoch]
+    return offsets[min(offsets)] if offsets else 0
+
+
 class Comparison:
-    def __init__(self, limit, offset):
+    def __init__(self, limit, offsets):
         self.mismatches = []
         self.limit = limit
-        self.offset = offset
+        self.offsets = offsets
         self.pairs = []
 
     # Ticks from an expected time to a testbench time, less the time base offset
     def lag(self, got_epoch, got_time, expected_epoch, expected_time):
-        return time_difference(got_epoch, (got_time - self.offset) & MASK36, expected_epoch, expected_time)
+        offset = epoch_offset(self.offsets, got_epoch)
+        return time_difference(got_epoch, (got_time - offset) & MASK36, expected_epoch, expected_time)
 
     def mismatch(self, text):
         self.mismatches.append(text)
@@ -297,6 +312,12 @@ class Comparison:
         time_free = expected.trace_time_free
         count_free = expected.trace_count_free
 
+        # Where the flushed counter is inexact, so is the count of descriptors
+        # that a port flush record carries in bits 5:0
+        masks = {}
+        if "flushed" in expected.inexact_counters:
+            masks[TRACE_FLUSH] = DETAIL_MASK & ~FLUSH_COUNT_MASK
+
         # Records whose count is free are compared by what they leave behind:
         # the last link state of each port, the set of drop details
         def streams(records):
@@ -304,7 +325,7 @@ class Comparison:
             counted = {}
             for value, where in records:
                 kind = value >> 60
-                detail = value & 0x3FFFFF
+                detail = value & DETAIL_MASK
                 if kind in count_free:
                     if kind == 2:
                         counted.setdefault(kind, {})[detail >> 19] = detail
@@ -322,7 +343,7 @@ class Comparison:
             if len(have) != len(want):
                 self.mismatch(f"trace {source}: {len(have)} records, expected {len(want)}")
             for (value, where), (other, other_where) in zip(have, want):
-                if not trace_match(value, other, time_free, self.offset):
+                if not trace_match(value, other, time_free, self.offsets, masks):
                     self.mismatch(f"trace {source}: {value:016x} ({where}) against {other:016x} ({other_where})")
                     break
         for kind in sorted(set(got_counted) | set(expected_counted)):
@@ -335,7 +356,7 @@ class Comparison:
 
 def trace_source(value):
     kind = value >> 60
-    detail = value & 0x3FFFFF
+    detail = value & DETAIL_MASK
     if kind in (6, 7, 8, 9, 10, 11, 13):
         return f"engine {(detail >> 21) & 1}"
     if kind == 5:
@@ -343,14 +364,15 @@ def trace_source(value):
     return "ports and sys"
 
 
-def trace_match(value, other, time_free, offset):
+def trace_match(value, other, time_free, offsets, masks=None):
     kind = value >> 60
-    if kind != other >> 60 or (value & 0x3FFFFF) != (other & 0x3FFFFF):
+    mask = (masks or {}).get(kind, DETAIL_MASK)
+    if kind != other >> 60 or (value & mask) != (other & mask):
         return False
     if kind in time_free:
         return True
     epoch = (value >> 58) & 3
-    time = (((value >> 22) & MASK36) - offset) & MASK36
+    time = (((value >> 22) & MASK36) - epoch_offset(offsets, epoch)) & MASK36
     lag = time_difference(epoch, time, (other >> 58) & 3, (other >> 22) & MASK36)
     return lag is not None and abs(lag) <= TIME_TOLERANCE
 
@@ -440,22 +462,25 @@ def check_spread(comparison, offsets, source, limit_ps):
 
 
 # TIME BASE OFFSET
-# The reference model counts ticks from stimulus time zero, the design from
-# its own time base start. The constant between them is measured from the
+# The reference model counts ticks from stimulus time zero, or from the lock
+# that started a later epoch, the design from its own time base start. The constant between them is measured from the
 # descriptors' SFD timestamps against the SFD edges at the pins (an edge lies
 # 0..8 ns after the model's SFD time, 4 ns on average), or failing that from
 # the records' first-seen times matched by key alone.
 def estimate_offset(got, expected, sfd):
     if sfd is not None and sfd[1]:
         times, descriptors = sfd
-        lags = []
-        first_epoch = min(epoch for _, epoch, _, _ in descriptors)
+        lags = {}
         for port, epoch, ticks, appeared in descriptors:
             edge = sfd_edge(times, port, appeared)
-            if edge is not None and epoch == first_epoch:
-                lags.append(ticks * 8000 - edge)
-        lags.sort()
-        return round((lags[len(lags) // 2] + 4000) / 8000), "descriptor timestamps"
+            if edge is not None:
+                lags.setdefault(epoch, []).append(ticks * 8000 - edge)
+        offsets = {}
+        for epoch, values in lags.items():
+            values.sort()
+            origin_ps = expected.epoch_origins.get(epoch, 0.0) * 1000
+            offsets[epoch] = round((values[len(values) // 2] + origin_ps + 4000) / 8000)
+        return offsets, "descriptor timestamps"
     expected_first = {}
     for data, _ in expected.records:
         values = fields(data)
@@ -470,9 +495,9 @@ def estimate_offset(got, expected, sfd):
             if difference is not None:
                 differences.append(difference)
     if not differences:
-        return 0, "nothing to measure"
+        return {}, "nothing to measure"
     differences.sort()
-    return differences[len(differences) // 2], "records matched by key"
+    return {0: differences[len(differences) // 2]}, "records matched by key"
 
 
 def main(arguments=None):
@@ -494,11 +519,12 @@ def main(arguments=None):
         return 2
 
     if options.time_offset == "auto":
-        offset, source = estimate_offset(got, expected, sfd)
-        print(f"time base offset {offset} ticks, from {source}")
+        offsets, source = estimate_offset(got, expected, sfd)
+        for epoch in sorted(offsets):
+            print(f"time base offset of epoch {epoch} {offsets[epoch]} ticks, from {source}")
     else:
-        offset = int(options.time_offset)
-    comparison = Comparison(options.limit, offset)
+        offsets = {0: int(options.time_offset)}
+    comparison = Comparison(options.limit, offsets)
     if expected.records and not got.records:
         comparison.mismatch(f"no records in {got.path}, {len(expected.records)} expected")
     # Offsets from descriptors come first, those from records need the matching

@@ -6,9 +6,10 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
-from rttmodel.frames import ACK, PSH, build_tcp_frame, finish_frame  # noqa: E402
-from rttmodel.gen import (IDLE_WAIT, US, CaseWriter, Connection, Filler,  # noqa: E402
-                          client_address, shortened_aging)
+from rttmodel.frames import ACK, PSH, SYN, build_tcp_frame, finish_frame, ip_value  # noqa: E402
+from rttmodel.gen import (IDLE_WAIT, MIN_FRAME_NS, US, CaseWriter, Connection, Filler,  # noqa: E402
+                          client_address, find_key, shortened_aging)
+from rttmodel.hashing import canonical, place  # noqa: E402
 from rttmodel.sim import run_file  # noqa: E402
 
 RESET_AT = 100 * US + 300
@@ -98,7 +99,7 @@ def case_reset_eng_write_phase(case):
 
 def case_time_base_restart(case):
     case.comment("the time base restarts when the PLL regains lock in mid-traffic")
-    case.comment(f"tb pll_unlock {case.origin + RESET_AT} {RESET_LENGTH}")
+    case.pll_unlock(RESET_AT, RESET_LENGTH)
     shortened_aging(case)
     background(case)
     return 220 * US + IDLE_WAIT
@@ -157,6 +158,355 @@ def case_port_offset_drift(case):
     return 480 * US + IDLE_WAIT
 
 
+# ENGINE MODEL COUNTEREXAMPLES
+# Every port at line rate into one engine from 14 us to 44 us queues about
+# 75 descriptors, which take some 8 us to drain. Packets that arrive after
+# the fillers stop are younger than every queued descriptor, so once the
+# backlog is gone they issue in timestamp order, in consecutive frames when
+# each comes from another FIFO.
+BACKLOG_START = 14 * US
+BACKLOG_END = 44 * US
+
+
+def backlog(case, engine, start=BACKLOG_START, end=BACKLOG_END):
+    fillers = [Filler(case, port, engine, server=("172.31.%d.1" % (engine + 4), 9)) for port in range(8)]
+    for number, filler in enumerate(fillers):
+        filler.create(5 * US + number * 1000)
+    for filler in fillers:
+        filler.run(start, end - MIN_FRAME_NS)
+
+
+# A second key with the same hash: the client port changes by mask and the
+# client address by mask << 16, which cancel in the hash's first fold
+def same_hash_client(client, mask):
+    return (ip_value(client[0]) ^ (mask << 16), client[1] ^ mask)
+
+
+# A FIFO issues again only some frames after its last head, so a segment
+# meant to issue right behind another of its flow comes in on another port
+def rotated_send(connection, time, port):
+    ports = connection.ports
+    connection.ports = (port, ports[1])
+    connection.send(time, 0, payload=6, flags=ACK | PSH, exact=True)
+    connection.ports = ports
+
+
+def placement(client, server):
+    key, _ = canonical(client[0], client[1], ip_value(server[0]), server[1])
+    return place(key)
+
+
+def case_forward_n2_recreate(case):
+    case.comment("two flows picked up mid-stream by back-to-back segments under a backlog, so")
+    case.comment("each flow's second operation issues two frames behind its creation")
+    shortened_aging(case)
+    backlog(case, 0)
+    connections = []
+    for number, side in enumerate((0, 1)):
+        server = ("172.16.70.%d" % (number + 1), 80)
+        connection = Connection(case, client_address(case, 0, server), server, tap=number)
+        connection.acked = [connection.next_seq[1], connection.next_seq[0]]
+        connections.append((connection, side))
+    # Each flow's segments rotate over four ports to issue every other frame
+    time = BACKLOG_END
+    for step in range(4):
+        for number, (connection, side) in enumerate(connections):
+            port = 2 * step + number
+            connection.ports = (port, port)
+            connection.send(time + step * MIN_FRAME_NS + number * 336, side, payload=6,
+                            flags=ACK | PSH, exact=True)
+    for number, (connection, side) in enumerate(connections):
+        connection.ports = (2 * number, 2 * number + 1)
+        connection.ack_all(BACKLOG_END + 30 * US + number * US, 1 - side)
+        connection.exchange(BACKLOG_END + 50 * US + number * US, 1 - side, 400, rtt=11150)
+        connection.close(BACKLOG_END + 80 * US + number * US, rtt=10 * US)
+    return BACKLOG_END + 120 * US + IDLE_WAIT
+
+
+def case_back_to_back_create(case):
+    case.comment("sixteen new flows, six of them in one bucket, created in consecutive frames")
+    case.comment("after a backlog, so each creation allocates a slot and an index place")
+    case.comment("while the one or two ahead of it are still being written")
+    shortened_aging(case)
+    backlog(case, 0)
+    server = ("172.16.71.1", 443)
+    _, first_key = find_key(case, engine=0, server_ip=server[0], server_port=server[1])
+    bucket = place(first_key).bucket
+    taken = set()
+    clients = []
+    for number in range(16):
+        shared = number % 3 == 0
+        client, key = find_key(case, engine=0, bucket=bucket if shared else None,
+                               server_ip=server[0], server_port=server[1], exclude=taken)
+        taken.add(key)
+        clients.append(client)
+    connections = [Connection(case, client, server, ports=(number % 8, (number % 8) ^ 1))
+                   for number, client in enumerate(clients)]
+    for number, connection in enumerate(connections):
+        wave, port = divmod(number, 8)
+        connection.send(BACKLOG_END + wave * 800 + port * 40, 0, flags=SYN, exact=True)
+    time = BACKLOG_END + 20 * US
+    for connection in connections:
+        connection.acked[1] = connection.next_seq[0]
+        connection.send(time, 1, flags=SYN | ACK)
+        connection.acked[0] = connection.next_seq[1]
+        connection.send(time + 8 * US, 0)
+        time += 2 * US
+    for number, connection in enumerate(connections):
+        connection.exchange(time + 10 * US + number * 3 * US, number % 2, 200, rtt=11000)
+    for number, connection in enumerate(connections):
+        connection.close(time + 50 * US + number * 2 * US, rtt=10 * US)
+    return time + 150 * US + IDLE_WAIT
+
+
+def case_probe_end_next_frame(case):
+    case.comment("a data segment that starts a probe and the acknowledgment that ends it")
+    case.comment("issue in consecutive frames after a backlog, once with the peer already")
+    case.comment("seen and once with the acknowledgment as the peer's first packet of a")
+    case.comment("flow picked up mid-stream")
+    shortened_aging(case)
+    server = ("172.16.72.1", 80)
+    seen = Connection(case, client_address(case, 0, server), server, tap=0)
+    seen.handshake(3 * US, rtt=10 * US)
+    server = ("172.16.72.2", 80)
+    fresh = Connection(case, client_address(case, 0, server), server, tap=1)
+    fresh.acked = [fresh.next_seq[1], fresh.next_seq[0]]
+    backlog(case, 0)
+    fresh.send(6 * US, 0, payload=6, flags=ACK | PSH)
+    seen.send(BACKLOG_END, 0, payload=6, flags=ACK | PSH, exact=True)
+    seen.ack_all(BACKLOG_END + 2406, 1, exact=True)
+
+    # The segment that starts the probe must be the head of an idle FIFO,
+    # because a FIFO whose head is in flight is left out of the choice and
+    # the acknowledgment would then overtake it
+    fresh.send(BACKLOG_END + 2500, 0, payload=6, flags=ACK | PSH, exact=True)
+    fresh.acked[1] = fresh.next_seq[0]
+    fresh.send(BACKLOG_END + 4772, 1, payload=6, flags=ACK | PSH, exact=True)
+    for number, connection in enumerate((seen, fresh)):
+        connection.exchange(BACKLOG_END + 40 * US + number * US, 0, 300, rtt=11150)
+        connection.close(BACKLOG_END + 70 * US + number * US, rtt=10 * US)
+    return BACKLOG_END + 110 * US + IDLE_WAIT
+
+
+def case_same_fp_retry(case):
+    case.comment("two flows with one hash, so the second is tried at the first's index place")
+    case.comment("and retried while the first's creation and its own are being written")
+    shortened_aging(case)
+    backlog(case, 0)
+    server = ("172.16.73.1", 80)
+    first_client = client_address(case, 0, server)
+    second_client = same_hash_client(first_client, 0x35)
+    assert placement(first_client, server).hash == placement(second_client, server).hash
+    first = Connection(case, first_client, server, tap=0)
+    second = Connection(case, second_client, server, tap=0)
+    first.acked = [first.next_seq[1], first.next_seq[0]]
+    second.acked = [second.next_seq[1], second.next_seq[0]]
+    first.send(BACKLOG_END, 0, payload=6, flags=ACK | PSH, exact=True)
+    second.send(BACKLOG_END + 300, 1, payload=6, flags=ACK | PSH, exact=True)
+    rotated_send(second, BACKLOG_END + MIN_FRAME_NS, 2)
+    rotated_send(first, BACKLOG_END + 2 * MIN_FRAME_NS, 4)
+    for number, connection in enumerate((first, second)):
+        connection.ack_all(BACKLOG_END + 30 * US + 80 + number * US, 1)
+        connection.ack_all(BACKLOG_END + 32 * US + number * US, 0)
+        connection.exchange(BACKLOG_END + 50 * US + number * US, number, 500, rtt=10900)
+        connection.close(BACKLOG_END + 80 * US + number * US, rtt=10 * US)
+    return BACKLOG_END + 120 * US + IDLE_WAIT
+
+
+def case_same_fp_status_leak(case):
+    case.comment("flow F0 is created from A, a packet of F1 with the same hash from B is tried")
+    case.comment("at F0's slot in the next frame, and F0's next packet from A issues right")
+    case.comment("behind it and must not see B as seen")
+    shortened_aging(case)
+    backlog(case, 0)
+    server = ("172.16.74.1", 80)
+    first_client = client_address(case, 0, server)
+    second_client = same_hash_client(first_client, 0x4B)
+    assert placement(first_client, server).hash == placement(second_client, server).hash
+    first = Connection(case, first_client, server, tap=0)
+    second = Connection(case, second_client, server, tap=0)
+    first.acked = [first.next_seq[1], first.next_seq[0]]
+    second.acked = [second.next_seq[1], second.next_seq[0]]
+    first.send(BACKLOG_END, 0, payload=6, flags=ACK | PSH, exact=True)
+    second.send(BACKLOG_END + 300, 1, payload=6, flags=ACK | PSH, exact=True)
+    rotated_send(first, BACKLOG_END + MIN_FRAME_NS, 2)
+    rotated_send(first, BACKLOG_END + 2 * MIN_FRAME_NS, 4)
+    for number, connection in enumerate((first, second)):
+        connection.ack_all(BACKLOG_END + 30 * US + number * US, 1 - number)
+        connection.ack_all(BACKLOG_END + 32 * US + number * US, number)
+        connection.exchange(BACKLOG_END + 50 * US + number * US, 1, 500, rtt=11150)
+        connection.close(BACKLOG_END + 80 * US + number * US, rtt=10 * US)
+    return BACKLOG_END + 120 * US + IDLE_WAIT
+
+
+# EXPORT_FIRST_FRAME is the stimulus time at which the first frame of the
+# export of slot 0 in its second idle period issues, one frame before its
+# first SRAM read at engine clock edge 98,458 in a testbench run of this
+# stimulus without the late segments. A descriptor reaches the engine about
+# 700 ns after its frame starts, so the late segments arrive 160 ns into the
+# export's three frames.
+EXPORT_FIRST_FRAME = 1050112
+DESCRIPTOR_LATENCY = 700
+
+
+def export_race(case, recreate):
+    shortened_aging(case)
+    server = ("172.16.76.1", 80)
+    first = Connection(case, client_address(case, 0, server), server, tap=0)
+    first.handshake(3 * US, rtt=10 * US)
+    first.exchange(20 * US, 0, 400, rtt=11000)
+
+    # The flow's next segment reaches the engine while its export is in
+    # flight, and so does the first segment of a new flow in the same bucket
+    late = EXPORT_FIRST_FRAME - case.origin - DESCRIPTOR_LATENCY + 160
+    first.send(late, 0, payload=6, flags=ACK | PSH, exact=True)
+    connections = [first]
+    if recreate:
+        alternating_burst(case)
+        bucket = place(first.key).bucket
+        client, _ = find_key(case, engine=0, bucket=bucket, server_ip=server[0], server_port=server[1],
+                             exclude={first.key})
+        second = Connection(case, client, server, tap=1)
+        second.acked = [second.next_seq[1], second.next_seq[0]]
+        second.send(late + 40, 0, payload=6, flags=ACK | PSH, exact=True)
+        connections.append(second)
+    for number, connection in enumerate(connections):
+        connection.ack_all(late + 20 * US + number * US, 1)
+        connection.exchange(late + 40 * US + number * US, 1, 300, rtt=11000)
+        connection.close(late + 70 * US + number * US, rtt=10 * US)
+    return late + 110 * US + IDLE_WAIT
+
+
+# In engine 1, after a backlog, a flow's segments and acknowledgments issue
+# in consecutive frames, so every operation has the two ahead of it on its
+# slot and each changes the probe state the next one must see: start, end
+# and reserve, release, start again. A FIFO issues again only some frames
+# after its last head, so the flow's packets rotate over four ports.
+def alternating_burst(case):
+    server = ("172.16.78.1", 80)
+    connection = Connection(case, client_address(case, 1, server), server, tap=0)
+    connection.handshake(4 * US, rtt=10 * US)
+    backlog(case, 1)
+    time = BACKLOG_END
+    for step in range(6):
+        connection.ports = (2 * step % 4, 2 * step % 4 + 1)
+        connection.send(time, 0, payload=6, flags=ACK | PSH, exact=True)
+        connection.ack_all(time + 2406, 1, exact=True)
+        time += 2406 + MIN_FRAME_NS
+    connection.ports = (0, 1)
+    connection.close(BACKLOG_END + 40 * US, rtt=10 * US)
+
+
+def case_export_waiting_packet(case):
+    case.comment("a segment of a flow reaches the engine while the flow's idle export is in")
+    case.comment("flight, waits for the export's last frame and starts the flow again")
+    return export_race(case, recreate=False)
+
+
+def case_export_recreate(case):
+    case.comment("while a flow's idle export is in flight, its next segment and a new flow in")
+    case.comment("the same bucket wait, then take the freed index place one frame apart, and")
+    case.comment("in the other engine one flow's operations follow each other frame by frame")
+    return export_race(case, recreate=True)
+
+
+def case_export_pending(case):
+    case.comment("three flows go idle with an event of A still pending, a retransmission, a")
+    case.comment("spurious retransmission and a reorder, so each record carries the pending")
+    case.comment("event in its counts")
+    shortened_aging(case)
+    connections = []
+    for number in range(3):
+        server = ("172.16.77.%d" % (number + 1), 80)
+        connection = Connection(case, client_address(case, number % 2, server), server, tap=number)
+        connection.handshake(3 * US + number * 2 * US, rtt=10 * US)
+        connections.append(connection)
+    retransmitted, spurious, reordered = connections
+    time = 30 * US
+
+    # Retransmission: B acknowledges only the first of two segments, twice,
+    # which frees the probe, and A resends the second
+    retransmitted.send(time, 0, payload=300, flags=ACK | PSH)
+    covered = retransmitted.next_seq[0]
+    retransmitted.send(time + 2 * US, 0, payload=300, flags=ACK | PSH)
+    retransmitted.send(time + 12 * US, 1, ack=covered)
+    retransmitted.send(time + 14 * US, 1, ack=covered)
+    retransmitted.send(time + 36 * US, 0, payload=300, flags=ACK | PSH, seq=covered)
+
+    # Spurious: the resent segment was already acknowledged by B
+    start = spurious.next_seq[0]
+    spurious.exchange(time + 2 * US, 0, 300, rtt=11000)
+    spurious.send(time + 32 * US, 1, payload=200, flags=ACK | PSH)
+    spurious.send(time + 38 * US, 0, payload=300, flags=ACK | PSH, seq=start)
+
+    # Reorder: A skips a segment, B's probe goes out, then the missing one arrives
+    reordered.send(time + 4 * US, 0, payload=300, flags=ACK | PSH)
+    reordered.ack_all(time + 16 * US, 1)
+    gap = reordered.next_seq[0]
+    reordered.send(time + 20 * US, 0, payload=300, flags=ACK | PSH, seq=(gap + 300) & 0xFFFFFFFF, advance=False)
+    reordered.next_seq[0] = (gap + 600) & 0xFFFFFFFF
+    reordered.send(time + 34 * US, 1, payload=200, flags=ACK | PSH)
+    reordered.send(time + 40 * US, 0, payload=300, flags=ACK | PSH, seq=gap, advance=False)
+    return time + 60 * US + IDLE_WAIT
+
+
+# MANAGEMENT PORT
+def case_mdio_access(case):
+    case.comment("clause 22 writes and reads through the MDIO register while a flow runs,")
+    case.comment("each read checked against the PHY model's register")
+    shortened_aging(case)
+    server = ("172.16.75.1", 80)
+    connection = Connection(case, client_address(case, 1, server), server, tap=2)
+    connection.handshake(3 * US, rtt=10 * US)
+    accesses = [("write", 1, 4, 0x01E1), ("read", 1, 4, None), ("read", 1, 2, None),
+                ("write", 3, 9, 0x0300), ("read", 3, 9, None), ("read", 31, 31, None),
+                ("write", 0, 0, 0x1140), ("read", 0, 1, None)]
+    for number, (access, phy, register, data) in enumerate(accesses):
+        case.mdio(20 * US + number * 50 * US, access, phy, register, data)
+    time = 30 * US
+    while time < 420 * US:
+        connection.exchange(time, 0, 300, rtt=11000)
+        time += 40 * US
+    connection.close(430 * US, rtt=10 * US)
+    return 470 * US + IDLE_WAIT
+
+
+# Reads of a missing register and writes to read-only ones, every setting
+# restated with the value in force, a snapshot and a clear of the trace
+# overflow, and then a forced export of both engines while their flows are
+# quiet. The flows come back afterwards as new flows.
+REGISTER_SCRIPT = [
+    ("read", 0x0008, None, 1), ("read", 0x01F5, None, 1), ("write", 0x0000, 0x1, 2),
+    ("write", 0x0030, 0x1, 2), ("write", 0x0021, 0x1, 2), ("write", 0x0003, 0x0, 0),
+    ("write", 0x0010, 0x0252, 0), ("write", 0x0011, 0x54540001, 0), ("write", 0x0012, 0xC000020A, 0),
+    ("write", 0x0013, 0xFFFF, 0), ("write", 0x0014, 0xFFFFFFFF, 0), ("write", 0x0015, 0xC0000201, 0),
+    ("write", 0x0016, 0xB798B798, 0), ("write", 0x0017, 0xB799, 0), ("write", 0x0018, 0x0C0F10, 0),
+    ("write", 0x0019, 12, 0),
+    ("write", 0x0002, 0x1, 0), ("read", 0x0030, None, 0), ("write", 0x0002, 0x4, 0),
+    ("read", 0x0300, None, 0), ("read", 0x0020, None, 0),
+]
+
+
+def case_register_commands(case):
+    case.comment("register accesses with every command status, settings restated, a snapshot,")
+    case.comment("then a forced export of both engines while their flows are quiet")
+    shortened_aging(case)
+    connections = []
+    for number in range(6):
+        server = ("172.16.79.%d" % (number + 1), 80)
+        connection = Connection(case, client_address(case, number % 2, server), server, tap=number % 4)
+        connection.handshake(3 * US + number * 2 * US, rtt=10 * US)
+        connection.exchange(30 * US + number * 2 * US, number % 2, 300, rtt=11000)
+        connections.append(connection)
+    for number, (access, address, data, status) in enumerate(REGISTER_SCRIPT):
+        case.register(60 * US + number * 4 * US, access, address, data, status)
+    case.register(160 * US, "write", 0x0002, 0x2)
+    for number, connection in enumerate(connections):
+        connection.exchange(220 * US + number * 2 * US, 1 - number % 2, 200, rtt=11000)
+        connection.close(250 * US + number * 2 * US, rtt=10 * US)
+    return 300 * US + IDLE_WAIT
+
+
 CASES = {f"reset_{domain}": (lambda case, domain=domain: case_reset_domain(case, domain)) for domain in DOMAINS}
 CASES.update({
     "fifo_reset_one_side": case_fifo_reset_one_side,
@@ -164,6 +514,16 @@ CASES.update({
     "time_base_restart": case_time_base_restart,
     "counts_across_flush": case_counts_across_flush,
     "port_offset_drift": case_port_offset_drift,
+    "forward_n2_recreate": case_forward_n2_recreate,
+    "back_to_back_create": case_back_to_back_create,
+    "probe_end_next_frame": case_probe_end_next_frame,
+    "same_fp_retry": case_same_fp_retry,
+    "same_fp_status_leak": case_same_fp_status_leak,
+    "export_waiting_packet": case_export_waiting_packet,
+    "export_recreate": case_export_recreate,
+    "export_pending": case_export_pending,
+    "mdio_access": case_mdio_access,
+    "register_commands": case_register_commands,
 })
 
 

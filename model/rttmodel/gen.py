@@ -84,6 +84,15 @@ class CaseWriter:
     def export_stall(self, time, duration):
         self.event("export_stall", time, time + self.origin, duration)
 
+    def mdio(self, time, access, phy, register, data=None):
+        self.event("mdio", time, time + self.origin, access, phy, register, data)
+
+    def register(self, time, access, address, data=None, status=0):
+        self.event("register", time, time + self.origin, access, address, data, status)
+
+    def pll_unlock(self, time, duration):
+        self.event("pll_unlock", time, time + self.origin, duration)
+
     def text(self, end):
         end += self.origin
         for _, _, kind, arguments in sorted(self.items, key=lambda item: item[:2]):

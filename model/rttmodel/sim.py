@@ -28,6 +28,18 @@ TRACE_RING = 4096
 RESULT_TRACE = {1: 6, 2: 7, 3: 8, 4: 10, 5: 13}
 RESET_CODES = {"sys": 0, "eng": 1, "mgmt_rx": 10, **{f"rx{port}": 2 + port for port in range(8)}}
 
+INDEX_CLEAR_NS = 2304 * Fraction(32, 3)
+
+REGISTER_COMMAND = 0x0002
+REGISTER_AGING = 0x0018
+REGISTER_REJOIN = 0x0019
+COMMAND_FORCED_EXPORT = 1 << 1
+COMMAND_FOLLOWED = 0x7
+REGISTER_DEFAULTS = {0x0003: 0, 0x0010: 0x0252, 0x0011: 0x54540001, 0x0012: 0xC000020A,
+                     0x0013: 0xFFFF, 0x0014: 0xFFFFFFFF, 0x0015: 0xC0000201, 0x0016: 0xB798B798,
+                     0x0017: 0xB799, 0x0018: 0x00141B1E, 0x0019: 0x14}
+WRITABLE = set(REGISTER_DEFAULTS) | {REGISTER_COMMAND}
+
 
 class Trace:
     def __init__(self):
@@ -84,6 +96,9 @@ class Config:
     records_per_frame: int = 22
     export_frames: int = 3
     record_fifo: int = 64
+    eng_stop_cycles: int = 3
+    eng_assert_cycles: int = 37
+    eng_release_cycles: int = 4
 
     @classmethod
     def from_params(cls, params):
@@ -107,6 +122,7 @@ class PortState:
     link_up: bool = True
     clock_running: bool = True
     in_reset: bool = False
+    reset_at: float = None
     stable_since: float = 0.0
     loss: tuple = None
     loss_visible_at: float = 0.0
@@ -140,7 +156,9 @@ class EngineState:
         self.export_waits = 0
         self.export_waits_open = False
         self.in_reset = False
+        self.stopping = False
         self.flow_cache = None
+        self.last_issue = None
 
     def internal_pending(self):
         return bool(self.visits or self.work or self.exporting)
@@ -160,8 +178,10 @@ class Simulation:
         self.written = {key: 0 for key in self.fifos}
         self.dropping = set()
         self.epoch = 0
+        self.epoch_origins = []
         self.origin = 0.0
         self.time_invalid = None
+        self.eng_reset_waiting = None
         self.statistics = Statistics()
         self.exporter = Exporter(self.config)
         self.trace = Trace()
@@ -215,6 +235,17 @@ class Simulation:
         if not self.port_accepts(port):
             state.note("ignored_while_down")
             return
+        frame_end = item.time + 8 * (8 + len(item.data))
+        self.schedule(frame_end, self.frame_received, item)
+
+    # A frame is counted at its end. One that a port reset met on the wire is
+    # lost uncounted, because the domain stops counting before the reset.
+    def frame_received(self, item):
+        port = item.port
+        state = self.ports[port]
+        if state.reset_at is not None and state.reset_at > item.time:
+            state.note("lost_in_reset")
+            return
         result = mac_check(item.data, rx_error=item.err_at is not None)
         if not result.good:
             state.count("bad")
@@ -226,17 +257,16 @@ class Simulation:
             state.count("nontcp")
             return
         sfd = item.time + self.config.sfd_offset_ns
-        if self.time_invalid and self.time_invalid[0] <= sfd < self.time_invalid[1]:
-            state.count("drop")
-            self.record_loss(port, self.timestamp(sfd))
-            return
         epoch, time = self.timestamp(sfd)
         descriptor = from_segment(segment, port, epoch, time)
+        if self.time_invalid and self.time_invalid[0] <= sfd < self.time_invalid[1]:
+            self.schedule(self.now + self.config.offer_latency_ns, self.drop_without_time,
+                          port, descriptor.engine)
+            return
         if self.descriptors is not None:
             self.descriptors.append(f"descriptor {port} {descriptor.engine} "
                                     f"{descriptor.pack_int():090x}")
-        frame_end = item.time + 8 * (8 + len(item.data))
-        self.schedule(frame_end + self.config.offer_latency_ns, self.offer,
+        self.schedule(self.now + self.config.offer_latency_ns, self.offer,
                       descriptor)
 
     def offer(self, descriptor):
@@ -265,11 +295,30 @@ class Simulation:
     def drop(self, port, descriptor):
         self.ports[port].count("drop")
         self.record_loss(port, (descriptor.epoch, descriptor.time))
-        key = (port, descriptor.engine)
-        if key not in self.dropping:
-            self.dropping.add(key)
-            self.trace.add(self.now, TRACE_DROP, self.timestamp(self.now),
-                           (port << 19) | (descriptor.engine << 18))
+        self.trace_drop(port, descriptor.engine)
+
+    # A frame whose SFD came while the time was not valid has no timestamp,
+    # so it is dropped when its descriptor would be offered, and the time of
+    # the drop becomes the port's loss time
+    def drop_without_time(self, port, engine):
+        if not self.port_accepts(port):
+            return
+        self.ports[port].count("drop")
+        self.record_loss(port, self.timestamp(self.now))
+        self.trace_drop(port, engine, time_invalid=True)
+
+    # One record per run of drops into a FIFO. A run that begins while the
+    # engines are in reset is not reported, since the ring is cleared at
+    # their release.
+    def trace_drop(self, port, engine, time_invalid=False):
+        key = (port, engine)
+        if key in self.dropping:
+            return
+        self.dropping.add(key)
+        if any(state.in_reset for state in self.engines):
+            return
+        detail = (port << 19) | (engine << 18) | (int(time_invalid) << 17)
+        self.trace.add(self.now, TRACE_DROP, self.timestamp(self.now), detail)
 
     def record_loss(self, port, timestamp):
         state = self.ports[port]
@@ -331,21 +380,67 @@ class Simulation:
     def item_reset(self, item):
         domain = item.port
         release = self.now + item.duration
-        if domain in RESET_CODES:
+        aligned = domain == "eng" and self.stimulus.align_eng_reset
+        if domain in RESET_CODES and not aligned:
             self.trace.add(release, TRACE_RESET, self.timestamp(release), RESET_CODES[domain])
         if domain.startswith("rx"):
             port = int(domain[2:])
-            self.ports[port].in_reset = True
+            state = self.ports[port]
+            state.in_reset = True
+            state.reset_at = self.now
+            was_enabled = state.enabled
+            if was_enabled:
+                state.enabled = False
+                self.trace_link(port)
             self.flush_port(port)
-            self.schedule(release, self.release_port, port)
+            self.schedule(release, self.release_port, port, was_enabled)
+        elif aligned:
+            self.eng_reset_waiting = item.duration
         elif domain == "eng":
-            for engine in self.engines:
-                engine.in_reset = True
-            self.schedule(release, self.release_engines)
+            self.command_engine_reset(item.duration)
         elif domain == "sys":
             self.exporter.reset(self.now)
         elif domain == "por":
             self.notes.append(f"power-on reset at {self.now:.0f} ns is not modelled")
+
+    # A commanded engine reset is announced first. The engines stop issuing
+    # at once, and their FIFOs take descriptors until the reset is asserted,
+    # which the release flush then discards.
+    def command_engine_reset(self, duration):
+        cycle = self.config.frame_ns / 10
+        command_end = self.now + duration
+        self.schedule(self.now + float(self.config.eng_stop_cycles * cycle), self.stop_engines)
+        self.schedule(self.now + float(self.config.eng_assert_cycles * cycle), self.assert_engines)
+        self.schedule(command_end + float(self.config.eng_release_cycles * cycle),
+                      self.release_engines, command_end)
+
+    def stop_engines(self):
+        for engine in self.engines:
+            engine.stopping = True
+
+    def assert_engines(self):
+        for engine in self.engines:
+            engine.in_reset = True
+
+    # The testbench holds an aligned engine reset back until the next SRAM
+    # write of either engine, so the command starts there. An operation
+    # writes in cycles 6..9 of the second frame after its issue, and a new
+    # flow from cycle 0 of the first.
+    def sram_write(self, start, creation=False):
+        if self.eng_reset_waiting is None:
+            return
+        frame = self.config.frame_ns
+        first = start + frame if creation else start + 2 * frame + 6 * frame / 10
+        self.schedule(float(first), self.aligned_engine_reset)
+
+    def aligned_engine_reset(self):
+        if self.eng_reset_waiting is None:
+            return
+        duration = self.eng_reset_waiting
+        self.eng_reset_waiting = None
+        release = self.now + duration
+        self.trace.add(release, TRACE_RESET, self.timestamp(release), RESET_CODES["eng"])
+        self.command_engine_reset(duration)
 
     def discard(self, port):
         discarded = 0
@@ -363,14 +458,24 @@ class Simulation:
         self.trace.add(self.now, TRACE_FLUSH, self.timestamp(self.now),
                        (port << 19) | min(discarded, 63))
 
-    def release_port(self, port):
-        self.ports[port].in_reset = False
+    # The port's clock and link stayed good through the reset, so it rejoins
+    # at once
+    def release_port(self, port, was_enabled):
+        state = self.ports[port]
+        state.in_reset = False
+        if was_enabled and state.link_up and state.clock_running:
+            state.enabled = True
+            self.trace_link(port)
 
-    def release_engines(self):
+    # An engine serves again once its index is clear, two buckets a cycle.
+    # Records written from the end of the command on reach the ring after
+    # the release.
+    def release_engines(self, command_end=None):
         for number in range(2):
             self.engines[number] = EngineState(number)
+            self.engines[number].busy_until = self.grid(self.now + INDEX_CLEAR_NS)
         self.statistics = Statistics()
-        self.trace.clear(self.now)
+        self.trace.clear(self.now if command_end is None else command_end)
         for port in range(8):
             self.discard(port)
         for number in range(2):
@@ -388,9 +493,52 @@ class Simulation:
     def pll_lock(self):
         self.epoch = (self.epoch + 1) & 3
         self.origin = self.now
+        self.epoch_origins.append((self.epoch, self.now))
         self.config.time_offset = 0
         self.release_engines()
         self.trace.add(self.now, TRACE_EPOCH, self.timestamp(self.now), self.epoch)
+
+    # MDIO frames reach only the management PHY, which the testbench checks
+    def item_mdio(self, item):
+        pass
+
+    # REGISTERS
+    # The model follows a forced export. Snapshots and a clear of the trace
+    # overflow change nothing it reports, and a write that restates a
+    # setting in force changes nothing at all. Any other write is refused.
+    def item_register(self, item):
+        address, data = item.value, item.seed
+        if item.state == "read" or address not in WRITABLE:
+            return
+        if address == REGISTER_COMMAND:
+            if data & ~COMMAND_FOLLOWED:
+                raise stimulus_format.StimulusError(
+                    f"line {item.line}: COMMAND bits {data & ~COMMAND_FOLLOWED:#x} are not modelled")
+            if data & COMMAND_FORCED_EXPORT:
+                self.forced_export()
+            return
+        if data != self.register_value(address):
+            raise stimulus_format.StimulusError(
+                f"line {item.line}: write of {data:#x} to {address:#06x} changes a setting the model keeps fixed")
+
+    def register_value(self, address):
+        params = {name.upper() for name in self.stimulus.params}
+        config = self.config
+        if address == REGISTER_AGING and {"AGING_SHIFT", "LINGER_SHIFT", "EXPORT_SHIFT"} <= params:
+            return (config.export_shift << 16) | (config.linger_shift << 8) | config.idle_shift
+        if address == REGISTER_REJOIN and "REJOIN_SHIFT" in params:
+            return config.rejoin_shift
+        return REGISTER_DEFAULTS.get(address)
+
+    # Each engine visits every slot in order and exports every flow in use
+    def forced_export(self):
+        for number, engine in enumerate(self.engines):
+            if engine.in_reset:
+                continue
+            for slot in self.flows(number):
+                engine.model.status[slot].active = 0
+                engine.work.append(("export", slot, 2))
+            self.wake(number, self.now)
 
     def item_export_stall(self, item):
         until = self.exporter.stall(self.now, item.duration)
@@ -410,33 +558,43 @@ class Simulation:
         engine.scheduled = True
         self.schedule(float(start), self.engine_frame, number, start)
 
-    def heads(self, number):
+    # A head stays in its FIFO until its operation computes, in the frame
+    # after its issue, so that FIFO takes no part in the next frame's choice
+    def heads(self, number, start):
+        engine = self.engines[number]
+        in_flight = None
+        if engine.last_issue is not None and start - engine.last_issue[1] == self.config.frame_ns:
+            in_flight = engine.last_issue[0]
         ready = []
         for port in range(8):
             queue = self.fifos[(port, number)]
-            if queue and queue[0].available <= self.now:
+            if port != in_flight and queue and queue[0].available <= self.now:
                 ready.append((port, queue[0]))
         return ready
 
     def engine_frame(self, number, start):
         engine = self.engines[number]
         engine.scheduled = False
-        if engine.in_reset:
+        if engine.in_reset or engine.stopping:
             return
         frames = 1
         self.collect_visits(number)
-        ready = self.heads(number)
+        ready = self.heads(number, start)
         internal = engine.internal_pending()
         if internal and (not ready or engine.packet_run >= self.config.packet_run):
             engine.packet_run = 0
-            self.internal_step(number)
+            self.internal_step(number, start)
         elif ready:
             engine.packet_run += 1
             current = self.timestamp(self.now)
             port, queued = min(ready, key=lambda pair: age_key(pair[1].descriptor, pair[0], current))
             self.fifos[(port, number)].popleft()
             self.pops[(port, number)].append(self.now)
+            engine.last_issue = (port, start)
             frames += self.packet(number, queued.descriptor)
+            operation = engine.model.last_operation
+            if operation is not None and operation.writes:
+                self.sram_write(start, creation=operation.kind == "create")
         else:
             engine.packet_run = 0
         engine.busy_until = start + frames * self.config.frame_ns
@@ -531,7 +689,7 @@ class Simulation:
         else:
             self.plan_visit_wake(number)
 
-    def internal_step(self, number):
+    def internal_step(self, number, start):
         engine = self.engines[number]
         model = engine.model
         if engine.exporting is not None:
@@ -546,6 +704,7 @@ class Simulation:
             work = engine.work[0]
             if work[0] == "checkpoint":
                 engine.work.popleft()
+                self.sram_write(start)
                 if work[2] == 0 and work[1] in model.status:
                     epoch, ticks = self.timestamp(self.now)
                     for result in model.checkpoint(work[1], ticks, epoch):
@@ -611,6 +770,7 @@ class Simulation:
 
     def expect_lines(self):
         lines = [f"# {line}" for line in self.stimulus.directives]
+        lines += [f"# epoch {epoch} origin {origin:g}" for epoch, origin in self.epoch_origins]
         lines += [f"# {note}" for note in self.notes]
         lines += self.exporter.lines(self.stimulus.end)
         for port in self.ports:
@@ -621,7 +781,7 @@ class Simulation:
             lines.append("# inexact counter rtt_squares")
         lines += self.statistics.lines()
         lines += self.trace.lines()
-        lines.append("# inexact trace time of types 1 2 3 4 11 14 and count of types 2 4")
+        lines.append("# inexact trace time of types 1 2 3 4 11 12 14 and count of types 2 4")
         for engine in self.engines:
             model = engine.model
             number = model.number

@@ -28,6 +28,7 @@ class Stimulus:
     sram: dict = field(default_factory=dict)
     params: dict = field(default_factory=dict)
     directives: list = field(default_factory=list)
+    align_eng_reset: bool = False
     end: float = None
 
     def frames(self):
@@ -58,10 +59,8 @@ def parse(text):
         comment = raw.split("#", 1)[1].strip() if "#" in raw else ""
         if comment.startswith("inexact "):
             stimulus.directives.append(comment)
-        words = comment.split()
-        if words[:2] == ["tb", "pll_unlock"] and len(words) == 4:
-            stimulus.items.append(Item("pll_unlock", float(words[2]),
-                                       duration=float(words[3]), line=number))
+        elif comment == "tb align_eng_reset":
+            stimulus.align_eng_reset = True
         line = raw.split("#", 1)[0].strip()
         if not line:
             continue
@@ -119,6 +118,41 @@ def parse_item(kind, words, number):
             raise ValueError("sram line must say random")
         return Item("sram", 0.0, port=int(words[1]), seed=int(words[3]),
                     line=number)
+    if kind == "pll_unlock":
+        duration = float(words[2])
+        if duration <= 0:
+            raise ValueError("pll_unlock needs a positive duration")
+        return Item("pll_unlock", float(words[1]), duration=duration, line=number)
+    if kind == "mdio":
+        if words[2] not in ("read", "write"):
+            raise ValueError("mdio access must be read or write")
+        phy, register = int(words[3]), int(words[4])
+        if not (0 <= phy <= 31 and 0 <= register <= 31):
+            raise ValueError("mdio PHY and register are 0..31")
+        data = int(words[5], 0) if words[2] == "write" else None
+        if data is not None and not 0 <= data <= 0xFFFF:
+            raise ValueError("mdio data is 16 bits")
+        if words[2] == "read" and len(words) > 5:
+            raise ValueError("mdio read takes no data")
+        return Item("mdio", float(words[1]), state=words[2], port=phy, value=register,
+                    seed=data or 0, line=number)
+    if kind == "register":
+        if words[2] not in ("read", "write"):
+            raise ValueError("register access must be read or write")
+        address = int(words[3], 0)
+        rest = words[4:]
+        data = 0
+        if words[2] == "write":
+            data = int(rest.pop(0), 0)
+        status = 0
+        for option in rest:
+            if not option.startswith("status="):
+                raise ValueError(f"unknown option {option}")
+            status = int(option.split("=", 1)[1])
+        if not (0 <= address <= 0xFFFF and 0 <= data <= 0xFFFFFFFF and 0 <= status <= 3):
+            raise ValueError("register address, data or status out of range")
+        return Item("register", float(words[1]), state=words[2], value=address, seed=data,
+                    port=status, line=number)
     if kind == "export_stall":
         return Item("export_stall", float(words[1]), duration=float(words[2]),
                     line=number)
@@ -168,6 +202,23 @@ class Writer:
 
     def export_stall(self, ns, duration):
         self.lines.append(f"export_stall {format_ns(ns)} {format_ns(duration)}")
+
+    def mdio(self, ns, access, phy, register, data=None):
+        line = f"mdio {format_ns(ns)} {access} {phy} {register}"
+        if data is not None:
+            line += f" 0x{data:04x}"
+        self.lines.append(line)
+
+    def register(self, ns, access, address, data=None, status=0):
+        line = f"register {format_ns(ns)} {access} 0x{address:04x}"
+        if data is not None:
+            line += f" 0x{data:x}"
+        if status:
+            line += f" status={status}"
+        self.lines.append(line)
+
+    def pll_unlock(self, ns, duration):
+        self.lines.append(f"pll_unlock {format_ns(ns)} {format_ns(duration)}")
 
     def end(self, ns):
         self.lines.append(f"end {format_ns(ns)}")

@@ -1,6 +1,6 @@
 from rttmodel import stim
 from rttmodel.frames import ACK, PSH, SYN, build_tcp_frame
-from rttmodel.sim import Config, Simulation, age_key, checkpoint_operations
+from rttmodel.sim import MASK36, Config, Simulation, age_key, checkpoint_operations
 from rttmodel.slot import Status
 from rttmodel.descriptor import Descriptor
 from rttmodel.gen import CaseWriter, find_key
@@ -82,10 +82,19 @@ def test_link_loss_flushes_and_sets_loss_time():
 def test_engine_reset_forgets_flows():
     lines = [frame_line(0, START, 7100, 1, 0, SYN), "reset eng 60000 1000",
              frame_line(0, 70000, 7100, 2, 0, ACK)]
-    run = simulation(lines, 80000, REJOIN_SHIFT=12)
+    run = simulation(lines, 110000, REJOIN_SHIFT=12)
     values = counters(run)
     assert values[("new_flow", "0")] == 1
     assert sum(len(engine.model.status) for engine in run.engines) == 1
+
+
+# The engines serve again only once their index is clear, 2,304 cycles
+def test_engine_waits_for_its_index_after_reset():
+    lines = ["reset eng 60000 1000", frame_line(0, 62000, 7100, 1, 0, SYN)]
+    early = simulation(lines, 85000, REJOIN_SHIFT=12)
+    assert ("new_flow", "0") not in counters(early)
+    late = simulation(lines, 87000, REJOIN_SHIFT=12)
+    assert counters(late)[("new_flow", "0")] == 1
 
 
 def test_checkpoint_packing():
@@ -108,13 +117,15 @@ def test_idle_flow_exported_between_one_and_two_periods():
 
 
 def test_pll_lock_loss_restarts_time_with_next_epoch():
-    lines = ["# tb pll_unlock 60000 3000",
+    lines = ["pll_unlock 60000 3000",
              frame_line(0, START, 7300, 1, 0, SYN),
              frame_line(0, 61000, 7300, 2, 0, ACK),
+             frame_line(1, 63010, 7301, 2, 0, ACK),
              frame_line(0, 70000, 7300, 2, 0, ACK, payload=10)]
-    run = simulation(lines, 80000, REJOIN_SHIFT=12)
+    run = simulation(lines, 110000, REJOIN_SHIFT=12)
     values = counters(run)
-    assert values[("drop", "0")] == 1
+    assert values[("drop", "0")] == 1 and values[("drop", "1")] == 1
+    assert run.ports[1].loss[0] == 1 and run.ports[0].loss[0] == 0
     assert values[("new_flow", "0")] == 1
     engine = next(engine.model for engine in run.engines if engine.model.status)
     (slot,) = engine.status
@@ -122,3 +133,95 @@ def test_pll_lock_loss_restarts_time_with_next_epoch():
     assert words.read("OPT", 0)["epoch"] == 1
     assert words.read("FIRST")["time"] == (70000 + 56 - 63000) // 8
     assert any(line.startswith("trace c") for line in run.expect_lines())
+    assert any(line.startswith("trace 4") and int(line.split()[1], 16) & (1 << 17)
+               for line in run.expect_lines())
+    assert "# epoch 1 origin 63000" in run.expect_lines()
+
+
+def test_stimulus_items_checked():
+    for bad in ("pll_unlock 1000 0", "mdio 1000 write 1 4", "mdio 1000 read 32 1",
+                "mdio 1000 write 1 4 0x10000", "mdio 1000 erase 1 4"):
+        try:
+            stim.parse(bad + "\nend 2000")
+        except stim.StimulusError:
+            continue
+        raise AssertionError(bad)
+    parsed = stim.parse("mdio 1000 write 1 4 0x01e1\nmdio 2000 read 1 4\npll_unlock 3000 2000\nend 9000")
+    assert [item.kind for item in parsed.items] == ["mdio", "mdio", "pll_unlock"]
+    assert parsed.items[0].seed == 0x01E1 and parsed.items[2].duration == 2000
+
+
+def test_register_writes_the_model_cannot_follow_are_refused():
+    for bad in ("register 60000 write 0x0003 0x1", "register 60000 write 0x0002 0x8",
+                "register 60000 write 0x0012 0xC000020B", "register 60000 write 0x0018 0x0C0F10"):
+        try:
+            simulation([bad], 80000, REJOIN_SHIFT=12)
+        except stim.StimulusError:
+            continue
+        raise AssertionError(bad)
+    simulation(["register 60000 write 0x0018 0x0C0F10", "register 61000 read 0x0008 status=1",
+                "register 62000 write 0x0000 0x1 status=2"], 80000,
+               REJOIN_SHIFT=12, AGING_SHIFT=16, LINGER_SHIFT=15, EXPORT_SHIFT=12)
+
+
+def test_forced_export_takes_every_flow():
+    lines = [frame_line(0, START, 7400, 1, 0, SYN), frame_line(0, START + 2000, 7401, 1, 0, SYN),
+             "register 70000 write 0x0002 0x2"]
+    run = simulation(lines, 90000, REJOIN_SHIFT=12, EXPORT_SHIFT=10)
+    records = [line.split()[1] for line in run.expect_lines() if line.startswith("record ")]
+    assert len(records) == 2
+    assert all(int(record[24:26], 16) >> 6 == 2 for record in records)
+
+
+def trace_values(run, kind):
+    return [int(line.split()[1], 16) for line in run.expect_lines()
+            if line.startswith("trace ") and int(line.split()[1], 16) >> 60 == kind]
+
+
+# A port reset that begins while a frame is on the wire loses that frame
+# uncounted, and one that begins after the frame's end does not
+def test_frame_on_wire_at_port_reset_is_lost():
+    frame = frame_line(0, START, 7500, 1, 0, SYN, payload=200)
+    length = len(frame.split()[3]) // 2
+    end = START + 8 * (8 + length)
+    during = counters(simulation([frame, f"reset rx0 {end - 100} 1000"], 70000, REJOIN_SHIFT=12))
+    assert ("frames", "0") not in during and ("new_flow", "0") not in during
+    after = counters(simulation([frame, f"reset rx0 {end + 100} 1000"], 70000, REJOIN_SHIFT=12))
+    assert after[("frames", "0")] == 1
+
+
+# The port leaves and rejoins through its reset, so it writes two link
+# change records, disabled and then enabled
+def test_port_reset_writes_two_link_records():
+    run = simulation(["reset rx3 60000 1000"], 70000, REJOIN_SHIFT=12)
+    details = [value & 0x3FFFFF for value in trace_values(run, 2) if (value >> 22) & MASK36 >= 60000 // 8]
+    assert details == [(3 << 19) | (1 << 18) | (1 << 17), (3 << 19) | (1 << 18) | (1 << 17) | (1 << 16)]
+
+
+# During the announcement of an engine reset the FIFOs still take
+# descriptors, which the release flush discards, and once the reset is
+# asserted they refuse them
+def test_engine_reset_announced_before_it_is_asserted():
+    frame = frame_line(0, START, 7600, 1, 0, SYN)
+    offered = START + 8 * (8 + len(frame.split()[3]) // 2) + Config().offer_latency_ns
+    early = counters(simulation([frame, f"reset eng {offered - 100} 3000"], 70000, REJOIN_SHIFT=12))
+    assert early.get(("drop", "0"), 0) == 0 and early[("flushed", "0")] == 1
+    late = counters(simulation([frame, f"reset eng {offered - 500} 3000"], 70000, REJOIN_SHIFT=12))
+    assert late[("drop", "0")] == 1 and late[("flushed", "0")] == 0
+    issued = counters(simulation([frame, f"reset eng {offered + 5} 3000"], 70000, REJOIN_SHIFT=12))
+    assert ("new_flow", "0") not in issued and issued[("flushed", "0")] == 1
+
+
+# An aligned engine reset waits for the next SRAM write, here the creation
+# of a flow whose frame arrives after the stimulus time, and then clears the
+# statistics and refuses the next frame
+def test_aligned_engine_reset_waits_for_a_write():
+    lines = ["reset eng 55000 3000", frame_line(0, 60000, 7700, 1, 0, SYN),
+             frame_line(0, 62000, 7701, 1, 0, SYN)]
+    plain = counters(simulation(lines, 100000, REJOIN_SHIFT=12))
+    assert plain[("new_flow", "0")] == 2
+    run = simulation(["# tb align_eng_reset"] + lines, 100000, REJOIN_SHIFT=12)
+    values = counters(run)
+    assert ("new_flow", "0") not in values and values[("drop", "0")] == 1
+    (reset,) = trace_values(run, 14)
+    assert (reset >> 22) & MASK36 > 63000 // 8

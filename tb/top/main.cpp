@@ -23,6 +23,7 @@
 
 #include "common.h"
 #include "debug_signals.h"
+#include "mdio_phy.h"
 #include "mgmt_phy.h"
 #include "register_client.h"
 #include "rgmii_driver.h"
@@ -43,6 +44,7 @@ struct PllOutputs {
     svScope scope = nullptr;
     int divide[4] = {0, 0, 0, 0};
     double vco_ps = 0.0;
+    int lock_edges = 0;
     int64_t start_ps = -1;
     int64_t index[4] = {0, 0, 0, 0};
     bool level[4] = {false, false, false, false};
@@ -83,14 +85,17 @@ struct PllOutputs {
 static PllOutputs pll;
 static int64_t lock_time_ps = -1;
 static int64_t current_time_ps = 0;
+static std::vector<int64_t> relock_times;
 
 extern "C" void tb_pll_lock(int locked) {
     if (locked && lock_time_ps < 0)
         lock_time_ps = current_time_ps;
+    else if (locked)
+        relock_times.push_back(current_time_ps);
 }
 
 extern "C" void tb_pll_attach(int vco_multiply, int vco_divide, int op_divide, int os_divide, int os2_divide,
-                              int os3_divide) {
+                              int os3_divide, int lock_edges) {
     if (pll.attached)
         throw std::runtime_error("more than one EHXPLLL in the design");
     pll.attached = true;
@@ -100,6 +105,7 @@ extern "C" void tb_pll_attach(int vco_multiply, int vco_divide, int op_divide, i
     pll.divide[1] = os_divide;
     pll.divide[2] = os2_divide;
     pll.divide[3] = os3_divide;
+    pll.lock_edges = lock_edges;
 }
 
 // OPTIONS
@@ -120,8 +126,6 @@ struct Options {
     bool list_public = false;
     int rand_reset = 0;
     bool readout = true;
-    int64_t unlock_at_ps = -1;
-    int64_t unlock_length_ps = 0;
     double max_wall_seconds = 3600.0;
 };
 
@@ -171,14 +175,7 @@ static Options parse_options(int argc, char **argv) {
                 frame.bytes.push_back(static_cast<uint8_t>(std::stoul(text.substr(i, 2), nullptr, 16)));
             options.mgmt_frames.push_back(frame);
         }
-        else if (arg == "--pll-unlock") {
-            std::string text = value();
-            size_t colon = text.find(':');
-            if (colon == std::string::npos)
-                throw std::runtime_error("--pll-unlock takes START_NS:LENGTH_NS");
-            options.unlock_at_ps = ns_to_ps(std::stod(text.substr(0, colon)));
-            options.unlock_length_ps = ns_to_ps(std::stod(text.substr(colon + 1)));
-        } else if (arg == "--no-readout")
+        else if (arg == "--no-readout")
             options.readout = false;
         else if (arg == "--rand-reset")
             options.rand_reset = std::stoi(value());
@@ -285,8 +282,6 @@ static std::vector<std::string> split_commas(const std::string &text) {
 static int run(const Options &options) {
     Stimulus stim = read_stimulus(options.stim);
     bool align_eng_reset = options.align_eng_reset || stim.align_eng_reset;
-    int64_t unlock_at_ps = options.unlock_at_ps >= 0 ? options.unlock_at_ps : stim.pll_unlock_ps;
-    int64_t unlock_length_ps = options.unlock_at_ps >= 0 ? options.unlock_length_ps : stim.pll_unlock_length_ps;
 
     FILE *log = stderr;
     if (!options.log.empty()) {
@@ -338,8 +333,11 @@ static int run(const Options &options) {
     }
     if (!stim.sram_seed.count(0) || !stim.sram_seed.count(1))
         checker.note(0, "tb", "no sram seed for every engine in the stimulus, default seeds 1 and 2 used");
-    RegisterClient registers;
+    MdioPhy mdio_phy;
+    RegisterClient registers(&mdio_phy);
     MgmtCapture capture(&registers);
+    std::vector<StimEvent> mdio_script;
+    int register_script = 0;
     DebugSignals debug;
 
     // INITIAL PINS
@@ -405,8 +403,8 @@ static int run(const Options &options) {
     int64_t next_wall_check = 0;
     bool stimulus_started = false;
     bool readout_started = false;
-    int64_t unlock_start = INT64_MAX;
-    int64_t unlock_end = INT64_MAX;
+    int64_t relock_release = INT64_MAX;
+    std::vector<int64_t> relock_expected;
     int64_t end_ps = LOCK_TIMEOUT_PS;
 
     while (true) {
@@ -424,10 +422,6 @@ static int run(const Options &options) {
                 mgmt_rx.queue_frame(frame);
             }
             end_ps = stim.end_ps + lock_time_ps;
-            if (unlock_at_ps >= 0) {
-                unlock_start = unlock_at_ps + lock_time_ps;
-                unlock_end = unlock_start + unlock_length_ps;
-            }
             checker.note(now, "tb", "PLL locked, stimulus time starts here");
             for (SramModel *model : srams)
                 model->activate();
@@ -443,7 +437,7 @@ static int run(const Options &options) {
             next = std::min(next, por_release);
         for (const ActiveReset &reset : resets)
             next = std::min(next, reset.release_ps);
-        next = std::min(next, std::min(unlock_start, unlock_end));
+        next = std::min(next, relock_release);
         // The statistics are read over the register port after the end
         if (readout_started && !registers.busy())
             break;
@@ -496,6 +490,37 @@ static int run(const Options &options) {
                                                 " to reset domain " + event.domain);
                 }
                 break;
+            case StimEvent::MDIO:
+                registers.mdio(event.mdio_read, event.mdio_phy, event.mdio_register, event.mdio_data);
+                mdio_script.push_back(event);
+                break;
+            case StimEvent::REGISTER:
+                registers.access(event.register_read, event.register_address, event.register_data,
+                                 event.register_status);
+                register_script++;
+                break;
+            case StimEvent::PLL_UNLOCK: {
+                // The PLL model locks a fixed number of reference edges after
+                // its hold ends, so the hold ends that much early and lock
+                // returns at the end of the stimulus interval
+                int64_t relock_ps = static_cast<int64_t>(pll.lock_edges) * 2 * OSC_HALF_PS;
+                if (event.duration_ps <= relock_ps + 2 * OSC_HALF_PS) {
+                    checker.fail(now, "tb", "pll_unlock shorter than the PLL's relock time");
+                    break;
+                }
+                if (relock_release != INT64_MAX) {
+                    checker.fail(now, "tb", "pll_unlock while the PLL is already held");
+                    break;
+                }
+                svSetScope(pll.scope);
+                tb_pll_hold(1);
+                capture.sys_reset(true);
+                relock_release = now + event.duration_ps - relock_ps;
+                relock_expected.push_back(now + event.duration_ps);
+                checker.note(now, "tb", "PLL held out of lock");
+                changed = true;
+                break;
+            }
             case StimEvent::EXPORT_STALL:
                 if (debug.write("TOP.rtt_top.sim_export_stall", 1))
                     resets.push_back({"export_stall", now + event.duration_ps});
@@ -505,18 +530,14 @@ static int run(const Options &options) {
                 break;
             }
         }
-        if (unlock_start == now || unlock_end == now) {
+        if (relock_release == now) {
             svSetScope(pll.scope);
-            tb_pll_hold(unlock_start == now);
-            capture.sys_reset(unlock_start == now);
-            if (unlock_start != now)
-                for (SramModel *model : srams)
-                    model->forget_phase(now);
-            checker.note(now, "tb", unlock_start == now ? "PLL held out of lock" : "PLL released to lock again");
-            if (unlock_start == now)
-                unlock_start = INT64_MAX;
-            else
-                unlock_end = INT64_MAX;
+            tb_pll_hold(0);
+            capture.sys_reset(false);
+            for (SramModel *model : srams)
+                model->forget_phase(now);
+            checker.note(now, "tb", "PLL released, lock returns after its relock time");
+            relock_release = INT64_MAX;
             changed = true;
         }
         if (por_active && por_release == now) {
@@ -636,6 +657,9 @@ static int run(const Options &options) {
         top->sram0_dq = sram0.bus_value();
         top->sram1_dq = sram1.bus_value();
 
+        mdio_phy.step(top->mgmt_mdc, top->mgmt_mdio__en, top->mgmt_mdio__out, now);
+        top->mgmt_mdio = mdio_phy.wire(top->mgmt_mdio__en, top->mgmt_mdio__out);
+
         if (top->mgmt_txc != last_txc) {
             capture.txc_edge(top->mgmt_txc, top->mgmt_txctl, top->mgmt_txd, now);
             last_txc = top->mgmt_txc;
@@ -658,6 +682,30 @@ static int run(const Options &options) {
         checker.fail(now, "tb", "statistics readout did not finish");
     if (eng_reset_waiting)
         checker.fail(now, "tb", "aligned engine reset never found a write to land on");
+    if (registers.accesses_done != register_script)
+        checker.fail(now, "tb", std::to_string(registers.accesses_done) + " of " + std::to_string(register_script) +
+                                    " register accesses finished");
+    if (registers.mdio_done != static_cast<int>(mdio_script.size()))
+        checker.fail(now, "tb", std::to_string(registers.mdio_done) + " of " + std::to_string(mdio_script.size()) +
+                                    " MDIO accesses finished");
+    if (mdio_phy.accesses.size() != mdio_script.size())
+        checker.fail(now, "tb", "the PHY saw " + std::to_string(mdio_phy.accesses.size()) + " MDIO frames, " +
+                                    std::to_string(mdio_script.size()) + " were sent");
+    for (size_t i = 0; i < mdio_phy.accesses.size() && i < mdio_script.size(); i++) {
+        const MdioPhy::Access &seen = mdio_phy.accesses[i];
+        const StimEvent &sent = mdio_script[i];
+        if (seen.read != sent.mdio_read || seen.phy != sent.mdio_phy || seen.address != sent.mdio_register ||
+            (!seen.read && seen.data != sent.mdio_data))
+            checker.fail(now, "tb", "MDIO frame " + std::to_string(i) + " does not carry the access sent");
+    }
+    if (relock_times.size() != relock_expected.size())
+        checker.fail(now, "tb", "PLL locked again " + std::to_string(relock_times.size()) + " times, " +
+                                    std::to_string(relock_expected.size()) + " expected");
+    for (size_t i = 0; i < relock_times.size() && i < relock_expected.size(); i++)
+        if (std::llabs(relock_times[i] - relock_expected[i]) > 2 * OSC_HALF_PS)
+            checker.fail(relock_times[i], "tb", "PLL locked again " +
+                                                    std::to_string((relock_times[i] - relock_expected[i]) / 1000) +
+                                                    " ns away from the end of pll_unlock");
 
     // END OF RUN
     for (SramModel *model : srams) {

@@ -4,6 +4,7 @@
 #include <cstdio>
 
 #include "common.h"
+#include "mdio_phy.h"
 #include "rgmii_driver.h"
 
 static const char *SOURCE = "register_client";
@@ -25,6 +26,9 @@ static const uint16_t ID = 0x0000;
 static const uint32_t ID_VALUE = 0x52545401;
 static const uint16_t STATUS = 0x0001;
 static const uint16_t COMMAND = 0x0002;
+static const uint16_t MDIO = 0x0004;
+static const uint32_t MDIO_READ = 1u << 28;
+static const uint32_t MDIO_BUSY = 1u << 31;
 static const uint16_t KEPT_SEQUENCE = 0x0006;
 static const uint32_t COMMAND_SNAPSHOT = 1u << 0;
 static const uint32_t COMMAND_TRACE = 1u << 6;
@@ -116,6 +120,8 @@ static std::vector<uint8_t> request_frame(uint32_t sequence, const std::vector<R
 void RegisterClient::start(int64_t time_ps) {
     if (state == PROBE)
         checker.fail(time_ps, SOURCE, "probe read still unanswered at the end");
+    if (state == MDIO_START || state == MDIO_POLL || state == SCRIPT_ACCESS || !script.empty())
+        checker.fail(time_ps, SOURCE, "scripted access still waiting at the end");
     state = KEPT;
     waiting = false;
     checker.note(time_ps, SOURCE, "statistics readout starts");
@@ -132,11 +138,33 @@ void RegisterClient::probe(int64_t time_ps, RgmiiDriver &phy) {
     send(time_ps, phy);
 }
 
+void RegisterClient::mdio(bool read, int phy, int address, uint16_t data) {
+    script.push_back({true, read, phy, static_cast<uint16_t>(address), data, 0});
+}
+
+void RegisterClient::access(bool read, uint16_t address, uint32_t data, int status) {
+    script.push_back({false, read, 0, address, data, status});
+}
+
 void RegisterClient::next_batch() {
     batch.clear();
     switch (state) {
     case PROBE:
         batch.push_back({1, ID, 0});
+        break;
+    case SCRIPT_ACCESS:
+        batch.push_back({static_cast<uint8_t>(script.front().read ? 1 : 2), script.front().address,
+                         script.front().data});
+        break;
+    case MDIO_START: {
+        const ScriptEntry &access = script.front();
+        uint32_t command = (access.read ? MDIO_READ : 0) | (static_cast<uint32_t>(access.phy) << 21) |
+                           (static_cast<uint32_t>(access.address) << 16) | (access.read ? 0 : access.data);
+        batch.push_back({2, MDIO, command});
+        break;
+    }
+    case MDIO_POLL:
+        batch.push_back({1, MDIO, 0});
         break;
     case KEPT:
         batch.push_back({1, STATUS, 0});
@@ -189,6 +217,14 @@ void RegisterClient::send(int64_t time_ps, RgmiiDriver &phy) {
 }
 
 void RegisterClient::step(int64_t time_ps, RgmiiDriver &phy) {
+    if (state == IDLE && !script.empty()) {
+        state = script.front().mdio ? MDIO_START : SCRIPT_ACCESS;
+        tries = 0;
+        polls = 0;
+        next_batch();
+        send(time_ps, phy);
+        return;
+    }
     if (!busy())
         return;
 
@@ -227,6 +263,49 @@ void RegisterClient::step(int64_t time_ps, RgmiiDriver &phy) {
         case SNAPSHOT:
             state = POLL;
             break;
+        case MDIO_START:
+            state = MDIO_POLL;
+            break;
+        case SCRIPT_ACCESS: {
+            const ScriptEntry entry = script.front();
+            script.erase(script.begin());
+            char text[128];
+            snprintf(text, sizeof text, "%s of 0x%04x has status %d, expected %d, data 0x%08x",
+                     entry.read ? "read" : "write", entry.address, answer[0].status, entry.status, answer[0].data);
+            if (answer[0].status != entry.status)
+                checker.fail(time_ps, SOURCE, text);
+            else
+                checker.note(time_ps, SOURCE, text);
+            accesses_done++;
+            state = IDLE;
+            return;
+        }
+        case MDIO_POLL:
+            if (answer[0].data & MDIO_BUSY) {
+                if (++polls > MAX_POLLS) {
+                    checker.fail(time_ps, SOURCE, "MDIO frame never finished");
+                    state = FAILED;
+                    return;
+                }
+                break;
+            } else {
+                const ScriptEntry access = script.front();
+                script.erase(script.begin());
+                uint16_t expected = access.read ? phy_model->value(access.phy, access.address) : access.data;
+                uint16_t found = access.read ? static_cast<uint16_t>(answer[0].data) :
+                                               phy_model->value(access.phy, access.address);
+                char text[128];
+                snprintf(text, sizeof text, "MDIO %s of PHY %d register %d gives 0x%04x, expected 0x%04x",
+                         access.read ? "read" : "write", access.phy, access.address, found, expected);
+                if (found != expected)
+                    checker.fail(time_ps, SOURCE, text);
+                else
+                    checker.note(time_ps, SOURCE, text);
+                mdio_done++;
+                polls = 0;
+                state = IDLE;
+                return;
+            }
         case POLL:
             if (answer[0].data & STATUS_SNAPSHOT_DONE) {
                 for (uint16_t address = RESULT_LOST; address <= RTT_SQUARES + 2; address++)
@@ -318,10 +397,10 @@ void RegisterClient::response(const std::vector<uint8_t> &frame, int64_t time_ps
     answer.clear();
     for (size_t i = 0; i < count; i++) {
         const uint8_t *command = payload + 8 + 8 * i;
-        Command echoed{command[0], static_cast<uint16_t>(be16(command + 2)), be32(command + 4)};
+        Command echoed{command[0], static_cast<uint16_t>(be16(command + 2)), be32(command + 4), command[1]};
         if (echoed.operation != batch[i].operation || echoed.address != batch[i].address)
             return bad("command " + std::to_string(i) + " is not echoed");
-        if (command[1] != 0) {
+        if (command[1] != 0 && state != SCRIPT_ACCESS) {
             char text[96];
             snprintf(text, sizeof text, "command at 0x%04x has status %d", echoed.address, command[1]);
             return bad(text);

@@ -5,6 +5,7 @@
 #include <string>
 #include <vector>
 
+class MdioPhy;
 class RgmiiDriver;
 
 // REGISTER CLIENT
@@ -17,10 +18,21 @@ public:
         uint8_t operation; // 1 read, 2 write
         uint16_t address;
         uint32_t data;
+        uint8_t status = 0;
     };
+
+    explicit RegisterClient(const MdioPhy *mdio_phy) : phy_model(mdio_phy) {}
 
     void start(int64_t time_ps);
     bool busy() const { return state != IDLE && state != DONE && state != FAILED; }
+
+    // A clause 22 frame through the MDIO register, checked against the PHY model
+    void mdio(bool read, int phy, int address, uint16_t data);
+    int mdio_done = 0;
+
+    // One register command in a request of its own, checked for its status
+    void access(bool read, uint16_t address, uint32_t data, int status);
+    int accesses_done = 0;
 
     // A single read of the ID register, used as the first access after a reset
     void probe(int64_t time_ps, RgmiiDriver &phy);
@@ -39,7 +51,20 @@ public:
     int resends = 0;
 
 private:
-    enum State { IDLE, PROBE, KEPT, SNAPSHOT, POLL, STATISTICS, TRACE_COUNT, TRACE, DONE, FAILED };
+    enum State { IDLE, PROBE, KEPT, SNAPSHOT, POLL, STATISTICS, TRACE_COUNT, TRACE, MDIO_START, MDIO_POLL,
+                 SCRIPT_ACCESS, DONE, FAILED };
+
+    // Scripted accesses in stimulus order
+    struct ScriptEntry {
+        bool mdio;
+        bool read;
+        int phy;
+        uint16_t address;
+        uint32_t data;
+        int status;
+    };
+    const MdioPhy *phy_model;
+    std::vector<ScriptEntry> script;
 
     void send(int64_t time_ps, RgmiiDriver &phy);
     void next_batch();

@@ -104,7 +104,8 @@ module EHXPLLL #(
 
 `ifdef VERILATOR
     import "DPI-C" context function void tb_pll_attach(input int vco_multiply, input int vco_divide,
-        input int op_divide, input int os_divide, input int os2_divide, input int os3_divide);
+        input int op_divide, input int os_divide, input int os2_divide, input int os3_divide,
+        input int lock_edges);
     import "DPI-C" function void tb_pll_lock(input int locked);
     export "DPI-C" function tb_pll_drive;
     export "DPI-C" function tb_pll_hold;
@@ -121,7 +122,8 @@ module EHXPLLL #(
         clkos3_level = os3;
     endfunction
 
-    initial tb_pll_attach(CLKFB_DIV * FEEDBACK_DIV, CLKI_DIV, CLKOP_DIV, CLKOS_DIV, CLKOS2_DIV, CLKOS3_DIV);
+    initial tb_pll_attach(CLKFB_DIV * FEEDBACK_DIV, CLKI_DIV, CLKOP_DIV, CLKOS_DIV, CLKOS2_DIV, CLKOS3_DIV,
+                          LOCK_EDGES);
 
     // Stimulus time starts at the first lock
     always @(lock_level)

@@ -127,6 +127,66 @@ static void parse_line(Stimulus &stim, const std::vector<std::string> &words, in
         event.line = number;
         stim.events.push_back(event);
 
+    } else if (kind == "pll_unlock") {
+        StimEvent event;
+        event.kind = StimEvent::PLL_UNLOCK;
+        event.time_ps = ns_to_ps(parse_number(words.at(1)));
+        event.duration_ps = ns_to_ps(parse_number(words.at(2)));
+        if (event.duration_ps <= 0)
+            throw std::runtime_error("pll_unlock needs a positive duration");
+        event.line = number;
+        stim.events.push_back(event);
+
+    } else if (kind == "mdio") {
+        StimEvent event;
+        event.kind = StimEvent::MDIO;
+        event.time_ps = ns_to_ps(parse_number(words.at(1)));
+        if (words.at(2) != "read" && words.at(2) != "write")
+            throw std::runtime_error("mdio access must be read or write");
+        event.mdio_read = words.at(2) == "read";
+        event.mdio_phy = std::stoi(words.at(3));
+        event.mdio_register = std::stoi(words.at(4));
+        if (event.mdio_phy < 0 || event.mdio_phy > 31 || event.mdio_register < 0 || event.mdio_register > 31)
+            throw std::runtime_error("mdio PHY and register are 0..31");
+        if (!event.mdio_read) {
+            unsigned long data = std::stoul(words.at(5), nullptr, 0);
+            if (data > 0xFFFF)
+                throw std::runtime_error("mdio data is 16 bits");
+            event.mdio_data = static_cast<uint16_t>(data);
+        } else if (words.size() > 5) {
+            throw std::runtime_error("mdio read takes no data");
+        }
+        event.line = number;
+        stim.events.push_back(event);
+
+    } else if (kind == "register") {
+        StimEvent event;
+        event.kind = StimEvent::REGISTER;
+        event.time_ps = ns_to_ps(parse_number(words.at(1)));
+        if (words.at(2) != "read" && words.at(2) != "write")
+            throw std::runtime_error("register access must be read or write");
+        event.register_read = words.at(2) == "read";
+        unsigned long address = std::stoul(words.at(3), nullptr, 0);
+        if (address > 0xFFFF)
+            throw std::runtime_error("register address is 16 bits");
+        event.register_address = static_cast<uint16_t>(address);
+        size_t next = 4;
+        if (!event.register_read) {
+            unsigned long data = std::stoul(words.at(next++), nullptr, 0);
+            if (data > 0xFFFFFFFFul)
+                throw std::runtime_error("register data is 32 bits");
+            event.register_data = static_cast<uint32_t>(data);
+        }
+        for (; next < words.size(); next++) {
+            if (words[next].rfind("status=", 0) != 0)
+                throw std::runtime_error("unknown option " + words[next]);
+            event.register_status = std::stoi(words[next].substr(7));
+            if (event.register_status < 0 || event.register_status > 3)
+                throw std::runtime_error("command status is 0..3");
+        }
+        event.line = number;
+        stim.events.push_back(event);
+
     } else if (kind == "param") {
         stim.params[words.at(1)] = std::stoll(words.at(2), nullptr, 0);
 
@@ -155,10 +215,7 @@ Stimulus read_stimulus(const std::string &path) {
             for (std::string word; comment >> word;)
                 words.push_back(word);
             try {
-                if (words.size() == 4 && words[0] == "tb" && words[1] == "pll_unlock") {
-                    stim.pll_unlock_ps = ns_to_ps(parse_number(words[2]));
-                    stim.pll_unlock_length_ps = ns_to_ps(parse_number(words[3]));
-                } else if (words.size() == 2 && words[0] == "tb" && words[1] == "align_eng_reset") {
+                if (words.size() == 2 && words[0] == "tb" && words[1] == "align_eng_reset") {
                     stim.align_eng_reset = true;
                 } else if (!words.empty() && words[0] == "tb" && words.size() > 1 && words[1] != "sfd_ports") {
                     throw std::runtime_error("unknown testbench directive");

@@ -15,12 +15,20 @@ struct StimFrame {
 };
 
 struct StimEvent {
-    enum Kind { LINK_UP, LINK_DOWN, CLOCK_STOP, CLOCK_START, RESET, EXPORT_STALL };
+    enum Kind { LINK_UP, LINK_DOWN, CLOCK_STOP, CLOCK_START, RESET, EXPORT_STALL, PLL_UNLOCK, MDIO, REGISTER };
     Kind kind;
     int64_t time_ps = 0;
     int port = 0;
     std::string domain;
     int64_t duration_ps = 0;
+    bool mdio_read = false;
+    int mdio_phy = 0;
+    int mdio_register = 0;
+    uint16_t mdio_data = 0;
+    bool register_read = false;
+    uint16_t register_address = 0;
+    uint32_t register_data = 0;
+    int register_status = 0;
     int line = 0;
 };
 
@@ -38,9 +46,7 @@ struct Stimulus {
     std::map<std::string, int64_t> params;
     int64_t end_ps = -1;
 
-    // Testbench directives carried in comments, which the reference model ignores
-    int64_t pll_unlock_ps = -1;
-    int64_t pll_unlock_length_ps = 0;
+    // Testbench directive carried in a comment, which the reference model ignores
     bool align_eng_reset = false;
 };
 

@@ -1,0 +1,33 @@
+import importlib.util
+import os
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..")
+
+spec = importlib.util.spec_from_file_location("compare", os.path.join(ROOT, "tb", "compare.py"))
+compare = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(compare)
+
+
+def flush_record(port, discarded, time=5000):
+    return f"trace {(3 << 60) | (time << 22) | (port << 19) | discarded:016x}"
+
+
+def run(tmp_path, got, expected):
+    got_path = tmp_path / "case.out"
+    expected_path = tmp_path / "case.expect"
+    got_path.write_text("\n".join(got) + "\n")
+    expected_path.write_text("\n".join(expected) + "\n")
+    return compare.main([str(got_path), str(expected_path)])
+
+
+# The discard count of a flush record is free exactly where the flushed
+# counter is, and the rest of the record is still compared
+def test_flush_count_free_where_flushed_counter_inexact(tmp_path):
+    inexact = ["# inexact counter flushed", "counter flushed 2 3"]
+    assert run(tmp_path, ["counter flushed 2 5", flush_record(2, 5)], inexact + [flush_record(2, 3)]) == 0
+    assert run(tmp_path, ["counter flushed 2 5", flush_record(3, 5)], inexact + [flush_record(2, 3)]) == 1
+    assert run(tmp_path, ["counter flushed 2 5", flush_record(2, 5, 5100)],
+               inexact + [flush_record(2, 3)]) == 1
+    exact = ["counter flushed 2 3", flush_record(2, 3)]
+    assert run(tmp_path, ["counter flushed 2 3", flush_record(2, 5)], exact) == 1
+    assert run(tmp_path, ["counter flushed 2 3", flush_record(2, 3)], exact) == 0

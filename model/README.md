@@ -17,7 +17,7 @@ Run from this directory.
 
 ## Stimulus and result files
 
-The stimulus format is the project's, with three additions. A line `param NAME value` sets a simulation parameter of `rtt_top` (`AGING_SHIFT` for `cfg_idle_shift`, `LINGER_SHIFT`, `EXPORT_SHIFT`, `REJOIN_SHIFT`). A comment `# inexact counter NAME` or `# inexact record FIELD` marks a result that depends on cycle timing, and the model copies it into the `.expect` file. A comment `# tb pll_unlock NS DURATION` takes the PLL out of lock, which the model treats as the specification says: engines and `sys_clk` logic in reset, frames dropped while the time is not valid, and the time base restarting from zero at lock with the next epoch.
+The stimulus format is the project's, with five additions. A line `param NAME value` sets a simulation parameter of `rtt_top` (`AGING_SHIFT` for `cfg_idle_shift`, `LINGER_SHIFT`, `EXPORT_SHIFT`, `REJOIN_SHIFT`). A line `pll_unlock NS DURATION` takes the PLL out of lock from `NS` until it locks again at `NS + DURATION`, which the model treats as the specification says: engines and `sys_clk` logic in reset, frames dropped while the time is not valid, and the time base restarting from zero at lock with the next epoch. A line `mdio NS read|write PHY REGISTER [DATA]` starts a clause 22 frame through the MDIO register, which only the testbench's PHY model sees, so the model passes over it. A line `register NS read|write ADDRESS [DATA] [status=N]` sends one register command in a request of its own, and the testbench checks that its status is `N` (0 when not given). The model follows a forced export (COMMAND bit 1) and takes snapshots, clears of the trace overflow, MDIO writes and writes that restate a setting in force as having no effect on what it reports, and refuses any other write. A comment `# inexact counter NAME` or `# inexact record FIELD` marks a result that depends on cycle timing, and the model copies it into the `.expect` file. A comment `# tb align_eng_reset` makes the testbench hold an `eng` reset back until the next SRAM write of either engine, and the model starts the reset at the first write of its own operations at or after the stimulus time.
 
 | Line | Meaning |
 |---|---|
@@ -28,14 +28,15 @@ The stimulus format is the project's, with three additions. A line `param NAME v
 | `rtt_hist BIN COUNT` | nonzero histogram bins |
 | `trace HEX` | trace records in the order the ring takes them |
 
-Lines starting with `#` carry information only. Records are compared as a set, ignoring the slot and the export time, as the specification says.
+Lines starting with `#` carry information only. After a PLL lock loss, `# epoch E origin NS` gives the stimulus time of the lock that started epoch `E`, from which the model counts that epoch's ticks, and the compare measures each epoch's time base offset from it. Records are compared as a set, ignoring the slot and the export time, as the specification says.
 
 ## What the model cannot predict exactly
 
-- Which descriptors meet a full FIFO in an overload, and how many a flush discards. The cases that overload an engine mark the affected counters inexact, and the flows they check are built so that their RTT samples do not depend on it.
+- Which descriptors meet a full FIFO in an overload, and how many a flush discards. The cases that overload an engine mark the affected counters inexact, and the flows they check are built so that their RTT samples do not depend on it. Where the flushed counter is inexact, the compare also leaves out the discard count of port flush trace records.
+- The first SRAM write after an aligned engine reset command. The model places it in cycle 6 of the second frame after its own issue of the operation (cycle 0 of the first for a new flow). The testbench found it about two frames later than that in the one case that uses it.
 - The time base offset at PLL lock. A tick is `floor(ns / 8)` from the start of the simulation plus `param TIME_OFFSET`, so first-seen times need the testbench's offset. RTTs and durations are differences and do not depend on it.
 - A timestamp is good to one tick, so a sample or duration is good to two. `rtt_sum` and `rtt_squares` are therefore marked inexact whenever there are samples (a compare could check them within two ticks per sample). The cases keep every sample far enough from a histogram bin or summary code boundary, and every stall duration far enough from a multiple of 256 ticks, that two ticks either way change neither, so bins, minimum codes and stall times are exact (a test checks this). Stall time across aging checkpoints is good to one unit per checkpoint.
-- The times of trace records written outside the engines (link change, flush, drop, export stall, domain reset) and the number of link change and drop records.
+- The times of trace records written outside the engines (link change, flush, drop, export stall, epoch change, domain reset) and the number of link change and drop records.
 - Export times, and the boundaries of export frames after a transmit stall.
 
 ## Assumptions
@@ -44,3 +45,8 @@ Lines starting with `#` carry information only. Records are compared as a set, i
 - An aging visit of a free slot costs no frame. With every slot visited in a frame of its own, idle and linger shifts below about 19 could not keep up, and the cases use 16 and 15.
 - An idle visit that finds an open stall or probe queues the checkpoint before the export.
 - A power-on reset in the stimulus (`reset por`) is not modelled, and the `.expect` file says so.
+- A frame is counted at its end. A port reset that begins while the frame is on the wire loses it uncounted, since the port stops counting before its reset is asserted. A link loss is seen only between frames, so it loses no frame.
+- A port reset takes the port out as a loss does and, because its clock and link stayed good, it rejoins as the reset ends. Each step writes a link change record.
+- A commanded engine reset stops the engines from issuing 3 `eng_clk` cycles after the command, and is asserted 37 cycles after it and released 4 cycles after the command ends. Until it is asserted the FIFOs take descriptors, and the flush at release discards them. These counts come from the reset controller's 32-cycle announcement and its synchronizers.
+- A frame whose SFD came while the time was not valid is dropped when its descriptor would have been offered, and the time of the drop becomes the port's loss time, because the frame has no valid SFD time.
+- A run of drops that begins while the engines are in reset writes no drop record, because the ring is cleared at their release.
