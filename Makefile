@@ -6,6 +6,7 @@ PRIMITIVES := tb/top/sim_primitives.v
 SEED ?= 1
 OTHER_SEEDS ?= 2 3 4
 PLACER ?= static
+FLOORPLAN ?=
 
 .PHONY: ci lint model test model-test unit tb-short mutants synth pins-check pack-check pnr pack full ooc clean
 
@@ -57,8 +58,22 @@ mutants:
 		--rtl-check "bash flow/unit_tests.sh {tests}" \
 		--constraint-check "$(PYTHON) flow/pins.py --write build/check.lpf && cmp build/check.lpf constraints/rtt_top.lpf"
 
+# CONTENT STAMPS
+# A fresh checkout gives every file a new date, so each stage depends on a
+# stamp that changes only when the content of its inputs does.
+$(BUILD)/stamps/%.sha: FORCE
+	@mkdir -p $(BUILD)/stamps
+	@sha256sum $(STAMP_INPUTS_$*) > $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
+
+STAMP_INPUTS_synth = $(RTL) flow/synth.tcl
+STAMP_INPUTS_pnr = constraints/rtt_top.lpf flow/pnr.sh flow/floorplan.py
+
+.PHONY: FORCE
+FORCE:
+
 # SYNTHESIS
-$(BUILD)/synth/rtt_top.json: $(RTL) flow/synth.tcl
+$(BUILD)/synth/rtt_top.json: $(BUILD)/stamps/synth.sha
 	@mkdir -p $(BUILD)/synth
 	RTL_SOURCES="$(RTL)" SYNTH_JSON=$@ yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 
@@ -79,8 +94,8 @@ pack-check: pins-check
 	$(PYTHON) flow/report.py --yosys $(BUILD)/synth/yosys.log
 
 # PLACE AND ROUTE
-$(BUILD)/pnr/seed%/rtt_top.config: $(BUILD)/synth/rtt_top.json constraints/rtt_top.lpf
-	flow/pnr.sh $< $* $(PLACER) $(BUILD)/pnr/seed$*
+$(BUILD)/pnr/seed%/rtt_top.config: $(BUILD)/synth/rtt_top.json $(BUILD)/stamps/pnr.sha
+	FLOORPLAN=$(FLOORPLAN) flow/pnr.sh $< $* $(PLACER) $(BUILD)/pnr/seed$*
 
 pnr: pins-check $(BUILD)/pnr/seed$(SEED)/rtt_top.config
 	$(PYTHON) flow/report.py --nextpnr $(BUILD)/pnr/seed$(SEED)/nextpnr.log

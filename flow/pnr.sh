@@ -13,9 +13,15 @@ out=$4
 mkdir -p "$out"
 rm -f "$out/timing_missed"
 
+# A floorplan script is optional and runs before placement
+floorplan=()
+if [ -n "${FLOORPLAN:-}" ]; then
+    floorplan=(--pre-place "$FLOORPLAN")
+fi
+
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/rtt_top.lpf \
-    --json "$netlist" --placer "$placer" --seed "$seed" \
+    --json "$netlist" --placer "$placer" --seed "$seed" "${floorplan[@]}" \
     --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
     --textcfg "$out/rtt_top.config" -l "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
 

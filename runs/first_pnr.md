@@ -40,7 +40,7 @@ setup     0.00 15.83 Source engine0.allocator.used_count_TRELLIS_FF_Q_5.CE
 5.36 ns logic, 10.47 ns routing
 ```
 
-Two faults add up here. The EBR output feeds six levels of logic without a register, and engine 0 is spread over the whole die, so one net crosses from (5,6) to (72,69). The placement picture (`first_pnr_placement.png`) shows both engines mixed with the port units, because there is no floorplan yet.
+Two faults add up here. The EBR output feeds six levels of logic without a register, and engine 0 is spread over the whole die, so one net crosses from (5,6) to (72,69). The placement picture of this run, since replaced by that of the second run, showed both engines mixed with the port units.
 
 The worst `sys_clk` path runs from the management transmit index through the register read-address decode into the ARP data register, 2.95 ns of logic and 6.17 ns of routing in 9.12 ns.
 

@@ -48,3 +48,24 @@ The IDDRX1F input cells cannot be packed out of context without a pin, so the po
 | `event_trace` | 1,039 | 406 | 16 | 0 |
 
 Each engine is about 10,300 LUTs against the estimate of 6,000. The pipeline (forwarding, classification, write-list assembly, loss-time check, export buffer) takes about 5,040 of them and the index about 2,930.
+
+## Management, statistics and trace units, second pass
+
+The first full place and route showed `sys_clk` paths through the management transmit offsets, and the yosys mapping of every block RAM with `REGMODE=NOREG`, whose clock-to-output is 4.25 ns at speed 8 against 0.70 ns with `OUTREG` (Trellis timing data). We removed subtractors and registered decodes in `mgmt_tx`, `mgmt_rx` and `stats_unit`, then moved every block RAM of these units onto `rtl/common/block_ram.v`, which instantiates DP16KD with the output register. The management cluster is `mgmt_rx`, `regbus` and `mgmt_tx` wired as in `rtt_top`, in a timing-only wrapper kept in the build folder. `mgmt_rx` and the cluster used the HeAP placer and a fabric stand-in for IDDRX1F, because the static placer had not finished on them after 37 minutes. The columns are seeds 1 to 4.
+
+| Unit | Clock, target MHz | Before | After the logic fixes | After the output registers |
+|---|---|---|---|---|
+| management cluster | `sys_clk`, 166 | 143.1 / 138.8 / 145.3 / 137.5 | 159.7 / 166.4 / 155.3 / 171.7 | 170.6 / 170.1 / 169.5 / 174.7 |
+| `mgmt_tx` | `sys_clk`, 166 | 188.2 / 194.7 / 196.9 / 190.4 | 194.3 / 197.0 / 196.9 / 198.6 | 201.8 / 206.3 / 205.7 / 209.6 |
+| `mgmt_rx` | `rx_clk`, 166 | 173.4 / 167.4 / 172.4 / 170.3 | 210.9 / 213.9 / 216.5 / 210.7 | 207.3 / 205.7 / 210.6 / 206.2 |
+| `mgmt_rx` | `sys_clk`, 166 | 172.7 / 169.5 / 174.0 / 178.9 | 198.6 / 169.5 / 180.6 / 177.4 | 194.6 / 216.5 / 198.7 / 213.0 |
+| `regbus` | `sys_clk`, 166 | 187.0 / 191.5 / 183.0 / 189.1 | unchanged | 186.6 / 183.0 / 189.4 / 183.4 |
+| `event_trace` | `eng_clk`, 125 | 139.2 / 142.5 / 136.6 / 145.1 | unchanged | 153.4 / 146.5 / 162.5 / 149.8 |
+| `stats_export` | `eng_clk`, 125 | 155.0 / 157.5 / 153.1 / 149.9 | 157.9 / 158.4 / 159.4 / 157.0 | 148.2 / 147.0 / 139.0 / 145.7 |
+| `stats_export` | `sys_clk`, 166 | 234.9 / 222.3 / 241.4 / 232.8 | 226.8 / 235.0 / 223.4 / 239.2 | 239.1 / 230.7 / 230.9 / 234.7 |
+
+`stats_export` on `eng_clk` lost about 10 MHz with the output registers and still passes. Its worst paths are now routes of about 5 ns into the data inputs of the 32 summary RAMs, which the placer spreads, and no longer a block RAM output. The engines and ports still use inferred block RAMs without the output register.
+
+## Flow engine after the index throughput changes
+
+The flow index was changed so that a new flow costs one frame instead of about 2.5 (see the engine bench's rate check), and the service order gained a wait for heads in flight. Out of context at 125 MHz (`tb/unit/engine/timing.sh`) the engine fell from 119.59 / 115.06 / 109.53 / 115.42 MHz to 104.35 / 98.78 / 105.60 / 111.89 on seeds 1 to 4. Three seeds end in the new early result of the index bucket check (the block RAM output or `first` into `found`), the fourth in `read_near` into `command_data`.
