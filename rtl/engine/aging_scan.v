@@ -21,7 +21,12 @@ module aging_scan (
     output wire        visit_valid,
     output wire [13:0] visit_slot,
     output wire [1:0]  visit_scan,          // 0 idle, 1 linger, 2 forced
-    input  wire        visit_taken          // a cycle after the visit was offered
+    input  wire        visit_taken,         // a cycle after the visit was offered
+
+    // A visit taken but dropped before it issued, to be offered again
+    input  wire        revisit,
+    input  wire [1:0]  revisit_scan,
+    input  wire [13:0] revisit_slot
 );
 
     localparam IDLE_SCAN = 2'd0;
@@ -32,18 +37,15 @@ module aging_scan (
     // The slot due in a scan of period 2^shift is time[shift-1:shift-14].
     // Shifts below 14 are taken as 14, where slots are one tick apart, and
     // above 33 as 33. The register limit of 22 is applied at the top.
-    function [13:0] due_slot;
-        input [32:0] time_now;
-        input [5:0]  shift;
-        reg   [4:0]  base;
+    function [4:0] due_base;
+        input [5:0] shift;
         begin
             if (shift <= 6'd14)
-                base = 5'd0;
+                due_base = 5'd0;
             else if (shift >= 6'd33)
-                base = 5'd19;
+                due_base = 5'd19;
             else
-                base = shift[4:0] - 5'd14;
-            due_slot = time_now[{1'b0, base} +: 14];
+                due_base = shift[4:0] - 5'd14;
         end
     endfunction
 
@@ -53,14 +55,23 @@ module aging_scan (
         behind = due - next < 14'h2000;
     endfunction
 
-    // The two scans take turns at one selector
+    // The two scans take turns at one selector. The selector's offset is
+    // registered a cycle ahead of its turn, so the turn flag drives no
+    // shifter input.
     reg [13:0] idle_due;
     reg [13:0] linger_due;
     reg        linger_turn;
+    reg [4:0]  idle_base;
+    reg [4:0]  linger_base;
+    reg [4:0]  turn_base;
 
-    wire [13:0] due_now = due_slot(now_time, linger_turn ? cfg_linger_shift : cfg_idle_shift);
+    wire [13:0] due_now = now_time[{1'b0, turn_base} +: 14];
 
     always @(posedge clk) begin
+        idle_base <= due_base(cfg_idle_shift);
+        linger_base <= due_base(cfg_linger_shift);
+        turn_base <= linger_turn || reset ? idle_base : linger_base;
+
         linger_turn <= !linger_turn && !reset;
         if (linger_turn)
             linger_due <= due_now;
@@ -99,6 +110,15 @@ module aging_scan (
 
     reg [2:0]  state;
     reg [1:0]  scan;                        // scan being advanced
+
+    // REWIND
+    // A dropped visit moves its scan back to the slot. The move waits for
+    // a state in which no word read is under way, and an offer held
+    // meanwhile is withdrawn, since its scan has not moved past it.
+    reg        rewind;
+    reg [1:0]  rewind_scan;
+    reg [13:0] rewind_slot;
+
     reg [13:0] position;                    // its next slot
     reg [31:0] from_position;               // bits at or after the position
     reg [31:0] word_used;                   // slots in use from the position on
@@ -127,13 +147,14 @@ module aging_scan (
     wire [13:0] found_slot = {position[13:5], found_index};
     wire        found_due = found_any && (scan == FORCED_SCAN || behind(scan_due, found_slot));
 
-    assign visit_valid = state == OFFER && !hold;
+    assign visit_valid = state == OFFER && !hold && !rewind;
     assign visit_scan = scan;
     assign visit_slot = offer_slot;
 
     always @(posedge clk) begin
         if (reset) begin
             state <= LOOK;
+            rewind <= 1'b0;
             peek_request <= 1'b0;
             linger_first <= 1'b0;
             started <= 1'b0;
@@ -155,9 +176,27 @@ module aging_scan (
                 forced_next <= 14'd0;
             end
 
+            if (revisit) begin
+                rewind <= 1'b1;
+                rewind_scan <= revisit_scan;
+                rewind_slot <= revisit_slot;
+            end
+
             case (state)
                 LOOK: begin
-                    if (forced_active || idle_behind || linger_behind) begin
+                    if (rewind) begin
+                        rewind <= 1'b0;
+                        case (rewind_scan)
+                            FORCED_SCAN: begin
+                                forced_next <= rewind_slot;
+                                forced_active <= 1'b1;
+                            end
+                            IDLE_SCAN:
+                                idle_next <= rewind_slot;
+                            default:
+                                linger_next <= rewind_slot;
+                        endcase
+                    end else if (forced_active || idle_behind || linger_behind) begin
                         scan <= forced_active ? FORCED_SCAN : idle_pick ? IDLE_SCAN : LINGER_SCAN;
                         position <= forced_active ? forced_next : idle_pick ? idle_next : linger_next;
                         peek_word <= forced_active ? forced_next[13:5] : idle_pick ? idle_next[13:5] : linger_next[13:5];
@@ -206,7 +245,9 @@ module aging_scan (
                 end
 
                 default: begin
-                    if (visit_taken) begin
+                    if (rewind) begin
+                        state <= LOOK;
+                    end else if (visit_taken) begin
                         state <= LOOK;
                         case (scan)
                             FORCED_SCAN: begin

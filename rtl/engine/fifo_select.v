@@ -9,9 +9,11 @@ module fifo_select (
     input  wire [7:0]   head_valid,
     input  wire [303:0] head_time,          // {epoch, time} of FIFO k at [38k+37:38k]
     input  wire [7:0]   allowed,
+    input  wire [7:0]   waiting,            // heads in flight
     output wire         done,               // nine cycles after start
     output wire         found,
-    output wire [2:0]   choice
+    output wire [2:0]   choice,
+    output wire         too_young           // the cycle after done
 );
 
     // later(a, b) of the specification. Within an epoch a - b lies in
@@ -38,13 +40,14 @@ module fifo_select (
     reg [2:0]  head_index_q;
     reg        head_last_q;
 
-    wire [2:0] pick = start ? 3'd0 : index;
-
-    // The allowed mask is applied a cycle later, in the candidate stage
+    // A scan ends with the index back at 0 and takes eight cycles of each
+    // ten-cycle frame, so the index is 0 whenever a scan starts and start
+    // need not steer the wide head time select. The allowed mask is applied
+    // a cycle later, in the candidate stage.
     always @(posedge clk) begin
-        head_valid_q <= (start || scanning) && head_valid[pick];
-        head_time_q <= head_time[38 * pick +: 38];
-        head_index_q <= pick;
+        head_valid_q <= (start || scanning) && head_valid[index];
+        head_time_q <= head_time[38 * index +: 38];
+        head_index_q <= index;
         head_last_q <= scanning && index == 3'd7;
         if (reset) begin
             scanning <= 1'b0;
@@ -95,6 +98,70 @@ module fifo_select (
     assign done = candidate_last && !reset;
     assign found = best_valid || candidate_valid;
     assign choice = take ? candidate_index : best_index;
+
+    // HEADS IN FLIGHT
+    // A FIFO whose head is in flight may hold a descriptor behind it that
+    // is older than the head chosen elsewhere. A descriptor follows the one
+    // before it on its port by at least a minimum frame (84 ticks), so a
+    // choice 64 ticks or more younger than a head in flight waits until
+    // that head has left. The limit of the scan before is kept too, because
+    // a head that has just left is not yet replaced by the next one when
+    // its FIFO is scanned again.
+    reg        flight_valid;
+    reg [37:0] flight_time;             // oldest head in flight
+    reg        flight_last_valid;
+    reg [37:0] flight_last_time;
+    reg        young;
+
+    // b is 64 ticks or more younger than a
+    function younger;
+        input [37:0] b;
+        input [37:0] a;
+        reg   [35:0] difference;
+        reg   [1:0]  epochs;
+        begin
+            difference = b[35:0] - a[35:0];
+            epochs = b[37:36] - a[37:36];
+            if (epochs == 2'd0)
+                younger = difference >= 36'd64 && difference < 36'h800000000;
+            else
+                younger = epochs == 2'd1 || epochs == 2'd2;
+        end
+    endfunction
+
+    wire young_candidate = (flight_valid && younger(candidate_time, flight_time))
+                        || (flight_last_valid && younger(candidate_time, flight_last_time));
+    wire young_best = (flight_valid && younger(best_time, flight_time))
+                   || (flight_last_valid && younger(best_time, flight_last_time));
+
+    always @(posedge clk) begin
+        if (start) begin
+            flight_last_valid <= flight_valid;
+            flight_last_time <= flight_time;
+        end
+        if (reset || start)
+            flight_valid <= 1'b0;
+        else if (head_valid_q && waiting[head_index_q] && (!flight_valid || later(flight_time, head_time_q))) begin
+            flight_valid <= 1'b1;
+            flight_time <= head_time_q;
+        end
+        if (reset)
+            flight_last_valid <= 1'b0;
+
+        // The choice is tested in the cycle of done and held for the next
+        young <= take ? young_candidate : best_valid && young_best;
+    end
+
+    assign too_young = young;
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!reset && start && index != 3'd0) begin
+            $display("%m: scan started at index %0d at %0t", index, $time);
+            $fatal(1);
+        end
+    end
+`endif
 
 endmodule
 

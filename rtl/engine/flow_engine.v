@@ -349,6 +349,7 @@ module flow_engine #(
     wire       select_done;
     wire       select_found;
     wire [2:0] select_choice;
+    wire       select_too_young;
     reg        choice_valid;
     reg  [2:0] choice;
 
@@ -361,9 +362,11 @@ module flow_engine #(
         .head_valid(fifo_head_valid),
         .head_time(fifo_head_time),
         .allowed(port_enabled & ~in_flight),
+        .waiting(in_flight),
         .done(select_done),
         .found(select_found),
-        .choice(select_choice)
+        .choice(select_choice),
+        .too_young(select_too_young)
     );
 
     always @(posedge clk) begin
@@ -388,7 +391,7 @@ module flow_engine #(
     reg        fetch_lookup_done;
     reg        fetch_found;
     reg [13:0] fetch_found_slot;
-    reg [7:0]  fetch_generation;
+    reg        fetch_fresh;             // no index write since the lookup
 
     wire [3:0] fetch_order = fetch_step == 4'd0 ? 4'd8 : fetch_step - 4'd1;
     wire [3:0] word_select = fetch_reading ? fetch_order : 4'd0;
@@ -418,7 +421,7 @@ module flow_engine #(
     reg        issue_lookup_done;
     reg        issue_found;
     reg [13:0] issue_found_slot;
-    reg [7:0]  issue_generation;
+    reg        issue_fresh;
     reg        issue_decided;
     reg        issue_new;
     reg        issue_untracked;
@@ -431,7 +434,6 @@ module flow_engine #(
     reg [2:0]  issue_items;             // checkpoint: probe age, stall A, stall B
     reg        issue_delete_sent;
 
-    reg [7:0]  generation;              // counts index insertions and deletions
 
     // Marks: slots whose TAG did not match the head of each FIFO, one small
     // RAM per mark position
@@ -595,6 +597,9 @@ module flow_engine #(
                 class_now = CLASS_PURE;
         end
     end
+
+    // New flows need no status, so their write data skips the status view
+    wire class_new_now = read_op_valid && read_kind == KIND_PACKET && !read_untracked && read_new;
 
     wire       e_side = d_side;
     wire       p_side = !d_side;
@@ -861,7 +866,7 @@ module flow_engine #(
             end
 
             4'd1: begin
-                if (class_now == CLASS_NEW) begin
+                if (class_new_now) begin
                     next_valid = 1'b1;
                     next_write = 1'b1;
                     next_word = new_word_index;
@@ -993,6 +998,16 @@ module flow_engine #(
     reg [35:0] far_data;
     integer    entry;
 
+    // The list of the operation two ahead holds still through the read
+    // frame, so its word compare is made a cycle early.
+    reg [3:0]  far_match;
+    integer    far_entry;
+
+    always @(posedge clk)
+        for (far_entry = 0; far_entry < 4; far_entry = far_entry + 1)
+            far_match[far_entry] <= read_far && last_list_valid[far_entry]
+                                    && last_list_word[far_entry] == track_word[3];
+
     always @(*) begin
         near_hit = 1'b0;
         far_hit = 1'b0;
@@ -1003,7 +1018,7 @@ module flow_engine #(
                 near_hit = 1'b1;
                 near_data = write_list_data[entry];
             end
-            if (read_far && last_list_valid[entry] && last_list_word[entry] == track_word[4]) begin
+            if (far_match[entry]) begin
                 far_hit = 1'b1;
                 far_data = last_list_data[entry];
             end
@@ -1480,15 +1495,22 @@ module flow_engine #(
     reg [3:0]  list_valid;
     reg [4:0]  list_word [0:3];
     reg [35:0] list_data [0:3];
-    integer    slot_index;
+    integer    list_place;
+
+    // List places of the optional writes. A pure ACK writes ACK_E first,
+    // then a stall start, a stall end and a pending event in that order.
+    // A checkpoint writes stall A, then stall B.
+    wire [2:0] place_start = 3'd1;
+    wire [2:0] place_end = 3'd1 + {2'd0, compute_items[1]};
+    wire [2:0] place_pending = place_end + (compute_items[2] ? (c_cnt_e ? 3'd1 : 3'd2) : 3'd0);
+    wire [2:0] place_check_b = compute_check[1] ? (compute_status[2] ? 3'd2 : 3'd3) : 3'd0;
 
     always @(*) begin
         list_valid = 4'd0;
-        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
-            list_word[slot_index] = 5'd0;
-            list_data[slot_index] = 36'd0;
+        for (list_place = 0; list_place < 4; list_place = list_place + 1) begin
+            list_word[list_place] = 5'd0;
+            list_data[list_place] = 36'd0;
         end
-        slot_index = 0;
 
         case (compute_class)
             CLASS_NEW: begin
@@ -1541,34 +1563,31 @@ module flow_engine #(
                 list_valid[0] = 1'b1;
                 list_word[0] = endpoint_word(c_e, ACK_OFFSET);
                 list_data[0] = ack_word_held;
-                slot_index = 1;
-                if (compute_items[1]) begin
-                    list_valid[slot_index] = 1'b1;
-                    list_word[slot_index] = endpoint_word(c_e, STALL_OFFSET);
-                    list_data[slot_index] = stall_start_word;
-                    slot_index = slot_index + 1;
-                end
-                if (compute_items[2]) begin
-                    list_valid[slot_index] = 1'b1;
-                    list_word[slot_index] = endpoint_word(c_e, STT_OFFSET);
-                    list_data[slot_index] = stt_next;
-                    slot_index = slot_index + 1;
-                    if (!c_cnt_e) begin
-                        list_valid[slot_index] = 1'b1;
-                        list_word[slot_index] = endpoint_word(c_e, CNT_OFFSET);
-                        list_data[slot_index] = count_next;
-                        slot_index = slot_index + 1;
+                for (list_place = 1; list_place < 4; list_place = list_place + 1) begin
+                    if (compute_items[1] && place_start == list_place[2:0]) begin
+                        list_valid[list_place] = 1'b1;
+                        list_word[list_place] = endpoint_word(c_e, STALL_OFFSET);
+                        list_data[list_place] = stall_start_word;
                     end
-                end
-                if (compute_items[3]) begin
-                    list_valid[slot_index] = 1'b1;
-                    list_word[slot_index] = endpoint_word(c_e, CNT_OFFSET);
-                    list_data[slot_index] = count_next;
-                    slot_index = slot_index + 1;
-                    if (!c_cnt_e) begin
-                        list_valid[slot_index] = 1'b1;
-                        list_word[slot_index] = endpoint_word(c_e, STT_OFFSET);
-                        list_data[slot_index] = 36'd0;
+                    if (compute_items[2] && place_end == list_place[2:0]) begin
+                        list_valid[list_place] = 1'b1;
+                        list_word[list_place] = endpoint_word(c_e, STT_OFFSET);
+                        list_data[list_place] = stt_next;
+                    end
+                    if (compute_items[2] && !c_cnt_e && place_end + 3'd1 == list_place[2:0]) begin
+                        list_valid[list_place] = 1'b1;
+                        list_word[list_place] = endpoint_word(c_e, CNT_OFFSET);
+                        list_data[list_place] = count_next;
+                    end
+                    if (compute_items[3] && place_pending == list_place[2:0]) begin
+                        list_valid[list_place] = 1'b1;
+                        list_word[list_place] = endpoint_word(c_e, CNT_OFFSET);
+                        list_data[list_place] = count_next;
+                    end
+                    if (compute_items[3] && !c_cnt_e && place_pending + 3'd1 == list_place[2:0]) begin
+                        list_valid[list_place] = 1'b1;
+                        list_word[list_place] = endpoint_word(c_e, STT_OFFSET);
+                        list_data[list_place] = 36'd0;
                     end
                 end
             end
@@ -1576,34 +1595,32 @@ module flow_engine #(
             CLASS_INTERNAL: begin
                 if (compute_kind == KIND_CHECKPOINT) begin
                     if (compute_check[1]) begin
-                        list_valid[slot_index] = 1'b1;
-                        list_word[slot_index] = endpoint_word(1'b0, STT_OFFSET);
-                        list_data[slot_index] = stt_a_next;
-                        slot_index = slot_index + 1;
-                        list_valid[slot_index] = 1'b1;
-                        list_word[slot_index] = endpoint_word(1'b0, STALL_OFFSET);
-                        list_data[slot_index] = now_stall_word;
-                        slot_index = slot_index + 1;
+                        list_valid[1:0] = 2'b11;
+                        list_word[0] = endpoint_word(1'b0, STT_OFFSET);
+                        list_data[0] = stt_a_next;
+                        list_word[1] = endpoint_word(1'b0, STALL_OFFSET);
+                        list_data[1] = now_stall_word;
                         if (!compute_status[2]) begin
-                            list_valid[slot_index] = 1'b1;
-                            list_word[slot_index] = endpoint_word(1'b0, CNT_OFFSET);
-                            list_data[slot_index] = 36'd0;
-                            slot_index = slot_index + 1;
+                            list_valid[2] = 1'b1;
+                            list_word[2] = endpoint_word(1'b0, CNT_OFFSET);
+                            list_data[2] = 36'd0;
                         end
                     end
-                    if (compute_check[2]) begin
-                        list_valid[slot_index] = 1'b1;
-                        list_word[slot_index] = endpoint_word(1'b1, STT_OFFSET);
-                        list_data[slot_index] = stt_b_next;
-                        slot_index = slot_index + 1;
-                        list_valid[slot_index] = 1'b1;
-                        list_word[slot_index] = endpoint_word(1'b1, STALL_OFFSET);
-                        list_data[slot_index] = now_stall_word;
-                        slot_index = slot_index + 1;
-                        if (!compute_status[3]) begin
-                            list_valid[slot_index] = 1'b1;
-                            list_word[slot_index] = endpoint_word(1'b1, CNT_OFFSET);
-                            list_data[slot_index] = 36'd0;
+                    for (list_place = 0; list_place < 4; list_place = list_place + 1) begin
+                        if (compute_check[2] && place_check_b == list_place[2:0]) begin
+                            list_valid[list_place] = 1'b1;
+                            list_word[list_place] = endpoint_word(1'b1, STT_OFFSET);
+                            list_data[list_place] = stt_b_next;
+                        end
+                        if (compute_check[2] && place_check_b + 3'd1 == list_place[2:0]) begin
+                            list_valid[list_place] = 1'b1;
+                            list_word[list_place] = endpoint_word(1'b1, STALL_OFFSET);
+                            list_data[list_place] = now_stall_word;
+                        end
+                        if (compute_check[2] && !compute_status[3] && place_check_b + 3'd2 == list_place[2:0]) begin
+                            list_valid[list_place] = 1'b1;
+                            list_word[list_place] = endpoint_word(1'b1, CNT_OFFSET);
+                            list_data[list_place] = 36'd0;
                         end
                     end
                 end
@@ -1656,21 +1673,23 @@ module flow_engine #(
     reg [3:0]  entry_type [0:3];
     reg [35:0] entry_value [0:3];
     reg [2:0]  entry_port [0:3];
+    integer    message_place;
 
     localparam [3:0] TRACE_UNTRACKED = 4'd5;
     localparam [3:0] TRACE_RETRANSMISSION = 4'd6;
     localparam [3:0] TRACE_STALL_START = 4'd9;
     localparam [3:0] TRACE_STALL_END = 4'd10;
+    localparam [3:0] TRACE_EXPORT_STALL = 4'd11;
     localparam [3:0] TRACE_LOST = 4'd13;
 
     always @(*) begin
         entry_result = 4'd0;
         entry_trace = 4'd0;
-        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin
-            entry_kind[slot_index] = 3'd0;
-            entry_type[slot_index] = 4'd0;
-            entry_value[slot_index] = 36'd0;
-            entry_port[slot_index] = compute_port;
+        for (message_place = 0; message_place < 4; message_place = message_place + 1) begin
+            entry_kind[message_place] = 3'd0;
+            entry_type[message_place] = 4'd0;
+            entry_value[message_place] = 36'd0;
+            entry_port[message_place] = compute_port;
         end
 
         // Outcome
@@ -1798,9 +1817,11 @@ module flow_engine #(
         end
     end
 
-    // Messages leave in cycles 5..8, entry 0 first
+    // Messages leave in cycles 5..8, entry 0 first, and an export stall
+    // record in cycle 0
     wire [1:0] message_index = phase[1:0] - 2'd1;
     wire       message_slot_phase = phase >= 4'd5 && phase <= 4'd8;
+    reg        export_stall_trace;
 
     always @(posedge clk) begin
         result_valid <= message_slot_phase && message_result[message_index];
@@ -1817,6 +1838,11 @@ module flow_engine #(
             trace_data <= {message_epoch, message_time,
                            ENGINE[0] ? 1'b1 : 1'b0, message_port[message_index], message_slot,
                            message_type[message_index] == TRACE_LOST ? message_value[message_index][3:0] : 4'd0};
+        if (export_stall_trace) begin
+            trace_valid <= 1'b1;
+            trace_type <= TRACE_EXPORT_STALL;
+            trace_data <= {now, ENGINE[0] ? 1'b1 : 1'b0, 21'd0};
+        end
         if (reset) begin
             result_valid <= 1'b0;
             trace_valid <= 1'b0;
@@ -1834,13 +1860,19 @@ module flow_engine #(
     reg [13:0] check_slot;
     reg [2:0]  check_items;
     reg [2:0]  packet_run;              // packet operations in a row
-    reg        visit_in_flight;         // until its outcome is known
+    reg        revisit;                 // a visit dropped from the issue stage
+    reg [1:0]  revisit_scan;
+    reg [13:0] revisit_slot;
 
     wire       visit_valid;
     wire [13:0] visit_slot;
     wire [1:0] visit_scan;
     reg        visit_taken;
 
+    // A visit is offered while an export runs and issues behind its last
+    // frame, since export frames go first. Visits issue back to back, and a
+    // visit still in the issue stage when the one ahead queues an export
+    // or checkpoint is dropped and visited again later.
     aging_scan scans (
         .clk(clk),
         .reset(reset),
@@ -1848,7 +1880,7 @@ module flow_engine #(
         .cfg_idle_shift(cfg_idle_shift),
         .cfg_linger_shift(cfg_linger_shift),
         .force_export(force_export),
-        .hold(export_waiting || check_waiting || export_running || visit_in_flight),
+        .hold(export_waiting || check_waiting),
         .peek_request(peek_request),
         .peek_word(peek_word),
         .peek_grant(peek_grant),
@@ -1857,7 +1889,10 @@ module flow_engine #(
         .visit_valid(visit_valid),
         .visit_slot(visit_slot),
         .visit_scan(visit_scan),
-        .visit_taken(visit_taken)
+        .visit_taken(visit_taken),
+        .revisit(revisit),
+        .revisit_scan(revisit_scan),
+        .revisit_slot(revisit_slot)
     );
 
     wire export_may_start = export_waiting && !export_running && export_credit && export_count == 5'd0;
@@ -1869,13 +1904,28 @@ module flow_engine #(
         internal_pending <= check_waiting || export_may_start || visit_valid;
     wire fetch_complete = fetch_valid && !fetch_reading;
 
+    // An internal operation in compute that queues an export or checkpoint
+    wire visit_exports = compute_kind == KIND_VISIT && c_in_use
+                      && ((compute_scan == SCAN_IDLE && !c_closed && !compute_status[17])
+                          || (compute_scan == SCAN_LINGER && c_closed && !compute_status[17])
+                          || compute_scan == 2'd2);
+    wire visit_checks = compute_kind == KIND_VISIT && c_in_use && compute_scan == SCAN_IDLE && !c_closed
+                     && (compute_status[11] || compute_status[12] || c_probe >= 3'd3);
+    wire internal_queues = compute_valid && compute_class == CLASS_INTERNAL
+                        && (visit_exports || visit_checks
+                            || (compute_kind == KIND_CHECKPOINT && compute_items_left != 3'd0));
+
     // ISSUE DECISION
     // A packet issues once its lookup is current and its slot is known by
-    // cycle 6. Internal operations issue after their status read.
-    wire issue_lookup_current = issue_lookup_done && issue_generation == generation;
+    // cycle 7. Internal operations issue after their status read.
+    wire issue_lookup_current = issue_lookup_done && issue_fresh;
+
+    // The issue stage's own lookup ends in this cycle
+    wire issue_lookup_ends = index_done && index_command == 2'd0 && lookup_for_issue;
+    wire issue_lookup_missed = issue_lookup_ends && !index_found;
 
     // Decided in cycle 8 and valid in cycle 9, when the stages move. The
-    // status read of cycle 6 arrives in cycle 9.
+    // status read of cycle 7 arrives in cycle 9.
     reg issue_go_held;
 
     always @(posedge clk)
@@ -1903,6 +1953,7 @@ module flow_engine #(
         slot_release <= 1'b0;
         status_write <= 1'b0;
         visit_taken <= 1'b0;
+        revisit <= 1'b0;
         fifo_pop <= 8'd0;
         export_push <= 1'b0;
 
@@ -1915,22 +1966,25 @@ module flow_engine #(
 
         // LOOKUPS
         // The issue stage's index command goes first, then a lookup for the
-        // descriptor being fetched.
+        // descriptor being fetched. No fetch lookup starts at a boundary,
+        // where the descriptor may move to the issue stage and the result
+        // would land on the next fetch.
         if (index_done) begin
             if (index_command == 2'd0) begin
                 if (lookup_for_issue) begin
                     issue_lookup_done <= 1'b1;
                     issue_found <= index_found;
                     issue_found_slot <= index_found_slot;
-                    issue_generation <= generation;
+                    issue_fresh <= 1'b1;
                 end else begin
                     fetch_lookup_done <= 1'b1;
                     fetch_found <= index_found;
                     fetch_found_slot <= index_found_slot;
-                    fetch_generation <= generation;
+                    fetch_fresh <= 1'b1;
                 end
             end else begin
-                generation <= generation + 8'd1;
+                issue_fresh <= 1'b0;
+                fetch_fresh <= 1'b0;
                 if (index_command == 2'd1) begin
                     issue_inserting <= 1'b0;
                     if (!index_found) begin
@@ -1943,9 +1997,11 @@ module flow_engine #(
             end
         end
 
-        if (index_idle && !index_command_valid && !index_done && engine_ready) begin
+        // A command may follow in the cycle of the last one's result. Its
+        // own result and the stage it belongs to are only read later.
+        if (index_idle && !index_command_valid && engine_ready) begin
             if (issue_valid && issue_kind == KIND_PACKET && !issue_decided && !issue_lookup_sent
-                    && (!issue_lookup_done || issue_generation != generation)) begin
+                    && !issue_lookup_current) begin
                 index_command_valid <= 1'b1;
                 index_command <= 2'd0;
                 index_bucket <= issue_words[8][12:0];
@@ -1953,8 +2009,8 @@ module flow_engine #(
                 lookup_for_issue <= 1'b1;
                 issue_lookup_sent <= 1'b1;
                 issue_lookup_done <= 1'b0;
-            end else if (issue_valid && issue_kind == KIND_PACKET && !issue_decided && issue_lookup_current
-                         && !issue_found && slot_available && phase <= 4'd4) begin
+            end else if (issue_valid && issue_kind == KIND_PACKET && !issue_decided && slot_available && phase <= 4'd6
+                         && ((issue_lookup_current && !issue_found) || issue_lookup_missed)) begin
                 // New flow: the slot is taken now and inserted behind it
                 index_command_valid <= 1'b1;
                 index_command <= 2'd1;
@@ -1976,7 +2032,7 @@ module flow_engine #(
                 issue_delete_sent <= 1'b1;
                 slot_release <= 1'b1;
                 slot_released <= issue_slot;
-            end else if (fetch_has_key && !fetch_lookup_sent
+            end else if (fetch_has_key && !fetch_lookup_sent && !boundary
                          && !(issue_valid && issue_kind == KIND_PACKET && !issue_decided)
                          && !(issue_valid && issue_kind == KIND_EXPORT && issue_export_frame == 2'd3 && !issue_delete_sent)) begin
                 index_command_valid <= 1'b1;
@@ -1992,6 +2048,10 @@ module flow_engine #(
                 issue_lookup_sent <= 1'b0;
 
         // ISSUE DECISIONS
+        if (issue_valid && issue_kind == KIND_PACKET && !issue_decided && issue_lookup_ends && index_found) begin
+            issue_slot <= index_found_slot;
+            issue_decided <= 1'b1;
+        end
         if (issue_valid && issue_kind == KIND_PACKET && !issue_decided && issue_lookup_current) begin
             if (issue_found) begin
                 issue_slot <= issue_found_slot;
@@ -2002,8 +2062,8 @@ module flow_engine #(
             end
         end
 
-        // Status of the slot is read in cycle 6 of the frame before issue
-        if (phase == 4'd6) begin
+        // Status of the slot is read in cycle 7 of the frame before issue
+        if (phase == 4'd7) begin
             status_read_slot <= issue_slot;
             issue_status_read <= issue_valid && (issue_decided || issue_kind != KIND_PACKET) && !issue_inserting;
         end
@@ -2078,23 +2138,22 @@ module flow_engine #(
             mark_valid[compute_fifo] <= 4'd0;
         end
 
-        // VISIT OUTCOME, CYCLE 1 OF THE WRITE FRAME
-        if (phase == 4'd1 && compute_valid && compute_class == CLASS_INTERNAL && compute_kind == KIND_VISIT)
-            visit_in_flight <= 1'b0;
-        if (phase == 4'd1 && compute_valid && compute_class == CLASS_INTERNAL) begin
-            if (compute_kind == KIND_VISIT && c_in_use) begin
-                if ((compute_scan == SCAN_IDLE && !c_closed && !compute_status[17])
-                        || (compute_scan == SCAN_LINGER && c_closed && !compute_status[17])
-                        || compute_scan == 2'd2) begin
-                    export_waiting <= 1'b1;
-                    export_slot <= compute_slot;
-                    export_reason <= compute_scan == 2'd2 ? 2'd2 : compute_scan == SCAN_LINGER ? 2'd1 : 2'd0;
-                end else if (compute_scan == SCAN_IDLE && !c_closed
-                             && (compute_status[11] || compute_status[12] || c_probe >= 3'd3)) begin
-                    check_waiting <= 1'b1;
-                    check_slot <= compute_slot;
-                    check_items <= 3'b111;
-                end
+        // VISIT OUTCOME, CYCLE 5 OF THE READ FRAME
+        if (phase == 4'd5 && internal_queues && issue_valid && issue_kind == KIND_VISIT) begin
+            issue_valid <= 1'b0;
+            revisit <= 1'b1;
+            revisit_scan <= issue_scan;
+            revisit_slot <= issue_slot;
+        end
+        if (phase == 4'd5 && compute_valid && compute_class == CLASS_INTERNAL) begin
+            if (visit_exports) begin
+                export_waiting <= 1'b1;
+                export_slot <= compute_slot;
+                export_reason <= compute_scan == 2'd2 ? 2'd2 : compute_scan == SCAN_LINGER ? 2'd1 : 2'd0;
+            end else if (visit_checks) begin
+                check_waiting <= 1'b1;
+                check_slot <= compute_slot;
+                check_items <= 3'b111;
             end
             if (compute_kind == KIND_CHECKPOINT && compute_items_left != 3'd0) begin
                 check_waiting <= 1'b1;
@@ -2177,7 +2236,8 @@ module flow_engine #(
                     issue_found_slot <= index_done && !lookup_for_issue ? index_found_slot : fetch_found_slot;
                     issue_lookup_sent <= fetch_lookup_sent && !fetch_lookup_done
                                       && !(index_done && index_command == 2'd0 && !lookup_for_issue);
-                    issue_generation <= index_done && !lookup_for_issue ? generation : fetch_generation;
+                    issue_fresh <= (fetch_fresh && !(index_done && index_command != 2'd0))
+                                || (index_done && index_command == 2'd0 && !lookup_for_issue);
                     if (fetch_lookup_sent && !fetch_lookup_done)
                         lookup_for_issue <= 1'b1;
                     fetch_valid <= 1'b0;
@@ -2207,7 +2267,6 @@ module flow_engine #(
                     issue_scan <= visit_scan;
                     issue_decided <= 1'b1;
                     visit_taken <= 1'b1;
-                    visit_in_flight <= 1'b1;
                     packet_run <= 3'd0;
                 end
                 if (issue_go && issue_kind == KIND_EXPORT && issue_export_frame == 2'd3)
@@ -2215,13 +2274,14 @@ module flow_engine #(
             end
 
             // Next fetch
-            if (!stopping && engine_ready && choice_valid && (!fetch_valid || packet_enters)) begin
+            if (!stopping && engine_ready && choice_valid && !select_too_young && (!fetch_valid || packet_enters)) begin
                 fetch_valid <= 1'b1;
                 fetch_reading <= 1'b1;
                 fetch_step <= 4'd0;
                 fetch_fifo <= choice;
                 fetch_lookup_sent <= 1'b0;
                 fetch_lookup_done <= 1'b0;
+                fetch_fresh <= 1'b0;
                 in_flight[choice] <= 1'b1;
                 in_flight_done[choice] <= 1'b0;
             end
@@ -2251,11 +2311,11 @@ module flow_engine #(
             write_op_valid <= 1'b0;
             write_status_write <= 1'b0;
             last_list_valid <= 4'd0;
-            generation <= 8'd0;
+            issue_fresh <= 1'b0;
+            fetch_fresh <= 1'b0;
             export_waiting <= 1'b0;
             export_running <= 1'b0;
             check_waiting <= 1'b0;
-            visit_in_flight <= 1'b0;
             packet_run <= 3'd0;
             export_push <= 1'b0;
             lookup_for_issue <= 1'b0;
@@ -2271,6 +2331,20 @@ module flow_engine #(
         if (phase == 4'd1)
             write_seen_after <= class_now == CLASS_NEW ? (e_side ? 2'b10 : 2'b01)
                               : class_now == CLASS_FIRST ? seen_view | (e_side ? 2'b10 : 2'b01) : seen_view;
+    end
+
+    // EXPORT STALL TRACE
+    // One record when an export starts to wait for credit, and none more
+    // until it has started
+    reg export_stall_open;
+
+    always @(posedge clk) begin
+        export_stall_trace <= boundary && export_waiting && !export_running && !export_credit
+                              && !export_stall_open && !reset;
+        if (reset || !export_waiting)
+            export_stall_open <= 1'b0;
+        else if (boundary && !export_running && !export_credit)
+            export_stall_open <= 1'b1;
     end
 
     // COUNTERS

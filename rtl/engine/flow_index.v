@@ -145,12 +145,13 @@ module flow_index (
 
     reg [15:0] candidates;
     reg [11:0] clear_count;
+    reg [12:0] command_base;            // Hf(fp), b2 follows from it
+    reg        kept;                    // first_ways and second_ways hold the last lookup
 
     // STATES
     localparam CLEAR       = 5'd0;
     localparam IDLE        = 5'd1;
-    localparam PAIR        = 5'd2;
-    localparam READ        = 5'd3;
+    localparam SECOND      = 5'd2;
     localparam DECIDE      = 5'd4;
     localparam SCAN        = 5'd5;
     localparam ONE_ADDRESS = 5'd6;
@@ -164,10 +165,8 @@ module flow_index (
     localparam STASH       = 5'd16;
     localparam FINISH      = 5'd17;
     localparam ONE_MOVE    = 5'd18;
-    localparam PAIR_WAIT   = 5'd19;
     localparam SCAN_CHECK  = 5'd20;
     localparam ACT         = 5'd21;
-    localparam PAIR_HOLD   = 5'd22;
     localparam SCAN_PICK   = 5'd23;
 
     reg [4:0] state;
@@ -193,35 +192,51 @@ module flow_index (
     endfunction
 
     // LOOKUP CANDIDATES
-    // b1 ways 0..3, b2 ways 0..3, then stash entries 0..7 of the same b1
-    wire [15:0] fingerprint_match;
+    // b1 ways 0..3, b2 ways 0..3, then stash entries 0..7 of the same b1.
+    // b1 is read a cycle before b2, so its matches and those of the stash
+    // are registered and only b2 is matched in the deciding cycle.
+    reg  [3:0]  match_first;
+    reg  [7:0]  match_stash;
+    wire [3:0]  match_second;
+    wire [15:0] fingerprint_match = {match_stash, match_second, match_first};
     wire [13:0] candidate_slot [0:15];
+    integer     match_index;
+
+    always @(posedge clk) begin
+        for (match_index = 0; match_index < 4; match_index = match_index + 1)
+            match_first[match_index] <= read_a[24 * match_index + 23]
+                && read_a[24 * match_index + 14 +: 9] == fingerprint;
+        for (match_index = 0; match_index < 8; match_index = match_index + 1)
+            match_stash[match_index] <= stash_valid[match_index]
+                && stash_fingerprint[match_index] == fingerprint && stash_first[match_index] == first;
+    end
 
     genvar position;
     generate
-        for (position = 0; position < 4; position = position + 1) begin : bucket_match
-            assign fingerprint_match[position] = read_a[24 * position + 23]
-                && read_a[24 * position + 14 +: 9] == fingerprint;
-            assign fingerprint_match[4 + position] = read_b[24 * position + 23]
+        for (position = 0; position < 4; position = position + 1) begin : bucket_slot
+            assign match_second[position] = read_b[24 * position + 23]
                 && read_b[24 * position + 14 +: 9] == fingerprint;
             assign candidate_slot[position] = first_ways[24 * position +: 14];
             assign candidate_slot[4 + position] = second_ways[24 * position +: 14];
         end
-        for (position = 0; position < 8; position = position + 1) begin : stash_match
-            assign fingerprint_match[8 + position] = stash_valid[position] && stash_fingerprint[position] == fingerprint
-                && stash_first[position] == first;
+        for (position = 0; position < 8; position = position + 1) begin : stash_slot_of
             assign candidate_slot[8 + position] = stash_slot[position];
         end
     endgenerate
 
     reg [3:0] next_candidate;
+    reg [3:0] first_candidate;          // of the buckets being read
     integer   search;
 
     always @(*) begin
         next_candidate = 4'd0;
-        for (search = 15; search >= 0; search = search - 1)
+        first_candidate = 4'd0;
+        for (search = 15; search >= 0; search = search - 1) begin
             if (candidates[search])
                 next_candidate = search[3:0];
+            if (fingerprint_match[search])
+                first_candidate = search[3:0];
+        end
     end
 
     // A candidate is picked in one cycle and checked against the skipped
@@ -327,16 +342,16 @@ module flow_index (
     wire [8:0]  two_fingerprint_a = pair[0] ? two_fingerprints[26:18] : two_fingerprints[8:0];
     wire [8:0]  two_fingerprint_b = pair[0] ? two_fingerprints[35:27] : two_fingerprints[17:9];
 
-    // Two other-bucket pipelines serve b2 and both search levels
+    // Two other-bucket pipelines serve both search levels
     wire        level_two = state == TWO_ADDRESS;
-    wire [12:0] hop_source_a = state == PAIR ? first : level_two ? two_source : pair_source;
-    wire [8:0]  hop_fingerprint_a = state == PAIR ? fingerprint : level_two ? two_fingerprint_a : pair_fingerprint_a;
+    wire [12:0] hop_source_a = level_two ? two_source : pair_source;
+    wire [8:0]  hop_fingerprint_a = level_two ? two_fingerprint_a : pair_fingerprint_a;
     wire [12:0] hop_source_b = level_two ? two_source : pair_source;
     wire [8:0]  hop_fingerprint_b = level_two ? two_fingerprint_b : pair_fingerprint_b;
-    wire        hop_request = state == PAIR || state == ONE_ADDRESS || state == TWO_ADDRESS;
+    wire        hop_request = state == ONE_ADDRESS || state == TWO_ADDRESS;
 
     reg        hop_valid;
-    reg [1:0]  hop_level;               // 0 b2, 1 level one, 2 level two
+    reg [1:0]  hop_level;               // 1 level one, 2 level two
     reg [3:0]  hop_pair;
     reg [12:0] hop_bucket_a;
     reg [12:0] hop_bucket_b;
@@ -354,7 +369,7 @@ module flow_index (
 
     always @(posedge clk) begin
         hop_asked <= hop_request && !reset;
-        hop_asked_level <= state == PAIR ? 2'd0 : level_two ? 2'd2 : 2'd1;
+        hop_asked_level <= level_two ? 2'd2 : 2'd1;
         hop_asked_pair <= pair;
         hop_asked_bucket_a <= hop_source_a;
         hop_asked_bucket_b <= hop_source_b;
@@ -436,6 +451,10 @@ module flow_index (
                     state <= IDLE;
             end
 
+            // b1 is read at once and b2 a cycle later, when it is known.
+            // An insert right behind the lookup of its own key writes at
+            // once into the buckets that the lookup read, since nothing was
+            // written since.
             IDLE: begin
                 if (command_valid) begin
                     operation <= command;
@@ -444,24 +463,36 @@ module flow_index (
                     slot <= command_slot;
                     skip_held <= skip_slots;
                     skip_held_valid <= skip_valid;
-                    state <= PAIR;
+                    kept <= 1'b0;
+                    address_a <= command_bucket;
+                    command_base <= fingerprint_base(command_fingerprint);
+                    state <= SECOND;
+                    if (command == INSERT && kept && command_bucket == first && command_fingerprint == fingerprint) begin
+                        found <= 1'b1;
+                        insert_level <= 2'd0;
+                        data_a <= {1'b1, command_fingerprint, command_slot};
+                        done <= 1'b1;
+                        state <= IDLE;
+                        if (!free_first[2]) begin
+                            write_a[free_first[1:0]] <= 1'b1;
+                        end else if (!free_second[2]) begin
+                            address_a <= second;
+                            write_a[free_second[1:0]] <= 1'b1;
+                        end else begin
+                            found <= 1'b0;
+                            done <= 1'b0;
+                            level_one_search <= 1'b1;
+                            pair <= 4'd0;
+                            hit <= 1'b0;
+                            state <= ONE_ADDRESS;
+                        end
+                    end
                 end
             end
 
-            PAIR:
-                state <= PAIR_HOLD;
-
-            PAIR_HOLD:
-                state <= PAIR_WAIT;
-
-            PAIR_WAIT: begin
-                second <= hop_a;
-                state <= READ;
-            end
-
-            READ: begin
-                address_a <= first;
-                address_b <= second;
+            SECOND: begin
+                second <= bucket_difference(command_base, first);
+                address_b <= bucket_difference(command_base, first);
                 wait_count <= 2'd2;
                 state <= DECIDE;
             end
@@ -477,13 +508,23 @@ module flow_index (
                     free_first <= free_a;
                     free_second <= free_b;
                     delete_way <= lowest_set(slot_in_bucket);
-                    state <= operation == LOOKUP ? SCAN : ACT;
+                    kept <= operation == LOOKUP;
+                    trial_index <= first_candidate;
+                    if (operation == LOOKUP && fingerprint_match == 16'd0) begin
+                        found <= 1'b0;
+                        done <= 1'b1;
+                        state <= IDLE;
+                    end else begin
+                        state <= operation == LOOKUP ? SCAN_PICK : ACT;
+                    end
                 end
             end
 
+            // A direct insert or a delete is done with its write
             ACT: begin
                 found <= 1'b0;
-                state <= FINISH;
+                done <= 1'b1;
+                state <= IDLE;
 
                 if (operation == INSERT) begin
                     found <= 1'b1;
@@ -497,6 +538,7 @@ module flow_index (
                         write_a[free_second[1:0]] <= 1'b1;
                     end else begin
                         found <= 1'b0;
+                        done <= 1'b0;
                         level_one_search <= 1'b1;
                         pair <= 4'd0;
                         hit <= 1'b0;
@@ -524,7 +566,8 @@ module flow_index (
                 trial_index <= next_candidate;
                 if (candidates == 16'd0) begin
                     found <= 1'b0;
-                    state <= FINISH;
+                    done <= 1'b1;
+                    state <= IDLE;
                 end else begin
                     state <= SCAN_PICK;
                 end
@@ -542,7 +585,8 @@ module flow_index (
                 end else begin
                     found <= 1'b1;
                     found_slot <= trial_slot;
-                    state <= FINISH;
+                    done <= 1'b1;
+                    state <= IDLE;
                 end
             end
 
@@ -687,6 +731,7 @@ module flow_index (
 
         if (reset) begin
             state <= CLEAR;
+            kept <= 1'b0;
             clear_count <= 12'd0;
             for (stash_index = 0; stash_index < 8; stash_index = stash_index + 1)
                 stash_valid[stash_index] <= 1'b0;

@@ -8,7 +8,7 @@ module slot_status (
     output reg         ready,
 
     input  wire [13:0] read_slot,
-    output reg  [17:0] read_status,         // two cycles after read_slot
+    output wire [17:0] read_status,         // a cycle after read_slot
 
     input  wire        write,
     input  wire [13:0] write_slot,
@@ -44,10 +44,10 @@ module slot_status (
         end
     endgenerate
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         unreached <= clearing && {1'b0, read_slot} >= clear_count;
-        read_status <= unreached ? 18'd0 : status_port;
-    end
+
+    assign read_status = unreached ? 18'd0 : status_port;
 
     always @(posedge clk) begin
         ready <= !reset;

@@ -86,6 +86,13 @@ if compile tb_flow_engine -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/u
     grep -E "^aging:" $out/aging.log
     expect "engine aging visits and checkpoint" $out/aging.log 1
 
+    vvp -n $out/tb_flow_engine +rate > $out/rate.log 2>&1
+    grep -E "^rate:" $out/rate.log
+    expect "engine issues new flows and first packets one per frame" $out/rate.log 1
+
+    vvp -n $out/tb_flow_engine +order > $out/order.log 2>&1
+    expect "an acknowledgment waits for the data queued behind a head in flight" $out/order.log 1
+
     for run in 3:48 11:48 29:8 57:8; do
         seed=${run%:*}
         flows=${run#*:}
@@ -112,6 +119,26 @@ elif compile mutant_engine -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/
     (cd $out && vvp -n mutant_engine +random +seed=29 +flows=8 > mutant.vvp.log 2>&1)
     python3 tb/unit/engine/check_engine.py $out/engine_random.log > $out/mutant_random.log 2>&1
     expect "random traffic without forwarding from the previous operation fails" $out/mutant_random.log 0
+fi
+
+# The order check must see a head choice that ignores the heads in flight
+sed 's/choice_valid \&\& !select_too_young \&\&/choice_valid \&\&/' rtl/engine/flow_engine.v > $mutant/flow_engine.v
+if cmp -s rtl/engine/flow_engine.v $mutant/flow_engine.v; then
+    fail "order mutant could not be made"
+elif compile mutant_order -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/unit/engine/nobl_sram.v \
+        $mutant/flow_engine.v $(echo $engine | tr ' ' '\n' | grep -v flow_engine.v) tb/top/sim_primitives.v; then
+    vvp -n $out/mutant_order +order > $out/mutant_order.log 2>&1
+    expect "order check with heads in flight ignored fails" $out/mutant_order.log 0
+fi
+
+# The rate check must see an insert that reads its buckets again
+sed "s/kept <= operation == LOOKUP;/kept <= 1'b0;/" rtl/engine/flow_index.v > $mutant/flow_index.v
+if cmp -s rtl/engine/flow_index.v $mutant/flow_index.v; then
+    fail "index mutant could not be made"
+elif compile mutant_index -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/unit/engine/nobl_sram.v \
+        $mutant/flow_index.v $(echo $engine | tr ' ' '\n' | grep -v flow_index.v) tb/top/sim_primitives.v; then
+    vvp -n $out/mutant_index +rate > $out/mutant_rate.log 2>&1
+    expect "engine rate with an insert that reads its buckets again fails" $out/mutant_rate.log 0
 fi
 
 exit $status

@@ -24,9 +24,11 @@ module tb_fifo_select;
         .head_valid(head_valid),
         .head_time(head_time),
         .allowed(allowed),
+        .waiting(8'd0),
         .done(done),
         .found(found),
-        .choice(choice)
+        .choice(choice),
+        .too_young()
     );
 
     function later;

@@ -1,4 +1,4 @@
-// Engine scenarios for creation, probes, retransmission, stalls, retries, export, aging and reset.
+// Engine scenarios for creation, probes, retransmission, stalls, retries, export, aging, reset and issue rate.
 
 `timescale 1ns / 1ps
 `default_nettype none
@@ -81,6 +81,7 @@ module tb_flow_engine;
     // Each port keeps up to 64 descriptors. A popped head is replaced after
     // three cycles, as the real FIFO refetches its head time.
     reg [359:0] queue [0:7][0:63];
+    reg         hold_heads;             // heads withheld, as during a backlog
     integer     queue_head [0:7];
     integer     queue_tail [0:7];
     integer     refill [0:7];
@@ -88,7 +89,11 @@ module tb_flow_engine;
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
-        now <= now + (aging_mode ? 38'd2 : 38'd1);
+        // In the aging scenario time stands still until the engine is ready
+        if (!aging_mode)
+            now <= now + 38'd1;
+        else if (dut.engine_ready === 1'b1)
+            now <= now + 38'd2;
         for (port_index = 0; port_index < 8; port_index = port_index + 1) begin
             fifo_rd_data[36 * port_index +: 36] <= queue[port_index][queue_head[port_index] % 64][36 * fifo_rd_word[4 * port_index +: 4] +: 36];
             if (fifo_pop[port_index]) begin
@@ -102,7 +107,7 @@ module tb_flow_engine;
             end else if (refill[port_index] > 0) begin
                 refill[port_index] = refill[port_index] - 1;
             end else begin
-                fifo_head_valid[port_index] <= queue_head[port_index] != queue_tail[port_index];
+                fifo_head_valid[port_index] <= queue_head[port_index] != queue_tail[port_index] && !hold_heads;
                 fifo_head_time[38 * port_index +: 38] <= {queue[port_index][queue_head[port_index] % 64][69:68],
                                                            queue[port_index][queue_head[port_index] % 64][251:216]};
             end
@@ -177,6 +182,8 @@ module tb_flow_engine;
     // descriptor, and its results with its number, for the reference model.
     integer log_file, operations_logged, write_operation, word_number, loss_seed;
     reg     random_mode;
+    reg     rate_mode;
+    reg     order_mode;
 
     always @(posedge clk) begin
         if (random_mode && dut.phase == 4'd7 && dut.accept) begin
@@ -398,12 +405,85 @@ module tb_flow_engine;
         end
     endtask
 
+    // RATE TRAFFIC
+    // Operations are counted from the first accepted packet to the last,
+    // and the frames they took are compared with the count.
+    integer rate_waited, rate_flows, rate_flow, rate_accepted, rate_first_cycle, rate_last_cycle, rate_frames;
+    reg     rate_counting;
+
+    always @(posedge clk)
+        if (rate_counting && dut.accept) begin
+            if (rate_accepted == 0)
+                rate_first_cycle = cycle;
+            rate_last_cycle = cycle;
+            rate_accepted = rate_accepted + 1;
+        end
+
+    task rate_run;
+        input integer expected;
+        input [8*8-1:0] name;
+        begin
+            rate_accepted = 0;
+            rate_counting = 1'b1;
+            rate_waited = 0;
+            while (rate_accepted < expected && rate_waited < 400000) begin
+                @(posedge clk);
+                rate_waited = rate_waited + 1;
+            end
+            rate_counting = 1'b0;
+            rate_frames = (rate_last_cycle - rate_first_cycle + 5) / 10;
+            $display("rate: %0s, %0d operations in %0d frames", name, rate_accepted, rate_frames);
+            if (rate_accepted != expected || rate_frames > expected) begin
+                $display("FAIL rate: %0s took %0d frames for %0d of %0d operations", name, rate_frames,
+                         rate_accepted, expected);
+                errors = errors + 1;
+            end
+        end
+    endtask
+
+    task rate_traffic;
+        begin
+            if (!$value$plusargs("flows=%d", rate_flows))
+                rate_flows = 320;
+            fork
+                rate_run(160, "new");
+                for (rate_flow = 0; rate_flow < 160; rate_flow = rate_flow + 1) begin
+                    send(rate_flow % 8, 32'h0C000000 + rate_flow, 16'd1000 + rate_flow[15:0], 32'hC0A80001, 16'd80,
+                         32'd4096 * rate_flow, 32'd0, SYN, 16'd65535, 12'd0);
+                    @(posedge clk);
+                end
+            join
+            wait_idle(100);
+            fork
+                rate_run(2 * rate_flows - 320, "mixed");
+                for (rate_flow = 160; rate_flow < rate_flows; rate_flow = rate_flow + 1) begin
+                    while (queue_tail[rate_flow % 4] - queue_head[rate_flow % 4] > 40
+                           || queue_tail[4 + rate_flow % 4] - queue_head[4 + rate_flow % 4] > 40)
+                        @(posedge clk);
+                    send(rate_flow % 4, 32'h0C000000 + rate_flow, 16'd1000 + rate_flow[15:0], 32'hC0A80001, 16'd80,
+                         32'd4096 * rate_flow, 32'd0, SYN, 16'd65535, 12'd0);
+                    @(posedge clk);
+                    send(4 + rate_flow % 4, 32'hC0A80001, 16'd80, 32'h0C000000 + rate_flow - 160,
+                         16'd1000 + rate_flow[15:0] - 16'd160, 32'd8192 * rate_flow, 32'd4096 * (rate_flow - 160) + 1,
+                         SYN | ACK, 16'd65535, 12'd0);
+                    @(posedge clk);
+                end
+            join
+            wait_idle(100);
+            expect_count(7, rate_flows);
+        end
+    endtask
+
     initial begin
         errors = 0;
         cycle = 0;
         operations_logged = 0;
         write_operation = 0;
         random_mode = $test$plusargs("random");
+        rate_mode = $test$plusargs("rate");
+        order_mode = $test$plusargs("order");
+        hold_heads = 1'b0;
+        rate_counting = 1'b0;
         aging_mode = $test$plusargs("aging");
         loss_seed = 17;
         if (!$value$plusargs("seed=%d", seed))
@@ -427,7 +507,7 @@ module tb_flow_engine;
         fifo_head_time = 304'd0;
         port_loss_time = 304'd0;
         port_enabled = 8'hFF;
-        now = $test$plusargs("aging") ? 38'd4153568 : 38'd1000;
+        now = $test$plusargs("aging") ? 38'd4186304 : 38'd1000;
         force_export = 1'b0;
         export_ready = 1'b1;
         export_credit = 1'b1;
@@ -439,12 +519,12 @@ module tb_flow_engine;
         repeat (20) @(posedge clk);
 
         // AGING
-        // Time runs 2 ticks per cycle and starts so that both scans, with a
-        // period of 2^22 ticks, reach slot 0 a few thousand cycles after the
-        // engine is ready. The open flow with a zero window has its active
-        // bit cleared and its stall checkpointed, the closed flow has its
-        // active bit cleared. Exports follow one period later and are not
-        // waited for here.
+        // Time runs 2 ticks per cycle from the moment the engine is ready,
+        // and starts so that both scans, with a period of 2^22 ticks, reach
+        // slot 0 4,000 cycles later, however long the start-up takes. The
+        // open flow with a zero window has its active bit cleared and its
+        // stall checkpointed, the closed flow has its active bit cleared.
+        // Exports follow one period later and are not waited for here.
         if (aging_mode) begin
             send(0, CLIENT, CLIENT_PORT, SERVER, SERVER_PORT, 32'd1000, 32'd0, SYN, 16'd65535, 12'd0);
             wait_idle(100);
@@ -472,6 +552,49 @@ module tb_flow_engine;
             end
             $display("aging: %0d checkpoints, STT_B %h, %0d export words", checkpoints,
                      sram.memory[{14'd0, 5'd17}], export_words);
+            if (errors == 0)
+                $display("PASS");
+            else
+                $display("FAIL (%0d errors)", errors);
+            $finish;
+        end
+
+        // ORDER
+        // The heads are held back while the client's acknowledgment and
+        // data queue on port 0 and the server's acknowledgment of that data
+        // on port 1, as after an engine reset. The server's acknowledgment
+        // must not pass the data while the head before it is in flight.
+        if (order_mode) begin
+            send(0, CLIENT, CLIENT_PORT, SERVER, SERVER_PORT, 32'd1000, 32'd0, SYN, 16'd65535, 12'd0);
+            wait_idle(100);
+            send(1, SERVER, SERVER_PORT, CLIENT, CLIENT_PORT, 32'd5000, 32'd1001, SYN | ACK, 16'd65535, 12'd0);
+            wait_idle(100);
+            hold_heads = 1'b1;
+            send(0, CLIENT, CLIENT_PORT, SERVER, SERVER_PORT, 32'd1001, 32'd5001, ACK, 16'd65535, 12'd0);
+            wait_idle(100);
+            send(0, CLIENT, CLIENT_PORT, SERVER, SERVER_PORT, 32'd1001, 32'd5001, ACK | PSH, 16'd65535, 12'd100);
+            wait_idle(100);
+            send(1, SERVER, SERVER_PORT, CLIENT, CLIENT_PORT, 32'd5001, 32'd1101, ACK, 16'd65535, 12'd0);
+            wait_idle(10);
+            // released before a head scan starts, so every head is seen
+            wait (dut.phase == 4'd6);
+            hold_heads = 1'b0;
+            wait_idle(300);
+            expect_count(2, 0);
+            expect_count(0, 1);
+            if (errors == 0)
+                $display("PASS");
+            else
+                $display("FAIL (%0d errors)", errors);
+            $finish;
+        end
+
+        // RATE
+        // New flows on eight ports, then new flows on four ports mixed with
+        // the first packets of the peers of earlier flows on the other four.
+        // Every operation must issue in its own frame.
+        if (rate_mode) begin
+            rate_traffic;
             if (errors == 0)
                 $display("PASS");
             else

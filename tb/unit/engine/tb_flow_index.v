@@ -131,6 +131,10 @@ module tb_flow_index;
         input integer slot;
         begin
             new_key(flow_bucket[slot], flow_fingerprint[slot]);
+            // Every other insert follows a lookup of its key, as in the
+            // engine, and acts on the buckets that the lookup read
+            if (slot % 2 == 1)
+                run(2'd0, flow_bucket[slot], flow_fingerprint[slot], 14'd0);
             run(2'd1, flow_bucket[slot], flow_fingerprint[slot], slot);
             if (found) begin
                 flow_live[slot] = 1'b1;
