@@ -41,7 +41,7 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
        buckets, breadth-first search two moves deep, 8-entry stash and a
        free-slot bitmap.
      - ``tb_full_engine``, ``tb_relocation_full``
-     - tb: relocation_full passes, full_engine fails
+     - tb passes
    * - R2
      - A covering acknowledgment with a zero window needs 6 reads and 4
        writes, and a request-response packet that ends one probe and starts
@@ -60,7 +60,7 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
      - Ten 36-bit words with exactly 64 bits reserved, 50 descriptors per
        FIFO.
      - ``tb_dropped_retransmission`` (overload at this depth)
-     - tb fails
+     - tb passes
    * - R4
      - A per-flow summary of 36 or more bits for 32,768 flows needs 64 to
        128 EBR, past the 40 planned.
@@ -68,7 +68,7 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
      - Summary cut to an RTT minimum float and sample count in 18 bits (32
        EBR). Event counts live in the slot.
      - ``run_full_pnr``, ``tb_ping_pong``
-     - pnr run once (171 EBR), tb ping_pong passes
+     - pnr run on three seeds (175 EBR), tb passes
    * - R5
      - A flow picked up mid-stream, or a reused slot, reads its second
        endpoint's words from random or stale SRAM, so about half such flows
@@ -77,7 +77,7 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
      - Per-slot seen and count-initialized bits. An unseen endpoint writes
        its words without reading them.
      - ``tb_mid_stream``, ``tb_slot_reuse``
-     - tb: mid_stream passes, slot_reuse fails
+     - tb passes
    * - R6
      - Resetting one side of an asynchronous FIFO alone replays up to a
        whole FIFO of old descriptors or re-sends exported records.
@@ -86,7 +86,7 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
        the read pointer from the synchronized write pointer and counts the
        discards.
      - ``tb_one_sided_reset``
-     - tb fails
+     - tb: counts and records match, two RTT minima one code off
    * - R7
      - A retransmission whose descriptor is dropped lets the covering
        acknowledgment end the probe, so a sample is taken from a
@@ -95,7 +95,7 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
      - Each port's latest loss time crosses to the engines. A probe is
        cancelled when either of its ports has a loss later than its start.
      - ``tb_dropped_retransmission``
-     - tb fails
+     - tb passes
    * - R8
      - An engine reset between a write's address and data phases stores an
        undriven bus into a live slot.
@@ -104,7 +104,8 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
        registers and forwarded clock not reset, CE# high during and two
        cycles after.
      - ``tb_engine_reset_write``
-     - tb fails, no undriven write seen
+     - tb fails, no undriven write seen. The case aligns the command with
+       a write, and the assertion follows 32 cycles later.
    * - R9
      - A ``sys_clk`` reset restarted the time base and turned outstanding
        probes into RTTs of about 310 s. A stall longer than 549.8 s wraps
@@ -114,7 +115,7 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
        timestamp, cross-epoch samples and stalls discarded and counted,
        checkpoints within 2^34 ticks.
      - ``tb_timebase_restart``
-     - tb fails
+     - tb passes
    * - R10
      - A 64-bit sum of squares wraps in 0.72 s at 655,360 samples of 50 ms
        per second, and count, sum and sum of squares read one after another
@@ -123,14 +124,15 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
      - 96-bit sum of squares with RTT clamped at 2^30 ticks. One snapshot
        command captures all statistics at one point.
      - ``tb_snapshot``
-     - planned
+     - planned. ``register_commands`` takes a snapshot but compares no
+       values.
    * - R11
      - Drop and bad-frame counts that ride the next descriptor vanish at a
        flush and wait forever on a quiet port.
      - high
      - Cumulative per-port counters crossing continuously in Gray code.
      - ``tb_flush_counts``
-     - tb fails
+     - tb passes
    * - R12
      - Gray bus routes of 0.5 ns to one port and 7.9 ns to another both pass
        a per-route check yet put the two ports 16.4 ns apart.
@@ -138,14 +140,15 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
      - Time base registered beside each port group, spread of the routed
        delays checked within 1.5 ns.
      - ``run_full_pnr``, ``tb_port_offset``
-     - tb passes (spread 7.99 ns), route spread 0.87 ns on the one full run
+     - tb passes (spread 7.99 ns), route spread 1.11 ns on the second full run
    * - R13
      - The plan quoted 2.5 M records per second. A 22-record frame is 1,482
        bytes on the wire, so 1 Gb/s carries 1.86 M.
      - low
      - Figure corrected.
      - ``tb_full_engine`` (forced export of a full engine)
-     - tb fails
+     - planned. ``full_engine`` passes but exports nothing, and no
+       full-length export run has been made.
    * - S1
      - A data segment waits behind 10 descriptors in port 0's FIFO while its
        acknowledgment reaches an empty FIFO on port 1. Round-robin serves
@@ -203,14 +206,14 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
      - high
      - Index, status, bitmap and SRAM words forwarded from n-1 and n-2.
      - ``model_engine`` (``engine-no-far``), ``tb_forward_n2_recreate``
-     - model run, tb planned
+     - model run, tb passes
    * - M2
      - Without forwarding from the operation ahead, two flows get one slot
        (5 steps).
      - high
      - As M1, per index place and per bitmap bit.
      - ``model_engine`` (``engine-no-near``), ``tb_back_to_back_create``
-     - model run, tb planned
+     - model run, tb passes
    * - M3
      - When the older of the two operations ahead wins the forwarding, two
        flows get one slot (12 steps).
@@ -218,7 +221,7 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
      - Newest wins for each SRAM word, status word, index place and bitmap
        bit.
      - ``model_engine`` (``engine-oldest-wins``), ``tb_export_recreate``
-     - model run, tb planned
+     - model run, tb passes
    * - M4
      - With the class and read set fixed at issue from the planned status of
        the operation ahead, a packet misses the end of a probe (9 steps).
@@ -227,7 +230,7 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
        status left by the compute of n-1.
      - ``model_engine`` (``engine-read-set-at-issue``),
        ``tb_probe_end_next_frame``
-     - model run, tb planned
+     - model run, tb passes
    * - M5
      - When other operations may issue between the frames of an export, the
        record carries a stale count (11 steps).
@@ -235,7 +238,7 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
      - Export frames consecutive, entry checked again at issue.
      - ``model_engine`` (``engine-split-export``),
        ``tb_export_waiting_packet``
-     - model run, tb planned
+     - model run, tb passes
    * - M6
      - With two flows of one fingerprint, a lookup that uses its tag
        rejection marks while an index write is in flight classifies a
@@ -244,7 +247,7 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
      - Marks ignored while an index write is in flight, cleared when one
        commits and when the head pops.
      - ``model_engine`` (``engine-marks-kept``), ``tb_same_fp_retry``
-     - model run, tb planned
+     - model run, tb passes
    * - M7
      - Flow F0 is created from A. A packet of F1, with the same
        fingerprint, from B is tried at F0's slot, and F0's next packet from
@@ -254,7 +257,7 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
      - A mismatched operation writes nothing and nothing of it is
        forwarded. Class chosen as in M4.
      - ``model_engine`` (``engine-fingerprint``), ``tb_same_fp_status_leak``
-     - model run, tb planned
+     - model run, tb passes
    * - M8
      - A device that executes any number other than the kept one executes
        a late copy of request 0 that arrives after request 1 (7 steps).

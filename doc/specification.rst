@@ -210,7 +210,10 @@ is ``w = r``.
 
 The writer accepts a whole descriptor when not full, writes its ten words
 and then publishes the new write pointer. A descriptor offered while full is
-dropped and counted, and its SFD timestamp becomes the port's loss time. The reader presents the
+dropped and counted, and its SFD timestamp becomes the port's loss time. A
+frame whose SFD came while the time base was not valid has no usable
+timestamp, so it is dropped when its descriptor would have been offered, and
+the time of the drop becomes the loss time. The reader presents the
 head's ``{epoch, time}`` (taken from W1 and W6) with ``head_valid``, reads
 word k of the head one cycle after ``rd_word = k``, and removes the head
 with ``pop``. ``flush`` loads the read pointer from the synchronized write
@@ -444,15 +447,20 @@ previous frames all carried packet operations. A frame may also be empty
 Oldest-head-first service keeps a segment and its acknowledgment in tap
 order, which round-robin service does not, as long as no FIFO head is left
 out of the choice. A FIFO whose head is in flight is left out, so under a
-backlog a later acknowledgment on another port can still overtake a data
-segment that waits behind that head. This case is open. The receiver acknowledges only
+backlog a later acknowledgment on another port could overtake a data
+segment that waits behind that head. To prevent this, a candidate whose
+head timestamp is 64 ticks (512 ns) or more later than a head in flight,
+seen in this choice or the one before, is not taken, and the frame is left
+empty. The receiver acknowledges only
 after the whole segment has passed the tap, so the acknowledgment's SFD
 follows the end of the data frame, and its descriptor is complete at least
 512 ns (64 bytes) after that SFD. The data descriptor is written within 10
 ``rx_clk`` cycles of its frame's end and its pointer reaches ``eng_clk``
 within 4 more cycles of either clock, under 150 ns in all. When the data
 sits behind older descriptors in its own FIFO, those heads are older than
-the acknowledgment too, so they and the data are served first.
+the acknowledgment too, so they and the data are served first. The data
+that waits behind a head in flight is no older than that head, so its
+acknowledgment is at least 64 ticks later than the head and waits for it.
 
 Pipeline and frame template
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,9 +549,10 @@ Tag mismatch
 
 TAG data returns in cycle 5 of the read frame. The head of a FIFO stays in
 the FIFO until its operation confirms the TAG or creates a flow, and is
-popped then. From the head's issue until its compute the FIFO takes no part
-in head select, so each port issues at most every other frame, 4.69 M/s
-against the 1.488 M/s of a port at line rate.
+popped then. From the head's issue until the next head's timestamp is
+presented after the pop, the FIFO takes no part in head select, so each
+port issues at most every fourth frame, 2.34 M/s against the
+1.488 M/s of a port at line rate.
 
 An operation whose TAG does not match writes nothing (see *Forwarding*),
 and its FIFO marks the index place of the rejected candidate. The head is
@@ -1005,7 +1014,9 @@ each scan passes every slot once per period. The scans read the free-slot
 bitmap 32 slots at a time and pass a free slot without a frame. A slot in
 use gets a visit, an internal operation that reads the status and writes
 it back. A visit that falls due while the engine is busy waits, and the
-scan catches up in later internal frames. The two scans take turns at
+scan catches up in later internal frames. A flow created in a slot after
+the slot fell due in this period is first visited in the next period, so a
+catch-up visit leaves it alone. The two scans take turns at
 every bitmap word. A slot allocated while its bitmap word is being read
 can miss one visit in that period.
 
@@ -1270,6 +1281,9 @@ Type Record              Detail
 15   not used
 ==== =================== ==============================================================
 
+A run of descriptor drops that begins while the engines are in reset writes
+no record, because the ring is cleared at the release.
+
 Four sources have a queue of four records each: engine 0, engine 1, the
 ``eng_clk`` events (port flush, descriptor drop) and the ``sys_clk``
 events through a crossing FIFO. In every ``eng_clk`` cycle the ring takes
@@ -1304,7 +1318,12 @@ could leave a half-updated pointer or counter, which the reset does not
 clear. Only when the clock monitor reports the clock stopped is the reset
 asserted directly, because then nothing in the domain can move. An
 ``eng_clk`` reset is likewise announced first and taken at a frame
-boundary, after the frame's writes have driven their data. The SRAM
+boundary, after the frame's writes have driven their data. A commanded
+reset is announced to the engines for 32 ``eng_clk`` cycles after the
+command is synchronized, and only then asserted. During the announcement
+the engines issue no new operation, while the descriptor FIFOs still accept
+descriptors, which the flush at the release discards and counts as flushed.
+A loss of PLL lock asserts the reset at once. The SRAM
 output registers and forwarded clock take no reset, and CE# stays high
 during the reset and for two cycles after it.
 
@@ -1366,8 +1385,10 @@ Mb/s. The port is taken out on a clock or link loss or by PORT_FORCE.
    cycles later, so no descriptor written after the release can meet a
    flush.
 
-The engines never wait on a port. A link change and a flush each write a
-trace record.
+The engines never wait on a port. A change of a port's link, clock or
+enabled state writes a link change record, a port reset included, which
+disables the port and enables it again at the release. A flush writes a
+flush record.
 
 Timestamp alignment across ports
 --------------------------------
