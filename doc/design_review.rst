@@ -103,9 +103,10 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
      - Reset announced and taken at a frame boundary, SRAM output
        registers and forwarded clock not reset, CE# high during and two
        cycles after.
-     - ``tb_engine_reset_write``
-     - tb fails, no undriven write seen. The case aligns the command with
-       a write, and the assertion follows 32 cycles later.
+     - ``tb_engine_reset_write``, ``tb_pll_unlock_write_phase``
+     - tb: pll_unlock_write_phase passes, with the reset asserted in the
+       cycle after a write's address phase and no undriven write seen.
+       engine_reset_write fails on its predicted write time.
    * - R9
      - A ``sys_clk`` reset restarted the time base and turned outstanding
        probes into RTTs of about 310 s. A stall longer than 549.8 s wraps

@@ -20,6 +20,9 @@ DOMAINS = ["sys", "eng", "mgmt_rx"] + [f"rx{port}" for port in range(8)]
 # TRAFFIC
 # Two flows on every tap, one per engine, exchanging data in both directions
 # from 20 us to 180 us, so every domain is busy when a reset lands at 100 us.
+# The two flows of a tap take turns so that no frame waits for another and
+# each acknowledgment leaves before the next segment. A round trip of 3080 ns
+# puts every sample 3 ticks or more from a code or bin boundary.
 def background(case, server_net=20):
     case.writer.sram(0, 21)
     case.writer.sram(1, 22)
@@ -35,8 +38,8 @@ def background(case, server_net=20):
     step = 0
     while time < 180 * US:
         for number, connection in enumerate(connections):
-            connection.exchange(time + number * 600, step % 2, 100 + 50 * (step % 5), rtt=5 * US)
-        time += 8 * US
+            connection.exchange(time + number * 3160, step % 2, 100 + 50 * (step % 5), rtt=3080)
+        time += 10 * US
         step += 1
     for number, connection in enumerate(connections):
         connection.close(190 * US + number * 1500, rtt=8 * US)
@@ -99,6 +102,17 @@ def case_reset_eng_write_phase(case):
 
 def case_time_base_restart(case):
     case.comment("the time base restarts when the PLL regains lock in mid-traffic")
+    case.pll_unlock(RESET_AT, RESET_LENGTH)
+    shortened_aging(case)
+    background(case)
+    return 220 * US + IDLE_WAIT
+
+
+def case_pll_unlock_write_phase(case):
+    case.comment("PLL lock lost between a write's address and data phases in mid-traffic")
+    case.comment("tb align_pll_unlock")
+    for name in ("drop", "flushed"):
+        case.comment(f"inexact counter {name}")
     case.pll_unlock(RESET_AT, RESET_LENGTH)
     shortened_aging(case)
     background(case)
@@ -512,6 +526,7 @@ CASES.update({
     "fifo_reset_one_side": case_fifo_reset_one_side,
     "reset_eng_write_phase": case_reset_eng_write_phase,
     "time_base_restart": case_time_base_restart,
+    "pll_unlock_write_phase": case_pll_unlock_write_phase,
     "counts_across_flush": case_counts_across_flush,
     "port_offset_drift": case_port_offset_drift,
     "forward_n2_recreate": case_forward_n2_recreate,

@@ -9,7 +9,7 @@ TB_CASES ?= smoke min_frames_line_rate ping_pong zero_window_cover mid_stream sl
 	domain_resets export_stall \
 	reset_sys reset_eng reset_mgmt_rx reset_rx0 reset_rx1 reset_rx2 reset_rx3 \
 	reset_rx4 reset_rx5 reset_rx6 reset_rx7 fifo_reset_one_side reset_eng_write_phase \
-	time_base_restart counts_across_flush port_offset_drift \
+	time_base_restart pll_unlock_write_phase counts_across_flush port_offset_drift \
 	forward_n2_recreate back_to_back_create probe_end_next_frame same_fp_retry \
 	same_fp_status_leak export_waiting_packet export_recreate export_pending mdio_access \
 	register_commands

@@ -182,6 +182,7 @@ class Simulation:
         self.origin = 0.0
         self.time_invalid = None
         self.eng_reset_waiting = None
+        self.pll_unlock_waiting = None
         self.statistics = Statistics()
         self.exporter = Exporter(self.config)
         self.trace = Trace()
@@ -427,11 +428,14 @@ class Simulation:
     # writes in cycles 6..9 of the second frame after its issue, and a new
     # flow from cycle 0 of the first.
     def sram_write(self, start, creation=False):
-        if self.eng_reset_waiting is None:
+        if self.eng_reset_waiting is None and self.pll_unlock_waiting is None:
             return
         frame = self.config.frame_ns
         first = start + frame if creation else start + 2 * frame + 6 * frame / 10
-        self.schedule(float(first), self.aligned_engine_reset)
+        if self.eng_reset_waiting is not None:
+            self.schedule(float(first), self.aligned_engine_reset)
+        if self.pll_unlock_waiting is not None:
+            self.schedule(float(first), self.aligned_pll_unlock)
 
     def aligned_engine_reset(self):
         if self.eng_reset_waiting is None:
@@ -483,7 +487,22 @@ class Simulation:
                 kind: self.current_tick() // self.scan_step(kind) for kind in ("idle", "linger")}
 
     def item_pll_unlock(self, item):
-        lock = self.now + item.duration
+        if self.stimulus.align_pll_unlock:
+            self.pll_unlock_waiting = item.duration
+        else:
+            self.pll_unlock(item.duration)
+
+    # The testbench drops an aligned lock at the next SRAM write of either
+    # engine, and the reset asserts at once
+    def aligned_pll_unlock(self):
+        if self.pll_unlock_waiting is None:
+            return
+        duration = self.pll_unlock_waiting
+        self.pll_unlock_waiting = None
+        self.pll_unlock(duration)
+
+    def pll_unlock(self, duration):
+        lock = self.now + duration
         self.time_invalid = (self.now, lock + 16 * 8)
         self.exporter.reset(self.now)
         for engine in self.engines:

@@ -29,6 +29,7 @@ class Stimulus:
     params: dict = field(default_factory=dict)
     directives: list = field(default_factory=list)
     align_eng_reset: bool = False
+    align_pll_unlock: bool = False
     end: float = None
 
     def frames(self):
@@ -61,6 +62,8 @@ def parse(text):
             stimulus.directives.append(comment)
         elif comment == "tb align_eng_reset":
             stimulus.align_eng_reset = True
+        elif comment == "tb align_pll_unlock":
+            stimulus.align_pll_unlock = True
         line = raw.split("#", 1)[0].strip()
         if not line:
             continue

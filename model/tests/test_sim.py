@@ -225,3 +225,19 @@ def test_aligned_engine_reset_waits_for_a_write():
     assert ("new_flow", "0") not in values and values[("drop", "0")] == 1
     (reset,) = trace_values(run, 14)
     assert (reset >> 22) & MASK36 > 63000 // 8
+
+
+# An aligned lock loss waits for the next SRAM write, here the creation of a
+# flow whose frame arrives after the stimulus time, and the time base
+# restarts a lock interval after that write
+def test_aligned_pll_unlock_waits_for_a_write():
+    lines = ["pll_unlock 55000 3000", frame_line(0, 60000, 7710, 1, 0, SYN),
+             frame_line(0, 62000, 7711, 1, 0, SYN)]
+    plain = simulation(lines, 100000, REJOIN_SHIFT=12)
+    assert "# epoch 1 origin 58000" in plain.expect_lines()
+    assert counters(plain)[("new_flow", "0")] == 2
+    run = simulation(["# tb align_pll_unlock"] + lines, 100000, REJOIN_SHIFT=12)
+    values = counters(run)
+    assert ("new_flow", "0") not in values and values[("drop", "0")] == 1
+    (origin,) = [float(line.split()[4]) for line in run.expect_lines() if line.startswith("# epoch 1 origin")]
+    assert 60000 + 3000 < origin < 62000 + 3000

@@ -32,12 +32,15 @@ def test_case_is_current(name, tmp_path):
         assert read(os.path.join(CASES, name + suffix)) == read(os.path.join(tmp_path, name + suffix))
 
 
-@pytest.mark.parametrize("name", CHECKED[:-1])
-def test_samples_clear_of_code_boundaries(name):
-    simulation = run_file(os.path.join(CASES, name + ".stim"), results=True)
+@pytest.mark.parametrize("name", sorted(gen_cases.CASES))
+def test_samples_clear_of_code_boundaries(name, tmp_path):
+    assert gen_cases.main([str(tmp_path), name]) == 0
+    simulation = run_file(os.path.join(tmp_path, name + ".stim"), results=True)
     for line in simulation.results:
         kind, value = line.split()[4:6]
         value = int(value)
+        if kind == "4":
+            assert (value - 2) // 256 == (value + 2) // 256, value
         if kind != "0":
             continue
         nearby = [max(value + step, 0) for step in range(-2, 3)]

@@ -282,6 +282,7 @@ static std::vector<std::string> split_commas(const std::string &text) {
 static int run(const Options &options) {
     Stimulus stim = read_stimulus(options.stim);
     bool align_eng_reset = options.align_eng_reset || stim.align_eng_reset;
+    bool align_pll_unlock = stim.align_pll_unlock;
 
     FILE *log = stderr;
     if (!options.log.empty()) {
@@ -406,6 +407,35 @@ static int run(const Options &options) {
     int64_t relock_release = INT64_MAX;
     std::vector<int64_t> relock_expected;
     int64_t end_ps = LOCK_TIMEOUT_PS;
+    bool pll_unlock_waiting = false;
+    bool pll_unlock_cut = false;
+    StimEvent pll_unlock_event;
+
+    // The PLL model locks a fixed number of reference edges after its hold
+    // ends, so the hold ends that much early and lock returns at the end of
+    // the stimulus interval. A cut drops LOCK at once, not at the next
+    // reference edge, and so asserts the eng_clk reset within the cycle.
+    auto pll_unlock = [&](const StimEvent &event, bool cut) {
+        int64_t relock_ps = static_cast<int64_t>(pll.lock_edges) * 2 * OSC_HALF_PS;
+        if (event.duration_ps <= relock_ps + 2 * OSC_HALF_PS) {
+            checker.fail(now, "tb", "pll_unlock shorter than the PLL's relock time");
+            return false;
+        }
+        if (relock_release != INT64_MAX) {
+            checker.fail(now, "tb", "pll_unlock while the PLL is already held");
+            return false;
+        }
+        svSetScope(pll.scope);
+        if (cut)
+            tb_pll_cut();
+        else
+            tb_pll_hold(1);
+        capture.sys_reset(true);
+        relock_release = now + event.duration_ps - relock_ps;
+        relock_expected.push_back(now + event.duration_ps);
+        checker.note(now, "tb", cut ? "PLL lock dropped right after a write address" : "PLL held out of lock");
+        return true;
+    };
 
     while (true) {
         // Stimulus time zero is the first PLL lock
@@ -499,28 +529,16 @@ static int run(const Options &options) {
                                  event.register_status);
                 register_script++;
                 break;
-            case StimEvent::PLL_UNLOCK: {
-                // The PLL model locks a fixed number of reference edges after
-                // its hold ends, so the hold ends that much early and lock
-                // returns at the end of the stimulus interval
-                int64_t relock_ps = static_cast<int64_t>(pll.lock_edges) * 2 * OSC_HALF_PS;
-                if (event.duration_ps <= relock_ps + 2 * OSC_HALF_PS) {
-                    checker.fail(now, "tb", "pll_unlock shorter than the PLL's relock time");
-                    break;
+            case StimEvent::PLL_UNLOCK:
+                if (!align_pll_unlock) {
+                    changed |= pll_unlock(event, false);
+                } else if (pll_unlock_waiting) {
+                    checker.fail(now, "tb", "aligned pll_unlock while another one waits for a write");
+                } else {
+                    pll_unlock_waiting = true;
+                    pll_unlock_event = event;
                 }
-                if (relock_release != INT64_MAX) {
-                    checker.fail(now, "tb", "pll_unlock while the PLL is already held");
-                    break;
-                }
-                svSetScope(pll.scope);
-                tb_pll_hold(1);
-                capture.sys_reset(true);
-                relock_release = now + event.duration_ps - relock_ps;
-                relock_expected.push_back(now + event.duration_ps);
-                checker.note(now, "tb", "PLL held out of lock");
-                changed = true;
                 break;
-            }
             case StimEvent::EXPORT_STALL:
                 if (debug.write("TOP.rtt_top.sim_export_stall", 1))
                     resets.push_back({"export_stall", now + event.duration_ps});
@@ -534,8 +552,12 @@ static int run(const Options &options) {
             svSetScope(pll.scope);
             tb_pll_hold(0);
             capture.sys_reset(false);
-            for (SramModel *model : srams)
+            for (SramModel *model : srams) {
+                if (pll_unlock_cut)
+                    model->set_reset(false);
                 model->forget_phase(now);
+            }
+            pll_unlock_cut = false;
             checker.note(now, "tb", "PLL released, lock returns after its relock time");
             relock_release = INT64_MAX;
             changed = true;
@@ -651,6 +673,19 @@ static int run(const Options &options) {
                     for (SramModel *model : srams)
                         model->forget_phase(now);
                 }
+
+                // An aligned lock loss lands between a write's address and data
+                // phases. The data phase is still checked, the frame phase is not.
+                if (pll_unlock_waiting && srams[engine]->writes != writes_before) {
+                    pll_unlock_waiting = false;
+                    if (pll_unlock(pll_unlock_event, true)) {
+                        pll_unlock_cut = true;
+                        for (SramModel *model : srams) {
+                            model->set_reset(true);
+                            model->forget_phase(now);
+                        }
+                    }
+                }
             }
             last_sram_clock[engine] = sram_clock[engine];
         }
@@ -682,6 +717,8 @@ static int run(const Options &options) {
         checker.fail(now, "tb", "statistics readout did not finish");
     if (eng_reset_waiting)
         checker.fail(now, "tb", "aligned engine reset never found a write to land on");
+    if (pll_unlock_waiting)
+        checker.fail(now, "tb", "aligned PLL lock loss never found a write to land on");
     if (registers.accesses_done != register_script)
         checker.fail(now, "tb", std::to_string(registers.accesses_done) + " of " + std::to_string(register_script) +
                                     " register accesses finished");

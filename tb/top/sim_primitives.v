@@ -91,6 +91,7 @@ module EHXPLLL #(
     reg [7:0] lock_count = 8'd0;
     reg       lock_level = 1'b0;
     reg       unlock_hold = 1'b0;
+    reg       lock_cut = 1'b0;
 
     always @(posedge CLKI or posedge RST) begin
         if (RST || unlock_hold) begin
@@ -109,10 +110,19 @@ module EHXPLLL #(
     import "DPI-C" function void tb_pll_lock(input int locked);
     export "DPI-C" function tb_pll_drive;
     export "DPI-C" function tb_pll_hold;
+    export "DPI-C" function tb_pll_cut;
 
     // Holds the PLL out of lock, as a disturbed reference would
     function void tb_pll_hold(input bit hold);
         unlock_hold = hold;
+        if (!hold)
+            lock_cut = 1'b0;
+    endfunction
+
+    // Drops LOCK at once rather than at the next reference edge, and holds
+    function void tb_pll_cut();
+        unlock_hold = 1'b1;
+        lock_cut = 1'b1;
     endfunction
 
     function void tb_pll_drive(input bit op, input bit os, input bit os2, input bit os3);
@@ -166,8 +176,8 @@ module EHXPLLL #(
     assign CLKOS = (CLKOS_ENABLE == "ENABLED") & clkos_level;
     assign CLKOS2 = (CLKOS2_ENABLE == "ENABLED") & clkos2_level;
     assign CLKOS3 = (CLKOS3_ENABLE == "ENABLED") & clkos3_level;
-    assign LOCK = lock_level;
-    assign INTLOCK = lock_level;
+    assign LOCK = lock_level && !lock_cut;
+    assign INTLOCK = lock_level && !lock_cut;
     assign REFCLK = CLKI;
     assign CLKINTFB = CLKOP;
 

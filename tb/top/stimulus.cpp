@@ -217,6 +217,8 @@ Stimulus read_stimulus(const std::string &path) {
             try {
                 if (words.size() == 2 && words[0] == "tb" && words[1] == "align_eng_reset") {
                     stim.align_eng_reset = true;
+                } else if (words.size() == 2 && words[0] == "tb" && words[1] == "align_pll_unlock") {
+                    stim.align_pll_unlock = true;
                 } else if (!words.empty() && words[0] == "tb" && words.size() > 1 && words[1] != "sfd_ports") {
                     throw std::runtime_error("unknown testbench directive");
                 }

@@ -46,8 +46,9 @@ struct Stimulus {
     std::map<std::string, int64_t> params;
     int64_t end_ps = -1;
 
-    // Testbench directive carried in a comment, which the reference model ignores
+    // Testbench directives carried in comments
     bool align_eng_reset = false;
+    bool align_pll_unlock = false;
 };
 
 // Throws std::runtime_error naming the line on any malformed item

@@ -17,7 +17,7 @@ Run from this directory.
 
 ## Stimulus and result files
 
-The stimulus format is the project's, with five additions. A line `param NAME value` sets a simulation parameter of `rtt_top` (`AGING_SHIFT` for `cfg_idle_shift`, `LINGER_SHIFT`, `EXPORT_SHIFT`, `REJOIN_SHIFT`). A line `pll_unlock NS DURATION` takes the PLL out of lock from `NS` until it locks again at `NS + DURATION`, which the model treats as the specification says: engines and `sys_clk` logic in reset, frames dropped while the time is not valid, and the time base restarting from zero at lock with the next epoch. A line `mdio NS read|write PHY REGISTER [DATA]` starts a clause 22 frame through the MDIO register, which only the testbench's PHY model sees, so the model passes over it. A line `register NS read|write ADDRESS [DATA] [status=N]` sends one register command in a request of its own, and the testbench checks that its status is `N` (0 when not given). The model follows a forced export (COMMAND bit 1) and takes snapshots, clears of the trace overflow, MDIO writes and writes that restate a setting in force as having no effect on what it reports, and refuses any other write. A comment `# inexact counter NAME` or `# inexact record FIELD` marks a result that depends on cycle timing, and the model copies it into the `.expect` file. A comment `# tb align_eng_reset` makes the testbench hold an `eng` reset back until the next SRAM write of either engine, and the model starts the reset at the first write of its own operations at or after the stimulus time.
+The stimulus format is the project's, with five additions. A line `param NAME value` sets a simulation parameter of `rtt_top` (`AGING_SHIFT` for `cfg_idle_shift`, `LINGER_SHIFT`, `EXPORT_SHIFT`, `REJOIN_SHIFT`). A line `pll_unlock NS DURATION` takes the PLL out of lock from `NS` until it locks again at `NS + DURATION`, which the model treats as the specification says: engines and `sys_clk` logic in reset, frames dropped while the time is not valid, and the time base restarting from zero at lock with the next epoch. A line `mdio NS read|write PHY REGISTER [DATA]` starts a clause 22 frame through the MDIO register, which only the testbench's PHY model sees, so the model passes over it. A line `register NS read|write ADDRESS [DATA] [status=N]` sends one register command in a request of its own, and the testbench checks that its status is `N` (0 when not given). The model follows a forced export (COMMAND bit 1) and takes snapshots, clears of the trace overflow, MDIO writes and writes that restate a setting in force as having no effect on what it reports, and refuses any other write. A comment `# inexact counter NAME` or `# inexact record FIELD` marks a result that depends on cycle timing, and the model copies it into the `.expect` file. A comment `# tb align_eng_reset` makes the testbench hold an `eng` reset back until the next SRAM write of either engine, and the model starts the reset at the first write of its own operations at or after the stimulus time. A comment `# tb align_pll_unlock` does the same for a `pll_unlock`, whose lock loss then asserts the `eng_clk` reset within the cycle after the write's address phase.
 
 | Line | Meaning |
 |---|---|
