@@ -19,7 +19,7 @@ A passive TCP round-trip and loss analyzer on one LFE5U-85F-8 in the CABGA756 pa
 
 The tools are those on the machine's PATH: Yosys, nextpnr-ecp5, ecppack (Project Trellis, with its database under `/usr/local/share/trellis`), Verilator and Icarus Verilog. Python scripts run on Debian's `/usr/bin/python3` with pytest from the `python3-pytest` package. Every output goes under `build/`.
 
-The test command is `make ci`. It lints the RTL, runs the reference model tests, the short top-level testbench case, every unit testbench and the planted faults, then synthesizes the whole design and runs nextpnr's packer on it for the device. Placing and routing the whole design takes about two hours, so `make ci` stops after packing and the bitstream comes from `make pack` or `make full`. `.ci/run` installs what it needs and calls it, and took 10 minutes in a clean clone of commit `2cdebab`. A top-level case listed in `tests/known_failures.txt` may fail without failing the run, and one that passes fails it, so the list stays current.
+The test command is `make ci`. It lints the RTL, runs the reference model tests, the short top-level testbench case, every unit testbench and the planted faults, then synthesizes the whole design and runs nextpnr's packer on it for the device. Placing and routing the whole design takes about an hour per seed, so `make ci` stops after packing and the bitstream comes from `make pack` or `make full`. Each stage depends on a stamp of its inputs' content under `build/stamps`, so a fresh checkout with an unchanged `build/` does not synthesize or route again. `make pnr FLOORPLAN=flow/floorplan.py` runs nextpnr with the engine floorplan of `runs/second_pnr.md`, which the flow does not use by default. `.ci/run` installs what it needs and calls it, and took 12.5 minutes in a clean clone of commit `8bf37eb`, with four place-and-route runs sharing the machine. A top-level case listed in `tests/known_failures.txt` may fail without failing the run, and one that passes fails it, so the list stays current.
 
 | Target | Does |
 |---|---|
@@ -85,42 +85,45 @@ nextpnr stops with an error when a clock misses its target, after routing and af
 
 ## Results
 
-The figures below come from the runs recorded in `runs/`. The units were timed out of context on their own RTL as it was written (`runs/ooc.md`). The whole design was placed and routed once, from the working tree of 15:41 UTC on 2026-12-20, before the engines and the top level were committed, with a copy of the SRAM controller that left its pin registers in the fabric (`runs/first_pnr.md`). Synthesis of commit `a09c9f3` gives 38,831 LUT4, 5,021 CCU2C (two LUTs each), 43,174 TRELLIS_FF, 171 DP16KD and 3 MULT18X18D, and nextpnr's packer accepts it with every SRAM pin register in an I/O cell.
+The figures below come from the runs recorded in `runs/`. Synthesis and the coverage figure are of commit `acdb171`, and the tests ran on commit `42e6bca`, whose RTL is that of `acdb171`. The units were timed out of context as recorded in `runs/ooc.md`, the engine and the management, statistics and trace units on the RTL of `acdb171`. The second full place and route ran on commit `e515a57` (`runs/second_pnr.md`), and the third on `acdb171`, which placed but did not route (`runs/third_pnr.md`). Synthesis of `acdb171` gives 38,872 LUT4, 5,548 CCU2C (two LUTs each), 43,785 TRELLIS_FF, 175 DP16KD and 3 MULT18X18D, with no yosys warning of conflicting drivers.
 
 | Check | Result | Where |
 |---|---|---|
 | Murphi model of the engine pipeline | passes, 4,410,385 states in 27 s, and 6,688,785 with both flows on one fingerprint | `runs/model.md` |
 | Murphi model of the register protocol | passes, 762 states | `runs/model.md` |
 | Planted faults in both models | 10 of 10 fail | `runs/model.md` |
-| Reference model tests | 166 pass | `make model-test` |
-| Unit testbenches | 16 pass, each also run on planted bad inputs by its own script | `make unit` |
+| Reference model tests | 204 pass | `make model-test` |
+| Unit testbenches | 19 pass, each also run on planted bad inputs by its own script | `make unit` |
 | Planted faults in the design and constraints | 3 live rows, all caught | `make mutants` |
-| Top-level testbench | 19 of 34 cases pass, the other 15 are listed with their reasons | `make tb-all`, `tests/known_failures.txt` |
+| Top-level testbench | 42 of 45 cases pass, the other 3 are listed with their reasons | `make tb-all`, `tests/known_failures.txt` |
+| Engine model counterexamples M1 to M7 as top-level cases | 7 of 7 pass, each failing on a planted forwarding fault in a copy of the engine | `doc/design_review.rst` |
 | Timestamp spread across the eight ports, drifting clocks | 7.99 ns worst, limit 16 ns | `port_offset_drift` and every case |
-| RTL line coverage over the 34 cases, before the aging fix | 86.6%, target 90% | `make tb-coverage` |
+| RTL line coverage over 44 cases (before `pll_unlock_write_phase`) | 95.2% (4,359 of 4,577 lines), target 90% | `make tb-coverage` |
 | Unknown control outputs after reset (Icarus) | none in 28,500 samples | `make tb-xcheck` |
-| Full place and route, seed 1 | `eng_clk` 63.16 MHz of 93.75, `sys_clk` 109.69 of 125, receive clocks 144.4 to 166.8 of 125 | `runs/first_pnr.md` |
-| Time-base route spread into the ports | 0.87 ns, limit 1.5 ns | `runs/first_pnr.md` |
-| Out-of-context engine at 125 MHz | 2 of 4 seeds | `runs/ooc.md` |
+| Full place and route of `e515a57`, seeds 1, 3, 4 | `eng_clk` 81.43 to 86.10 MHz of 93.75, `sys_clk` 103.57 to 116.16 of 125, receive clocks pass; seed 2 did not route | `runs/second_pnr.md` |
+| Full place and route of `acdb171`, seeds 1 to 4 | placed, with estimates of 65.61 to 73.07 MHz on `eng_clk` and 88.58 to 101.39 on `sys_clk`; no seed finished routing in 75 minutes | `runs/third_pnr.md` |
+| Time-base route spread into the ports, `e515a57` seed 1 | 1.11 ns, limit 1.5 ns | `runs/second_pnr.md` |
+| Out-of-context engine at 125 MHz | 114.42 to 119.42 MHz on four seeds, none passes | `runs/ooc.md` |
+| Out-of-context management units together at 166 MHz | 169.5 to 174.7 MHz, four of four seeds | `runs/ooc.md` |
 
 ## Known issues
 
-- 15 of the 34 top-level cases fail their comparison with the reference model, each listed with its reason in `tests/known_failures.txt`. Under churn (`full_engine`, `slot_reuse`) the ports drop hundreds of descriptors that the model keeps. Across a port reset the port counts one good frame fewer than the model, and an engine reset, the one-sided FIFO reset and the engine reset in a write phase differ in drop, flush and flow counts by one or two. `time_base_restart` cannot match, because the stimulus format has no PLL lock loss that the model reads.
-- A FIFO whose head is in flight is left out of the oldest-head choice, so under a backlog an acknowledgment on another port can still overtake the data segment it covers and end its probe wrongly. The specification marks this case open.
-- The engine unit bench's aging scenario (`tb/unit/engine/run.sh`, `+aging`) fails since the engine became ready about 14,000 cycles sooner after reset: the scenario's start time assumes the old start-up, so slot 0 is not yet due when it checks.
-- After an export waited for credit, a scan that catches up can visit a flow created after its due time, which the model does not, so one record in `export_stall` leaves a period early. The specification does not yet say which is right.
-- No descriptor-drop trace record (type 4) is written, because nothing carries the engine and cause of a run of drops out of the `rx_clk` domain yet.
-- Timing is not met. On the one full place and route `eng_clk` reached 63.16 MHz against 93.75 and `sys_clk` 109.69 MHz against 125. The engines are not floorplanned and spread over the die, and the slot allocator's block RAM output feeds six levels of logic. That run used a copy of the SRAM controller, and no run has been made on the current tree. Hold is not checked, because nextpnr-ecp5 reports no hold analysis.
-- `make full` (four seeds) has not been run. One routed run takes about two hours, of which the router takes about 100 minutes.
-- Out of context, the engine met 125 MHz on 2 of 4 seeds before the aging change. After it, seed 1 gives 119.59 MHz, with the worst path in the forwarding from the operation two ahead, and seeds 2 to 4 have not been rerun.
-- Each engine uses about 8,600 to 10,300 LUTs against the estimate of 6,000, and the whole design about 49,000 LUT4 equivalents against the estimate of 46,700.
+- 3 of the 45 top-level cases fail their comparison with the reference model, each listed with its reason in `tests/known_failures.txt`. `min_frames_line_rate` misses an export-stall trace record because an export takes the engine about 7 frames against the model's 5 to 6. `export_stall` exports one flow a period early, because a scan that catches up visits a flow created after its slot fell due, which the specification leaves to the next period; the fix is a visit that reads the flow's first-seen time in a spare read cycle. In `reset_eng_write_phase` the engine makes its first write after the reset command about 200 ns (two frames) later than the specification's pipeline lets the model predict, and the testbench aligns the command with that write. The same gap is why `pll_unlock_write_phase` takes its drop and flushed counters as inexact.
+- The model places each operation's SRAM writes by the specification's pipeline, issue, read frame, write frame, and the engine's first write after a reset command comes two frames later than that. Either the specification or the engine needs to change.
+- Timing is not met. The last routed figures are of `e515a57`: `eng_clk` 81.43 to 86.10 MHz against 93.75 and `sys_clk` 103.57 to 116.16 against 125, with the worst paths in the aging scan's due slot and the port enable logic, both since rewritten. Hold is not checked, because nextpnr-ecp5 reports no hold analysis.
+- The netlist of `acdb171` did not route on any of four seeds within 75 minutes. router1 stalled between about 12,500 and 156,000 overused wires, where `e515a57` routed in under an hour on three seeds of four. The cause is not found (`runs/third_pnr.md`).
+- `make full` has not passed, because no seed meets timing. On `e515a57` seed 2 did not route: router1 held at about 57,500 overused wires for 40 minutes.
+- Out of context the engine reaches 114.42 to 119.42 MHz against its 125 MHz margin target. Its worst paths are the index command priority chain and the head-in-flight age compare of the oldest-head select.
+- The engines and the ports still read inferred block RAMs, which yosys maps without the output register (4.25 ns clock-to-output against 0.70 ns). Only the management, register, statistics and trace units use `rtl/common/block_ram.v`. The wrapper's equivalence bench checks the output register against our own DP16KD model, since yosys installs none and never infers the output register.
+- Each engine uses 9,767 to 10,337 LUT4 equivalents against the estimate of 6,000, and the whole design about 50,000 LUT4 equivalents against the estimate of 46,700.
 - The statistics unit uses three multipliers for the 36-bit square, where the requirements' table estimates four, because the two cross products of a square are equal.
-- RTL line coverage is 86.6% against 90%, measured before the aging fix. `mdio_master` (50%), `export_unit` (51%) and `slot_alloc` (53%) are covered least, and there is no MDIO PHY model.
+- RTL line coverage is 95.2%, but `stats_export` (70.0%), `slot_alloc` (82.5%) and `register_file` (87.4%) stay below 90%. The allocator's wrap-around and a full engine plus one more flow are not reached.
 - The smoke test on the synthesized netlist has not been run.
-- Yosys warns of drivers conflicting with a constant on a multiplexer of the integer `slot_index` in the write-list block of `flow_engine.v`. The warning is not yet cleared, and the synthesis step does not fail on it.
+- The register-level snapshot test of the review (R10) is not written: `register_commands` takes a snapshot but compares no register values with the model, and no full-length export run has been made (R13).
+- The M5 case `export_waiting_packet` is timed from an RTL run so that its late segment arrives during an export, and would stop exercising that case without failing if the aging scan's timing changed. M2's case does not catch the loss of forwarding from the operation ahead, and M6's case leaves out the export step of the model's trace.
 - The hole flag of an endpoint clears only when the peer's acknowledgment reaches the highest sequence seen. During a bulk transfer that can take long, and a later retransmission that no duplicate acknowledgment precedes is then classified as a reorder.
-- The crossing check names each crossing by nextpnr's cell or net names. Two listed crossings were not found under their names on the routed run, so the check failed there, and a crossing that changes its names shows up as unlisted.
+- The crossing check names each crossing by nextpnr's cell or net names, so a crossing that changes its names shows up as unlisted or not found until the list follows it.
+- `flow/ooc.sh` cannot time `mgmt_rx` alone, because nextpnr packs IDDRX1F only at a pin, and the static placer did not finish on it. Its figures come from a fabric stand-in and the HeAP placer.
 - The access from a testbench register client reaches a domain only through a management frame, about 600 ns after a `sys_clk` or `mgmt_rx_clk` reset ends, not in the first cycle.
 - After power-on, the first register request with a write executes whatever its number, so a copy sent before the power-on would execute if it arrived first. The protocol model does not cover this, nor a restarted collector.
-- The counterexamples of the engine model (M1 to M7 in `doc/design_review.rst`) are named there as top-level tests but not yet written as cases. The register protocol's counterexamples are sections of the register unit bench.
 - The requirement's SACK field upgrade is not built.

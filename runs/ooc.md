@@ -68,4 +68,4 @@ The first full place and route showed `sys_clk` paths through the management tra
 
 ## Flow engine after the index throughput changes
 
-The flow index was changed so that a new flow costs one frame instead of about 2.5 (see the engine bench's rate check), and the service order gained a wait for heads in flight. Out of context at 125 MHz (`tb/unit/engine/timing.sh`) the engine fell from 119.59 / 115.06 / 109.53 / 115.42 MHz to 104.35 / 98.78 / 105.60 / 111.89 on seeds 1 to 4. Three seeds end in the new early result of the index bucket check (the block RAM output or `first` into `found`), the fourth in `read_near` into `command_data`.
+The flow index was changed so that a new flow costs one frame instead of about 2.5 (see the engine bench's rate check), and the service order gained a wait for heads in flight. Out of context at 125 MHz (`tb/unit/engine/timing.sh`) the engine fell from 119.59 / 115.06 / 109.53 / 115.42 MHz to 104.35 / 98.78 / 105.60 / 111.89 on seeds 1 to 4. Three seeds ended in the new early result of the index bucket check (the block RAM output or `first` into `found`), the fourth in `read_near` into `command_data`. The index then registered its first bucket's way and stash matches a cycle before the decision, the new-flow write data was selected from the packet class alone, the aging scan registered its shift offset a cycle ahead, and the oldest-head select dropped its start term. The engine reached 116.50 / 115.85 / 114.42 / 119.42 MHz, still short of 125. Its worst paths are now the index command priority chain (8.37 to 8.74 ns) and, on seed 2, the head-in-flight age compare in `fifo_select`. Matching straight off the block RAM output gave 93 to 95 MHz, and one more lookup cycle cost `full_engine` two drops per odd port, so both were rejected.
