@@ -92,7 +92,7 @@ The figures below come from the runs recorded in `runs/`. Synthesis and the cove
 | Murphi model of the engine pipeline | passes, 4,410,385 states in 27 s, and 6,688,785 with both flows on one fingerprint | `runs/model.md` |
 | Murphi model of the register protocol | passes, 762 states | `runs/model.md` |
 | Planted faults in both models | 10 of 10 fail | `runs/model.md` |
-| Reference model tests | 204 pass | `make model-test` |
+| Reference model tests | 222 pass | `make model-test` |
 | Unit testbenches | 19 pass, each also run on planted bad inputs by its own script | `make unit` |
 | Planted faults in the design and constraints | 3 live rows, all caught | `make mutants` |
 | Top-level testbench | 42 of 45 cases pass, the other 3 are listed with their reasons | `make tb-all`, `tests/known_failures.txt` |
