@@ -86,7 +86,7 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
        the read pointer from the synchronized write pointer and counts the
        discards.
      - ``tb_one_sided_reset``
-     - tb: counts and records match, two RTT minima one code off
+     - tb passes
    * - R7
      - A retransmission whose descriptor is dropped lets the covering
        acknowledgment end the probe, so a sample is taken from a
