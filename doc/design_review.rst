@@ -266,10 +266,12 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
        ``tb_export_waiting_packet``
      - model run, tb passes. The testbench fails the case unless the late
        segment reaches its FIFO head while the export runs (``tb
-       arrive_during_export``). It fails with export frames that let a
-       packet in between (``split_export``) and with a scan that falls
-       due 256 ticks early (``early_scan``), where the segment arrives
-       after the export.
+       arrive_during_export``). It fails with a scan that falls due 256
+       ticks early (``early_scan``), where the segment arrives after the
+       export. Export frames that let a packet in between
+       (``split_export``) pass it, because its one waiting head makes no
+       second choice, and fail ``tb_export_during_traffic``, where other
+       heads wait and the engine stalls.
    * - M6
      - With two flows of one fingerprint, a lookup that uses its tag
        rejection marks while an index write is in flight classifies a

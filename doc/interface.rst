@@ -416,6 +416,15 @@ models. "None" means that no bench aims at the meeting.
    * - Both engines start an export in the same cycle
      - The record builder takes engine 0's record first. Credit covers both.
      - ``tb_stats_export``
+   * - An export start against the release of a frame's records
+     - The engine samples credit at its frame boundaries, and a release
+       of records in ``sys_clk`` reaches the credit a few cycles later
+       through the read pointer's synchronizer. Which boundary sees the
+       release decides whether an export waits, so the number of
+       export-stall records can differ by one for every backlog whose
+       first wait falls within about a microsecond of a release. The
+       reference model then gives the count as a range.
+     - ``export_stall``, ``long_line_rate``
    * - Results of both engines in one cycle
      - Each enters its engine's queue. The queues are served alternately.
        A full queue loses the result and counts it in RESULT_LOST.

@@ -1135,7 +1135,10 @@ An engine exports one flow at a time. An export starts only while
 ``export_credit`` is high, and a scan does not pass a flow that is waiting
 to be exported or checkpointed, so a full export path holds flows in their
 slots instead of dropping records. The engine counts the frames in which an
-export waited.
+export waited. It writes an export-stall trace record when an export first
+waits after the record FIFO was last empty (``export_drained``), so a
+backlog writes one record per engine however often credit returns and
+drops again within it.
 
 Visits and exports share the issue stage with these timing rules.
 
@@ -1429,7 +1432,8 @@ Type Record              Detail
 8    reorder             engine detail
 9    stall start         engine detail
 10   stall end           engine detail
-11   export stall        21 engine, written when an export starts to wait for credit
+11   export stall        21 engine, written when an export first waits for credit after the
+                         record FIFO was last empty
 12   epoch change        1:0 new epoch
 13   lost measurement    engine detail, code 0..7
 14   domain reset        3:0 domain (0 sys, 1 eng, 2..9 rx0..rx7, 10 mgmt_rx)

@@ -86,6 +86,7 @@ class Result:
         self.inexact_frames = False
         self.trace_time_free = set()
         self.trace_count_free = set()
+        self.trace_count_range = {}
         self.epoch_origins = {}
         self.snap_counters = {}
         self.snap_histogram = {}
@@ -93,7 +94,8 @@ class Result:
         self.snapshot_window = None
 
     # Directives of the form "# inexact counter NAME", "# inexact record FIELD",
-    # "# inexact exportframe" and "# inexact trace time of types ... and count of types ..."
+    # "# inexact exportframe", "# inexact trace time of types ... and count of types ..."
+    # and "# inexact trace count of type T engine E from LOW to HIGH"
     def directive(self, text, where):
         words = text.split()
         if words[:2] == ["inexact", "counter"] and len(words) == 3:
@@ -104,6 +106,13 @@ class Result:
             self.inexact_fields.add(words[2])
         elif words == ["inexact", "exportframe"]:
             self.inexact_frames = True
+        elif words[:5] == ["inexact", "trace", "count", "of", "type"]:
+            shape = re.fullmatch(r"inexact trace count of type (\d+) engine ([01]) from (\d+) to (\d+)",
+                                 " ".join(words))
+            if not shape or int(shape.group(3)) > int(shape.group(4)):
+                raise FormatError(f"{where}: unreadable trace count directive")
+            key = (int(shape.group(1)), int(shape.group(2)))
+            self.trace_count_range[key] = (int(shape.group(3)), int(shape.group(4)))
         elif words[:2] == ["inexact", "trace"]:
             time_types = re.search(r"time of types ([0-9 ]+)", text)
             count_types = re.search(r"count of types ([0-9 ]+)", text)
@@ -389,24 +398,31 @@ class Comparison:
             masks[TRACE_FLUSH] = DETAIL_MASK & ~FLUSH_COUNT_MASK
 
         # Records whose count is free are compared by what they leave behind:
-        # the last link state of each port, the set of drop details
+        # the last link state of each port, the set of drop details. Records
+        # whose count is given as a range per engine are only counted.
+        ranges = expected.trace_count_range
+
         def streams(records):
             by_source = {}
             counted = {}
+            ranged = {}
             for value, where in records:
                 kind = value >> 60
                 detail = value & DETAIL_MASK
-                if kind in count_free:
+                key = (kind, (detail >> 21) & 1)
+                if key in ranges:
+                    ranged[key] = ranged.get(key, 0) + 1
+                elif kind in count_free:
                     if kind == 2:
                         counted.setdefault(kind, {})[detail >> 19] = detail
                     else:
                         counted.setdefault(kind, {})[detail] = detail
-                    continue
-                by_source.setdefault(trace_source(value), []).append((value, where))
-            return by_source, counted
+                else:
+                    by_source.setdefault(trace_source(value), []).append((value, where))
+            return by_source, counted, ranged
 
-        got_streams, got_counted = streams(got.trace)
-        expected_streams, expected_counted = streams(expected.trace)
+        got_streams, got_counted, got_ranged = streams(got.trace)
+        expected_streams, expected_counted, _ = streams(expected.trace)
         for source in sorted(set(got_streams) | set(expected_streams)):
             have = got_streams.get(source, [])
             want = expected_streams.get(source, [])
@@ -416,6 +432,11 @@ class Comparison:
                 if not trace_match(value, other, time_free, self.offsets, masks):
                     self.mismatch(f"trace {source}: {value:016x} ({where}) against {other:016x} ({other_where})")
                     break
+        for key, (low, high) in sorted(ranges.items()):
+            have = got_ranged.get(key, 0)
+            if not low <= have <= high:
+                self.mismatch(f"trace engine {key[1]}: {have} records of type {key[0]}, "
+                              f"expected {low} to {high}")
         for kind in sorted(set(got_counted) | set(expected_counted)):
             have = sorted(got_counted.get(kind, {}).values())
             want = sorted(expected_counted.get(kind, {}).values())

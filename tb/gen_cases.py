@@ -7,7 +7,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 
 from rttmodel.frames import ACK, PSH, SYN, build_tcp_frame, finish_frame, ip_value  # noqa: E402
-from rttmodel.gen import (IDLE_WAIT, MIN_FRAME_NS, US, CaseWriter, Connection, Filler,  # noqa: E402
+from rttmodel.gen import (AGING, IDLE_WAIT, MIN_FRAME_NS, US, CaseWriter, Connection, Filler,  # noqa: E402
                           client_address, find_key, shortened_aging, write_stimulus)
 from rttmodel.hashing import canonical, place  # noqa: E402
 
@@ -275,6 +275,7 @@ def case_probe_end_next_frame(case):
     case.comment("issue in consecutive frames after a backlog, once with the peer already")
     case.comment("seen and once with the acknowledgment as the peer's first packet of a")
     case.comment("flow picked up mid-stream")
+    case.comment("inexact record rtt_min")
     shortened_aging(case)
     server = ("172.16.72.1", 80)
     seen = Connection(case, client_address(case, 0, server), server, tap=0)
@@ -285,14 +286,14 @@ def case_probe_end_next_frame(case):
     backlog(case, 0)
     fresh.send(6 * US, 0, payload=6, flags=ACK | PSH)
     seen.send(BACKLOG_END, 0, payload=6, flags=ACK | PSH, exact=True)
-    seen.ack_all(BACKLOG_END + 2406, 1, exact=True)
+    seen.ack_all(BACKLOG_END + 806, 1, exact=True)
 
-    # The segment that starts the probe must be the head of an idle FIFO,
-    # because a FIFO whose head is in flight is left out of the choice and
-    # the acknowledgment would then overtake it
+    # An acknowledgment 128 ticks or more younger than the segment in flight
+    # would wait for it to leave, so each comes about 100 ticks after its
+    # segment. The segment must also be the head of an idle FIFO.
     fresh.send(BACKLOG_END + 2500, 0, payload=6, flags=ACK | PSH, exact=True)
     fresh.acked[1] = fresh.next_seq[0]
-    fresh.send(BACKLOG_END + 4772, 1, payload=6, flags=ACK | PSH, exact=True)
+    fresh.send(BACKLOG_END + 3306, 1, payload=6, flags=ACK | PSH, exact=True)
     for number, connection in enumerate((seen, fresh)):
         connection.exchange(BACKLOG_END + 40 * US + number * US, 0, 300, rtt=11150)
         connection.close(BACKLOG_END + 70 * US + number * US, rtt=10 * US)
@@ -569,6 +570,29 @@ def case_overload_account(case):
     return 380 * US + IDLE_WAIT
 
 
+# Sixteen flows of engine 0 go idle and are exported at the start of their
+# second idle period, while fillers on four ports keep heads waiting in
+# engine 0. The fillers' own flows are active in every period until the
+# traffic ends, so no record depends on where an export falls among them.
+def case_export_during_traffic(case):
+    case.comment("sixteen idle flows of engine 0 leave while four ports at line rate keep heads")
+    case.comment("waiting, so packets are fetched and wait while export frames issue")
+    case.comment("tb monitor")
+    shortened_aging(case)
+    for number in range(16):
+        server = ("172.16.80.%d" % (number + 1), 80)
+        connection = Connection(case, client_address(case, 0, server), server, tap=number % 4)
+        connection.handshake(5 * US + number * 2 * US, rtt=10 * US)
+        connection.exchange(60 * US + number * 2 * US, 0, 100, rtt=10 * US)
+    fillers = [Filler(case, port, 0, server=("172.31.11.1", 9)) for port in (0, 2, 4, 6)]
+    for number, filler in enumerate(fillers):
+        filler.create(2 * US + number * 1000)
+    period = 8 * (1 << AGING)
+    for filler in fillers:
+        filler.run(2 * period - 100 * US, 2 * period + 40 * US)
+    return 2 * period + 80 * US + IDLE_WAIT
+
+
 # SNAPSHOT UNDER TRAFFIC
 # Every 24 us eight flows set up as in background() exchange a segment and its
 # acknowledgment, all within the first 13 us, so each period ends in a quiet
@@ -624,6 +648,7 @@ CASES.update({
     "register_commands": case_register_commands,
     "snapshot_under_traffic": case_snapshot_under_traffic,
     "overload_account": case_overload_account,
+    "export_during_traffic": case_export_during_traffic,
 })
 
 

@@ -12,7 +12,8 @@ TB_CASES ?= smoke min_frames_line_rate ping_pong zero_window_cover mid_stream sl
 	time_base_restart pll_unlock_write_phase counts_across_flush port_offset_drift \
 	forward_n2_recreate back_to_back_create probe_end_next_frame same_fp_retry \
 	same_fp_status_leak same_fp_export export_waiting_packet export_recreate export_pending mdio_access \
-	register_commands snapshot_under_traffic overload_account register_eng_reset
+	register_commands snapshot_under_traffic overload_account register_eng_reset \
+	ack_behind_head_in_flight export_during_traffic
 
 TB_COVERAGE_CASES ?= $(TB_CASES)
 

@@ -138,12 +138,20 @@ class Exporter:
         self.sequence = 0
         self.wire_free = 0.0
         self.stalled_until = 0.0
+        self.empty_at = 0.0
 
     @property
     def timeout_ns(self):
         return 8 * (1 << self.config.export_shift)
 
+    # The latest time at which the FIFO held no record, queued or on the wire
+    def last_empty(self, now):
+        if not self.queue and now >= self.wire_free:
+            return now
+        return self.empty_at
+
     def add(self, now, record):
+        self.empty_at = self.last_empty(now)
         self.queue.append((now, pack_record(record)))
         return self.send(now)
 

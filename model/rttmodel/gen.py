@@ -512,16 +512,21 @@ def case_long_stall(case):
     return 1100 * US + 3 * 8 * (1 << 15)
 
 
-def case_ack_before_data(case):
-    case.comment("seven busy ports build a backlog, the data waits in it, its ack arrives on the idle port")
+# Fillers of engine 0 on every port but 1, and one flow of engine 0 on tap 0
+def backlog_and_flow(case, server):
     shortened_aging(case)
     busy = [0, 2, 3, 4, 5, 6, 7]
     fillers = [Filler(case, port, 0) for port in busy]
     for number, filler in enumerate(fillers):
         filler.create(2 * US + number * 1000)
-    client = client_address(case, 0, ("172.16.8.1", 80))
-    connection = Connection(case, client, ("172.16.8.1", 80), tap=0)
+    connection = Connection(case, client_address(case, 0, server), server, tap=0)
     connection.handshake(12 * US, rtt=10 * US)
+    return fillers, connection
+
+
+def case_ack_before_data(case):
+    case.comment("seven busy ports build a backlog, the data waits in it, its ack arrives on the idle port")
+    fillers, connection = backlog_and_flow(case, ("172.16.8.1", 80))
     burst = 40 * US
     connection.send(burst + 40 * US, 0, payload=6, flags=ACK | PSH, exact=True)
     connection.ack_all(burst + 43100, 1, exact=True)
@@ -529,6 +534,25 @@ def case_ack_before_data(case):
         filler.run(burst, burst + 50 * US)
     connection.exchange(burst + 120 * US, 0, 6, rtt=10 * US)
     return burst + 160 * US + IDLE_WAIT
+
+
+def case_ack_behind_head_in_flight(case):
+    case.comment("seven busy ports build a backlog that ends with a filler on port 0, its data")
+    case.comment("segment right behind it and the acknowledgment 64 to 125 ticks later on the")
+    case.comment("idle port, so the filler is in flight while both wait and nothing else is older")
+    case.comment("inexact record rtt_min")
+    fillers, connection = backlog_and_flow(case, ("172.16.8.2", 80))
+    for number, delay in enumerate((536, 600, 700, 800, 860, 1000)):
+        burst = 40 * US + number * 60 * US
+        last = burst + 60 * MIN_FRAME_NS
+        for filler in fillers[1:]:
+            filler.run(burst, last - MIN_FRAME_NS)
+        fillers[0].run(burst, last)
+        head = fillers[0].connection.send(last, 0, exact=True)
+        data = connection.send(head + MIN_FRAME_NS, 0, payload=6, flags=ACK | PSH, exact=True)
+        connection.ack_all(data + delay, 1, exact=True)
+    connection.exchange(420 * US, 0, 6, rtt=10 * US)
+    return 460 * US + IDLE_WAIT
 
 
 def case_relocation_full(case):
@@ -748,6 +772,7 @@ CASES = {
     "full_engine": case_full_engine,
     "long_stall": case_long_stall,
     "ack_before_data": case_ack_before_data,
+    "ack_behind_head_in_flight": case_ack_behind_head_in_flight,
     "relocation_full": case_relocation_full,
     "upload_reservation": case_upload_reservation,
     "reordered_ack": case_reordered_ack,

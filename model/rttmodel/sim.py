@@ -22,6 +22,7 @@ TRACE_DROP = 4
 TRACE_UNTRACKED = 5
 TRACE_STALL_START = 9
 TRACE_EXPORT_STALL = 11
+FLIGHT_LIMIT = 128
 TRACE_EPOCH = 12
 TRACE_RESET = 14
 TRACE_RING = 4096
@@ -45,6 +46,7 @@ WRITABLE = set(REGISTER_DEFAULTS) | {REGISTER_COMMAND}
 class Trace:
     def __init__(self):
         self.records = []
+        self.near_waits = []
 
     def add(self, now, kind, timestamp, detail):
         epoch, time = timestamp
@@ -66,8 +68,14 @@ class Trace:
             self.engine(now, RESULT_TRACE[result.kind], timestamp[0], timestamp[1],
                         result.engine, result.port, result.slot, code)
 
+    # A credit decision that a small shift in time could turn is noted, and
+    # the count of export-stall records is then given as a range
+    def near_wait(self, now, engine, change):
+        self.near_waits.append((now, engine, change))
+
     def clear(self, now):
         self.records = [record for record in self.records if record[0] >= now]
+        self.near_waits = [near for near in self.near_waits if near[0] >= now]
 
     def lines(self):
         ordered = [value for _, value in sorted(self.records, key=lambda record: record[0])]
@@ -75,6 +83,14 @@ class Trace:
         lines = [f"trace {value:016x}" for value in kept]
         if len(ordered) > len(kept):
             lines.append(f"# trace ring full, {len(ordered) - len(kept)} records lost")
+        for engine in (0, 1):
+            fewer = sum(1 for _, number, change in self.near_waits if number == engine and change < 0)
+            more = sum(1 for _, number, change in self.near_waits if number == engine and change > 0)
+            if fewer or more:
+                count = sum(1 for value in kept if value >> 60 == TRACE_EXPORT_STALL
+                            and (value >> 21) & 1 == engine)
+                lines.append(f"# inexact trace count of type {TRACE_EXPORT_STALL} engine {engine} "
+                             f"from {max(count - fewer, 0)} to {count + more}")
         return lines
 
 
@@ -100,6 +116,7 @@ class Config:
     record_fifo: int = 64
     eng_stop_cycles: int = 3
     order_window_ns: int = 240
+    credit_window_ns: int = 1000
     eng_assert_cycles: int = 37
     eng_release_cycles: int = 4
 
@@ -166,6 +183,8 @@ class EngineState:
         self.wake_token = 0
         self.export_waits = 0
         self.export_waits_open = False
+        self.stall_reported = None
+        self.stall_near = None
         self.in_reset = False
         self.stopping = False
         self.flow_cache = None
@@ -630,6 +649,10 @@ class Simulation:
 
     # A head stays in its FIFO until its operation computes, in the frame
     # after its issue, so that FIFO takes no part in the next frame's choice
+    # The FIFO of the packet issued in the frame before sits out this frame.
+    # A segment behind that packet may then be its head, so a head
+    # FLIGHT_LIMIT ticks or more younger than the issued packet, which can be
+    # that segment's acknowledgment, waits a frame too.
     def heads(self, number, start):
         engine = self.engines[number]
         in_flight = None
@@ -639,6 +662,9 @@ class Simulation:
         for port in range(8):
             queue = self.fifos[(port, number)]
             if port != in_flight and queue and queue[0].available <= self.now:
+                if in_flight is not None and younger_by(queue[0].descriptor, engine.last_issue[2],
+                                                        FLIGHT_LIMIT):
+                    continue
                 ready.append((port, queue[0]))
         return ready
 
@@ -665,7 +691,7 @@ class Simulation:
             port, queued = min(ready, key=lambda pair: age_key(pair[1].descriptor, pair[0], current))
             self.fifos[(port, number)].popleft()
             self.pops[(port, number)].append(self.now)
-            engine.last_issue = (port, start)
+            engine.last_issue = (port, start, queued.descriptor)
             frames += self.packet(number, queued.descriptor)
             operation = engine.model.last_operation
             if operation is not None and operation.writes:
@@ -795,13 +821,32 @@ class Simulation:
             if slot not in model.status or model.status[slot].active:
                 engine.work.popleft()
                 return
+            # One export-stall record until the record FIFO has drained
+            reported = (engine.stall_reported is not None
+                        and self.exporter.last_empty(self.now) < engine.stall_reported)
             if not self.export_credit(start):
-                if not engine.export_waits_open:
-                    engine.export_waits_open = True
+                if not engine.export_waits_open and not reported:
+                    # A near pass earlier in this burst could only have moved
+                    # this record, not added one
+                    if (engine.stall_near is not None
+                            and self.exporter.last_empty(self.now) < engine.stall_near):
+                        if (engine.stall_near, number, 1) in self.trace.near_waits:
+                            self.trace.near_waits.remove((engine.stall_near, number, 1))
+                        engine.stall_near = None
+                    engine.stall_reported = self.now
                     self.trace.add(self.now, TRACE_EXPORT_STALL, self.timestamp(self.now),
                                    number << 21)
+                    if self.export_credit(start, -1):
+                        self.trace.near_wait(self.now, number, -1)
+                engine.export_waits_open = True
                 engine.export_waits += 1
                 return
+            near_noted = (engine.stall_near is not None
+                          and self.exporter.last_empty(self.now) < engine.stall_near)
+            if (not engine.export_waits_open and not reported and not near_noted
+                    and not self.export_credit(start, 1)):
+                engine.stall_near = self.now
+                self.trace.near_wait(self.now, number, 1)
             engine.export_waits_open = False
             engine.work.popleft()
             model.begin_export(slot)
@@ -840,12 +885,17 @@ class Simulation:
                 engine.work.append(("export", slot, 1))
 
     # An export holds room in the record FIFO from the second frame after
-    # its start, when its first word has reached the record builder
-    def export_credit(self, start):
+    # its start, when its first word has reached the record builder. The
+    # model places frame ends and export starts only to within the credit
+    # window, so with bias 1 the check also holds the frames that ended
+    # within the window and one more export, and with bias -1 it frees the
+    # frames that end within the window and one export fewer.
+    def export_credit(self, start, bias=0):
         settled = start - 2 * self.config.frame_ns
         waiting = sum(1 for engine in self.engines
                       if engine.exporting is not None and engine.export_start <= settled)
-        return self.exporter.occupancy(self.now) + waiting + 2 <= self.config.record_fifo
+        held = self.exporter.occupancy(self.now - bias * self.config.credit_window_ns)
+        return held + max(waiting + bias, 0) + 2 <= self.config.record_fifo
 
     def finish_export(self, number, slot, reason):
         model = self.engines[number].model
@@ -943,6 +993,16 @@ def checkpoint_operations(status):
         reads += item_reads
         writes += item_writes
     return operations
+
+
+# Whether descriptor is at least limit ticks younger than other, in the same
+# epoch or a later one
+def younger_by(descriptor, other, limit):
+    epochs = (descriptor.epoch - other.epoch) & 3
+    if epochs:
+        return epochs in (1, 2)
+    return (descriptor.time - other.time) & MASK36 < 1 << 35 and \
+        (descriptor.time - other.time) & MASK36 >= limit
 
 
 def age_key(descriptor, port, current):

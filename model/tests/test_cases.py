@@ -140,5 +140,6 @@ def test_samples_clear_of_code_boundaries(name):
         if kind != "0":
             continue
         nearby = [max(value + step, 0) for step in range(-2, 3)]
-        assert len({short_float(item) for item in nearby}) == 1, value
+        if "inexact record rtt_min" not in simulation.stimulus.directives:
+            assert len({short_float(item) for item in nearby}) == 1, value
         assert len({histogram_bin(item) for item in nearby}) == 1, value

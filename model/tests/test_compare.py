@@ -31,3 +31,19 @@ def test_flush_count_free_where_flushed_counter_inexact(tmp_path):
     exact = ["counter flushed 2 3", flush_record(2, 3)]
     assert run(tmp_path, ["counter flushed 2 3", flush_record(2, 5)], exact) == 1
     assert run(tmp_path, ["counter flushed 2 3", flush_record(2, 3)], exact) == 0
+
+
+def export_stall_record(engine, time=6000):
+    return f"trace {(11 << 60) | (time << 22) | (engine << 21):016x}"
+
+
+# A range on the count of export-stall records of one engine takes those
+# records out of the ordered comparison, and a count outside it fails
+def test_export_stall_count_range(tmp_path):
+    ranged = ["# inexact trace count of type 11 engine 0 from 0 to 2"]
+    assert run(tmp_path, [export_stall_record(0)], ranged) == 0
+    assert run(tmp_path, [export_stall_record(0)] * 2, ranged + [export_stall_record(0)]) == 0
+    assert run(tmp_path, [export_stall_record(0)] * 3, ranged) == 1
+    assert run(tmp_path, [export_stall_record(1)], ranged) == 1
+    assert run(tmp_path, [export_stall_record(0)], []) == 1
+    assert run(tmp_path, [], ["# inexact trace count of type 11 engine 0 from 2 to 1"]) == 2

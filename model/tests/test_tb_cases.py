@@ -46,7 +46,8 @@ def test_samples_clear_of_code_boundaries(name, tmp_path):
         if kind != "0":
             continue
         nearby = [max(value + step, 0) for step in range(-2, 3)]
-        assert len({short_float(item) for item in nearby}) == 1, value
+        if "inexact record rtt_min" not in simulation.stimulus.directives:
+            assert len({short_float(item) for item in nearby}) == 1, value
         assert len({histogram_bin(item) for item in nearby}) == 1, value
 
 
@@ -110,10 +111,11 @@ def test_pending_events_reach_the_records():
     assert counts == [(0, 0, 1), (0, 1, 0), (1, 0, 0)]
 
 
-# A FIFO whose head is in flight sits out the next frame's choice, so an
-# acknowledgment on another port overtakes the second of two back-to-back
-# segments and makes it spurious
-def test_head_in_flight_left_out(tmp_path):
+# A FIFO whose head is in flight sits out the next frame's choice, and an
+# acknowledgment on another port 128 ticks or more younger than that head
+# waits too, so the second of two back-to-back segments goes first and is
+# not taken for a spurious retransmission
+def test_ack_waits_behind_head_in_flight(tmp_path):
     from rttmodel.frames import ACK, PSH
     from rttmodel.gen import MIN_FRAME_NS, US, CaseWriter, Connection, client_address
     case = CaseWriter("in_flight", 5)
@@ -131,7 +133,8 @@ def test_head_in_flight_left_out(tmp_path):
     path.write_text(case.text(late + 200 * US))
     simulation = run_file(str(path), log=True)
     mine = [line for line in simulation.log if " p2 " in line or " p3 " in line][-3:]
-    assert [" op=create " in mine[0], " p3 " in mine[1], "results=2:6" in mine[2]] == [True, True, True]
+    assert [" op=create " in mine[0], " p2 " in mine[1], "results=2:6" in mine[1],
+            " p3 " in mine[2]] == [True, True, False, True]
 
 
 def test_snapshot_inside_traffic_is_refused(tmp_path):

@@ -43,6 +43,7 @@ module flow_engine #(
     output wire [35:0]  export_word,
     input  wire         export_ready,
     input  wire         export_credit,
+    input  wire         export_drained,     // record FIFO empty
 
     // TRACE
     output reg          trace_valid,
@@ -2434,16 +2435,21 @@ module flow_engine #(
 
     // EXPORT STALL TRACE
     // One record when an export starts to wait for credit, and none more
-    // until it has started
+    // until the record FIFO has drained, so a long backlog writes one record
     reg export_stall_open;
+    reg export_stall_reported;
 
     always @(posedge clk) begin
         export_stall_trace <= boundary && export_waiting && !export_running && !export_credit
-                              && !export_stall_open && !reset;
+                              && !export_stall_open && !export_stall_reported && !reset;
         if (reset || !export_waiting)
             export_stall_open <= 1'b0;
         else if (boundary && !export_running && !export_credit)
             export_stall_open <= 1'b1;
+        if (reset || export_drained)
+            export_stall_reported <= 1'b0;
+        else if (export_stall_trace)
+            export_stall_reported <= 1'b1;
     end
 
     // COUNTERS

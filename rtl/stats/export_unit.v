@@ -15,6 +15,7 @@ module export_unit (
     input  wire [71:0]  export_word,
     output wire [1:0]   export_ready,
     output reg  [1:0]   export_credit,
+    output reg          export_drained,     // record FIFO empty
 
     // SUMMARY READ AND CLEAR
     output reg  [1:0]   fetch_request,
@@ -141,10 +142,13 @@ module export_unit (
                       + {2'd0, building};
 
     always @(posedge clk or posedge reset) begin
-        if (reset)
+        if (reset) begin
             export_credit <= 2'b00;
-        else
+            export_drained <= 1'b0;
+        end else begin
             export_credit <= (record_free >= {4'd0, held} + 7'd2) ? 2'b11 : 2'b00;
+            export_drained <= record_free == 7'd64;
+        end
     end
 
     // BUILDER

@@ -24,6 +24,7 @@ module stats_export (
     input  wire [71:0]  export_word,
     output wire [1:0]   export_ready,
     output wire [1:0]   export_credit,
+    output wire         export_drained,
 
     // SNAPSHOT AND READ
     input  wire         snapshot,
@@ -109,6 +110,7 @@ module stats_export (
         .export_word(export_word),
         .export_ready(export_ready),
         .export_credit(export_credit),
+        .export_drained(export_drained),
         .fetch_request(fetch_request),
         .fetch_slot(fetch_slot),
         .fetch_done(fetch_done),

@@ -299,6 +299,7 @@ module rtt_top #(
     wire [71:0]  export_word;
     wire [1:0]   export_ready;
     wire [1:0]   export_credit;
+    wire         export_drained;
     wire [1:0]   engine_trace_valid;
     wire [7:0]   engine_trace_type;
     wire [119:0] engine_trace_data;
@@ -324,7 +325,7 @@ module rtt_top #(
         .result_port(result_port[2:0]), .result_kind(result_kind[2:0]), .result_value(result_value[35:0]),
         .export_valid(export_valid[0]), .export_first(export_first[0]), .export_last(export_last[0]),
         .export_index(export_index[4:0]), .export_word(export_word[35:0]),
-        .export_ready(export_ready[0]), .export_credit(export_credit[0]),
+        .export_ready(export_ready[0]), .export_credit(export_credit[0]), .export_drained(export_drained),
         .trace_valid(engine_trace_valid[0]), .trace_type(engine_trace_type[3:0]),
         .trace_data(engine_trace_data[59:0]),
         .engine_counts(engine_counts[223:0]),
@@ -344,7 +345,7 @@ module rtt_top #(
         .result_port(result_port[5:3]), .result_kind(result_kind[5:3]), .result_value(result_value[71:36]),
         .export_valid(export_valid[1]), .export_first(export_first[1]), .export_last(export_last[1]),
         .export_index(export_index[9:5]), .export_word(export_word[71:36]),
-        .export_ready(export_ready[1]), .export_credit(export_credit[1]),
+        .export_ready(export_ready[1]), .export_credit(export_credit[1]), .export_drained(export_drained),
         .trace_valid(engine_trace_valid[1]), .trace_type(engine_trace_type[7:4]),
         .trace_data(engine_trace_data[119:60]),
         .engine_counts(engine_counts[447:224]),
@@ -402,7 +403,7 @@ module rtt_top #(
         .result_port(result_port), .result_kind(result_kind), .result_value(result_value),
         .export_valid(export_valid), .export_first(export_first), .export_last(export_last),
         .export_index(export_index), .export_word(export_word),
-        .export_ready(export_ready), .export_credit(export_credit),
+        .export_ready(export_ready), .export_credit(export_credit), .export_drained(export_drained),
         .snapshot(snapshot), .snapshot_strobe(snapshot_strobe), .snapshot_done(snapshot_done),
         .read_request(stats_read_request), .read_address({1'b0, stats_read_address}),
         .read_valid(stats_read_valid), .read_data(stats_read_data),

@@ -58,7 +58,7 @@ module tb_flow_engine;
         .result_port(result_port), .result_kind(result_kind), .result_value(result_value),
         .export_valid(export_valid), .export_first(export_first), .export_last(export_last),
         .export_index(export_index), .export_word(export_word),
-        .export_ready(export_ready), .export_credit(export_credit),
+        .export_ready(export_ready), .export_credit(export_credit), .export_drained(1'b1),
         .trace_valid(trace_valid), .trace_type(trace_type), .trace_data(trace_data),
         .engine_counts(engine_counts),
         .sram_clk(sram_clk), .sram_a(sram_a), .sram_cen_n(sram_cen_n), .sram_ce_n(sram_ce_n),

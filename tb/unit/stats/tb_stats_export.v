@@ -29,6 +29,7 @@ module tb_stats_export;
     reg  [71:0] export_word;
     wire [1:0]  export_ready;
     wire [1:0]  export_credit;
+    wire        export_drained;
 
     wire        snapshot_strobe;
     wire        snapshot_done;
@@ -60,6 +61,7 @@ module tb_stats_export;
         .export_word(export_word),
         .export_ready(export_ready),
         .export_credit(export_credit),
+        .export_drained(export_drained),
         .snapshot(1'b0),
         .snapshot_strobe(snapshot_strobe),
         .snapshot_done(snapshot_done),
@@ -219,6 +221,10 @@ module tb_stats_export;
         eng_reset <= 1'b0;
         sys_reset <= 1'b0;
         repeat (300) @(posedge eng_clk);
+        if (!export_drained) begin
+            $display("FAIL record FIFO not drained after reset");
+            errors = errors + 1;
+        end
 
         // RECORD 1
         // Engine 0, slot 5, closed, both endpoints seen, A created the flow,
@@ -344,6 +350,10 @@ module tb_stats_export;
         end
         if (index != 63) begin
             $display("FAIL credit dropped after %0d records, expected 63", index);
+            errors = errors + 1;
+        end
+        if (export_drained) begin
+            $display("FAIL drained with records in the FIFO");
             errors = errors + 1;
         end
         repeat (20) @(posedge sys_clk);
