@@ -87,11 +87,11 @@ Domain          Domain reset sources       Taken only at power-on               
                                            kept request number and response,
                                            LATE_REQUESTS, LEDs
 ``eng_clk``     ``reset_n``, PLL out of    FIFO read pointers and their               second ``eng_clk`` edge after the last
-                lock, COMMAND bit 3 after  synchronizers, loss time and drop          source ends
+                lock, COMMAND bit 3 after  synchronizers, loss times and drop         source ends
                 the announcement           handshakes, receive counter crossings,
                                            flushed counters
 ``rx_clk[k]``   ``reset_n``, clock         FIFO write pointer, receive counters,      second ``rx_clk`` edge after the
-                stopped, port monitor      loss time, in-band link status,            monitor's request ends
+                stopped, port monitor      loss times, in-band link status,           monitor's request ends
                 request after the          ``clock_alive`` divider
                 handshake
 ``mgmt_rx_clk`` ``reset_n``, COMMAND bit 4 frame FIFO write pointer, MGMT_DROPPED     second ``mgmt_rx_clk`` edge after the
@@ -154,17 +154,17 @@ Reset alone     What the neighbours see
                 base, the port monitor and the LEDs keep running, so the ports stay enabled and
                 their timestamps stay valid.
 ``eng_clk``     Every descriptor FIFO reports full to its port, which drops and counts what it
-                offers and records the loss time. The drop trace record is not written, because the
-                trace ring is in reset too. The engines' copy of every port's enable falls and is
-                taken again three ``eng_clk`` cycles after the release. At the release every FIFO
-                is flushed and its discards are counted as flushed. Register commands and reads of
-                ``eng_clk`` registers complete with status 3. ``sramN_ce_n`` stays high and the
-                SRAM clocks keep running.
+                offers and records the loss time of the FIFO's engine. The drop trace record is not
+                written, because the trace ring is in reset too. The engines' copy of every port's
+                enable falls and is taken again three ``eng_clk`` cycles after the release. At the
+                release every FIFO is flushed and its discards are counted as flushed. Register
+                commands and reads of ``eng_clk`` registers complete with status 3. ``sramN_ce_n``
+                stays high and the SRAM clocks keep running.
 ``rx_clk[k]``   The engines see port k disabled three ``eng_clk`` cycles after the monitor drops
-                its enable, take the time of the disable as its loss time and flush its FIFOs for
-                as long as it stays out. A link change record is written at the disable and
-                at the enable. The other seven ports carry on, and port k's counters and loss
-                time reappear unchanged.
+                its enable, take the time of the disable as its loss time for both engines and
+                flush its FIFOs for as long as it stays out. A link change record is written at
+                the disable and at the enable. The other seven ports carry on, and port k's
+                counters and loss times reappear unchanged.
 ``mgmt_rx_clk`` ``sys_clk`` still reads every frame already committed to the frame FIFO, so a
                 request received before the reset is executed and answered.
 =============== ==========================================================================================
@@ -245,6 +245,7 @@ Reset                                       Cases and benches
 ``mgmt_rx_clk`` alone                       ``reset_mgmt_rx``, ``domain_resets``
 loss of lock                                ``time_base_restart``, ``pll_unlock_write_phase``
 port loss and rejoin                        ``link_loss_rejoin``, ``counts_across_flush``, ``tb_port_monitor``
+                                            ``tb_port_crossing``
 =========================================== =================================================================
 
 Each of ``reset_sys``, ``reset_eng``, ``reset_mgmt_rx`` and ``reset_rx0``

@@ -102,8 +102,9 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
        acknowledgment end the probe, so a sample is taken from a
        retransmission.
      - high
-     - Each port's latest loss time crosses to the engines. A probe is
-       cancelled when either of its ports has a loss later than its start.
+     - Each port's latest loss time of each engine crosses to the engines.
+       A probe is cancelled when either of its ports has a loss of its
+       engine later than its start.
      - ``tb_dropped_retransmission``
      - tb passes
    * - R8
@@ -453,10 +454,13 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
      - One loss time per port lets drops into one engine's FIFO cancel the
        probes of the other engine's flows on that port.
      - medium
-     - None yet. A loss time per port and engine would keep the other
-       engine's flows untouched.
-     - ``run_long_overload``
-     - fails
+     - Each port keeps a loss time per engine, with its own handshake. A
+       drop sets its own engine's, a port disable both, and an engine's
+       probes compare only its own.
+     - ``tb_loss_other_engine``, ``run_long_overload``, unit runs
+       (tb_port_unit, tb_port_crossing)
+     - tb and unit runs pass, and the case fails on the RTL with one loss
+       time per port; ``run_long_overload`` passes its compare
    * - C10
      - While exports are pending at full load, an export's three frames go
        back to back and packets get 8 frames of 13, 5.77 M per second.

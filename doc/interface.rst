@@ -509,14 +509,20 @@ models. "None" means that no bench aims at the meeting.
        drop and flushed counters inexactly.
    * - Descriptor write against an ``eng_clk`` reset
      - While the reader is in reset the FIFO reports full, so the port
-       drops and counts the descriptor and sets its loss time. At the
-       release the FIFO is flushed and its discards are counted as flushed.
+       drops and counts the descriptor and sets its loss time for that
+       FIFO's engine. At the release the FIFO is flushed and its discards
+       are counted as flushed.
      - ``fifo_reset_one_side``, ``reset_eng``, ``tb_desc_fifo``
    * - Loss time update against a probe end
-     - The probe end uses the loss times present at the engine's input in
-       cycle 9 of its read frame (ack port) and cycle 0 of its write frame
-       (data port). A later update cancels later probes only.
+     - The probe end uses the engine's own loss times present at its input
+       in cycle 9 of its read frame (ack port) and cycle 0 of its write
+       frame (data port). A later update cancels later probes only.
      - ``dropped_retransmission`` (probe cancel compared inexactly)
+   * - Drop into one engine's FIFO against a probe of the other engine
+     - A drop sets the loss time of its port for its own engine only, so
+       the other engine's probes on that port end with their samples. A
+       port disable sets the loss times of both engines.
+     - ``loss_other_engine``, ``tb_port_unit``, ``tb_port_crossing``
    * - Register request, ARP reply and export frame
      - Frames never interleave. A pending ARP reply goes first, then a
        register response, then an export frame. A response waits for the

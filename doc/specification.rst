@@ -33,7 +33,7 @@ design is 38 bits wide, ``{epoch[1:0], time[35:0]}``.
   ``sys_clk`` cycles after each restart of the counter.
   A frame whose SFD is seen while the receiving domain sees ``time_valid``
   low is dropped as a dropped descriptor, which also sets the port's loss
-  time.
+  time for the frame's engine.
 
 For two timestamps ``a`` and ``b`` we define ``later(a, b)`` as follows.
 
@@ -212,10 +212,11 @@ is ``w = r``.
 
 The writer accepts a whole descriptor when not full, writes its ten words
 and then publishes the new write pointer. A descriptor offered while full is
-dropped and counted, and its SFD timestamp becomes the port's loss time. A
-frame whose SFD came while the time base was not valid has no usable
-timestamp, so it is dropped when its descriptor would have been offered, and
-the time of the drop becomes the loss time. The reader presents the
+dropped and counted, and its SFD timestamp becomes the port's loss time for
+the FIFO's engine. A frame whose SFD came while the time base was not valid
+has no usable timestamp, so it is dropped when its descriptor would have
+been offered, and the time of the drop becomes the port's loss time for the
+descriptor's engine. The reader presents the
 head's ``{epoch, time}`` (taken from W1 and W6) with ``head_valid``, reads
 word k of the head two cycles after ``rd_word = k``, and removes the head
 with ``pop``. ``flush`` loads the read pointer from the synchronized write
@@ -773,9 +774,9 @@ owner and Q the other endpoint.
   moment. After the end, or a cancellation at Q's acknowledgment, the
   probe is reserved for Q (probe = 1 or 2).
 * Cancelled at Q's acknowledgment when the ack's epoch differs from the
-  probe's (code 6), when the latest loss time of the probe's data port or
-  of the ack's port is ``later`` than the probe's start (code 5), or when
-  the sample is 2^34 or more (code 7).
+  probe's (code 6), when the engine's own latest loss time of the probe's
+  data port or of the ack's port is ``later`` than the probe's start
+  (code 5), or when the sample is 2^34 or more (code 7).
 * Cancelled by an old outcome from O while the probe is out (code 4), and
   by an aging checkpoint that finds it 2^34 ticks old or more (code 7).
   Both leave the probe idle and free (0).
@@ -783,15 +784,35 @@ owner and Q the other endpoint.
   data-bearing packet with no new data, or a pure ACK other than the one
   that ended the probe.
 
-Only the latest loss time of each port is held, so a loss after the
-acknowledgment but before its operation also cancels. This errs toward
-fewer samples, never toward a sample from a retransmission.
+Each port holds one latest loss time per engine, and an engine compares
+only its own eight. A flow lives in exactly one engine, so a descriptor
+dropped into the other engine's FIFO can hide none of its segments and
+leaves its probes alone. Each loss sets the loss times below.
+
+========================================= ======================== ====================
+Loss                                      Loss time                Engines
+========================================= ======================== ====================
+descriptor offered to a full FIFO, also   SFD time of the          the FIFO's engine
+one whose reader is in reset              descriptor
+frame whose SFD came while ``time_valid`` time of the drop         the engine that the
+was low                                                            frame's hash picks
+port disable (link or clock loss, port    ``eng_clk`` time of the  both, because the
+reset, PORT_FORCE)                        disable                  flush empties both
+                                                                   FIFOs
+========================================= ======================== ====================
+
+A frame dropped for want of a timestamp still has its engine, because the
+drop is decided in the cycle in which its descriptor would have been
+offered, when the hash of its key is complete. Only the latest loss of each
+port and engine is held, so a loss after the acknowledgment but before its
+operation also cancels. This errs toward fewer samples, never toward a
+sample from a retransmission.
 
 A loss time reaches the engine's compare at most about 160 ns after the
-drop. That allows for a second loss that waits for the port's handshake
-of the first (about 70 ns), the two-flop capture into ``eng_clk`` and four
-registers on the way to the compare, one of them in front of the engine's
-port select. The acknowledgment that covers a lost segment passes the tap
+drop. That allows for a second loss that waits for the handshake of the
+first on the same port and engine (about 70 ns), the two-flop capture into
+``eng_clk`` and four registers on the way to the compare, one of them in
+front of the engine's port select. The acknowledgment that covers a lost segment passes the tap
 after that segment's frame, and its own descriptor is complete at least
 512 ns after its SFD, so its operation always finds the loss in place.
 
@@ -1471,7 +1492,7 @@ reset, and what it refuses is counted as dropped.
 
 A reset of an ``rx_clk`` domain whose clock is running is first synchronized
 into the domain as a request. The domain stops publishing descriptors and
-updating its counters and loss time, acknowledges, and only then is the
+updating its counters and loss times, acknowledges, and only then is the
 reset asserted. Without this, an asynchronous assertion near a clock edge
 could leave a half-updated pointer or counter, which the reset does not
 clear. Only when the clock monitor reports the clock stopped is the reset
@@ -1511,7 +1532,7 @@ PLL lock loss    ``sys_clk`` and ``eng_clk`` domains reset while out of lock, ti
                  discarded. Receive counters reappear unchanged through their crossings.
 ``rx_clk[k]``    Port k's MAC, parser and hash restart and the frame in progress is
                  lost uncounted. The FIFO write side loses only its unpublished
-                 descriptor. Counters and loss time are kept. The engines see the port
+                 descriptor. Counters and loss times are kept. The engines see the port
                  disabled and flush its FIFOs, as for a port flush.
 ``mgmt_rx_clk``  Management receive restarts and the frame in progress is lost. A
                  request already in the frame FIFO is still executed.
@@ -1532,10 +1553,12 @@ lost when the in-band status shows link down or a speed other than 1000
 Mb/s. The port is taken out on a clock or link loss or by PORT_FORCE.
 
 1. The port is disabled towards the engines. Each engine flushes the port's
-   FIFO and repeats the flush while the port stays disabled. The port's
-   loss time, as the engines see it, becomes the later of the port's own
-   loss time and the time of the disable, so every probe that spans the
-   outage is cancelled. The flushed descriptors are counted and traced.
+   FIFO and repeats the flush while the port stays disabled. Both of the
+   port's loss times, as the engines see them, become the time of the
+   disable, which is later than every loss the port reported before it, so
+   every probe that spans the outage is cancelled in either engine. A loss
+   that the port reports while disabled is older than the disable and is
+   not applied. The flushed descriptors are counted and traced.
 2. The ``rx_clk[k]`` reset is requested and asserted as described above,
    and held.
 3. The port rejoins when its clock and link have been good without a break

@@ -4,7 +4,7 @@ TB_BUILD ?= build/tb
 TB_JOBS ?= 6
 
 TB_CASES ?= smoke min_frames_line_rate ping_pong zero_window_cover mid_stream slot_reuse \
-	dropped_retransmission full_engine long_stall ack_before_data relocation_full \
+	dropped_retransmission loss_other_engine full_engine long_stall ack_before_data relocation_full \
 	upload_reservation reordered_ack fcs_errors_runts link_loss_rejoin bad_frames \
 	domain_resets export_stall \
 	reset_sys reset_eng reset_mgmt_rx reset_rx0 reset_rx1 reset_rx2 reset_rx3 \

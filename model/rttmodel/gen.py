@@ -460,6 +460,37 @@ def case_dropped_retransmission(case):
     return late + 120 * US + IDLE_WAIT
 
 
+# The FIFOs of engine 0 overflow on every port while a flow of each engine
+# has a probe out on tap 0. Engine 1's acknowledgment comes in the middle of
+# the drops on both of its flow's ports and must give a sample, and engine
+# 0's acknowledgment comes after the burst and must find its probe cancelled.
+def case_loss_other_engine(case):
+    case.comment("engine 0 drops on every port while flows of both engines have probes out on tap 0,")
+    case.comment("engine 1's probe gives its sample and engine 0's is cancelled by the loss (code 5)")
+    shortened_aging(case)
+    fillers = [Filler(case, port, 0, server=("172.31.20.1", 9)) for port in range(8)]
+    for number, filler in enumerate(fillers):
+        filler.create(2 * US + number * 1000)
+    own = Connection(case, client_address(case, 0, ("172.16.17.1", 80)), ("172.16.17.1", 80), tap=0)
+    other = Connection(case, client_address(case, 1, ("172.16.17.2", 80)), ("172.16.17.2", 80), tap=0)
+    own.handshake(15 * US, rtt=10 * US)
+    other.handshake(17 * US, rtt=10 * US)
+    burst = 60 * US
+    own.send(burst - 15 * US, 0, payload=800, flags=ACK | PSH)
+    other.send(burst - 13 * US, 0, payload=600, flags=ACK | PSH)
+    other.ack_all(burst + 250 * US, 1)
+    for filler in fillers:
+        filler.run(burst, burst + 300 * US)
+    late = burst + 400 * US
+    own.ack_all(late, 1)
+    for connection, offset in ((own, 0), (other, 2 * US)):
+        connection.exchange(late + 20 * US + offset, 0, 300, rtt=10 * US)
+        connection.exchange(late + 50 * US + offset, 1, 500, rtt=10 * US)
+    case.comment("which descriptors meet a full FIFO depends on cycle timing")
+    case.comment("inexact counter drop")
+    return late + 100 * US + IDLE_WAIT
+
+
 def full_engine_keys(case, count, server=("172.20.0.1", 80)):
     keys = []
     seen = set()
@@ -769,6 +800,7 @@ CASES = {
     "mid_stream": case_mid_stream,
     "slot_reuse": case_slot_reuse,
     "dropped_retransmission": case_dropped_retransmission,
+    "loss_other_engine": case_loss_other_engine,
     "full_engine": case_full_engine,
     "long_stall": case_long_stall,
     "ack_before_data": case_ack_before_data,

@@ -144,8 +144,8 @@ class PortState:
     in_reset: bool = False
     reset_at: float = None
     stable_since: float = 0.0
-    loss: tuple = None
-    loss_visible_at: float = 0.0
+    loss: list = field(default_factory=lambda: [None, None])  # by engine
+    loss_visible_at: list = field(default_factory=lambda: [0.0, 0.0])
     counters: dict = field(default_factory=dict)
     notes: dict = field(default_factory=dict)
 
@@ -329,17 +329,17 @@ class Simulation:
 
     def drop(self, port, descriptor):
         self.ports[port].count("drop")
-        self.record_loss(port, (descriptor.epoch, descriptor.time))
+        self.record_loss(port, (descriptor.epoch, descriptor.time), (descriptor.engine,))
         self.trace_drop(port, descriptor.engine)
 
     # A frame whose SFD came while the time was not valid has no timestamp,
     # so it is dropped when its descriptor would be offered, and the time of
-    # the drop becomes the port's loss time
+    # the drop becomes the loss time of the port and the descriptor's engine
     def drop_without_time(self, port, engine):
         if not self.port_accepts(port):
             return
         self.ports[port].count("drop")
-        self.record_loss(port, self.timestamp(self.now))
+        self.record_loss(port, self.timestamp(self.now), (engine,))
         self.trace_drop(port, engine, time_invalid=True)
 
     # One record per run of drops into a FIFO. A run that begins while the
@@ -355,14 +355,18 @@ class Simulation:
         detail = (port << 19) | (engine << 18) | (int(time_invalid) << 17)
         self.trace.add(self.now, TRACE_DROP, self.timestamp(self.now), detail)
 
-    def record_loss(self, port, timestamp):
+    # Each port keeps one latest loss time per engine. A drop sets its own
+    # engine's, and a flush sets both
+    def record_loss(self, port, timestamp, engines):
         state = self.ports[port]
-        state.loss = timestamp
-        state.loss_visible_at = self.now + self.config.loss_visible_ns
+        for engine in engines:
+            state.loss[engine] = timestamp
+            state.loss_visible_at[engine] = self.now + self.config.loss_visible_ns
 
-    def loss_times(self):
-        return {state.number: state.loss for state in self.ports
-                if state.loss is not None and state.loss_visible_at <= self.now}
+    def loss_times(self, engine):
+        return {state.number: state.loss[engine] for state in self.ports
+                if state.loss[engine] is not None
+                and state.loss_visible_at[engine] <= self.now}
 
     def item_link(self, item):
         state = self.ports[item.port]
@@ -492,7 +496,7 @@ class Simulation:
 
     def flush_port(self, port):
         discarded = self.discard(port)
-        self.record_loss(port, self.timestamp(self.now))
+        self.record_loss(port, self.timestamp(self.now), (0, 1))
         self.trace.add(self.now, TRACE_FLUSH, self.timestamp(self.now),
                        (port << 19) | min(discarded, 63))
 
@@ -713,7 +717,7 @@ class Simulation:
     def packet(self, number, descriptor):
         engine = self.engines[number].model
         level_two = engine.index.level_counts[2]
-        results = engine.process(descriptor, self.loss_times())
+        results = engine.process(descriptor, self.loss_times(number))
         if self.log is not None:
             self.log.append(describe(self.now, number, descriptor, engine, results))
         for result in results:

@@ -90,6 +90,18 @@ def test_dropped_retransmission_never_samples_it():
     assert sum(value for (name, _), value in values.items() if name == "drop") > 0
 
 
+# Engine 0 drops on every port. The engine 1 flow keeps the sample whose
+# probe spans the drops, and the engine 0 flow loses its probe to them.
+def test_loss_other_engine_keeps_its_sample():
+    text = committed("loss_other_engine")
+    values = counters(text)
+    assert values[("lost_code5", "1")] == 1 and values[("lost", "1")] == 1
+    assert values[("rtt", "1")] == 1
+    assert all(values[("drop", str(port))] > 0 for port in range(8))
+    flows = {record["engine"]: record for record in records(text) if record["port_hi"] == 80}
+    assert flows[1]["rtt_count"] == 2 and flows[0]["rtt_count"] == 1
+
+
 @pytest.mark.slow
 def test_full_engine_tracks_every_flow(tmp_path):
     path = gen.generate("full_engine", str(tmp_path))

@@ -67,6 +67,7 @@ def test_single_engine_overload_drops():
     assert dropped > 0
     assert values[("new_flow", "0")] == 1
     assert sum(values[("frames", str(port))] for port in range(8)) == 4800
+    assert all(state.loss[0] is not None and state.loss[1] is None for state in run.ports)
 
 
 def test_link_loss_flushes_and_sets_loss_time():
@@ -75,7 +76,7 @@ def test_link_loss_flushes_and_sets_loss_time():
     run = simulation(lines, 130000, REJOIN_SHIFT=12)
     values = counters(run)
     assert values[("frames", "2")] == 2
-    assert run.ports[2].loss is not None
+    assert None not in run.ports[2].loss
     assert run.ports[2].notes["ignored_while_down"] == 1
 
 
@@ -125,7 +126,9 @@ def test_pll_lock_loss_restarts_time_with_next_epoch():
     run = simulation(lines, 110000, REJOIN_SHIFT=12)
     values = counters(run)
     assert values[("drop", "0")] == 1 and values[("drop", "1")] == 1
-    assert run.ports[1].loss[0] == 1 and run.ports[0].loss[0] == 0
+    # Flow 7300 is in engine 0 and flow 7301 in engine 1
+    assert run.ports[1].loss[0] is None and run.ports[1].loss[1][0] == 1
+    assert run.ports[0].loss[0][0] == 0 and run.ports[0].loss[1] is None
     assert values[("new_flow", "0")] == 1
     engine = next(engine.model for engine in run.engines if engine.model.status)
     (slot,) = engine.status

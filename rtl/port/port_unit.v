@@ -34,9 +34,9 @@ module port_unit #(
     output reg  [7:0]   count_rx_er,
     output reg  [7:0]   count_preamble,
 
-    output reg  [37:0]  loss_time,
-    output reg          loss_toggle,
-    input  wire         loss_ack,          // toggle from eng_clk
+    output wire [75:0]  loss_time,         // engine e at [38e +: 38]
+    output wire [1:0]   loss_toggle,
+    input  wire [1:0]   loss_ack,          // toggles from eng_clk
 
     output reg  [1:0]   drop_event,        // {time not valid, engine} of a run's first drop
     output reg          drop_toggle,
@@ -202,16 +202,20 @@ module port_unit #(
         end
     end
 
-    // Drops are counted and timed one cycle later.
-    reg        lost;
+    // Drops are counted and timed one cycle later, by engine. The hash has
+    // settled by the offer, so a drop for want of a timestamp has its engine
+    // too.
+    reg [1:0]  lost;
     reg [37:0] lost_time;
+
+    wire [1:0] offer_engine = desc_engine ? 2'b10 : 2'b01;
 
     always @(posedge rx_clk or posedge rx_power_on_reset) begin
         if (rx_power_on_reset) begin
-            lost <= 1'b0;
+            lost <= 2'b00;
             lost_time <= 38'd0;
         end else begin
-            lost <= (desc_valid && fifo_full[desc_engine]) || time_drop;
+            lost <= ((desc_valid && fifo_full[desc_engine]) || time_drop) ? offer_engine : 2'b00;
             lost_time <= time_drop ? time_now : sfd_time;
         end
     end
@@ -266,7 +270,7 @@ module port_unit #(
                 count_bad <= count_bad + 8'd1;
             if (other_seen)
                 count_nontcp <= count_nontcp + 8'd1;
-            if (lost)
+            if (lost != 2'b00)
                 count_drop <= count_drop + 8'd1;
             if (bad_fcs)
                 count_fcs <= count_fcs + 8'd1;
@@ -282,37 +286,48 @@ module port_unit #(
     end
 
     // LOSS TIME
-    // loss_time holds until the engine side echoes the toggle. A newer loss
-    // meanwhile waits in one register and replaces any older one there.
-    (* keep *) reg ack_meta;
-    reg ack_sync;
-    reg [37:0] waiting_time;
-    reg waiting;
+    // Each engine has its own handshake. Its loss_time holds until the
+    // engine side echoes the toggle, and a newer loss meanwhile waits in one
+    // register and replaces any older one there.
+    genvar e;
+    generate
+        for (e = 0; e < 2; e = e + 1) begin : engine
+            (* keep *) reg loss_ack_meta;
+            reg loss_ack_sync;
+            reg toggle;
+            reg [37:0] held_time;
+            reg [37:0] waiting_time;
+            reg waiting;
 
-    wire idle = loss_toggle == ack_sync;
+            wire idle = toggle == loss_ack_sync;
 
-    always @(posedge rx_clk or posedge rx_power_on_reset) begin
-        if (rx_power_on_reset) begin
-            ack_meta <= 1'b0;
-            ack_sync <= 1'b0;
-            loss_time <= 38'd0;
-            loss_toggle <= 1'b0;
-            waiting_time <= 38'd0;
-            waiting <= 1'b0;
-        end else begin
-            ack_meta <= loss_ack;
-            ack_sync <= ack_meta;
+            always @(posedge rx_clk or posedge rx_power_on_reset) begin
+                if (rx_power_on_reset) begin
+                    loss_ack_meta <= 1'b0;
+                    loss_ack_sync <= 1'b0;
+                    held_time <= 38'd0;
+                    toggle <= 1'b0;
+                    waiting_time <= 38'd0;
+                    waiting <= 1'b0;
+                end else begin
+                    loss_ack_meta <= loss_ack[e];
+                    loss_ack_sync <= loss_ack_meta;
 
-            if (idle && (lost || waiting)) begin
-                loss_time <= lost ? lost_time : waiting_time;
-                loss_toggle <= !loss_toggle;
-                waiting <= 1'b0;
-            end else if (lost) begin
-                waiting_time <= lost_time;
-                waiting <= 1'b1;
+                    if (idle && (lost[e] || waiting)) begin
+                        held_time <= lost[e] ? lost_time : waiting_time;
+                        toggle <= !toggle;
+                        waiting <= 1'b0;
+                    end else if (lost[e]) begin
+                        waiting_time <= lost_time;
+                        waiting <= 1'b1;
+                    end
+                end
             end
+
+            assign loss_time[38*e +: 38] = held_time;
+            assign loss_toggle[e] = toggle;
         end
-    end
+    endgenerate
 
     // DROP RUNS
     // A run of drops into one engine's FIFO ends at the next descriptor that

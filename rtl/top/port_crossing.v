@@ -20,8 +20,8 @@ module port_crossing #(
     output wire [37:0]          rx_time,
     output wire                 rx_time_valid,
     input  wire [COUNTS*COUNT_WIDTH-1:0] counts,   // low bits of each binary count
-    input  wire [37:0]          loss_time,       // held until acknowledged
-    input  wire                 loss_toggle,
+    input  wire [75:0]          loss_time,       // by engine, held until acknowledged
+    input  wire [1:0]           loss_toggle,
     input  wire [1:0]           drop_event,      // held until acknowledged
     input  wire                 drop_toggle,
 
@@ -32,9 +32,9 @@ module port_crossing #(
     input  wire                 eng_reset,       // released on eng_clk
     /* verilator lint_on SYNCASYNCNET */
     input  wire [37:0]          eng_time,
-    output reg                  loss_ack,
+    output wire [1:0]           loss_ack,
     output reg                  port_enabled,
-    output reg  [37:0]          port_loss_time,
+    output wire [75:0]          port_loss_time,  // engine e at [38e +: 38]
     input  wire                 snapshot_strobe,
     input  wire [3:0]           visit_counter,
     output reg  [COUNT_WIDTH-1:0] visit_live,    // Gray, three cycles after visit_counter
@@ -153,8 +153,8 @@ module port_crossing #(
     endfunction
 
     // ENABLE
-    // A disable also records a loss at the current time, so every probe
-    // that spans the outage is cancelled.
+    // A disable also records a loss of both engines at the current time, so
+    // every probe that spans the outage is cancelled.
     (* keep *) reg enable_meta;
     reg enable_sync;
 
@@ -171,39 +171,51 @@ module port_crossing #(
     end
 
     // LOSS TIME HANDSHAKE
-    // The port holds loss_time steady from its toggle until the
-    // acknowledgment, so it is captured straight into loss_captured. The
-    // loss time and both handshakes take only the power-on reset, so an
-    // eng_clk reset neither repeats nor loses a report in flight.
-    (* keep *) reg loss_toggle_meta;
-    reg loss_toggle_sync;
-    reg loss_new;
-    reg [37:0] loss_captured;
+    // One handshake per engine. The port holds each loss time steady from
+    // its toggle until the acknowledgment, so it is captured straight into
+    // loss_captured. The loss times and both handshakes take only the
+    // power-on reset, so an eng_clk reset neither repeats nor loses a report
+    // in flight.
+    genvar e;
+    generate
+        for (e = 0; e < 2; e = e + 1) begin : engine
+            (* keep *) reg loss_toggle_meta;
+            reg loss_toggle_sync;
+            reg loss_acknowledged;
+            reg loss_new;
+            reg [37:0] loss_captured;
+            reg [37:0] latest_loss;
 
-    always @(posedge eng_clk or posedge eng_power_on_reset) begin
-        if (eng_power_on_reset) begin
-            loss_toggle_meta <= 1'b0;
-            loss_toggle_sync <= 1'b0;
-            loss_ack <= 1'b0;
-            loss_new <= 1'b0;
-            loss_captured <= 38'd0;
-            port_loss_time <= 38'd0;
-        end else begin
-            loss_toggle_meta <= loss_toggle;
-            loss_toggle_sync <= loss_toggle_meta;
-            loss_ack <= loss_toggle_sync;
-            loss_new <= loss_toggle_sync != loss_ack;
-            if (loss_toggle_sync != loss_ack)
-                loss_captured <= loss_time;
+            always @(posedge eng_clk or posedge eng_power_on_reset) begin
+                if (eng_power_on_reset) begin
+                    loss_toggle_meta <= 1'b0;
+                    loss_toggle_sync <= 1'b0;
+                    loss_acknowledged <= 1'b0;
+                    loss_new <= 1'b0;
+                    loss_captured <= 38'd0;
+                    latest_loss <= 38'd0;
+                end else begin
+                    loss_toggle_meta <= loss_toggle[e];
+                    loss_toggle_sync <= loss_toggle_meta;
+                    loss_acknowledged <= loss_toggle_sync;
+                    loss_new <= loss_toggle_sync != loss_acknowledged;
+                    if (loss_toggle_sync != loss_acknowledged)
+                        loss_captured <= loss_time[38*e +: 38];
 
-            // A loss reported while the port is disabled is older than the
-            // disable, which already stands as the latest loss.
-            if (port_enabled && !enable_sync)
-                port_loss_time <= eng_time;
-            else if (loss_new && port_enabled)
-                port_loss_time <= loss_captured;
+                    // A disable flushes both FIFOs, so it stands as the
+                    // latest loss of both engines. A loss reported while the
+                    // port is disabled is older than the disable.
+                    if (port_enabled && !enable_sync)
+                        latest_loss <= eng_time;
+                    else if (loss_new && port_enabled)
+                        latest_loss <= loss_captured;
+                end
+            end
+
+            assign loss_ack[e] = loss_acknowledged;
+            assign port_loss_time[38*e +: 38] = latest_loss;
         end
-    end
+    endgenerate
 
     // DROP RECORD HANDSHAKE
     // The port holds drop_event from its toggle until the acknowledgment,

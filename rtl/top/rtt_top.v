@@ -205,7 +205,7 @@ module rtt_top #(
     wire [7:0]    flush [0:1];
     wire [15:0]   flush_done;
     wire [95:0]   flush_count;
-    wire [303:0]  port_loss_time;
+    wire [303:0]  port_loss_time [0:1];  // port p at [38p +: 38]
     wire [3:0]    visit_counter;
     wire [63:0]   visit_live;            // port p at [8p +: 8]
     wire [63:0]   visit_captured;
@@ -226,9 +226,10 @@ module rtt_top #(
             wire [35:0]  desc_word;
             wire [1:0]   fifo_full;
             wire [71:0]  counts;
-            wire [37:0]  loss_time;
-            wire         loss_toggle;
-            wire         loss_ack;
+            wire [75:0]  loss_time;
+            wire [1:0]   loss_toggle;
+            wire [1:0]   loss_ack;
+            wire [75:0]  loss_latest;
             wire [1:0]   drop_event;
             wire         drop_toggle;
             wire         drop_ack;
@@ -263,12 +264,15 @@ module rtt_top #(
                 .counts(counts), .loss_time(loss_time), .loss_toggle(loss_toggle),
                 .eng_clk(eng_clk), .eng_power_on_reset(eng_power_on_reset), .eng_reset(eng_reset),
                 .eng_time(now), .loss_ack(loss_ack), .port_enabled(port_enabled[k]),
-                .port_loss_time(port_loss_time[38*k +: 38]),
+                .port_loss_time(loss_latest),
                 .snapshot_strobe(snapshot_strobe), .visit_counter(visit_counter),
                 .visit_live(visit_live[8*k +: 8]), .visit_captured(visit_captured[8*k +: 8]),
                 .drop_event(drop_event), .drop_toggle(drop_toggle), .drop_ack(drop_ack),
                 .drop_valid(drop_valid[k]), .drop_detail(drop_detail[2*k +: 2]),
                 .drop_taken(drop_taken[k]));
+
+            assign port_loss_time[0][38*k +: 38] = loss_latest[37:0];
+            assign port_loss_time[1][38*k +: 38] = loss_latest[75:38];
 
             genvar e;
             for (e = 0; e < 2; e = e + 1) begin : fifo
@@ -318,7 +322,7 @@ module rtt_top #(
         .fifo_head_valid(head_valid[0]), .fifo_head_time(head_time[0]),
         .fifo_rd_word(read_word[0]), .fifo_rd_data(read_data[0]),
         .fifo_pop(pop[0]), .fifo_flush(flush[0]),
-        .port_loss_time(port_loss_time), .port_enabled(port_enabled), .now(now),
+        .port_loss_time(port_loss_time[0]), .port_enabled(port_enabled), .now(now),
         .cfg_idle_shift(cfg_idle_shift), .cfg_linger_shift(cfg_linger_shift),
         .force_export(forced_export),
         .result_valid(result_valid[0]), .result_engine(result_engine[0]), .result_slot(result_slot[13:0]),
@@ -338,7 +342,7 @@ module rtt_top #(
         .fifo_head_valid(head_valid[1]), .fifo_head_time(head_time[1]),
         .fifo_rd_word(read_word[1]), .fifo_rd_data(read_data[1]),
         .fifo_pop(pop[1]), .fifo_flush(flush[1]),
-        .port_loss_time(port_loss_time), .port_enabled(port_enabled), .now(now),
+        .port_loss_time(port_loss_time[1]), .port_enabled(port_enabled), .now(now),
         .cfg_idle_shift(cfg_idle_shift), .cfg_linger_shift(cfg_linger_shift),
         .force_export(forced_export),
         .result_valid(result_valid[1]), .result_engine(result_engine[1]), .result_slot(result_slot[27:14]),

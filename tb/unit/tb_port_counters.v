@@ -142,7 +142,7 @@ module tb_port_counters;
                 .sys_clk(sys_clk), .time_hold(1'b0), .time_gray(39'd0), .enable(1'b1),
                 .rx_clk(rx_clk[g]), .rx_power_on_reset(reset),
                 .rx_time(), .rx_time_valid(),
-                .counts(low), .loss_time(38'd0), .loss_toggle(1'b0),
+                .counts(low), .loss_time(76'd0), .loss_toggle(2'b00),
                 .drop_event(2'b00), .drop_toggle(1'b0),
                 .eng_clk(clk), .eng_power_on_reset(reset), .eng_reset(reset),
                 .eng_time(now), .loss_ack(), .port_enabled(), .port_loss_time(),

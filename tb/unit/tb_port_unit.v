@@ -54,7 +54,7 @@ module tb_port_unit;
     reg [3:0]  rgmii_rxd = 4'd0;
     reg        rgmii_rx_ctl = 1'b0;
     reg [1:0]  fifo_full = 2'b00;
-    reg        loss_ack = 1'b0;
+    reg  [1:0] loss_ack = 2'b00;
     reg        drop_ack = 1'b0;
     reg [1:0]  fifo_reader_reset = 2'b00;
     wire [1:0] reader_reset_pins = fifo_reader_reset;
@@ -75,8 +75,8 @@ module tb_port_unit;
     wire [7:0]   count_oversize;
     wire [7:0]   count_rx_er;
     wire [7:0]   count_preamble;
-    wire [37:0]  loss_time;
-    wire         loss_toggle;
+    wire [75:0]  loss_time;
+    wire [1:0]   loss_toggle;
     wire [1:0]   drop_event;
     wire         drop_toggle;
     wire         link_up;
@@ -372,6 +372,7 @@ module tb_port_unit;
     integer expect_preamble = 0;
 
     reg last_drop;
+    reg last_engine;
 
     task expect_descriptor;
         input [37:0] sfd_time;
@@ -413,6 +414,7 @@ module tb_port_unit;
                 dir, PORT_NUMBER, ip_lo};
             expected_engine[expected_in] = hash[0];
             last_drop = fifo_full[hash[0]];
+            last_engine = hash[0];
             expect_run(hash[0], last_drop, 1'b0);
             expected_drop[expected_in] = last_drop;
             expected_in = expected_in + 1;
@@ -568,45 +570,62 @@ module tb_port_unit;
     end
 
     // LOSS HANDSHAKE
-    // The engine side echoes the toggle after ack_delay. Each new loss time
-    // must be a loss newer than the one before, and the last one the latest.
-    reg [37:0] expected_loss [0:255];
-    reg        expected_loss_any [0:255];  // time base restarting, value unknown
-    integer    loss_in = 0;
-    integer    loss_matched = 0;
-    integer    loss_seen = 0;
+    // Each engine's side echoes its toggle after ack_delay. Each new loss
+    // time of an engine must be a loss of that engine newer than the one
+    // before, and its last one the latest.
+    reg [37:0] expected_loss [0:511];      // engine e at [256e + n]
+    reg        expected_loss_any [0:511];  // time base restarting, value unknown
+    integer    loss_in [0:1];
+    integer    loss_matched [0:1];
+    integer    loss_seen [0:1];
     integer    ack_delay = 200;
-    reg        found;
-    reg        last_toggle = 1'b0;
+
+    initial begin
+        loss_in[0] = 0; loss_in[1] = 0;
+        loss_matched[0] = 0; loss_matched[1] = 0;
+        loss_seen[0] = 0; loss_seen[1] = 0;
+    end
 
     task expect_loss;
+        input        engine;
         input [37:0] value;
         input        any;
         begin
-            expected_loss[loss_in] = value;
-            expected_loss_any[loss_in] = any;
-            loss_in = loss_in + 1;
+            expected_loss[256 * engine + loss_in[engine]] = value;
+            expected_loss_any[256 * engine + loss_in[engine]] = any;
+            loss_in[engine] = loss_in[engine] + 1;
         end
     endtask
 
     // The toggle is unknown until the power-on reset reaches it, and that
     // first change is no loss.
-    always @(posedge rx_clk) begin
-        if ((loss_toggle === 1'b0 || loss_toggle === 1'b1) && loss_toggle !== last_toggle) begin
-            last_toggle <= loss_toggle;
-            loss_seen = loss_seen + 1;
-            found = 1'b0;
-            for (j = loss_matched; j < loss_in; j = j + 1) begin
-                if (!found && (expected_loss[j] === loss_time || expected_loss_any[j])) begin
-                    found = 1'b1;
-                    loss_matched = j + 1;
+    genvar g;
+    generate
+        for (g = 0; g < 2; g = g + 1) begin : loss_check
+            reg     last_toggle = 1'b0;
+            reg     found;
+            integer n;
+
+            always @(posedge rx_clk) begin
+                if ((loss_toggle[g] === 1'b0 || loss_toggle[g] === 1'b1) && loss_toggle[g] !== last_toggle) begin
+                    last_toggle <= loss_toggle[g];
+                    loss_seen[g] = loss_seen[g] + 1;
+                    found = 1'b0;
+                    for (n = loss_matched[g]; n < loss_in[g]; n = n + 1) begin
+                        if (!found && (expected_loss[256 * g + n] === loss_time[38 * g +: 38]
+                                       || expected_loss_any[256 * g + n])) begin
+                            found = 1'b1;
+                            loss_matched[g] = n + 1;
+                        end
+                    end
+                    if (!found)
+                        fail(g == 0 ? "engine 0 loss time is no newer loss of engine 0"
+                                    : "engine 1 loss time is no newer loss of engine 1");
+                    loss_ack[g] <= #(ack_delay) loss_toggle[g];
                 end
             end
-            if (!found)
-                fail("loss time is no newer loss");
-            loss_ack <= #(ack_delay) loss_toggle;
         end
-    end
+    endgenerate
 
     // TIMEOUT
     initial begin
@@ -645,6 +664,10 @@ module tb_port_unit;
             force dut.run_time_drop = 1'b0;
         if (fault == 12)
             force reader_reset_pins = 2'b00;
+        if (fault == 13)
+            force dut.offer_engine = 2'b11;
+        if (fault == 14)
+            force dut.offer_engine = {!dut.desc_engine, dut.desc_engine};
 
         hash_vector(32'h0A000001, 16'd443, 32'h0A000002, 16'd51000, 32'hF6755408, 13'd3541, 9'd4);
         hash_vector(32'h0A010203, 16'd80, 32'hC0A80105, 16'd40000, 32'hA38D618D, 13'd1589, 9'd198);
@@ -806,12 +829,23 @@ module tb_port_unit;
         frame_defaults;
         good(12);
 
+        // A full FIFO of one engine drops only that engine's descriptors and
+        // sets only that engine's loss time.
+        for (k = 0; k < 8; k = k + 1) begin
+            frame_defaults;
+            f_src_port = 16'd4300 + k;
+            fifo_full = k < 4 ? 2'b01 : 2'b10;
+            good(12);
+            idle(100);
+        end
+        fifo_full = 2'b00;
+
         // SFD while the time base restarts
         frame_defaults;
         build_frame;
         expect_frames = expect_frames + 1;
         expect_drop = expect_drop + 1;
-        expect_loss(38'd0, 1'b1);
+        expect_loss(frame_engine(1'b0), 38'd0, 1'b1);
         expect_run(frame_engine(1'b0), 1'b1, 1'b1);
         fork
             send_frame(7, -1, 12);
@@ -861,16 +895,16 @@ module tb_port_unit;
         if (count_preamble !== expect_preamble[7:0]) begin fail("count_preamble"); $display("  %0d expected %0d", count_preamble, expect_preamble); end
         if (expected_out !== expected_in)
             fail("descriptors missing");
-        if (loss_matched !== loss_in)
+        if (loss_matched[0] !== loss_in[0] || loss_matched[1] !== loss_in[1])
             fail("latest loss not delivered");
-        if (loss_seen < 2)
-            fail("loss handshake did not run");
+        if (loss_seen[0] < 2 || loss_seen[1] < 2)
+            fail("loss handshake of an engine did not run");
         if (run_seen !== run_in)
             fail("drop record missing");
         if (run_in < 4)
             fail("too few drop runs");
-        $display("frames %0d bad %0d nontcp %0d drop %0d, %0d descriptors checked, %0d losses, %0d drop runs",
-            count_frames, count_bad, count_nontcp, count_drop, checked, loss_seen, run_seen);
+        $display("frames %0d bad %0d nontcp %0d drop %0d, %0d descriptors checked, %0d and %0d losses, %0d drop runs",
+            count_frames, count_bad, count_nontcp, count_drop, checked, loss_seen[0], loss_seen[1], run_seen);
 
         // DOMAIN RESET IN MID-FRAME
         frame_defaults;
@@ -984,7 +1018,7 @@ module tb_port_unit;
             expect_descriptor(t);
             if (last_drop) begin
                 expect_drop = expect_drop + 1;
-                expect_loss(t, 1'b0);
+                expect_loss(last_engine, t, 1'b0);
             end
             for (i = 0; i < length; i = i + 1)
                 drive_byte(frame[i], 1'b1, 1'b0);

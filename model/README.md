@@ -51,5 +51,5 @@ Lines starting with `#` carry information only. After a PLL lock loss, `# epoch 
 - A frame is counted at its end. A port reset that begins while the frame is on the wire loses it uncounted, since the port stops counting before its reset is asserted. A link loss is seen only between frames, so it loses no frame.
 - A port reset takes the port out as a loss does and, because its clock and link stayed good, it rejoins as the reset ends. Each step writes a link change record.
 - A commanded engine reset stops the engines from issuing 3 `eng_clk` cycles after the command, and is asserted 37 cycles after it and released 4 cycles after the command ends. Until it is asserted the FIFOs take descriptors, and the flush at release discards them. These counts come from the reset controller's 32-cycle announcement and its synchronizers.
-- A frame whose SFD came while the time was not valid is dropped when its descriptor would have been offered, and the time of the drop becomes the port's loss time, because the frame has no valid SFD time.
+- A frame whose SFD came while the time was not valid is dropped when its descriptor would have been offered, and the time of the drop becomes the port's loss time for the frame's engine, because the frame has no valid SFD time. Each port keeps one loss time per engine, a drop sets its own engine's and a flush both.
 - A run of drops that begins while the engines are in reset writes no drop record, because the ring is cleared at their release.
