@@ -27,7 +27,7 @@ if [ "${1:-}" = --one ]; then
     ' tb/top/sim_primitives.v > "$build/$name.primitives.v"
 
     # shellcheck disable=SC2086
-    if iverilog -g2012 -Y .v $libraries -s "$name" -o "$build/$name.vvp" \
+    if iverilog -g2012 -Y .v -I tb/unit $libraries -s "$name" -o "$build/$name.vvp" \
             "$test" $helpers "$build/$name.primitives.v" > "$build/$name.log" 2>&1 &&
         timeout "${UNIT_TIMEOUT:-900}" vvp -n "$build/$name.vvp" >> "$build/$name.log" 2>&1 &&
         grep -q '^PASS' "$build/$name.log" && ! grep -q 'FAIL' "$build/$name.log"; then

@@ -425,12 +425,18 @@ def case_slot_reuse(case, fillers=16383):
     return reuse + 200 * US
 
 
-def case_dropped_retransmission(case):
-    case.comment("retransmissions whose descriptors are lost to overload and to a flush, then acknowledged")
+# Shortened aging and a filler flow of engine 0 on every port
+def eight_fillers(case, server=("172.31.0.1", 9)):
     shortened_aging(case)
-    fillers = [Filler(case, port, 0) for port in range(8)]
+    fillers = [Filler(case, port, 0, server=server) for port in range(8)]
     for number, filler in enumerate(fillers):
         filler.create(2 * US + number * 1000)
+    return fillers
+
+
+def case_dropped_retransmission(case):
+    case.comment("retransmissions whose descriptors are lost to overload and to a flush, then acknowledged")
+    fillers = eight_fillers(case)
     overload = Connection(case, client_address(case, 0, ("172.16.6.1", 80)), ("172.16.6.1", 80), tap=0)
     flushed = Connection(case, client_address(case, 0, ("172.16.6.2", 80)), ("172.16.6.2", 80), tap=1)
     overload.handshake(15 * US, rtt=10 * US)
@@ -467,10 +473,7 @@ def case_dropped_retransmission(case):
 def case_loss_other_engine(case):
     case.comment("engine 0 drops on every port while flows of both engines have probes out on tap 0,")
     case.comment("engine 1's probe gives its sample and engine 0's is cancelled by the loss (code 5)")
-    shortened_aging(case)
-    fillers = [Filler(case, port, 0, server=("172.31.20.1", 9)) for port in range(8)]
-    for number, filler in enumerate(fillers):
-        filler.create(2 * US + number * 1000)
+    fillers = eight_fillers(case, ("172.31.20.1", 9))
     own = Connection(case, client_address(case, 0, ("172.16.17.1", 80)), ("172.16.17.1", 80), tap=0)
     other = Connection(case, client_address(case, 1, ("172.16.17.2", 80)), ("172.16.17.2", 80), tap=0)
     own.handshake(15 * US, rtt=10 * US)

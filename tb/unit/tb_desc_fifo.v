@@ -63,14 +63,7 @@ module tb_desc_fifo;
 
     integer errors = 0;
 
-    task fail;
-        input [8*80-1:0] message;
-        begin
-            errors = errors + 1;
-            if (errors <= 20)
-                $display("FAIL %0t: %0s", $time, message);
-        end
-    endtask
+    `include "fail_task.vh"
 
     // DESCRIPTOR CONTENTS
     // Every word carries the sequence number, so a stale, repeated or torn

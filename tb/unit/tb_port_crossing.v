@@ -44,14 +44,7 @@ module tb_port_crossing;
 
     integer errors = 0;
 
-    task fail;
-        input [8*80-1:0] message;
-        begin
-            errors = errors + 1;
-            if (errors <= 20)
-                $display("FAIL %0t: %0s", $time, message);
-        end
-    endtask
+    `include "fail_task.vh"
 
     // PORT SIDE
     // A report waits for the engine side to echo the engine's previous

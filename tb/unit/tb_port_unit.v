@@ -105,14 +105,7 @@ module tb_port_unit;
     integer fault = 0;
     integer seed = 1;
 
-    task fail;
-        input [8*80-1:0] message;
-        begin
-            errors = errors + 1;
-            if (errors <= 20)
-                $display("FAIL %0t: %0s", $time, message);
-        end
-    endtask
+    `include "fail_task.vh"
 
     // CRC AND HASH REFERENCES
     function [31:0] crc_byte;

@@ -38,14 +38,7 @@ module tb_time_rx;
     reg [37:0] last_time;
     reg        last_valid = 1'b0;
 
-    task fail;
-        input [8*60-1:0] message;
-        begin
-            errors = errors + 1;
-            if (errors <= 10)
-                $display("FAIL %0t: %0s", $time, message);
-        end
-    endtask
+    `include "fail_task.vh"
 
     // Every valid sample follows the last one by 0 to 2 ticks in the same
     // epoch and lags the sys_clk count by a fixed amount within one tick.
