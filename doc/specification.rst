@@ -192,10 +192,10 @@ computed from the octal digits of fp (8 = -1 mod 9):
 Descriptor FIFOs
 ----------------
 
-Each port has one FIFO per engine, sixteen in all, each the low half of a
-1,024 x 36 block RAM with the output register (two EBR), written in
-``rx_clk`` and read in ``eng_clk``. Only the 18-bit shape takes two clocks
-with the output register, hence the second EBR. A FIFO holds 50 descriptors
+Each port has one FIFO per engine, sixteen in all, each a 1,024 x 36
+block RAM with the output register (two EBR), written in ``rx_clk`` and
+read in ``eng_clk``. Only the 18-bit shape takes two clocks with the output
+register, hence the second EBR. A FIFO holds 50 descriptors
 (500 words). Its pointers count whole descriptors modulo 100 in a 7-bit
 Gray code, in which pointer value ``p`` (0..99) is sent as ``gray(p + 14)``. The
 codes for 14..113 form the middle of the 7-bit reflected sequence, which is
@@ -207,7 +207,8 @@ middle run is symmetric only when its length is even. A pointer that counts
 two laps of an n-descriptor FIFO runs through 2n codes, which is even for
 every n, so the wrap alone would allow any n up to 51 (510 words). We use
 50, one fewer than fits. Word k of descriptor d is at
-address ``10 (d mod 50) + k``. Full is ``(w - r) mod 100 = 50`` and empty
+address ``16 (d mod 50) + k``, so the engine's word select reaches the
+address without an adder. Full is ``(w - r) mod 100 = 50`` and empty
 is ``w = r``.
 
 The writer accepts a whole descriptor when not full, writes its ten words

@@ -27,7 +27,7 @@ module desc_fifo (
 );
 
     localparam DEPTH = 7'd50;
-    localparam [8:0] LAST_BASE = 9'd490;
+    localparam [5:0] LAST_SLOT = 6'd49;
 
     // Pointers count descriptors modulo 100 as indices 14..113.
     function [6:0] distance;
@@ -41,11 +41,13 @@ module desc_fifo (
     endfunction
 
     // MEMORY
-    // The wrapper builds no 36-bit shape with two clocks, so the words sit
-    // in the low half of a 1K x 36 memory of two block RAMs.
+    // The wrapper builds no 36-bit shape with two clocks, so the FIFO has a
+    // 1K x 36 memory of two block RAMs. Descriptor slot d takes words 16 d
+    // to 16 d + 9, so a word address is the slot and word side by side and
+    // the engine's word select reaches the address without an adder.
     reg        write_enable;
-    reg [8:0]  write_address;
-    reg [8:0]  read_address;
+    reg [9:0]  write_address;
+    reg [9:0]  read_address;
 
     block_ram #(
         .WIDTH(36),
@@ -54,10 +56,10 @@ module desc_fifo (
     ) memory (
         .write_clock(wr_clk),
         .write_enable(write_enable),
-        .write_address({1'b0, write_address}),
+        .write_address(write_address),
         .write_data(wr_word),
         .read_clock(rd_clk),
-        .read_address({1'b0, read_address}),
+        .read_address(read_address),
         .read_data(rd_data)
     );
 
@@ -70,13 +72,13 @@ module desc_fifo (
         .clk(wr_clk), .reset(wr_power_on_reset), .step(publish),
         .index(write_index), .gray(write_gray));
 
-    reg [8:0] write_base;
+    reg [5:0] write_slot;
 
     always @(posedge wr_clk or posedge wr_power_on_reset) begin
         if (wr_power_on_reset)
-            write_base <= 9'd0;
+            write_slot <= 6'd0;
         else if (publish)
-            write_base <= write_base == LAST_BASE ? 9'd0 : write_base + 9'd10;
+            write_slot <= write_slot == LAST_SLOT ? 6'd0 : write_slot + 6'd1;
     end
 
     // READ POINTER INTO WRITE CLOCK
@@ -144,7 +146,7 @@ module desc_fifo (
             selected <= 1'b0;
             word <= 4'd0;
             write_enable <= 1'b0;
-            write_address <= 9'd0;
+            write_address <= 10'd0;
             publish <= 1'b0;
             publish_last <= 1'b0;
         end else begin
@@ -155,12 +157,12 @@ module desc_fifo (
                     busy <= 1'b1;
                     selected <= wr_select && !wr_full;
                     write_enable <= wr_select && !wr_full;
-                    write_address <= write_base;
+                    write_address <= {write_slot, 4'd0};
                     word <= 4'd0;
                 end
             end else begin
                 word <= word + 4'd1;
-                write_address <= write_address + 9'd1;
+                write_address <= write_address + 10'd1;
                 if (word == 4'd9) begin
                     busy <= 1'b0;
                     write_enable <= 1'b0;
@@ -208,17 +210,16 @@ module desc_fifo (
         .clk(rd_clk), .reset(rd_power_on_reset), .step(read_step),
         .index(read_index), .gray(read_gray));
 
-    reg [8:0] read_base;
-    reg [8:0] next_time_address;        // W6 of the descriptor after the head
+    reg [5:0] read_slot;
+    reg [5:0] next_slot;                // the descriptor after the head
 
     always @(posedge rd_clk or posedge rd_power_on_reset) begin
         if (rd_power_on_reset) begin
-            read_base <= 9'd0;
-            next_time_address <= 9'd16;
+            read_slot <= 6'd0;
+            next_slot <= 6'd1;
         end else if (read_step) begin
-            read_base <= read_base == LAST_BASE ? 9'd0 : read_base + 9'd10;
-            next_time_address <= read_base == LAST_BASE - 9'd10 ? 9'd6
-                               : read_base == LAST_BASE ? 9'd16 : read_base + 9'd26;
+            read_slot <= next_slot;
+            next_slot <= next_slot == LAST_SLOT ? 6'd0 : next_slot + 6'd1;
         end
     end
 
@@ -259,18 +260,18 @@ module desc_fifo (
         presenting_time = 1'b0;
         case (state)
             IDLE: begin
-                read_address = take_head ? read_base + 9'd1 : read_base + 9'd6;
+                read_address = {read_slot, take_head ? 4'd1 : 4'd6};
                 presenting_time = !take_head;
             end
             HEAD: begin
-                read_address = pop ? next_time_address : read_base + {5'd0, rd_word};
+                read_address = pop ? {next_slot, 4'd6} : {read_slot, rd_word};
                 presenting_time = pop;
             end
             FLUSH: begin
-                read_address = read_base + 9'd6;
+                read_address = {read_slot, 4'd6};
                 presenting_time = !read_step;
             end
-            default: read_address = read_base + {5'd0, rd_word};
+            default: read_address = {read_slot, rd_word};
         endcase
     end
 

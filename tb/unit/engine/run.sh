@@ -4,7 +4,9 @@ cd "$(dirname "$0")/../../.."
 out=build/engine/unit
 mkdir -p $out
 status=0
-engine="rtl/engine/flow_engine.v rtl/engine/flow_index.v rtl/engine/slot_alloc.v rtl/engine/slot_status.v
+engine="rtl/engine/flow_engine.v rtl/engine/engine_fetch.v rtl/engine/engine_issue.v rtl/engine/engine_compute.v
+        rtl/engine/engine_words.v rtl/engine/engine_results.v rtl/engine/engine_internal.v
+        rtl/engine/flow_index.v rtl/engine/slot_alloc.v rtl/engine/slot_status.v
         rtl/engine/fifo_select.v rtl/engine/aging_scan.v rtl/engine/sram_ctrl.v rtl/common/block_ram.v"
 
 pass() { echo "PASS $1"; }
@@ -111,11 +113,11 @@ fi
 mutant=build/engine/mutant
 mkdir -p $mutant
 sed 's/if (read_near \&\& write_list_valid\[entry\]/if (1'"'"'b0 \&\& write_list_valid[entry]/' \
-    rtl/engine/flow_engine.v > $mutant/flow_engine.v
-if cmp -s rtl/engine/flow_engine.v $mutant/flow_engine.v; then
+    rtl/engine/engine_issue.v > $mutant/engine_issue.v
+if cmp -s rtl/engine/engine_issue.v $mutant/engine_issue.v; then
     fail "forwarding mutant could not be made"
 elif compile mutant_engine -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/unit/engine/nobl_sram.v \
-        $mutant/flow_engine.v $(echo $engine | tr ' ' '\n' | grep -v flow_engine.v) tb/top/sim_primitives.v; then
+        $mutant/engine_issue.v $(echo $engine | tr ' ' '\n' | grep -v engine_issue.v) tb/top/sim_primitives.v; then
     vvp -n $out/mutant_engine > $out/mutant.log 2>&1
     expect "engine scenarios without forwarding from the previous operation fail" $out/mutant.log 0
     (cd $out && vvp -n mutant_engine +random +seed=29 +flows=8 > mutant.vvp.log 2>&1)
@@ -124,11 +126,11 @@ elif compile mutant_engine -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/
 fi
 
 # The order check must see a head choice that ignores the heads in flight
-sed 's/choice_valid \&\& !select_too_young \&\&/choice_valid \&\&/' rtl/engine/flow_engine.v > $mutant/flow_engine.v
-if cmp -s rtl/engine/flow_engine.v $mutant/flow_engine.v; then
+sed 's/choice_valid \&\& !select_too_young \&\&/choice_valid \&\&/' rtl/engine/engine_fetch.v > $mutant/engine_fetch.v
+if cmp -s rtl/engine/engine_fetch.v $mutant/engine_fetch.v; then
     fail "order mutant could not be made"
 elif compile mutant_order -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/unit/engine/nobl_sram.v \
-        $mutant/flow_engine.v $(echo $engine | tr ' ' '\n' | grep -v flow_engine.v) tb/top/sim_primitives.v; then
+        $mutant/engine_fetch.v $(echo $engine | tr ' ' '\n' | grep -v engine_fetch.v) tb/top/sim_primitives.v; then
     vvp -n $out/mutant_order +order > $out/mutant_order.log 2>&1
     expect "order check with heads in flight ignored fails" $out/mutant_order.log 0
 fi

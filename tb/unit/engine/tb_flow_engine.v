@@ -192,7 +192,7 @@ module tb_flow_engine;
         if (random_mode && dut.phase == 4'd7 && dut.accept) begin
             $fwrite(log_file, "op %0d", operations_logged);
             for (word_number = 0; word_number < 9; word_number = word_number + 1)
-                $fwrite(log_file, " %h", dut.read_words[word_number]);
+                $fwrite(log_file, " %h", dut.issue.read_words[word_number]);
             $fwrite(log_file, "\n");
             operations_logged = operations_logged + 1;
         end

@@ -8,7 +8,9 @@ seeds=${SEEDS:-"1 2 3 4"}
 # Out of context there are no pins, so sram_ctrl is read with its fabric
 # stand-in for the I/O cells.
 yosys -q -l $out/engine_yosys.log -p "
-    read_verilog -DSYNTHESIS rtl/engine/flow_engine.v rtl/engine/flow_index.v rtl/engine/slot_alloc.v
+    read_verilog -DSYNTHESIS rtl/engine/flow_engine.v rtl/engine/engine_fetch.v rtl/engine/engine_issue.v
+    read_verilog -DSYNTHESIS rtl/engine/engine_compute.v rtl/engine/engine_words.v rtl/engine/engine_results.v
+    read_verilog -DSYNTHESIS rtl/engine/engine_internal.v rtl/engine/flow_index.v rtl/engine/slot_alloc.v
     read_verilog -DSYNTHESIS rtl/engine/slot_status.v rtl/engine/fifo_select.v rtl/engine/aging_scan.v
     read_verilog -DSYNTHESIS -DOUT_OF_CONTEXT rtl/engine/sram_ctrl.v rtl/common/block_ram.v
     synth_ecp5 -nowidelut -top flow_engine
