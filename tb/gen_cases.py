@@ -593,6 +593,47 @@ def case_export_during_traffic(case):
     return 2 * period + 80 * US + IDLE_WAIT
 
 
+# Ninety-six idle flows of engine 0 leave one after another at the start of
+# their second idle period, and each export deletes an index entry. Eight
+# flows open during that run, each with the hash of a resident flow, at
+# phases 93 ns apart across the seven frames of one export, so each first
+# lookup finds the resident flow, is rejected and marks its slot. Sixty-four
+# half-open flows on two more ports keep heads waiting. With marks that every
+# delete clears, the case still passes the rejection part: exports paced by
+# export credit leave frames in which a rejected head is looked up again
+# before the next delete.
+def case_marks_during_export(case):
+    case.comment("flows open with the hash of a resident flow while 96 idle flows of their engine")
+    case.comment("are exported one after another, so each head is rejected once at the resident")
+    case.comment("flow's slot and then creates its flow, and the engine never waits")
+    case.comment("tb monitor")
+    shortened_aging(case)
+    for number in range(96):
+        server = ("172.16.81.%d" % (number + 1), 80)
+        connection = Connection(case, client_address(case, 0, server), server, tap=number % 4)
+        connection.handshake(5 * US + number * 2 * US, rtt=10 * US)
+    period = 8 * (1 << AGING)
+    for number in range(8):
+        server = ("172.16.82.%d" % (number + 1), 80)
+        first_client = client_address(case, 0, server)
+        second_client = same_hash_client(first_client, 0x35)
+        assert placement(first_client, server).hash == placement(second_client, server).hash
+        first = Connection(case, first_client, server, tap=1)
+        second = Connection(case, second_client, server, tap=2)
+        first.handshake(250 * US + number * 2 * US, rtt=10 * US)
+        first.exchange(2 * period - 120 * US + number * 2 * US, 0, 100, rtt=10 * US)
+        second.handshake(2 * period + 20 * US + number * (5 * US + 93), rtt=10 * US)
+        first.exchange(2 * period + 200 * US + number * 2 * US, 0, 100, rtt=10 * US)
+        second.exchange(2 * period + 230 * US + number * 2 * US, 0, 100, rtt=10 * US)
+
+    # New flows on two more ports keep heads waiting behind the rejected ones
+    for number in range(64):
+        server = ("172.16.83.%d" % (number + 1), 80)
+        connection = Connection(case, client_address(case, 0, server), server, tap=1 + 2 * (number % 2))
+        connection.send(2 * period + 18 * US + number * 600, 0, flags=SYN)
+    return 2 * period + 300 * US + IDLE_WAIT
+
+
 # SNAPSHOT UNDER TRAFFIC
 # Every 24 us eight flows set up as in background() exchange a segment and its
 # acknowledgment, all within the first 13 us, so each period ends in a quiet
@@ -649,6 +690,7 @@ CASES.update({
     "snapshot_under_traffic": case_snapshot_under_traffic,
     "overload_account": case_overload_account,
     "export_during_traffic": case_export_during_traffic,
+    "marks_during_export": case_marks_during_export,
 })
 
 

@@ -38,6 +38,7 @@ module engine_fetch (
     // INDEX
     input  wire         index_done,
     input  wire [1:0]   index_command,
+    input  wire [13:0]  index_slot,
     input  wire         index_found,
     input  wire [13:0]  index_found_slot,
     input  wire         lookup_for_issue,
@@ -165,6 +166,41 @@ module engine_fetch (
     always @(posedge clk)
         mark_free <= !valid_marks[0] ? 2'd0 : !valid_marks[1] ? 2'd1 : !valid_marks[2] ? 2'd2 : 2'd3;
 
+    // A delete clears only the marks that hold its slot. Each mark has a
+    // flip-flop copy for this compare, so the RAMs keep their one read port.
+    // The compare is registered a cycle ahead of the delete's result, which
+    // is exact because index_slot holds from the command until done.
+    reg  [13:0] mark_copy [0:31];       // mark k of FIFO f at 4f + k
+    reg  [31:0] mark_deleted;
+    reg         reject_deleted;
+
+    wire reject_matches = compute_slot == index_slot;
+
+    integer mark_index;
+
+    always @(posedge clk) begin
+        reject_deleted <= reject_matches;
+        for (mark_index = 0; mark_index < 32; mark_index = mark_index + 1)
+            if (reject && compute_fifo == mark_index[4:2] && mark_free == mark_index[1:0]) begin
+                mark_copy[mark_index] <= compute_slot;
+                mark_deleted[mark_index] <= reject_matches;
+            end else
+                mark_deleted[mark_index] <= mark_copy[mark_index] == index_slot;
+    end
+
+    // Marks that survive a delete
+    reg [31:0] marks_kept;
+    integer    fifo_index;
+
+    always @(*)
+        for (fifo_index = 0; fifo_index < 8; fifo_index = fifo_index + 1) begin
+            marks_kept[4 * fifo_index +: 4] = mark_valid[fifo_index] & ~mark_deleted[4 * fifo_index +: 4];
+            if (accept && compute_fifo == fifo_index[2:0])
+                marks_kept[4 * fifo_index +: 4] = 4'd0;
+            else if (reject && compute_fifo == fifo_index[2:0])
+                marks_kept[{fifo_index[2:0], mark_free}] = !reject_deleted;
+        end
+
     // FETCH, POP AND IN FLIGHT
     integer word_index;
 
@@ -241,10 +277,12 @@ module engine_fetch (
             end
         end
 
-        // Marks lose their meaning when an entry is deleted
+        // A slot gets another flow only through a delete and a new insert,
+        // so the marks of the deleted slot go and the others stay. A reject
+        // or pop in the same cycle is applied first.
         if (index_done && index_command == 2'd2)
             for (word_index = 0; word_index < 8; word_index = word_index + 1)
-                mark_valid[word_index] <= 4'd0;
+                mark_valid[word_index] <= marks_kept[4 * word_index +: 4];
 
         if (reset) begin
             in_flight <= 8'd0;
@@ -262,6 +300,65 @@ module engine_fetch (
     end
 
 `ifndef SYNTHESIS
+    // Mark checks
+    // A mark outlives every delete but its own slot's, so a rejection must
+    // never mark a slot that was deleted and has not been inserted again.
+    reg        deleted_last;
+    reg [13:0] deleted_slot;
+    reg        slot_gone [0:16383];
+    reg        reset_last;
+    integer    check_index;
+
+    initial begin
+        reset_last = 1'b0;
+        for (check_index = 0; check_index < 16384; check_index = check_index + 1)
+            slot_gone[check_index] = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        reset_last <= reset;
+        if (reset && !reset_last)
+            for (check_index = 0; check_index < 16384; check_index = check_index + 1)
+                slot_gone[check_index] <= 1'b0;
+        else if (index_done && index_command == 2'd2)
+            slot_gone[index_slot] <= 1'b1;
+        else if (index_done && index_command == 2'd1)
+            slot_gone[index_slot] <= 1'b0;
+        if (!reset && reject && slot_gone[compute_slot] === 1'b1) begin
+            $display("%m: a rejection marks slot %0d after its delete at %0t", compute_slot, $time);
+            $fatal(1);
+        end
+
+        deleted_last <= !reset && index_done && index_command == 2'd2;
+        deleted_slot <= index_slot;
+        if (!reset && index_done && index_command == 2'd2) begin
+            for (check_index = 0; check_index < 32; check_index = check_index + 1)
+                if (mark_valid[check_index / 4][check_index % 4]
+                        && mark_deleted[check_index] !== (mark_copy[check_index] == index_slot)) begin
+                    $display("%m: stale compare of mark %0d at %0t", check_index, $time);
+                    $fatal(1);
+                end
+            if (reject && reject_deleted !== reject_matches) begin
+                $display("%m: stale compare of the rejected slot at %0t", $time);
+                $fatal(1);
+            end
+        end
+        if (deleted_last)
+            for (check_index = 0; check_index < 32; check_index = check_index + 1)
+                if (mark_valid[check_index / 4][check_index % 4] && mark_copy[check_index] == deleted_slot) begin
+                    $display("%m: mark %0d holds the deleted slot %0d at %0t", check_index, deleted_slot, $time);
+                    $fatal(1);
+                end
+        for (check_index = 0; check_index < 8; check_index = check_index + 1)
+            if ((mark_valid[check_index][0] && mark_copy[4 * check_index] !== mark_first[check_index])
+                    || (mark_valid[check_index][1] && mark_copy[4 * check_index + 1] !== mark_second[check_index])
+                    || (mark_valid[check_index][2] && mark_copy[4 * check_index + 2] !== mark_third[check_index])
+                    || (mark_valid[check_index][3] && mark_copy[4 * check_index + 3] !== mark_fourth[check_index])) begin
+                $display("%m: mark copy of FIFO %0d differs from its RAM at %0t", check_index, $time);
+                $fatal(1);
+            end
+    end
+
     always @(posedge clk) begin
         if (!reset && word_select !== (fetch_reading ? fetch_order : 4'd0)) begin
             $display("%m: word select %0d at step %0d at %0t", word_select, fetch_step, $time);

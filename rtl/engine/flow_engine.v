@@ -283,6 +283,7 @@ module flow_engine #(
         .fetch_late(fetch_late),
         .index_done(index_done),
         .index_command(index_command),
+        .index_slot(index_slot),
         .index_found(index_found),
         .index_found_slot(index_found_slot),
         .lookup_for_issue(lookup_for_issue),

@@ -97,6 +97,10 @@ if compile tb_flow_engine -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/u
     vvp -n $out/tb_flow_engine +order > $out/order.log 2>&1
     expect "an acknowledgment waits for the data queued behind a head in flight" $out/order.log 1
 
+    vvp -n $out/tb_flow_engine +marks > $out/marks.log 2>&1
+    grep -E "^marks:" $out/marks.log
+    expect "a rejected head creates its flow at its next lookup while other flows are exported" $out/marks.log 1
+
     for run in 3:48 11:48 29:8 57:8; do
         seed=${run%:*}
         flows=${run#*:}
@@ -133,6 +137,17 @@ elif compile mutant_order -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/u
         $mutant/engine_fetch.v $(echo $engine | tr ' ' '\n' | grep -v engine_fetch.v) tb/top/sim_primitives.v; then
     vvp -n $out/mutant_order +order > $out/mutant_order.log 2>&1
     expect "order check with heads in flight ignored fails" $out/mutant_order.log 0
+fi
+
+# The marks check must see a delete that clears the marks of every slot
+sed 's/\& ~mark_deleted\[4 \* fifo_index +: 4\];/\& 4'"'"'d0;/' rtl/engine/engine_fetch.v > $mutant/engine_fetch.v
+if cmp -s rtl/engine/engine_fetch.v $mutant/engine_fetch.v; then
+    fail "marks mutant could not be made"
+elif compile mutant_marks -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/unit/engine/nobl_sram.v \
+        $mutant/engine_fetch.v $(echo $engine | tr ' ' '\n' | grep -v engine_fetch.v) tb/top/sim_primitives.v; then
+    vvp -n $out/mutant_marks +marks > $out/mutant_marks.log 2>&1
+    grep -E "^marks:" $out/mutant_marks.log
+    expect "marks check with every mark cleared at a delete fails" $out/mutant_marks.log 0
 fi
 
 # The rate check must see an insert that reads its buckets again

@@ -187,6 +187,7 @@ module tb_flow_engine;
     reg     random_mode;
     reg     rate_mode;
     reg     order_mode;
+    reg     marks_mode;
 
     always @(posedge clk) begin
         if (random_mode && dut.phase == 4'd7 && dut.accept) begin
@@ -274,6 +275,16 @@ module tb_flow_engine;
                 $display("FAIL slot %0d status %h, expected %h", slot, status_of(slot), value);
                 errors = errors + 1;
             end
+        end
+    endtask
+
+    task finish_run;
+        begin
+            if (errors == 0)
+                $display("PASS");
+            else
+                $display("FAIL (%0d errors)", errors);
+            $finish;
         end
     endtask
 
@@ -485,6 +496,7 @@ module tb_flow_engine;
         random_mode = $test$plusargs("random");
         rate_mode = $test$plusargs("rate");
         order_mode = $test$plusargs("order");
+        marks_mode = $test$plusargs("marks");
         hold_heads = 1'b0;
         rate_counting = 1'b0;
         aging_mode = $test$plusargs("aging");
@@ -555,11 +567,7 @@ module tb_flow_engine;
             end
             $display("aging: %0d checkpoints, STT_B %h, %0d export words", checkpoints,
                      sram.memory[{14'd0, 5'd17}], export_words);
-            if (errors == 0)
-                $display("PASS");
-            else
-                $display("FAIL (%0d errors)", errors);
-            $finish;
+            finish_run;
         end
 
         // ORDER
@@ -585,11 +593,46 @@ module tb_flow_engine;
             wait_idle(300);
             expect_count(2, 0);
             expect_count(0, 1);
-            if (errors == 0)
-                $display("PASS");
-            else
-                $display("FAIL (%0d errors)", errors);
-            $finish;
+            finish_run;
+        end
+
+        // MARKS DURING AN EXPORT
+        // Thirty flows and then the first of two keys with one bucket and
+        // fingerprint are created, and a forced export runs. The second key
+        // arrives while the other flows leave, is rejected once at the
+        // first key's slot and must create its flow at its next lookup,
+        // because the deletes in between are of other slots.
+        if (marks_mode) begin
+            for (flow = 0; flow < 30; flow = flow + 1) begin
+                send(flow % 2, 32'h0C000000 + flow, 16'd3000 + flow, SERVER, SERVER_PORT, 32'd1, 32'd0, SYN, 16'd1000, 12'd0);
+                wait_idle(20);
+            end
+            send(2, 32'h0B000000, 16'd1000, 32'hC0000000, 16'd80, 32'd1, 32'd0, SYN, 16'd1000, 12'd0);
+            wait_idle(200);
+            expect_count(7, 31);
+            if (engine_counts[4 * 32 +: 32] != 32'd0) begin
+                $display("FAIL marks: %0d retries before the export", engine_counts[4 * 32 +: 32]);
+                errors = errors + 1;
+            end
+            force_export <= 1'b1;
+            @(posedge clk);
+            force_export <= 1'b0;
+            wait (export_words >= 60);
+            send(3, 32'h0B000001, 16'd1000, 32'hC0010000, 16'd80, 32'd7, 32'd0, SYN, 16'd1000, 12'd0);
+            rtt_start = cycle;
+            wait (result_count[7] == 32 || cycle - rtt_start > 5000);
+            $display("marks: created %0d cycles after arrival, %0d retries, %0d export words by then",
+                     cycle - rtt_start, engine_counts[4 * 32 +: 32], export_words);
+            if (result_count[7] != 32 || cycle - rtt_start > 300) begin
+                $display("FAIL marks: the second key waited %0d cycles", cycle - rtt_start);
+                errors = errors + 1;
+            end
+            if (engine_counts[4 * 32 +: 32] != 32'd1) begin
+                $display("FAIL marks: %0d retries, expected 1", engine_counts[4 * 32 +: 32]);
+                errors = errors + 1;
+            end
+            wait_idle(2000);
+            finish_run;
         end
 
         // RATE
@@ -598,11 +641,7 @@ module tb_flow_engine;
         // Every operation must issue in its own frame.
         if (rate_mode) begin
             rate_traffic;
-            if (errors == 0)
-                $display("PASS");
-            else
-                $display("FAIL (%0d errors)", errors);
-            $finish;
+            finish_run;
         end
 
         if (random_mode) begin
@@ -750,11 +789,7 @@ module tb_flow_engine;
 
         $display("engine: %0d operations counted, worst %0d reads %0d writes %0d accesses",
                  dut.operations_counted, dut.worst_reads, dut.worst_writes, dut.worst_accesses);
-        if (errors == 0)
-            $display("PASS");
-        else
-            $display("FAIL (%0d errors)", errors);
-        $finish;
+        finish_run;
     end
 
 endmodule
