@@ -274,26 +274,36 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
        second choice, and fail ``tb_export_during_traffic``, where other
        heads wait and the engine stalls.
    * - M6
-     - With two flows of one fingerprint, a lookup that uses its tag
-       rejection marks while an index write is in flight classifies a
-       packet from a stale flow state (13 steps).
+     - With two flows of one fingerprint, a lookup that uses tag rejection
+       marks naming an index place while an index write refills the place
+       classifies a packet from a stale flow state (13 steps). Marks that
+       every delete clears let a run of exports send a head back to an
+       entry that has already rejected it (14 steps).
      - high
-     - Marks ignored while an index write is in flight, cleared when one
-       commits and when the head pops.
-     - ``model_engine`` (``engine-marks-kept``), ``tb_same_fp_retry``,
+     - Marks hold the rejected slot, four per FIFO, and every lookup uses
+       them. A pop clears its FIFO's marks, a delete the marks that hold
+       its slot, an insert none.
+     - ``model_engine`` (``engine-late-mark-clear``,
+       ``engine-clear-all-marks``), ``tb_same_fp_retry``,
        ``tb_same_fp_export``
-     - model run, tb passes. ``same_fp_export`` adds the export step of the
-       model's trace: F1's segment from B meets F0's slot about 2 us before
-       F0's idle export (the model counts one retry), and F1's segment from
-       A reaches its FIFO head during the export (asserted). In the model,
-       and by the matching records in the engine too, B's segment is
-       retried and creates F1 before the export, where the trace retries
-       it after, so the case does not reproduce the trace's order. Marks
-       kept when the head pops fail ``same_fp_retry``
+     - model run, tb passes. The engine unit bench's forced export shows
+       the second finding: with marks that every delete clears a rejected
+       head is retried 22 times and waits 1,608 cycles, with the slot clear
+       once and 138 cycles. No top-level case shows it, because exports
+       paced by export credit leave frames in which the head is looked up
+       again before the next delete. ``same_fp_export`` adds the export
+       step of the model's trace: F1's segment from B meets F0's slot about
+       2 us before F0's idle export (the model counts one retry), and F1's
+       segment from A reaches its FIFO head during the export (asserted).
+       In the model, and by the matching records in the engine too, B's
+       segment is retried and creates F1 before the export, where the trace
+       retries it after, so the case does not reproduce the trace's order.
+       Marks kept when the head pops fail ``same_fp_retry``
        (``marks_kept_on_pop``). Marks kept across an index delete fail
-       neither case (``marks_kept_on_delete``): the engine keys a mark by
-       slot and allocates next fit, so a freed slot is not taken again
-       before the allocator wraps, and no short case reaches it.
+       neither case (``marks_kept_on_delete``): the engine allocates next
+       fit, so a freed slot is not taken again before the allocator wraps,
+       and no short case reaches it. No case or model reaches a fifth
+       rejection, which overwrites mark 4.
    * - M7
      - Flow F0 is created from A. A packet of F1, with the same
        fingerprint, from B is tried at F0's slot, and F0's next packet from

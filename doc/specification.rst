@@ -258,8 +258,8 @@ entry and with every valid stash entry whose b1 equals the descriptor's b1.
 The candidates, in this order, are the matching entries of b1 ways 0..3,
 of b2 ways 0..3 and of stash entries 0..7. The operation tries the first
 candidate, and its TAG word decides. A candidate whose TAG does not match
-is marked, and the descriptor is looked up again in a later frame without
-it (see *Tag mismatch*). When no candidate is left, the packet belongs to
+has its slot marked, and the descriptor is looked up again in a later frame
+without it (see *Tag mismatch*). When no candidate is left, the packet belongs to
 a new flow.
 
 A false fingerprint match costs a frame on every packet of the affected
@@ -584,15 +584,51 @@ so each port issues at most every fourth frame, 2.34 M/s against the
 1.488 M/s of a port at line rate.
 
 An operation whose TAG does not match writes nothing (see *Forwarding*),
-and its FIFO marks the index place of the rejected candidate. The head is
-looked up again when its FIFO next wins the head select, and the lookup
-skips marked places, so it tries the next candidate, or creates a flow when
-none is left. Each FIFO has a mark for each candidate place (the four ways
-of b1 and of b2 and the eight stash entries).
+and its FIFO marks the slot of the rejected candidate. The head is looked
+up again when its FIFO next wins the head select, and the lookup skips
+every candidate whose slot is marked, so it tries the next candidate, or
+creates a flow when none is left. Each FIFO keeps four marks, each a slot
+number with a valid bit.
 
-* Marks are ignored while an index write is in flight (n-1 or n-2 writes
-  the index), because a marked place may be refilled with another entry.
-* Marks are cleared when an index write commits and when the head pops.
+* A rejection in cycle 7 writes its slot into the first of marks 1 to 3
+  that is not valid, and into mark 4 when all three are valid, whether or
+  not mark 4 is valid.
+* Every lookup for a head, fetch lookup or issue lookup, passes its FIFO's
+  four marks to the index, also while an index write is in flight.
+* A pop clears all four marks of its FIFO.
+* An index delete clears, in every FIFO, the marks that hold the deleted
+  slot, after a rejection or pop of the same cycle. An insert clears no
+  mark.
+
+A slot changes its flow only by a delete of its entry and a later
+allocation, so a mark stays true until its slot is deleted. Relocation
+moves entries between places and keeps their slots, so marks survive it.
+A delete's marks are cleared in the cycle in which the index completes
+the delete. A lookup that the index takes in that same cycle still carries
+the deleted slot's mark, which skips nothing, because the entry has left the
+index and no insert can have refilled the slot yet; so no lookup skips a
+slot that was freed and allocated again. An insert fills a free slot, which
+holds no mark.
+
+Each rejection marks a slot that is not yet marked, and a marked slot is
+tried again only after its entry is deleted. A head with at most four false
+matches ahead of its own entry (or at most four in all, when its flow has
+no entry) is therefore rejected at most once by each false matching entry
+that it meets, and pops after at most five issues of its FIFO while the
+index does not change. Each issue follows the one before by at least four
+frames, and by more when older heads of other FIFOs win the select. An
+export of one of those entries followed by a new flow with the same
+fingerprint in the same buckets adds one rejection. A delete of any other
+slot keeps the marks, so a run of exports does not lengthen the wait.
+
+A fifth false match ahead of the flow's entry leaves the wait unbounded.
+Its rejection overwrites mark 4, the next lookup tries mark 4's old slot
+again, whose rejection overwrites mark 4 once more, and the head
+alternates between the two entries until one of the five is deleted. A
+resident flow's 15 other candidates (seven ways of b1 and b2 and eight
+stash entries) hold five false matches with probability below
+``C(15,5) / 511^5 = 8.6e-11`` at full occupancy, and a new flow's 16
+candidates below ``C(16,5) / 511^5 = 1.3e-10``.
 
 A younger packet of the same flow from the same port waits behind the
 head. One from the other port has the same candidates, meets the same

@@ -3,14 +3,15 @@ RUMUR := rumur
 RUMURFLAGS := --deadlock-detection stuck
 CC := cc
 CFLAGS := -O2 -mcx16
-LIMIT := 300
+LIMIT := 900
 
 MODELS := engine engine-fingerprint regproto
 
 # MUTANTS
 # Each one flips a switch of its model and must fail
 MUTANTS := engine-no-far engine-no-near engine-oldest-wins engine-read-set-at-issue \
-           engine-split-export engine-marks-kept regproto-any-other regproto-short-sequence \
+           engine-split-export engine-late-mark-clear engine-clear-all-marks \
+           regproto-any-other regproto-short-sequence \
            regproto-no-replay regproto-device-reset regproto-start-empty regproto-no-echo-check \
            regproto-unknown-resent
 
@@ -24,9 +25,12 @@ engine-read-set-at-issue.base := engine.m
 engine-read-set-at-issue.edit := -e 's/^  READ_SET_AT_READ_FRAME: true;/  READ_SET_AT_READ_FRAME: false;/'
 engine-split-export.base := engine.m
 engine-split-export.edit := -e 's/^  EXPORT_CONSECUTIVE: true;/  EXPORT_CONSECUTIVE: false;/'
-engine-marks-kept.base := engine.m
-engine-marks-kept.edit := -e 's/^  VOID_MARKS_IN_FLIGHT: true;/  VOID_MARKS_IN_FLIGHT: false;/' \
-                          -e 's/^  SAME_FINGERPRINT: false;/  SAME_FINGERPRINT: true;/'
+engine-late-mark-clear.base := engine.m
+engine-late-mark-clear.edit := -e 's/^  MARKS_CLEARED_AT_DELETE: true;/  MARKS_CLEARED_AT_DELETE: false;/' \
+                               -e 's/^  SAME_FINGERPRINT: false;/  SAME_FINGERPRINT: true;/'
+engine-clear-all-marks.base := engine.m
+engine-clear-all-marks.edit := -e 's/^  DELETED_SLOT_ONLY: true;/  DELETED_SLOT_ONLY: false;/' \
+                               -e 's/^  SAME_FINGERPRINT: false;/  SAME_FINGERPRINT: true;/'
 engine-fingerprint.base := engine.m
 engine-fingerprint.edit := -e 's/^  SAME_FINGERPRINT: false;/  SAME_FINGERPRINT: true;/'
 regproto-any-other.base := regproto.m
@@ -96,16 +100,19 @@ $(MUTANTS): %: $(BUILD)/%.bin
 # A late copy aliases a new number when the sequence space is no larger than
 # the number of requests the copy outlives, so every size up to REQUESTS must
 # fail and every larger one pass. Restarts are left out, because the
-# unpredictable start number needs a larger space than the sweep's.
+# unpredictable start number needs a larger space than the sweep's, and so
+# is the cover of a power-on, which rumur counts as an error when not hit.
 SWEEP := 2 3 4 5 6
 
 sweep: regproto.m | $(BUILD)
 	@requests=$$(sed -n 's/^  REQUESTS: \([0-9]*\);/\1/p' regproto.m); \
 	for n in $(SWEEP); do \
 	  sed -e "s/^  SEQUENCES: 16;/  SEQUENCES: $$n;/" -e 's/^  COLLECTOR_STARTS: 2;/  COLLECTOR_STARTS: 1;/' \
-	      -e 's/^  DEVICE_STARTS: 2;/  DEVICE_STARTS: 1;/' regproto.m > $(BUILD)/sweep-$$n.m; \
+	      -e 's/^  DEVICE_STARTS: 2;/  DEVICE_STARTS: 1;/' -e '/^cover "completed after a power-on/,+1d' \
+	      regproto.m > $(BUILD)/sweep-$$n.m; \
 	  grep -q "^  SEQUENCES: $$n;" $(BUILD)/sweep-$$n.m && grep -q '^  DEVICE_STARTS: 1;' $(BUILD)/sweep-$$n.m \
-	    && grep -q '^  COLLECTOR_STARTS: 1;' $(BUILD)/sweep-$$n.m || { echo "sweep: edit of regproto.m failed"; exit 1; }; \
+	    && grep -q '^  COLLECTOR_STARTS: 1;' $(BUILD)/sweep-$$n.m && ! grep -q 'after a power-on' $(BUILD)/sweep-$$n.m \
+	    || { echo "sweep: edit of regproto.m failed"; exit 1; }; \
 	  $(RUMUR) $(RUMURFLAGS) --quiet --output $(BUILD)/sweep-$$n.c $(BUILD)/sweep-$$n.m || exit 1; \
 	  $(CC) $(CFLAGS) -o $(BUILD)/sweep-$$n.bin $(BUILD)/sweep-$$n.c -lpthread || exit 1; \
 	  timeout $(LIMIT) $(BUILD)/sweep-$$n.bin > $(BUILD)/sweep-$$n.log 2>&1; \

@@ -13,7 +13,8 @@ const
   NEWEST_WINS: true;
   READ_SET_AT_READ_FRAME: true;
   EXPORT_CONSECUTIVE: true;
-  VOID_MARKS_IN_FLIGHT: true;
+  MARKS_CLEARED_AT_DELETE: true;
+  DELETED_SLOT_ONLY: true;
   SAME_FINGERPRINT: false;
 
   TAG_WORD: 0;
@@ -61,7 +62,7 @@ type
     count: 0..DEPTH;
     entry: array [0..DEPTH-1] of Descriptor;
     busy: boolean;                    -- head in flight
-    rejected: array [Place] of boolean;  -- candidates whose tag mismatched
+    rejected: array [Slot] of boolean;   -- slots whose tag mismatched
   end;
 
   Operation: record
@@ -115,6 +116,9 @@ var
 
   golden: array [Flow] of Golden;
 
+  -- Check only: slots whose present entry has rejected the head
+  tried: array [Side] of array [Slot] of boolean;
+
 -- WORDS
 function count_word(side: Side): Word;
 begin
@@ -144,11 +148,6 @@ end;
 function writes_status(op: Operation): boolean;
 begin
   return has_slot(op) & op.action != EXPORT_HEAD & op.action != RETRY;
-end;
-
-function writes_index(op: Operation): boolean;
-begin
-  return op.valid & (op.action = NEW_FLOW | op.action = EXPORT_FLOW);
 end;
 
 function fingerprint(f: Flow): Flow;
@@ -298,22 +297,17 @@ var view: Index;
     slots: FreeMap;
     state: Status;
     found: boolean;
-    marks: boolean;
 begin
   view := index_view();
   found := false;
 
-  -- Candidates are tried in place order. Rejection marks are void while an
-  -- index write is in flight, because the place may be refilled.
-  marks := is_packet(op);
-  if VOID_MARKS_IN_FLIGHT & (writes_index(read_stage) | writes_index(write_stage)) then
-    marks := false;
-  end;
+  -- Candidates are tried in place order, skipping marked slots. Marks are
+  -- used while an index write is in flight.
   for p: Place do
     if view[p].valid & !found then
       if is_packet(op) then
         if fingerprint(view[p].flow) = fingerprint(op.flow) then
-          if !(marks & queue[op.side].rejected[p]) then
+          if !queue[op.side].rejected[view[p].slot] then
             found := true;
           end;
         end;
@@ -427,12 +421,23 @@ begin
 end;
 
 -- WRITE SLOTS
-procedure clear_marks();
+-- A delete clears the marks that hold its slot, in every FIFO. The slot
+-- may be allocated again only after the delete.
+procedure clear_marks(slot: Slot);
 begin
   for side: Side do
-    for p: Place do
-      queue[side].rejected[p] := false;
+    for s: Slot do
+      if s = slot | !DELETED_SLOT_ONLY then
+        queue[side].rejected[s] := false;
+      end;
     end;
+  end;
+end;
+
+procedure forget_slot(slot: Slot);
+begin
+  for side: Side do
+    tried[side][slot] := false;
   end;
 end;
 
@@ -460,7 +465,9 @@ begin
 
       undefine status[op.slot];
       free[op.slot] := true;
-      clear_marks();
+      if !MARKS_CLEARED_AT_DELETE then
+        clear_marks(op.slot);
+      end;
       index[op.place].valid := false;
       undefine index[op.place].flow;
       undefine index[op.place].slot;
@@ -471,7 +478,6 @@ begin
         index[op.place].flow := op.flow;
         index[op.place].slot := op.slot;
         free[op.slot] := false;
-        clear_marks();
       end;
     end;
   end;
@@ -548,12 +554,18 @@ begin
   if is_packet(op) then
     queue[op.side].busy := false;
     if op.action != NEW_FLOW & word(op, TAG_WORD) != op.flow then
-      queue[op.side].rejected[op.place] := true;
+      -- Bounded wait: each entry rejects a head at most once
+      if tried[op.side][op.slot] then
+        error "head rejected twice by one entry";
+      end;
+      tried[op.side][op.slot] := true;
+      queue[op.side].rejected[op.slot] := true;
       op.action := RETRY;
     else
       pop_head(op.side);
-      for p: Place do
-        queue[op.side].rejected[p] := false;
+      for s: Slot do
+        queue[op.side].rejected[s] := false;
+        tried[op.side][s] := false;
       end;
     end;
   end;
@@ -841,12 +853,22 @@ begin
   end;
 end;
 
+-- The index takes a delete at issue, so its marks are cleared before the
+-- next lookup and after a rejection of the same frame.
 procedure run_frame(incoming: Operation);
 begin
   read_words(read_stage);
   write_words(write_stage);
   compute(read_stage);
   retire(write_stage);
+  if incoming.valid then
+    if incoming.action = EXPORT_FLOW then
+      if MARKS_CLEARED_AT_DELETE then
+        clear_marks(incoming.slot);
+      end;
+      forget_slot(incoming.slot);
+    end;
+  end;
 
   last_stage := write_stage;
   trim_last();
@@ -950,8 +972,9 @@ begin
     queue[side].count := 0;
     undefine queue[side].entry;
     queue[side].busy := false;
-    for p: Place do
-      queue[side].rejected[p] := false;
+    for s: Slot do
+      queue[side].rejected[s] := false;
+      tried[side][s] := false;
     end;
   end;
   sent := 0;
@@ -1066,3 +1089,22 @@ invariant "indexed slot is allocated"
   forall p: Place do
     index[p].valid -> !free[index[p].slot]
   end;
+
+-- MARKS
+-- A mark that held a slot of its head's own flow would make the head
+-- create that flow a second time
+function marks_own_slot(side: Side): boolean;
+var view: Index;
+begin
+  view := index_view();
+  if queue[side].count = 0 then
+    return false;
+  end;
+  return exists p: Place do
+    view[p].valid & view[p].flow = queue[side].entry[0].flow
+    & queue[side].rejected[view[p].slot]
+  end;
+end;
+
+invariant "mark holds no slot of its head's flow"
+  !marks_own_slot(0) & !marks_own_slot(1);

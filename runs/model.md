@@ -1,16 +1,16 @@
 # Murphi model runs
 
-We check two models with rumur 2025.02.02 (Debian package), compiled with `cc -O2 -mcx16` (GCC 12.4) on a 15-thread Xeon at 2.0 GHz. `make -C formal` runs both, `make -C formal mutants` runs the planted faults and `make -C formal sweep` the sequence number sweep. Every run is cut off at 300 s, and a run that is cut off fails. Deadlock detection is `stuck`, so a state with work left and no enabled rule is an error. A state where everything has finished enables only an idle rule.
+We check two models with rumur 2025.02.02 (Debian package), compiled with `cc -O2 -mcx16` (GCC 12.4) on a 15-thread Xeon at 2.0 GHz. `make -C formal` runs both, `make -C formal mutants` runs the planted faults and `make -C formal sweep` the sequence number sweep. Every run is cut off at 900 s, and a run that is cut off fails. The limit was 300 s until the planted fault of marks cleared at every delete, whose shortest trace took 289 s in the first run and 421 s on a loaded machine. Deadlock detection is `stuck`, so a state with work left and no enabled rule is an error. A state where everything has finished enables only an idle rule.
 
 ## Results
 
 | Target | Model | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|
 | `engine` | flow engine, distinct fingerprints | 4,410,385 | 10,302,073 | 27 s | no error |
-| `engine-fingerprint` | flow engine, both flows with one fingerprint | 6,688,785 | 14,856,265 | 35 to 80 s | no error |
+| `engine-fingerprint` | flow engine, both flows with one fingerprint | 6,029,807 | 13,678,503 | 68 s | no error |
 | `regproto` | register request protocol with restarts | 2,152,565 | 17,670,642 | 38 s | no error, liveness holds, three covers hit |
 
-The time of the fingerprint run varies with the load on the machine. Generating and compiling the three verifiers takes about a minute more. The `regproto` figures are of the run with the start number and the restarts, made with `--threads 2` on the tree whose parent commit is `b82320a`.
+The figures are of `make -C formal all mutants sweep` (three jobs) on the tree of commit `f3bf01b` with the sweep and limit of this record, which took 12 minutes while place and route and simulations shared the machine, so the times are two to three times those of an idle machine. Generating and compiling the three verifiers takes about a minute more. The `regproto` figures are of the run with the start number and the restarts, made with `--threads 2` on the tree whose parent commit is `b82320a`.
 
 ## Engine model
 
@@ -19,6 +19,8 @@ The model follows the engine one operation frame per step. An operation is looke
 The size is two flows whose keys share one bucket, one bucket way and one stash entry, two SRAM slots, two ports (one per endpoint side) with FIFOs of depth 2, four packets (data or pure acknowledgment, ack value 0 or 1) and one export. Each slot holds a tag, a count word and an ack word per side and a probe word. A data packet increments its side's count, raises its ack word to the packet's ack, reads the peer's ack word, and either ends the peer's probe or may start its own. A golden copy of each flow is updated in issue order as each operation retires. After every retirement the SRAM words, status and index entry of every live flow must equal the golden copy. Ownership invariants hold in every state (one entry per flow, one entry per slot, every indexed slot allocated). Operations must retire in issue order. Reading a word that was never written, or the status of a freed slot, is an error, because the model drops a slot's words and status when the slot is freed.
 
 A five-packet run of an earlier version (before the tag retry was added) passed with 87,321,559 states in 418 s, over the limit, so the committed size is four packets. A liveness check that the engine can always drain all its work passed on the `engine` configuration in 387 s and is not part of the target for the same reason.
+
+Each FIFO keeps tag rejection marks by slot. A rejection marks the slot of the candidate it tried, a lookup skips marked slots, the head's pop clears its FIFO's marks, and a delete clears, in every FIFO, the marks of its slot at issue. A check outside the engine's rules records, per FIFO, the slots whose present entry has rejected its head, and an entry that rejects a head a second time is an error, so the model shows that a head is rejected at most once by each entry while the index keeps it. An invariant requires that no mark names a slot that holds its head's own flow. The model keeps any number of marks per FIFO, where the engine keeps four.
 
 The model leaves out:
 - relocation between buckets (the stash takes the second flow instead)
@@ -49,7 +51,8 @@ Each fault flips one switch in a copy of its model. The mutant targets run with 
 | `engine-oldest-wins` | the older of the two operations wins | two flows get one slot | 12 | 162 s |
 | `engine-read-set-at-issue` | class and read set fixed at issue | probe end missed | 9 | 17 s |
 | `engine-split-export` | other operations may issue between the frames of an export | record with a stale count | 11 | 113 s |
-| `engine-marks-kept` | tag rejection marks used while an index write is in flight | packet classified from a stale flow state | 13 | 192 s |
+| `engine-late-mark-clear` | a delete leaves the marks of its slot, so a mark outlives its entry | a mark holds a slot of its head's own flow | 9 | 39 s |
+| `engine-clear-all-marks` | a delete clears every mark, not only those of its slot | head rejected twice by one entry | 14 | 421 s |
 | `regproto-any-other` | any number other than the kept one executes | request executed twice | 8 | below 1 s |
 | `regproto-short-sequence` | numbers modulo 3 for three requests | request executed twice | 13 | below 1 s |
 | `regproto-no-replay` | a repeat of the kept number is ignored | liveness violated | 22 | 33 s |
@@ -71,6 +74,8 @@ The register protocol as first written (execute any number other than the kept o
 | Numbers modulo | 2 | 3 | 4 | 5 | 6 |
 |---|---|---|---|---|---|
 | Result | fail | fail | pass | pass | pass |
+
+Since the restarts were added, the sweep's copies (one device start, one collector start) could not hit the cover of a completion after a power-on, and rumur counts a cover that is never hit as an error, so every modulus failed, 4 included, and the target stopped at 4. The sweep now removes that cover from its copies and checks that it is gone, and the table above is of that run.
 
 A late copy aliases a new number as soon as it outlives as many requests as there are numbers, so no modulus is safe by itself. The passes only reflect the three requests of the model.
 
