@@ -19,8 +19,10 @@ if [ -n "${FLOORPLAN:-}" ]; then
     floorplan=(--pre-place "$FLOORPLAN")
 fi
 
+# A seed whose router has not finished after PNR_TIMEOUT seconds is cut
+# off and fails, so a full run of four seeds always ends
 status=0
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/rtt_top.lpf \
+timeout "${PNR_TIMEOUT:-5400}" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/rtt_top.lpf \
     --json "$netlist" --placer "$placer" --seed "$seed" "${floorplan[@]}" \
     --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
     --textcfg "$out/rtt_top.config" -l "$out/nextpnr.log" > /dev/null 2>&1 || status=$?
@@ -28,6 +30,10 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf constraints/rtt_top.lpf \
 # nextpnr stops with an error after routing, and after writing its outputs,
 # when a clock misses its target or a path violates hold. Each is recorded,
 # not hidden. Any other error fails the run.
+if [ $status -eq 124 ]; then
+    echo "pnr: nextpnr cut off after ${PNR_TIMEOUT:-5400} s on seed $seed, see $out/nextpnr.log" >&2
+    exit 1
+fi
 if [ $status -ne 0 ]; then
     others=$(grep '^ERROR' "$out/nextpnr.log" \
         | grep -v -e '^ERROR: Max frequency for ' -e '^ERROR: Hold/min time violation for ' || true)

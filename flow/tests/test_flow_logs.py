@@ -148,11 +148,12 @@ while [ $# -gt 0 ]; do
 done
 cp "$CASE_LOG" "$log"
 echo routed > "$config"
+sleep "${CASE_SLEEP:-0}"
 exit $CASE_STATUS
 """
 
 
-def run_pnr(tmp_path, log, status):
+def run_pnr(tmp_path, log, status, extra=None):
     tools = tmp_path / "tools"
     tools.mkdir(exist_ok=True)
     stub = tools / "nextpnr-ecp5"
@@ -160,6 +161,7 @@ def run_pnr(tmp_path, log, status):
     stub.chmod(0o755)
     out = tmp_path / "seed1"
     environment = dict(os.environ, PATH="%s:%s" % (tools, os.environ["PATH"]), CASE_LOG=str(log), CASE_STATUS=str(status))
+    environment.update(extra or {})
     result = subprocess.run(["bash", str(ROOT / "flow" / "pnr.sh"), "netlist.json", "1", "static", str(out)],
                             cwd=ROOT, env=environment, capture_output=True, text=True)
     return result, out
@@ -190,3 +192,9 @@ def test_pnr_fails_on_other_errors(tmp_path, edit):
     result, out = run_pnr(tmp_path, log, 1)
     assert result.returncode == 1
     assert "pnr:" in result.stderr
+
+
+def test_pnr_fails_when_cut_off(tmp_path):
+    result, out = run_pnr(tmp_path, CASES / "flow_clean.log", 0, {"PNR_TIMEOUT": "1", "CASE_SLEEP": "5"})
+    assert result.returncode == 1
+    assert "cut off after 1 s" in result.stderr
