@@ -18,6 +18,36 @@ It also counts each engine's frames, what issued in them and the frames that sta
 
 The commands were `make tb-long` with `LONG_BUILD` set to a fresh folder, once for all three cases, once with `LONG_CASES=long_export` after the generator's SYN rate was lowered, once with `LONG_CASES=long_line_rate LONG_AGING=22`, and once more with `LONG_CASES="long_line_rate long_overload"` after the frame counts and the trace readout were added. The last took 4 minutes 20 seconds on the shared machine, and `long_export` about 6 minutes with its generation.
 
+## Release runs, commit f3bf01b
+
+`make tb-long LONG_BUILD=<fresh folder>` ran all three cases on the tree of commit `f3bf01b` (RTL, testbench and generators), from 10:10 to 10:22 UTC with `LONG_JOBS=3`, and `make tb-long LONG_AGING=22 LONG_CASES=long_line_rate` beside it, while four place-and-route seeds and the engine unit bench shared the machine. All four runs pass: no descriptor is lost from the account, no engine waits more than 2 us with a head ready, and every record, counter, histogram and trace record equals the model's, except the figures that the stimulus marks inexact (below).
+
+| Case | Traffic | Simulated | Records | Result |
+|---|---|---|---|---|
+| `long_line_rate`, idle shift 16 | every port back to back with 64-byte frames (11.90 Mpps), 7.44 Mpps into engine 0, 2,000 us | 3.59 ms | 128 of 128 equal | passes, no descriptor dropped |
+| `long_line_rate`, idle shift 22 | the same with idle and linger shift 22 | 2.78 ms | 128 of 128 equal | passes, no descriptor dropped |
+| `long_overload`, idle shift 16 | every port at line rate, 15 frames of 16 into engine 0 (11.16 Mpps), one flow of engine 1 per tap, 2,000 us | 7.41 ms | 12 of 12 equal | passes, 415 to 437 drops per port, all counted |
+| `long_export` | 8,192 SYNs per engine at 1.25 M/s per engine, then a forced export | 24.94 ms | 16,384 of 16,384 equal | passes, 1.8483 M records per second |
+
+```
+long_line_rate: monitor engine 0 pops 15208 in 2136.2 us, 7.566 M/s while a head waits (15208 pops in 2010.2 us), longest wait without a pop 512.0 ns at 87.031 us
+long_line_rate: monitor engine 0 frames 33597, issued 15208 packets, 1440 visits, 240 export frames, 67 checkpoints, 2352 frames empty while a head waits
+long_line_rate: monitor port 0 offered 3041, popped 1901 + 1140, dropped 0, flushed 0
+long_line_rate: compare long_line_rate.out: 128 records against 128, 0 mismatches
+long_overload: monitor engine 0 pops 18925 in 2137.1 us, 9.249 M/s while a head waits (18925 pops in 2046.1 us), longest wait without a pop 490.7 ns at 56.759 us
+long_overload: monitor engine 1 pops 1512 in 2113.2 us, 5.463 M/s while a head waits (1512 pops in 276.8 us), longest wait without a pop 501.3 ns at 83.201 us
+long_overload: monitor port 0 offered 2981, popped 2376 + 190, dropped 415, flushed 0
+long_overload: compare long_overload.out: 12 records against 12, 0 mismatches
+long_export: monitor export 16384 records in 745 frames (744 of 22 records) over 8864.4 us, 1.8483 M/s
+long_export: compare long_export.out: 16384 records against 16384, 0 mismatches
+```
+
+What changed since the runs below: the export-stall trace record is written once per backlog (when an export first waits for credit after the record FIFO was last empty), and the model gives its count as a range where a credit decision falls within 1 us; and the loss time is kept per port and engine. With these, the line-rate runs no longer differ in their type 11 count, and the records of engine 1's four flows in `long_overload` equal the model's. The trace ring of `long_overload` held 2,924 records at the readout with no overflow marker, 24 of them drop records (one per run of drops), where the overload run before the 128-tick limit filled it with 3,864 drop records.
+
+The stimulus marks as inexact, because they depend on cycle timing: the drop counters and the RTT sum and sum of squares of `long_overload` (which descriptors meet a full FIFO), the trace times of types 1 to 4, 11, 12 and 14 and the counts of types 2 and 4 there, and the export frame boundaries and type 11 count of `long_export`. The drops are checked instead by the monitor's account of every descriptor, port by port.
+
+`long_overload` runs at idle shift 16 whatever `LONG_AGING` is, because `tb/gen_long.py` applies the option to `long_line_rate` only. The table further down that gives it as shift 22 is of runs at shift 16 too.
+
 ## Engine throughput at 7.44 Mpps
 
 Engine 0 does not keep up with 7.44 Mpps of minimum-size packets. Over the 2,000 us of `long_line_rate` it popped 14,462 descriptors and every port dropped 92 to 96 of its engine 0 descriptors, 746 in all. Engine 1 at 4.46 Mpps dropped none. The descriptor account closes on every port, so each drop is counted.
@@ -77,8 +107,8 @@ After the change the same trace showed no choice held as too young. Of its 834 e
 | `long_line_rate`, idle shift 16 | after | 15,208 | 2,352 | 7.566 M | 0 | 2 |
 | `long_line_rate`, idle shift 22 | before | 15,060 | 4,822 | 7.065 M | 18 or 19 | 164 |
 | `long_line_rate`, idle shift 22 | after | 15,208 | 2,976 | 7.645 M | 0 | 2 |
-| `long_overload`, idle shift 22 | before | 8,108 | 11,640 | 3.830 M | 1,777 to 1,780 | 22 |
-| `long_overload`, idle shift 22 | after | 18,925 | 158 | 9.249 M | 415 to 437 | 16 |
+| `long_overload`, idle shift 16 | before | 8,108 | 11,640 | 3.830 M | 1,777 to 1,780 | 22 |
+| `long_overload`, idle shift 16 | after | 18,925 | 158 | 9.249 M | 415 to 437 | 16 |
 
 ```
 long_line_rate: monitor engine 0 pops 15208 in 2136.2 us, 7.566 M/s while a head waits (15208 pops in 2010.2 us), longest wait without a pop 512.0 ns at 87.031 us
