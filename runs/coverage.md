@@ -57,3 +57,26 @@ We ran `make tb-coverage TB_JOBS=3` again on commit `c8518c3`, over its 49 cases
 ## What was not run
 
 On `e58dad0` the new case's data was merged with that of the 45 cases and not run with them. The run on `c8518c3` took every case in one run.
+
+## Run on commit f3bf01b
+
+`make tb-coverage TB_JOBS=4` ran on the tree of commit `f3bf01b` over its 53 cases, `marks_during_export` among them, which fails as listed in `tests/known_failures.txt` and counts like the others. The whole RTL reaches 95.3% (4,606 of 4,835 lines). Since the engine was split into files at its pipeline stages, one more file stays below 90%, `engine_results.v`, whose lines were part of `flow_engine.v` before. `stats_export` (70.0%), `slot_alloc` (81.5%) and `register_file` (88.9%, 200 of 225) stay below 90% for the reasons above.
+
+| File | Lines | Reached |
+|---|---|---|
+| `engine_results.v` | 113 | 91 (80.5%) |
+| `slot_alloc.v` | 178 | 145 (81.5%) |
+| `register_file.v` | 225 | 200 (88.9%) |
+| `stats_export.v` | 10 | 7 (70.0%) |
+| all of `rtl/` | 4,835 | 4,606 (95.3%) |
+
+### engine_results
+
+| Lines | Code | Reason |
+|---|---|---|
+| 101 to 105, 230, 231 | the untracked outcome and its trace record | a packet is untracked only when its insert finds both buckets and the stash full or no slot free; no case fills a bucket pair and the stash with chosen keys or opens 16,385 flows on one engine |
+| 133 to 139 | a checkpoint that finds its probe older than 2^34 ticks or of another epoch | no case keeps a probe open that long or changes the epoch with a probe open at a checkpoint |
+| 153 to 155 | a stall end in another epoch than its start | no case changes the epoch during a zero-window stall |
+| 168 to 172 | an event dropped because the endpoint's event is still pending | no case gives one endpoint a second retransmission, spurious or reorder event before its first is reported |
+
+Each is a case that was not written, not dead logic. Whether the engine unit bench reaches them was not measured.
