@@ -458,8 +458,9 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
      - A head waits only when it is 128 or more ticks younger than a head
        in flight (84 + 64 for a segment and its acknowledgment).
      - ``run_long_line_rate``, ``run_long_overload``, ``tb_fifo_select``
-     - no descriptor dropped at line rate, 7.57 M pops per second; the
-       comparison fails on the count of export-stall trace records
+     - run. No descriptor dropped at line rate, 7.57 M pops per second,
+       and both runs pass their comparison on the release RTL
+       (``runs/long_runs.md``)
    * - C9
      - One loss time per port lets drops into one engine's FIFO cancel the
        probes of the other engine's flows on that port.

@@ -60,3 +60,7 @@ On `c8518c3` `make tb-netlist` passed again (4 records against 4, 0 mismatches),
 # Four-state run
 
 `make tb-xcheck` on commit `e58dad0` (Icarus Verilog 13.0) passed in 53 s: 28,500 samples of the control outputs from 3 us to 60 us with none unknown, 5,344 rising SRAM clock edges and 7,125 TXC edges. The run drives idle ports, so it shows that reset leaves no control output unknown, not that traffic keeps them known.
+
+## Run on commit f3bf01b
+
+`make tb-netlist` ran on the tree of commit `f3bf01b` (the release RTL) from a `build/` without a netlist, while place and route, coverage and the planted-fault runs shared the machine. Synthesis of the test netlist, its writing and the Verilator build took 541 s after synthesis, and the smoke case ran in 473 s. It passes: 4 records against 4, 0 mismatches, timestamp spread 0.96 ns. The same 64 block RAMs reported a read of a word that the other port wrote on the same edge, so the remark above stands. The bad-input check (one LUT of port 0 inverted) was not run again on this RTL.

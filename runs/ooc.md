@@ -173,3 +173,13 @@ seed 4  status_ram DOB0 (output register) -> status_view -> class_now -> next_wr
 ```
 
 The seen bits leave the status RAM's output register in cycle 0 and choose the SRAM command of cycle 1, and on these seeds the placer put the RAM 20 to 40 rows from that logic (2.4 ns of route). The write data does not depend on the seen bits, so we moved it into a block of its own to cut the path, but seed 2 kept the path through the shared LUTs and seeds 1 and 3 fell to other paths, so that edit was dropped. The engine's timing therefore stays open. Registering the seen bits near the command logic needs the status read a cycle earlier, which was not tried.
+
+## Flow engine of commit f3bf01b
+
+The engine is now split into files at its pipeline stages, reads its descriptor FIFO words at `{slot, word}` without an adder, and keeps a flip-flop copy of each tag rejection mark. `tb/unit/engine/timing.sh` (nextpnr-ecp5 0.11.1, HeAP placer, `--threads 1`, four seeds side by side) ran on the tree of commit `f3bf01b` while four full place-and-route seeds shared the machine.
+
+| Run | LUT4 | CCU2C | TRELLIS_FF | DP16KD | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| `f3bf01b` | 8,749 | 914 | 7,159 | 51 | 131.65 | 132.87 | 131.42 | 126.41 |
+
+All four seeds meet the 125 MHz margin target, seed 4 by 1.1%. The paths of these runs were not read.
