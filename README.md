@@ -19,7 +19,7 @@ A passive TCP round-trip and loss analyzer on one LFE5U-85F-8 in the CABGA756 pa
 
 The tools are those on the machine's PATH: Yosys, nextpnr-ecp5, ecppack (Project Trellis, with its database under `/usr/local/share/trellis`), Verilator and Icarus Verilog. Python scripts run on Debian's `/usr/bin/python3` with pytest from the `python3-pytest` package. Every output goes under `build/`.
 
-The test command is `make ci`. It lints the RTL, runs the reference model tests, the tests of the report scripts, the short top-level testbench case, every unit testbench and the planted faults, then synthesizes the whole design and runs nextpnr's packer on it for the device. Placing and routing the whole design takes about an hour per seed, so `make ci` stops after packing and the bitstream comes from `make pack` or `make full`. Each stage depends on a stamp of its inputs' content under `build/stamps`, so a fresh checkout with an unchanged `build/` does not synthesize or route again. `make pnr FLOORPLAN=flow/floorplan.py` runs nextpnr with the engine floorplan of `runs/second_pnr.md`, which the flow does not use by default. `.ci/run` installs what it needs and calls it, and took 11.4 minutes in a clean clone of commit `9bd1a03` with an empty HOME, while a full place and route shared the machine. A top-level case listed in `tests/known_failures.txt` may fail without failing the run, and one that passes fails it, so the list stays current.
+The test command is `make ci`. It lints the RTL, runs the reference model tests, the tests of the report scripts, the short top-level testbench case, every unit testbench and the planted faults, then synthesizes the whole design and runs nextpnr's packer on it for the device. Placing and routing the whole design takes 30 to 40 minutes per seed after a synthesis of about 10, and `make full` runs four seeds side by side in about an hour on a shared machine, so `make ci` stops after packing and the bitstream comes from `make pack` or `make full`. Each stage depends on a stamp of its inputs' content under `build/stamps`, so a fresh checkout with an unchanged `build/` does not synthesize or route again. `make pnr FLOORPLAN=flow/floorplan.py` runs nextpnr with the engine floorplan of `runs/second_pnr.md`, which the flow does not use by default. `.ci/run` installs what it needs and calls it, and took 18.0 minutes in a clean clone of commit `e27fadd` with an empty HOME, while a full place and route shared the machine. A top-level case listed in `tests/known_failures.txt` may fail without failing the run, and one that passes fails it, so the list stays current.
 
 | Target | Does |
 |---|---|
@@ -74,60 +74,57 @@ nextpnr stops with an error after routing, and after writing its outputs, when a
 
 ## Results
 
-The figures below come from the runs recorded in `runs/`, each named with its commit. The RTL of this release is that of commit `c8518c3`. The top-level cases, the unit benches and the coverage ran on it, the model tests and the Murphi models on `cb18373`, whose model and protocol files are the same. The seventh full place and route ran on `c8518c3` (`runs/seventh_pnr.md`), and seeds 3 and 4 close every clock and hold with every crossing within bounds. Seed 3 is the committed seed, and `make full` passes from a clean clone of `9bd1a03`, which packs its bitstream. Synthesis of `c8518c3` gives 35,949 LUT4, 4,908 CCU2C (two LUTs each), 36,510 TRELLIS_FF, 193 DP16KD and 3 MULT18X18D, and yosys's early check finds no problem.
+This is release 1.0. Its RTL is that of commit `f3bf01b`, and the commits after it change only documents, models, flow scripts and the committed seed. The figures below come from the runs recorded in `runs/`, each named with its commit. The top-level cases, the unit benches, the planted faults, the coverage, the four-state run, the netlist run, the full-length runs and the out-of-context engine ran on the RTL of `f3bf01b`, the Murphi models on `fb99625`, and the reference model tests, the flow tests and the planted faults of `make mutants` in `.ci/run` on `e27fadd`. The eighth full place and route ran on `f3bf01b` (`runs/eighth_pnr.md`): seeds 1, 2 and 4 close every clock and hold with every crossing within bounds, and seed 3 misses `eng_clk`. Seed 4 is the committed seed, and `make full` passes from a clean clone of `2adc3aa` in 49 minutes, which packs its bitstream. Synthesis of `f3bf01b` gives 37,165 LUT4, 4,582 CCU2C (two LUTs each), 38,949 TRELLIS_FF, 193 DP16KD and 3 MULT18X18D.
 
 | Check | Result | Where |
 |---|---|---|
-| Murphi model of the engine pipeline | passes, 4,410,385 states in 27 s, and 6,688,785 with both flows on one fingerprint | `runs/model.md` |
+| Murphi model of the engine pipeline, marks by slot | passes, 4,410,385 states, and 6,029,807 with both flows on one fingerprint | `runs/model.md` |
 | Murphi model of the register protocol, with a device power-on and a collector restart | passes, 2,152,565 states | `runs/model.md` |
-| Planted faults in both models | 13 of 13 fail | `runs/model.md` |
-| Reference model tests | 233 pass | `make model-test` |
-| Report and crossing scripts on good and bad logs, and the routed hold probe | pass, and fail on every bad input | `make flow-test` |
-| Unit testbenches | 19 pass, each also run on planted bad inputs by its own script | `make unit` |
+| Planted faults in both models, and the sequence sweep | 14 of 14 fail; the sweep fails at 2 and 3 and passes at 4 to 6 numbers | `runs/model.md` |
+| Reference model tests | 241 pass | `make model-test` |
+| Report and crossing scripts on good and bad logs, the place-and-route time-out and the routed hold probe | 27 pass, and fail on every bad input | `make flow-test` |
+| Unit testbenches | 20 pass, each also run on planted bad inputs by its own script | `make unit` |
 | Planted faults in the design and constraints | 4 live rows, all caught | `make mutants` |
-| Top-level testbench | 49 of 49 cases pass | `make tb-all`, `tests/known_failures.txt` |
+| Top-level testbench | 52 of 53 cases pass; `marks_during_export` fails as listed | `make tb-all`, `tests/known_failures.txt` |
 | Engine model counterexamples M1 to M7 as top-level cases | 7 of 7 pass, each failing on a planted forwarding fault in a copy of the engine | `doc/design_review.rst` |
-| Planted engine and counter faults against the top-level cases, `c8518c3` | 5 of 9 caught, the 4 missed listed with their reasons in `tb/faults_missed.txt` | `make tb-faults` |
+| Planted engine and counter faults against the top-level cases | 7 of 11 caught, the 4 missed listed with their reasons in `tb/faults_missed.txt` | `make tb-faults` |
 | Snapshot under traffic (R10) | passes: every statistic, histogram and port counter read 80 us after the snapshot equals the model's state at the command | `snapshot_under_traffic` |
-| Export rate, 16,384 records (R13), `e58dad0` | 1.8483 M records per second, 99.6% of the 1.8556 M that the port carries | `runs/long_runs.md` |
-| Line rate, 11.90 Mpps with 7.44 Mpps into engine 0, 2 ms, RTL of `687f716` with the 128-tick limit | no descriptor dropped, engine 0 at 7.566 M pops per second with a head waiting (idle shift 16) and 7.645 M (shift 22), all 128 records equal to the model's; fails on the count of export-stall trace records (2 against 0, and 3 against 5) | `runs/long_runs.md` |
-| Overload, 11.16 Mpps into engine 0, 2 ms, RTL of `687f716` with the 128-tick limit | no stall (longest wait 491 ns), 9.249 M pops per second, every drop counted and traced (415 to 437 per port against the model's 393 to 421); engine 1's flows lose RTT samples | `runs/long_runs.md` |
+| Export rate, 16,384 records (R13) | 1.8483 M records per second, 99.6% of the 1.8556 M that the port carries; every record equal to the model's | `runs/long_runs.md` |
+| Line rate, 11.90 Mpps with 7.44 Mpps into engine 0, 2 ms, idle shift 16 and 22 | passes: no descriptor dropped, engine 0 at 7.566 M and 7.645 M pops per second with a head waiting, all 128 records, the counters, histograms and trace records equal to the model's, but for the RTT sum and sum of squares, the trace times and the count of type 11 within its range, which the stimulus marks inexact | `runs/long_runs.md` |
+| Overload, 11.16 Mpps into engine 0, 2 ms | passes: no stall (longest wait 491 ns), 9.249 M pops per second, 415 to 437 drops per port, each counted and in the descriptor account, engine 1's records equal to the model's | `runs/long_runs.md` |
 | Timestamp spread across the eight ports, drifting clocks | 7.99 ns worst (`min_frames_line_rate`), limit 16 ns | every case |
-| RTL line coverage over 49 cases, `c8518c3` | 95.2% (4,516 of 4,745 lines), target 90%; `stats_export` (70.0%), `slot_alloc` (81.5%) and `register_file` (88.9%) below 90%, with the lines and reasons | `runs/coverage.md` |
-| Unknown control outputs after reset (Icarus), `c8518c3` | none in 28,500 samples | `make tb-xcheck` |
-| Smoke case on the synthesized netlist, `c8518c3` | passes, 4 records against 4, and fails with 2 mismatches on a copy with one LUT of port 0 inverted; on `687f716` every SRAM access equals the RTL run's; on `e58dad0` it failed with 13 mismatches in engine 0 | `make tb-netlist`, `runs/netlist.md` |
-| Interface timing on the I/O probe (tap and management RGMII, MDIO, both SRAMs) | every margin positive, worst 0.17 ns (management transmit skew); SRAM worst 0.38 ns with a 25 ps delay step assumed | `make io-timing`, `doc/interface.rst` |
-| Out-of-context engine at 125 MHz | `6348283`: 132.96, 130.26, 129.58, 133.73 MHz on seeds 1 to 4; the RTL of `687f716`, timed again after the loop variable fix in the index changed its netlist: 132.29, 125.20, 125.05, 117.73; with the 128-tick limit: 127.57, 119.43, 113.39, 111.57 | `runs/ooc.md` |
-| Out-of-context management units together at 166 MHz | 169.5 to 174.7 MHz, four of four seeds | `runs/ooc.md` |
-| Full place and route of `c8518c3`, committed seed 3 | closes: `eng_clk` 96.54 MHz of 93.75, `sys_clk` 143.08 of 125, receive clocks 164.10 to 182.52 of 125, no hold violation, 33 of 33 crossings within bounds, time-base spread 0.53 ns of 1.5 | `runs/seventh_pnr.md` |
-| Full place and route of `c8518c3`, seeds 1, 2 and 4 | seed 4 closes (`eng_clk` 94.46, `sys_clk` 132.86); seed 1 misses (`eng_clk` 93.10, `sys_clk` 106.55) and seed 2 misses `eng_clk` (89.97); no hold violation and every crossing within bounds on all four | `runs/seventh_pnr.md` |
-| Device use, `c8518c3` seed 3 | 50,581 TRELLIS_COMB (60%), 36,250 TRELLIS_FF (43%), 193 of 208 DP16KD (92%), 3 MULT18X18D | `runs/seventh_pnr.md` |
-| Earlier full runs | `c4b7b50`: all four seeds routed, none closed; `163c42a`: routed; `acdb171`: did not route | `runs/fifth_pnr.md`, `runs/fourth_pnr.md`, `runs/routability.md` |
+| RTL line coverage over 53 cases | 95.3% (4,606 of 4,835 lines), target 90%; `stats_export` (70.0%), `engine_results` (80.5%), `slot_alloc` (81.5%) and `register_file` (88.9%) below 90%, with the lines and reasons | `runs/coverage.md` |
+| Unknown control outputs after reset (Icarus) | none in 28,500 samples | `make tb-xcheck` |
+| Smoke case on the synthesized netlist | passes, 4 records against 4; the planted-LUT check was run on `c8518c3`, where it failed with 2 mismatches as it must | `make tb-netlist`, `runs/netlist.md` |
+| Interface timing on the I/O probe (tap and management RGMII, MDIO, both SRAMs), RTL of `f3bf01b`, seed 4 | every margin positive, worst 0.17 ns (management transmit skew); SRAM worst 0.38 ns with a 25 ps delay step assumed | `make io-timing`, `doc/interface.rst` |
+| Out-of-context engine at 125 MHz | 131.65, 132.87, 131.42, 126.41 MHz on seeds 1 to 4 | `runs/ooc.md` |
+| Out-of-context management units together at 166 MHz, earlier RTL | 169.5 to 174.7 MHz, four of four seeds | `runs/ooc.md` |
+| Full place and route of `f3bf01b`, committed seed 4 | closes: `eng_clk` 101.90 MHz of 93.75, `sys_clk` 131.61 of 125, receive clocks 163.88 to 184.47 of 125, no hold violation, 33 of 33 crossings within bounds, time-base spread 0.77 ns of 1.5 | `runs/eighth_pnr.md` |
+| Full place and route of `f3bf01b`, seeds 1 to 3 | seeds 1 and 2 close (`eng_clk` 97.09 and 96.74, `sys_clk` 139.20 and 127.10); seed 3 misses `eng_clk` at 89.71; no hold violation and every crossing within bounds on all four | `runs/eighth_pnr.md` |
+| Device use, `f3bf01b` seed 4 | 50,879 TRELLIS_COMB (60%), 38,689 TRELLIS_FF (46%), 193 of 208 DP16KD (92%), 3 MULT18X18D | `runs/eighth_pnr.md` |
+| Earlier full runs | `6c0133e`: seeds 1 and 3 close; `fa83233`: none closes; `c8518c3`: seeds 3 and 4 close | `runs/eighth_pnr.md`, `runs/seventh_pnr.md` |
 
 ## Known issues
 
-- Timing closes on two seeds of four, with small margins. On `c8518c3` seeds 3 and 4 close, seed 1 misses `eng_clk` by 0.7 MHz and `sys_clk` at 106.55 MHz, and seed 2 misses `eng_clk` at 89.97 MHz (`runs/seventh_pnr.md`). The paths that miss are routes: an engine's fetch step into the read address of the descriptor FIFOs in the middle of the die, and the port monitor's per-port decision spread across the die. `make full` passes from a clean clone of `9bd1a03` with an empty `build/` in 35 minutes, with the same figures on every seed, so the margins of seeds 3 and 4 are those of one placement each and not of a spread of runs.
-- Out of context the engine no longer reaches its 125 MHz margin target on three seeds of four (127.57, 119.43, 113.39, 111.57 MHz), on a path from the status RAM through the class choice into the SRAM command, which the full runs show too on some seeds.
-- `long_line_rate` and `long_overload` fail their comparison with the model. At line rate no descriptor is dropped and every record matches, but the count of export-stall trace records differs (2 against the model's 0 at idle shift 16, 3 against 5 at shift 22), because the records depend on when the management port grants export credit; the runs before the 128-tick limit wrote the same records. Under overload engine 0 drops 415 to 437 descriptors per port where the model, which issues a packet in every frame, drops 393 to 421, and engine 1's flows lose RTT samples through the shared loss time below. The remaining empty frames are the select and fetch delay of a head that has just appeared while every other head is in flight.
+- Timing closes on three seeds of four. On `f3bf01b` seed 3 misses `eng_clk` at 89.71 MHz on a route from the slot allocator's bitmap block RAM through the bit select of a freed slot into the clock enable of the allocator's used count, 9.35 ns of its 11.15 ns being route, and the same path is the worst `eng_clk` path of seed 4 (101.90 MHz). Registering the bit select before the count would cut it; that change was not made in this release. `sys_clk` sets its margin on the port monitor's per-port decision (seeds 3 and 4) and on the management transmitter's stamp memory address (seed 2, 127.10 MHz, 1.7% above target).
+- A catch-up visit of the aging scan does not skip a flow created after its slot fell due, which the specification leaves to the next period, so such a flow can leave one period early. `marks_during_export` shows it: 26 half-open flows opened during a run of 96 exports leave a period early, and the case is listed in `tests/known_failures.txt`. A simulation-only check that skips those visits made the case pass, but needs a creation time per slot, about 30 block RAMs, which the device does not have spare. The fix that fits is a visit that reads the FIRST word in its spare read cycle 0 and compares its time with the due time, which needs the decision moved to where that word arrives and the specification to use the first packet's time; it is not built.
 - While exports are pending at full load, an export's three frames go back to back, so packets get 8 frames of 13 or 12 of 17, 5.77 M or 6.62 M per second against 7.44 M. An engine's 400 descriptors absorb the difference for about 240 us, or about 170 exports, before its ports drop descriptors.
-- One loss time is kept per port, so descriptors dropped into one engine's FIFO cancel the probes of the other engine's flows on that port, and an overload of one engine costs the other engine's flows RTT samples. Keeping a loss time per port and engine would leave them untouched.
-- The trace ring overflows under a 2 ms overload of one engine (2,631 records lost, shown by the overflow marker), because every dropped descriptor writes a drop record.
-- In the first stimulus of `long_export`, with 4 M SYNs per second into each engine, engine 1 once waited 8.0 us with a SYN ready. The cause is not found, and the export rate was measured at 1.25 M SYNs per second.
-- The export run was made on `e58dad0`, and the line-rate and overload runs on `687f716`, before the statistics and transmitter changes of `cb18373` and `c8518c3`, and not repeated on them.
-- The smoke case on the synthesized netlist of `e58dad0` failed with 13 mismatches in engine 0, and passes on `687f716`, after the engine's RAMs moved onto the block RAM wrapper. The cause of the old failure was not found, so whether it was a design fault of that RTL or a fault of the netlist simulation stays open. The netlist run sets the case's aging parameters as constants, so it checks the aging and rejoin logic only in that form, and it checks no timing. 64 block RAMs of the netlist see a read of a word that the other port writes on the same edge, which the model turns into X and Verilator into 0, so the run does not show that the design never uses such a read.
+- Each FIFO keeps four tag rejection marks. A head whose flow has five false fingerprint matches ahead of its own entry alternates between two of them until one is deleted, so its wait has no bound; the specification gives the chance as below 1.3e-10 per flow at full occupancy. No top-level case shows the repeated rejection that marks cleared at every delete caused, because exports paced by export credit leave frames in which the head is looked up again; the engine unit bench shows it with a forced export (22 retries against 1), and the Murphi model with its planted fault.
+- In the first stimulus of `long_export`, with 4 M SYNs per second into each engine, engine 1 once waited 8.0 us with a SYN ready, on the RTL of `e58dad0`. That stimulus was not run again, and the cause of that wait was not traced.
+- The smoke case on the synthesized netlist of `e58dad0` failed with 13 mismatches in engine 0, and passes since `687f716`, after the engine's RAMs moved onto the block RAM wrapper. The cause of the old failure was not found, so whether it was a design fault of that RTL or a fault of the netlist simulation stays open. The netlist run sets the case's aging parameters as constants, so it checks the aging and rejoin logic only in that form, and it checks no timing. 64 block RAMs of the netlist see a read of a word that the other port writes on the same edge, which the model turns into X and Verilator into 0, so the run does not show that the design never uses such a read.
 - The SRAM bus budget rests on a delay step of 25 ps for the DELAYG cells, which the Trellis timing data does not give, and holds for steps between 19 and 33 ps. Its worst margins are 0.38 ns (read hold) and 0.46 ns (read then write). nextpnr gives no delay for the DCC and primary clock network, so the RGMII receive budget takes the clock insertion partly from assumed figures. `flow/pnr.sh` writes no SDF, so `flow/io_timing.py` runs on the I/O probe and not on the routed design.
 - A receive counter crosses as an 8-bit Gray count, which is exact only while `eng_clk` runs. A counter that steps more than 255 times while the PLL is out of lock, 171 us of minimum-size frames, comes out short by a multiple of 256.
-- A catch-up visit of the aging scan does not skip a flow created after its slot fell due, which the specification leaves to the next period. The fix is a visit that reads the FIRST word in its spare read cycle 0 and compares its time with the due time. No case exercises it.
+- A loss that a port reports while the `eng_clk` domain is in reset is acknowledged but not applied to the loss time, so a probe opened after the reset on that port does not see it. This was found by reading the RTL, and no case covers it.
 - Flows created on different ports of one engine less than 240 ns apart can take their slots in either order, so the model checks each record of such a group against the group's earliest export time, not its own.
 - The model keeps a FIFO out of head select for one frame after its pop, where the specification and the engine keep it out until the frame after the pop. No case issues one port's packets in consecutive frames, so the cases pass with either.
-- Four planted faults are not caught by their top-level cases (`tb/faults_missed.txt`): a mark kept across an index delete hides nothing in a short case, because the engine allocates slots next fit (two rows); a port that captures its counts in every cycle instead of at the snapshot strobe is caught by `tb_port_counters` but not by `snapshot_under_traffic`, whose snapshot falls in a quiet window; and packets allowed between the frames of an export pass `export_waiting_packet`, which is not yet analysed. In `same_fp_export` the engine retries the segment before the export, not after it as in the model's trace.
+- Four planted faults are not caught by their top-level cases (`tb/faults_missed.txt`): a mark kept across an index delete hides nothing in a short case, because the engine allocates slots next fit (two rows); a port that captures its counts in every cycle instead of at the snapshot strobe is caught by `tb_port_counters` but not by `snapshot_under_traffic`, whose snapshot falls in a quiet window; and packets allowed between the frames of an export pass `export_waiting_packet`, whose one waiting head makes no second choice, and fail `export_during_traffic`. In `same_fp_export` the engine retries the segment before the export, not after it as in the model's trace.
 - The snapshot check of `snapshot_under_traffic` places the latch within a 750-tick window in which the model's statistics do not change, not in an exact cycle.
-- The hole flag of an endpoint clears only when the peer's acknowledgment reaches the highest sequence seen. During a bulk transfer that can take long, and a later retransmission that no duplicate acknowledgment precedes is then classified as a reorder.
-- A FIFO whose head is in flight is left out of the oldest-head choice, so under a backlog an acknowledgment on another port can still overtake its data.
+- The hole flag of an endpoint clears only when the peer's acknowledgment reaches the highest sequence seen. During a bulk transfer that can take long, and a later retransmission that no duplicate acknowledgment precedes is then classified as a reorder. Clearing it earlier needs the time or sequence at which the hole opened, and the eight-access budget and the format leave no room: every data-bearing row of the access table already uses its eight accesses, and the endpoint's SEQ_E word has no room for the time at which the hole opened.
 - After power-on the device keeps a start number taken from the time base when the first frame arrives, so a copy of a request from before the power-on executes only if its number is the start number + 1. How much the arrival time varies between power-ons is not measured, so no figure is given for that chance. The testbench's register client never restarts and never receives response type 0x82, so the collector's restart rules are checked only in the model.
 - The crossing check names each crossing by nextpnr's cell or net names, or by the RTL source line of its register, so a crossing whose names change shows up as unlisted or not found until the list follows it.
-- `flow/ooc.sh` cannot time `mgmt_rx` alone, because nextpnr packs IDDRX1F only at a pin, and the static placer did not finish on it. Its figures come from a fabric stand-in and the HeAP placer.
+- `flow/ooc.sh` cannot time `mgmt_rx` alone, because nextpnr packs IDDRX1F only at a pin, and the static placer did not finish on it. Its figures come from a fabric stand-in and the HeAP placer. Of the units other than the engine, the out-of-context figures are of earlier RTL and were not taken again.
 - The access from a testbench register client reaches a domain only through a management frame, about 600 ns after a `sys_clk` or `mgmt_rx_clk` reset ends, not in the first cycle.
-- Each engine uses about 8,200 LUT4 and 900 CCU2C against the estimate of 6,000 LUTs, and the whole design about 45,600 LUT4 equivalents against the estimate of 46,700. The descriptor FIFOs take two block RAMs each, because the output-registered wrapper builds 36-bit words of two clocks from two, which brings the design to 193 of 208 block RAMs.
+- `long_overload` runs at idle shift 16 whatever `LONG_AGING` says, because `tb/gen_long.py` applies the option to `long_line_rate` only.
+- Each engine uses about 8,750 LUT4 and 910 CCU2C out of context against the estimate of 6,000 LUTs, and the whole design about 46,300 LUT4 equivalents against the estimate of 46,700. The descriptor FIFOs take two block RAMs each, because the output-registered wrapper builds 36-bit words of two clocks from two, which brings the design to 193 of 208 block RAMs.
 - The statistics unit uses three multipliers for the 36-bit square, where the requirements' table estimates four, because the two cross products of a square are equal.
 - The requirement's SACK field upgrade is not built.
