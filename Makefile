@@ -140,8 +140,10 @@ full: pins-check
 	$(PYTHON) flow/picture.py $(BUILD)/pnr/seed$(SEED)/routed.json $(BUILD)/full/placement.png
 	$(PYTHON) flow/placement_table.py $(BUILD)/pnr/seed$(SEED)/routed.json > $(BUILD)/full/placement.md
 	ecppack --compress $(BUILD)/pnr/seed$(SEED)/rtt_top.config $(BUILD)/rtt_top.bit
-	$(PYTHON) flow/io_timing.py --routed $(BUILD)/pnr/seed$(SEED)/routed.json \
-		--sdf $(BUILD)/pnr/seed$(SEED)/routed.sdf > $(BUILD)/full/io_timing.txt; cat $(BUILD)/full/io_timing.txt
+	@io=0; $(PYTHON) flow/io_timing.py --routed $(BUILD)/pnr/seed$(SEED)/routed.json \
+		--sdf $(BUILD)/pnr/seed$(SEED)/routed.sdf > $(BUILD)/full/io_timing.txt 2>&1 || io=$$?; \
+		cat $(BUILD)/full/io_timing.txt; \
+		test $$io -eq 0 || { echo "full: the I/O timing check failed with exit $$io" >&2; exit 1; }
 	@grep -qx '$(SEED)' $(BUILD)/full/closed || { echo "full: committed seed $(SEED) does not close" >&2; exit 1; }
 	@grep -vx '$(SEED)' $(BUILD)/full/closed | grep -q . || { echo "full: no other seed closes" >&2; exit 1; }
 	@echo "full: seeds that close: $$(tr '\n' ' ' < $(BUILD)/full/closed)"
@@ -152,8 +154,10 @@ full: pins-check
 # serves as the check's own test in flow-test.
 .PHONY: io-timing io-probe unit-size
 io-timing: $(BUILD)/pnr/seed$(SEED)/rtt_top.config
-	$(PYTHON) flow/io_timing.py --routed $(BUILD)/pnr/seed$(SEED)/routed.json \
-		--sdf $(BUILD)/pnr/seed$(SEED)/routed.sdf | tee $(BUILD)/pnr/seed$(SEED)/io_timing.txt
+	@io=0; $(PYTHON) flow/io_timing.py --routed $(BUILD)/pnr/seed$(SEED)/routed.json \
+		--sdf $(BUILD)/pnr/seed$(SEED)/routed.sdf > $(BUILD)/pnr/seed$(SEED)/io_timing.txt 2>&1 || io=$$?; \
+		cat $(BUILD)/pnr/seed$(SEED)/io_timing.txt; \
+		test $$io -eq 0 || { echo "io-timing: the I/O timing check failed with exit $$io" >&2; exit 1; }
 
 io-probe:
 	flow/io_probe.sh $(SEED)

@@ -41,6 +41,9 @@ tb-all:
 			if sh tb/run_case.sh {} > $(TB_BUILD)/{}.run 2>&1; \
 			then if [ $$known -gt 0 ]; then echo "UNEXPECTED PASS {}"; else echo "PASS {}"; fi; \
 			else if [ $$known -gt 0 ]; then echo "KNOWN FAIL {}"; else echo "FAIL {}"; fi; fi' | tee $(TB_BUILD)/all.results
+	@missing=0; for name in $(TB_CASES); do \
+		grep -q -E "^(PASS|FAIL|UNEXPECTED PASS|KNOWN FAIL) $$name\$$" $(TB_BUILD)/all.results || { echo "tb: $$name did not run" >&2; missing=1; }; \
+	done; test $$missing -eq 0
 	@passed=$$(grep -c '^PASS' $(TB_BUILD)/all.results); \
 		failed=$$(grep -c -E '^(FAIL|UNEXPECTED PASS)' $(TB_BUILD)/all.results); \
 		known=$$(grep -c '^KNOWN FAIL' $(TB_BUILD)/all.results); \
