@@ -302,8 +302,9 @@ reference model is listed with its reason in ``tests/known_failures.txt``.
        (``marks_kept_on_pop``). Marks kept across an index delete fail
        neither case (``marks_kept_on_delete``): the engine allocates next
        fit, so a freed slot is not taken again before the allocator wraps,
-       and no short case reaches it. No case or model reaches a fifth
-       rejection, which overwrites mark 4.
+       and no short case reaches it. A fifth rejection pops the head as an
+       untracked flow, which the engine unit bench shows with six keys of
+       one hash (``+fifth``). No model reaches it.
    * - M7
      - Flow F0 is created from A. A packet of F1, with the same
        fingerprint, from B is tried at F0's slot, and F0's next packet from

@@ -386,9 +386,10 @@ models. "None" means that no bench aims at the meeting.
        ``probe_end_next_frame``, ``model_engine``
    * - A tag mismatch and the packets behind it
      - The head stays in its FIFO and is looked up again when the FIFO next
-       wins the service order, without the rejected candidate. The
-       mismatched operation writes nothing and nothing of it is forwarded.
-       Packets of one flow keep their order.
+       wins the service order, without the rejected candidate. A mismatch
+       that finds four candidates of the head marked already pops the head
+       as an untracked flow. The mismatched operation writes nothing and
+       nothing of it is forwarded. Packets of one flow keep their order.
      - ``same_fp_retry``, ``same_fp_status_leak``, ``tb_flow_engine``
    * - Index insertion against a lookup
      - A lookup made after an insertion or deletion sees it, either in the

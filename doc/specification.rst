@@ -299,8 +299,8 @@ The candidates, in this order, are the matching entries of b1 ways 0..3,
 of b2 ways 0..3 and of stash entries 0..7. The operation tries the first
 candidate, and its TAG word decides. A candidate whose TAG does not match
 has its slot marked, and the descriptor is looked up again in a later frame
-without it (see *Tag mismatch*). When no candidate is left, the packet belongs to
-a new flow.
+without it, unless four slots are marked already (see *Tag mismatch*). When
+no candidate is left, the packet belongs to a new flow.
 
 A false fingerprint match costs a frame on every packet of the affected
 flow, because the candidate order does not change. For a resident flow, the
@@ -673,9 +673,13 @@ every candidate whose slot is marked, so it tries the next candidate, or
 creates a flow when none is left. Each FIFO keeps four marks, each a slot
 number with a valid bit.
 
-* A rejection in cycle 7 writes its slot into the first of marks 1 to 3
-  that is not valid, and into mark 4 when all three are valid, whether or
-  not mark 4 is valid.
+* A rejection in cycle 7 writes its slot into the first of marks 1 to 4
+  that is not valid.
+* A rejection that finds all four marks valid pops the head as an
+  untracked flow, as an insertion that finds no place does. It sends the
+  untracked result (kind 6) and a trace record of type 5, takes no slot
+  and writes no index entry, status or SRAM word. Every later packet of
+  that flow is looked up again from empty marks.
 * Every lookup for a head, fetch lookup or issue lookup, passes its FIFO's
   four marks to the index, also while an index write is in flight.
 * A pop clears all four marks of its FIFO.
@@ -693,25 +697,18 @@ index and no insert can have refilled the slot yet; so no lookup skips a
 slot that was freed and allocated again. An insert fills a free slot, which
 holds no mark.
 
-Each rejection marks a slot that is not yet marked, and a marked slot is
-tried again only after its entry is deleted. A head with at most four false
-matches ahead of its own entry (or at most four in all, when its flow has
-no entry) is therefore rejected at most once by each false matching entry
-that it meets, and pops after at most five issues of its FIFO while the
-index does not change. Each issue follows the one before by at least four
-frames, and by more when older heads of other FIFOs win the select. An
-export of one of those entries followed by a new flow with the same
-fingerprint in the same buckets adds one rejection. A delete of any other
-slot keeps the marks, so a run of exports does not lengthen the wait.
-
-A fifth false match ahead of the flow's entry leaves the wait unbounded.
-Its rejection overwrites mark 4, the next lookup tries mark 4's old slot
-again, whose rejection overwrites mark 4 once more, and the head
-alternates between the two entries until one of the five is deleted. A
-resident flow's 15 other candidates (seven ways of b1 and b2 and eight
-stash entries) hold five false matches with probability below
-``C(15,5) / 511^5 = 8.6e-11`` at full occupancy, and a new flow's 16
-candidates below ``C(16,5) / 511^5 = 1.3e-10``.
+Every rejection that does not pop its head marks a slot that is not yet
+marked, and a marked slot is tried again only after its entry is deleted. A
+head is therefore rejected at most once by each false matching entry that
+it meets, and pops after at most five issues of its FIFO while the index
+does not change, whatever the number of its false matches. Its fifth issue
+confirms its TAG, creates its flow or leaves it untracked. Each delete of a
+marked slot clears a mark and can add one more issue. An insert or a delete
+of any other slot adds none, so a run of exports does not lengthen the
+wait. Each issue follows the one before by at least four frames, and by
+more when older heads of other FIFOs win the select. The younger heads of
+the engine that the 128-tick hold of *Service order* keeps behind the head
+wait no longer than these issues.
 
 A younger packet of the same flow from the same port waits behind the
 head. One from the other port has the same candidates, meets the same

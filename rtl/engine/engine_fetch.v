@@ -52,7 +52,8 @@ module engine_fetch (
     input  wire         reject,
     input  wire         accept,
     input  wire [2:0]   compute_fifo,
-    input  wire [13:0]  compute_slot
+    input  wire [13:0]  compute_slot,
+    output reg          reject_untracked    // from cycle 8 to cycle 7 of the write frame
 );
 
     // FIFO SELECT AND FETCH
@@ -160,12 +161,6 @@ module engine_fetch (
                                mark_second[lookup_fifo], mark_first[lookup_fifo]};
     assign index_skip_valid = mark_valid[lookup_fifo];
 
-    wire [2:0] valid_marks = mark_valid[compute_fifo][2:0];
-    reg  [1:0] mark_free;
-
-    always @(posedge clk)
-        mark_free <= !valid_marks[0] ? 2'd0 : !valid_marks[1] ? 2'd1 : !valid_marks[2] ? 2'd2 : 2'd3;
-
     // A delete clears only the marks that hold its slot. Each mark has a
     // flip-flop copy for this compare, so the RAMs keep their one read port.
     // The compare is registered a cycle ahead of the delete's result, which
@@ -174,6 +169,24 @@ module engine_fetch (
     reg  [31:0] mark_deleted;
     reg         reject_deleted;
 
+    // The free mark and the full test are registered from the marks as the
+    // edge leaves them, a delete of this cycle included, so in cycle 7 they
+    // are exact and the rejection only adds a gate behind its register.
+    wire       delete_done = index_done && index_command == 2'd2;
+    wire [3:0] valid_marks = delete_done ? mark_valid[compute_fifo] & ~mark_deleted[4 * compute_fifo +: 4]
+                                         : mark_valid[compute_fifo];
+    reg  [1:0] mark_free;
+    reg        marks_full;
+
+    always @(posedge clk) begin
+        mark_free <= !valid_marks[0] ? 2'd0 : !valid_marks[1] ? 2'd1 : !valid_marks[2] ? 2'd2 : 2'd3;
+        marks_full <= &valid_marks;
+    end
+
+    // A rejection that finds every mark valid pops its head as untracked
+    wire head_pops = accept || (reject && marks_full);
+    wire head_marks = reject && !marks_full;
+
     wire reject_matches = compute_slot == index_slot;
 
     integer mark_index;
@@ -181,7 +194,7 @@ module engine_fetch (
     always @(posedge clk) begin
         reject_deleted <= reject_matches;
         for (mark_index = 0; mark_index < 32; mark_index = mark_index + 1)
-            if (reject && compute_fifo == mark_index[4:2] && mark_free == mark_index[1:0]) begin
+            if (head_marks && compute_fifo == mark_index[4:2] && mark_free == mark_index[1:0]) begin
                 mark_copy[mark_index] <= compute_slot;
                 mark_deleted[mark_index] <= reject_matches;
             end else
@@ -195,9 +208,9 @@ module engine_fetch (
     always @(*)
         for (fifo_index = 0; fifo_index < 8; fifo_index = fifo_index + 1) begin
             marks_kept[4 * fifo_index +: 4] = mark_valid[fifo_index] & ~mark_deleted[4 * fifo_index +: 4];
-            if (accept && compute_fifo == fifo_index[2:0])
+            if (head_pops && compute_fifo == fifo_index[2:0])
                 marks_kept[4 * fifo_index +: 4] = 4'd0;
-            else if (reject && compute_fifo == fifo_index[2:0])
+            else if (head_marks && compute_fifo == fifo_index[2:0])
                 marks_kept[{fifo_index[2:0], mark_free}] = !reject_deleted;
         end
 
@@ -234,8 +247,9 @@ module engine_fetch (
 
         // TAG CHECK AND POP, CYCLE 7
         // A packet passes (and pops its head) or is rejected (and marks the
-        // slot for its FIFO), decided in cycle 6 and done in cycle 7.
-        if (reject) begin
+        // slot for its FIFO), decided in cycle 6 and done in cycle 7. A
+        // rejection with all four marks valid pops the head as untracked.
+        if (head_marks) begin
             in_flight_done[compute_fifo] <= 1'b1;
             case (mark_free)
                 2'd0: mark_first[compute_fifo] <= compute_slot;
@@ -245,11 +259,13 @@ module engine_fetch (
             endcase
             mark_valid[compute_fifo][mark_free] <= 1'b1;
         end
-        if (accept) begin
+        if (head_pops) begin
             fifo_pop[compute_fifo] <= 1'b1;
             in_flight_done[compute_fifo] <= 1'b1;
             mark_valid[compute_fifo] <= 4'd0;
         end
+        if (phase == 4'd7)
+            reject_untracked <= reject && marks_full;
 
         // FRAME BOUNDARY
         if (boundary) begin
@@ -294,6 +310,7 @@ module engine_fetch (
             fetch_lookup_sent <= 1'b0;
             fetch_lookup_done <= 1'b0;
             fetch_fresh <= 1'b0;
+            reject_untracked <= 1'b0;
             for (word_index = 0; word_index < 8; word_index = word_index + 1)
                 mark_valid[word_index] <= 4'd0;
         end
@@ -326,6 +343,16 @@ module engine_fetch (
             slot_gone[index_slot] <= 1'b0;
         if (!reset && reject && slot_gone[compute_slot] === 1'b1) begin
             $display("%m: a rejection marks slot %0d after its delete at %0t", compute_slot, $time);
+            $fatal(1);
+        end
+
+        // A rejection marks the first free mark and never overwrites one,
+        // and pops only when all four are valid
+        if (!reset && reject && (marks_full !== &mark_valid[compute_fifo]
+                || (!marks_full && ({1'b0, mark_valid[compute_fifo]} & ((5'd2 << mark_free) - 5'd1))
+                                   !== (5'd1 << mark_free) - 5'd1))) begin
+            $display("%m: rejection with marks %b took mark %0d, full %b at %0t", mark_valid[compute_fifo],
+                     mark_free, marks_full, $time);
             $fatal(1);
         end
 

@@ -25,6 +25,7 @@ module engine_results #(
     /* verilator lint_on UNUSEDSIGNAL */
     input  wire [12:0]  compute_bucket,
     input  wire         write_op_valid,
+    input  wire         reject_untracked,   // the TAG rejection popped its head
     input  wire         compute_endpoint,
     input  wire         compute_dsack,
     input  wire [11:0]  compute_dsack_length,
@@ -102,7 +103,7 @@ module engine_results #(
         if (compute_class == CLASS_NEW) begin
             entry_result[0] = 1'b1;
             entry_kind[0] = 3'd7;
-        end else if (compute_class == CLASS_UNTRACKED) begin
+        end else if (compute_class == CLASS_UNTRACKED || reject_untracked) begin
             entry_result[0] = 1'b1;
             entry_trace[0] = 1'b1;
             entry_kind[0] = 3'd6;
@@ -208,8 +209,10 @@ module engine_results #(
                 message_value[copy_index] <= entry_value[copy_index];
                 message_port[copy_index] <= entry_port[copy_index];
             end
-            message_result <= entry_result & {4{compute_valid && write_op_valid}};
-            message_trace <= entry_trace & {4{compute_valid && write_op_valid}};
+            // A rejection writes nothing, and one that pops its head sends
+            // only the untracked result and record
+            message_result <= reject_untracked ? 4'b0001 : entry_result & {4{compute_valid && write_op_valid}};
+            message_trace <= reject_untracked ? 4'b0001 : entry_trace & {4{compute_valid && write_op_valid}};
             message_slot <= compute_slot;
             message_bucket <= compute_bucket;
             message_time <= compute_kind == KIND_PACKET ? compute_time : now[35:0];

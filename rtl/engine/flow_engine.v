@@ -247,6 +247,7 @@ module flow_engine #(
     wire         accept;
     wire [2:0]   compute_fifo;
     wire [13:0]  compute_slot;
+    wire         reject_untracked;
 
     // Fetch to issue stage at the boundary
     wire         issue_free;
@@ -296,7 +297,8 @@ module flow_engine #(
         .reject(reject),
         .accept(accept),
         .compute_fifo(compute_fifo),
-        .compute_slot(compute_slot)
+        .compute_slot(compute_slot),
+        .reject_untracked(reject_untracked)
     );
 
     // ISSUE, READ AND WRITE STAGES
@@ -731,6 +733,7 @@ module flow_engine #(
         .compute_check(compute_check),
         .compute_bucket(compute_bucket),
         .write_op_valid(write_op_valid),
+        .reject_untracked(reject_untracked),
         .compute_endpoint(compute_endpoint),
         .compute_dsack(compute_dsack),
         .compute_dsack_length(compute_dsack_length),

@@ -114,6 +114,10 @@ if compile tb_flow_engine -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/u
     grep -E "^marks:" $out/marks.log
     expect "a rejected head creates its flow at its next lookup while other flows are exported" $out/marks.log 1
 
+    vvp -n $out/tb_flow_engine +fifth > $out/fifth.log 2>&1
+    grep -E "^fifth:" $out/fifth.log
+    expect "a head with five false matches leaves as untracked and the heads behind it are served" $out/fifth.log 1
+
     vvp -n $out/tb_flow_engine +cadence > $out/cadence.log 2>&1
     grep -E "^cadence:" $out/cadence.log
     expect "exports interleave with packets under load, and a held segment lets the last frames issue at once" $out/cadence.log 1
@@ -186,6 +190,26 @@ elif compile mutant_marks -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/u
     vvp -n $out/mutant_marks +marks > $out/mutant_marks.log 2>&1
     grep -E "^marks:" $out/mutant_marks.log
     expect "marks check with every mark cleared at a delete fails" $out/mutant_marks.log 0
+fi
+
+# The fifth-match check must see a popped head without its untracked result,
+# and the mark check a rejection that overwrites mark 4 when all are valid
+sed "s/reject_untracked <= reject \&\& marks_full;/reject_untracked <= 1'b0;/" rtl/engine/engine_fetch.v > $mutant/engine_fetch.v
+if cmp -s rtl/engine/engine_fetch.v $mutant/engine_fetch.v; then
+    fail "untracked result mutant could not be made"
+elif compile mutant_fifth -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/unit/engine/nobl_sram.v \
+        $mutant/engine_fetch.v $(echo $engine | tr ' ' '\n' | grep -v engine_fetch.v) tb/top/sim_primitives.v; then
+    vvp -n $out/mutant_fifth +fifth > $out/mutant_fifth.log 2>&1
+    expect_failure "fifth-match check with a popped head that sends no result fails" $out/mutant_fifth.log \
+        "the sixth head did not leave"
+fi
+sed "s/marks_full <= \&valid_marks;/marks_full <= 1'b0;/" rtl/engine/engine_fetch.v > $mutant/engine_fetch.v
+if cmp -s rtl/engine/engine_fetch.v $mutant/engine_fetch.v; then
+    fail "mark overwrite mutant could not be made"
+elif compile mutant_overwrite -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/unit/engine/nobl_sram.v \
+        $mutant/engine_fetch.v $(echo $engine | tr ' ' '\n' | grep -v engine_fetch.v) tb/top/sim_primitives.v; then
+    vvp -n $out/mutant_overwrite +fifth > $out/mutant_overwrite.log 2>&1
+    expect "fifth-match run with a rejection that overwrites mark 4 fails" $out/mutant_overwrite.log 0
 fi
 
 # The SACK check must see an old segment classified without the peer's sack_hole

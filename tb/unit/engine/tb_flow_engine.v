@@ -205,6 +205,7 @@ module tb_flow_engine;
     reg     rate_mode;
     reg     order_mode;
     reg     marks_mode;
+    reg     fifth_mode;
     reg     cadence_mode;
     reg     catchup_mode;
     reg     full_mode;
@@ -253,6 +254,8 @@ module tb_flow_engine;
     reg [35:0] latest_value;
     reg [2:0]  latest_port;
     reg [59:0] latest_dsack_trace;
+    reg [59:0] latest_untracked_trace;
+    integer    index_inserts;
 
     always @(posedge clk) begin
         if (result_valid) begin
@@ -264,7 +267,11 @@ module tb_flow_engine;
             trace_count[trace_type] = trace_count[trace_type] + 1;
             if (trace_type == 4'd15)
                 latest_dsack_trace = trace_data;
+            if (trace_type == 4'd5)
+                latest_untracked_trace = trace_data;
         end
+        if (!reset && dut.index_command_valid && dut.index_command == 2'd1)
+            index_inserts = index_inserts + 1;
         if (result_valid) begin
             result_count[result_kind] = result_count[result_kind] + 1;
             last_value[result_kind] = result_value;
@@ -964,6 +971,8 @@ module tb_flow_engine;
         rate_mode = $test$plusargs("rate");
         order_mode = $test$plusargs("order");
         marks_mode = $test$plusargs("marks");
+        fifth_mode = $test$plusargs("fifth");
+        index_inserts = 0;
         sack_mode = $test$plusargs("sack");
         sack_above = 1'b0;
         sack_dsack = 1'b0;
@@ -1122,6 +1131,82 @@ module tb_flow_engine;
                 errors = errors + 1;
             end
             wait_idle(2000);
+            finish_run;
+        end
+
+        // FIVE FALSE MATCHES
+        // Six keys with one x0 share bucket and fingerprint and have six
+        // checks. The first five create their flows, the fifth after four
+        // retries that fill its FIFO's marks. The sixth head is rejected by
+        // all five and leaves as untracked, writing nothing, and SYNs of two
+        // other flows that arrive more than 128 ticks behind it are served.
+        // A second packet of the sixth key starts again from empty marks.
+        if (fifth_mode) begin
+            for (flow = 0; flow < 5; flow = flow + 1) begin
+                send(2, 32'h0B000000 ^ flow, 16'd1000, 32'hC0000000 ^ (flow << 16), 16'd80, 32'd1, 32'd0, SYN,
+                     16'd1000, 12'd0);
+                wait_idle(600);
+            end
+            expect_count(7, 5);
+            if (engine_counts[4 * 32 +: 32] != 32'd10) begin
+                $display("FAIL fifth: %0d retries while the five flows were created, expected 10",
+                         engine_counts[4 * 32 +: 32]);
+                errors = errors + 1;
+            end
+            retries_before = engine_counts[4 * 32 +: 32];
+            new_before = sram.writes;
+            new_after = index_inserts;
+
+            send(3, 32'h0B000005, 16'd1000, 32'hC0050000, 16'd80, 32'd1, 32'd0, SYN, 16'd1000, 12'd0);
+            rtt_start = cycle;
+            wait_idle(150);
+            send(4, CLIENT, CLIENT_PORT, SERVER, SERVER_PORT, 32'd1000, 32'd0, SYN, 16'd65535, 12'd0);
+            send(5, 32'h0A000007, 16'd4000, SERVER, 16'd80, 32'd1000, 32'd0, SYN, 16'd65535, 12'd0);
+            wait (result_count[6] == 1 || cycle - rtt_start > 20000);
+            $display("fifth: untracked %0d cycles after arrival, %0d retries", cycle - rtt_start,
+                     engine_counts[4 * 32 +: 32] - retries_before);
+            if (result_count[6] != 1 || cycle - rtt_start > 400) begin
+                $display("FAIL fifth: the sixth head did not leave within 400 cycles");
+                errors = errors + 1;
+            end
+            wait (result_count[7] == 7 || cycle - rtt_start > 20000);
+            $display("fifth: the SYNs behind it created their flows %0d cycles after the sixth arrived",
+                     cycle - rtt_start);
+            if (result_count[7] != 7 || cycle - rtt_start > 700) begin
+                $display("FAIL fifth: the SYNs of other ports were not served within 700 cycles");
+                errors = errors + 1;
+            end
+            wait_idle(200);
+            if (engine_counts[4 * 32 +: 32] != retries_before + 5) begin
+                $display("FAIL fifth: %0d retries of the sixth head, expected 5", engine_counts[4 * 32 +: 32] - retries_before);
+                errors = errors + 1;
+            end
+            if (trace_count[5] != 1 || latest_untracked_trace[21:0] !== {3'd3, 1'b0, 5'd0, queue[3][0][300:288]}) begin
+                $display("FAIL fifth: %0d untracked records, the latest with detail %h", trace_count[5],
+                         latest_untracked_trace[21:0]);
+                errors = errors + 1;
+            end
+            // The two new flows write eight words each, and nothing else writes
+            if (sram.writes - new_before != 16 || index_inserts - new_after != 2 || dut.slots_used != 15'd7) begin
+                $display("FAIL fifth: %0d SRAM writes, %0d inserts and %0d slots used after the sixth head",
+                         sram.writes - new_before, index_inserts - new_after, dut.slots_used);
+                errors = errors + 1;
+            end
+
+            send(3, 32'h0B000005, 16'd1000, 32'hC0050000, 16'd80, 32'd2, 32'd0, ACK, 16'd1000, 12'd10);
+            rtt_start = cycle;
+            wait (result_count[6] == 2 || cycle - rtt_start > 20000);
+            wait_idle(100);
+            $display("fifth: the next packet untracked %0d cycles after arrival, %0d more retries",
+                     cycle - rtt_start - 100, engine_counts[4 * 32 +: 32] - retries_before - 5);
+            if (result_count[6] != 2 || engine_counts[4 * 32 +: 32] != retries_before + 10 || dut.slots_used != 15'd7) begin
+                $display("FAIL fifth: the next packet of the sixth key was not tried again from empty marks");
+                errors = errors + 1;
+            end
+            if (sram.errors != 0) begin
+                $display("FAIL %0d SRAM protocol errors", sram.errors);
+                errors = errors + 1;
+            end
             finish_run;
         end
 
