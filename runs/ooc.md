@@ -226,3 +226,14 @@ The figures below come from the runs of each change on its own branch, with `tb/
 | `port_unit` with the SACK summary, `2d65322` | `rx_clk`, 166 | 193.87 | 189.32 | | |
 
 On `33ac49c` seed 2 missed on the aging scan's decision, which `7ec04ab` registers. The catch-up visit of `fd98170` misses 125 MHz on seeds 1 and 2, and its worst paths move into the flow index and the compute stage, which suggests crowding rather than the new compare. We took it into the release because the full device closes with it (`runs/ninth_pnr.md`). `flow/ooc.sh` does not run on `port_unit` alone, because nextpnr packs DELAYG only at a pin, so the port unit was timed with a copy of `rgmii_rx` that uses fabric flip-flops for its input cells, kept outside the repository as for the earlier port figures. Seeds 2 to 4 of `stats_export` ran nextpnr directly on the netlist that `flow/ooc.sh` wrote, since the script runs one seed. Synthesis of `port_unit` gives 1,055 LUT4, 145 CCU2C and 1,202 TRELLIS_FF on `2d65322` against 923, 118 and 1,036 on `71730e9`.
+
+## Flow engine with the untracked pop at a fifth rejection
+
+A TAG rejection that finds all four marks of its FIFO valid now pops the head as untracked. We ran `tb/unit/engine/timing.sh` (yosys 0.69, nextpnr-ecp5 0.11.1, HeAP placer, `--threads 1`) on seeds 1 to 3 of this change and of the RTL before it (`975b76f`, whose RTL is that of `9d5e247`), on a shared machine.
+
+| Engine RTL | LUT4 | CCU2C | TRELLIS_FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|
+| before, `975b76f` | 9,192 | 987 | 7,487 | 119.89 | 125.87 | 120.03 |
+| with the untracked pop | 9,184 | 985 | 7,489 | 120.88 | 129.45 | 123.56 |
+
+The change adds two flip-flops (the full test and the untracked flag) and no LUT level to the rejection, and the differences between the rows are within the spread of the seeds. The worst paths lie in the flow index's delete decision (seed 1), the compute stage's pending event (seed 2) and the loss-time select (seed 3), none of them through the marks. The engine still misses 125 MHz on two of three seeds, as `fd98170` did (120.70 to 125.13 MHz). The full device was not placed and routed with this change.
