@@ -489,7 +489,7 @@ models. "None" means that no bench aims at the meeting.
      - The command takes the oldest record and the new one is appended. On
        an empty ring TRACE_HI and TRACE_LO become zero and the new record
        stays.
-     - ``tb_event_trace``
+     - ``tb_event_trace``, ``tb_regbus`` (``tb_reg_trace_store``)
    * - Two trace writers in one cycle
      - Both enter their own queues. The ring takes engine 0's record, then
        engine 1's, then the ``eng_clk`` events, then the ``sys_clk``

@@ -211,7 +211,9 @@ module regbus_eng (
                 end
 
                 // Bits 63:32 of the oldest record without removing it, then
-                // bits 31:0 with its removal. An empty ring gives zero.
+                // bits 31:0 of the same record with its removal. The trace
+                // decides at the first read whether the ring holds a record,
+                // and an empty ring gives zero in both words.
                 TAKE_HIGH: begin
                     wait_count <= wait_count + 10'd1;
                     if (trace_read_valid) begin

@@ -27,7 +27,7 @@ module event_trace (
     // CONTROL AND READ
     input  wire         clear,              // overflow flag and lost count
     input  wire         read_request,       // one cycle
-    input  wire [1:0]   read_select,        // 0 status, 1 lost, 2 high, 3 low and remove
+    input  wire [1:0]   read_select,        // 0 status, 1 lost, 2 high, 3 low of that record and remove
     output reg          read_valid,
     output reg  [31:0]  read_data,
     output reg          overflow
@@ -192,10 +192,16 @@ module event_trace (
     // request, which puts the read edge after every write that the count at
     // the request includes. The read of an empty ring meets the write of
     // its first record and is not used, because the count was zero.
+    //
+    // A pop reads the high word and then the low word. Only the high read
+    // tests the count, and the low read follows its decision, so a record
+    // stored between the two reads of a pop on an empty ring stays in the
+    // ring and both words read zero. A second low read reads zero.
     wire [63:0] ring_head;
     reg  [2:0]  read_stage;
     reg  [1:0]  read_latched;
     reg         read_filled;
+    reg         pop_filled;                 // the last high read found a record
 
     block_ram #(
         .WIDTH(64),
@@ -219,6 +225,7 @@ module event_trace (
             read_stage <= 3'd0;
             read_latched <= 2'd0;
             read_filled <= 1'b0;
+            pop_filled <= 1'b0;
             read_valid <= 1'b0;
             read_data <= 32'd0;
         end else begin
@@ -228,7 +235,9 @@ module event_trace (
             if (read_request && read_stage == 3'd0) begin
                 read_stage <= 3'd1;
                 read_latched <= read_select;
-                read_filled <= count != 13'd0;
+                read_filled <= (read_select == 2'd3) ? pop_filled : count != 13'd0;
+                if (read_select[1])
+                    pop_filled <= read_select == 2'd2 && count != 13'd0;
             end
 
             if (read_stage[2]) begin

@@ -245,15 +245,18 @@ module tb_regbus;
     );
 
     reg         sys_event_valid = 1'b0;
+    reg  [1:0]  engine_record_valid = 2'b00;
+    reg  [21:0] engine_record_detail = 22'd0;
 
+    // Engine 0 writes type 7 records with a fixed time.
     event_trace trace (
         .clk(eng_clk),
         .power_on_reset(power_on_reset),
         .reset(eng_reset_line),
         .now(38'h0123456789),
-        .engine_valid(2'b00),
-        .engine_type(8'd0),
-        .engine_data(120'd0),
+        .engine_valid(engine_record_valid),
+        .engine_type(8'h07),
+        .engine_data({60'd0, 2'd0, 36'h123456789, engine_record_detail}),
         .unit_valid(1'b0),
         .unit_type(4'd0),
         .unit_detail(22'd0),
@@ -540,6 +543,32 @@ module tb_regbus;
         end
     endtask
 
+    // One trace command with reads of the taken record, the status and the
+    // lost count.
+    reg [31:0] pop_high;
+    reg [31:0] pop_low;
+    reg [31:0] pop_status;
+    reg [31:0] pop_lost;
+
+    task trace_command;
+        begin
+            start_request(8'd1, 8'd0, 16'd5, next_write);
+            next_write = next_write + 1;
+            add_command(8'd2, 16'h0002, 32'h00000040);
+            add_command(8'd1, 16'h0302, 32'h0);
+            add_command(8'd1, 16'h0303, 32'h0);
+            add_command(8'd1, 16'h0300, 32'h0);
+            add_command(8'd1, 16'h0301, 32'h0);
+            send_request;
+            take_reply(8000);
+            check(response_bytes == 42 + 8 + 40 && command_status(0) == 8'd0, "trace command answered");
+            pop_high = command_data(1);
+            pop_low = command_data(2);
+            pop_status = command_data(3);
+            pop_lost = command_data(4);
+        end
+    endtask
+
     task expect_read;
         input [15:0]  address;
         input [31:0]  value;
@@ -565,6 +594,11 @@ module tb_regbus;
     reg [31:0] late_before;
     reg [31:0] time_first;
     reg [31:0] time_second;
+    integer    lead;
+    integer    pop_whole;
+    integer    pop_left;
+    integer    pop_errors;
+    reg [63:0] pop_expected;
 
     initial begin
         if (!$value$plusargs("bad=%d", bad))
@@ -744,6 +778,48 @@ module tb_regbus;
               && command_data(2) == {10'h389, 22'h2a5a5a}, "trace command takes the sys record");
         check(command_data(3) == 32'h00000000, "TRACE_STATUS after the trace command");
         expect_read(16'h0303, {10'h389, 22'h2a5a5a}, 8'd0, "TRACE_LO read again");
+
+        // TRACE COMMAND AGAINST A STORE (tb_reg_trace_store)
+        // On an empty ring an engine record is stored at each of fifteen
+        // offsets from the bridge request of a trace command, so some land
+        // before its first ring read, some between its two reads and some
+        // after. The command takes the whole record, or gives two zero words
+        // and leaves the record in the ring for the next command. A bad run
+        // stores a second record.
+        pop_whole = 0;
+        pop_left = 0;
+        pop_errors = 0;
+        for (lead = 0; lead < 15; lead = lead + 1) begin
+            pop_expected = {4'd7, 2'd0, 36'h123456789, 22'h000100 + lead[21:0]};
+            fork
+                trace_command;
+                begin
+                    @(posedge bridge_request);
+                    repeat (lead) @(posedge eng_clk);
+                    engine_record_detail <= 22'h000100 + lead[21:0];
+                    engine_record_valid <= 2'b01;
+                    @(posedge eng_clk);
+                    if (bad == 19)
+                        @(posedge eng_clk);
+                    engine_record_valid <= 2'b00;
+                end
+            join
+            if (pop_high == 32'd0 && pop_low == 32'd0) begin
+                pop_left = pop_left + 1;
+                if (pop_status != 32'd1 || pop_lost != 32'd0)
+                    pop_errors = pop_errors + 1;
+                trace_command;
+            end else begin
+                pop_whole = pop_whole + 1;
+            end
+            if ({pop_high, pop_low} !== pop_expected || pop_status != 32'd0 || pop_lost != 32'd0) begin
+                pop_errors = pop_errors + 1;
+                $display("     trace store at %0d: TRACE_HI %h TRACE_LO %h, TRACE_STATUS %h, TRACE_LOST %h",
+                         lead, pop_high, pop_low, pop_status, pop_lost);
+            end
+        end
+        check(pop_errors == 0, "trace command takes a stored record whole or leaves it");
+        check(pop_whole > 0 && pop_left > 0, "trace stores fell before and after the command's first read");
 
         // LOST RESPONSE (tb_reg_lost_response)
         // The snapshot command counts executions. The response is taken as

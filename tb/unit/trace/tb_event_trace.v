@@ -1,4 +1,4 @@
-// Event trace testbench: merge order, ring overflow with marker and lost count, queue losses, sys events.
+// Event trace testbench: merge order, pops against stores, ring overflow with marker and lost count, queue losses, sys events.
 `timescale 1ns / 1ps
 `default_nettype none
 
@@ -102,6 +102,29 @@ module tb_event_trace;
         end
     endtask
 
+    // A pop as the register bridge makes it. The low word is requested on
+    // the edge that sees the high word's answer.
+    task bridge_pop;
+        begin
+            @(posedge clk);
+            read_request <= 1'b1;
+            read_select <= 2'd2;
+            @(posedge clk);
+            read_request <= 1'b0;
+            while (!read_valid)
+                @(posedge clk);
+            record[63:32] = read_data;
+            read_request <= 1'b1;
+            read_select <= 2'd3;
+            @(posedge clk);
+            read_request <= 1'b0;
+            while (!read_valid)
+                @(posedge clk);
+            record[31:0] = read_data;
+            @(posedge clk);
+        end
+    endtask
+
     // ENGINE RECORDS
     // Engine e writes type 6 with the record number in the detail and its
     // own time in the time field.
@@ -126,6 +149,11 @@ module tb_event_trace;
     integer last_engine_one;
     reg     in_order;
     reg [12:0] high_word;
+    integer lead;
+    integer pop_whole;
+    integer pop_left;
+    integer pop_errors;
+    reg [63:0] expected;
 
     initial begin
         if (!$value$plusargs("bad=%d", bad))
@@ -179,6 +207,49 @@ module tb_event_trace;
         check(value == 32'd0, "ring empty after the reads");
         read_register(2'd3);
         check(value == 32'd0, "empty ring reads zero");
+
+        // POP AGAINST A STORE
+        // On an empty ring an engine record is offered 0 to 12 cycles after
+        // the start of a wait of four cycles and a pop, so it is stored
+        // before the pop's first read, between its two reads or after them.
+        // The pop takes the whole record, or reads two zero words and leaves
+        // the record for the next pop. A bad run offers a second record.
+        pop_whole = 0;
+        pop_left = 0;
+        pop_errors = 0;
+        for (lead = 0; lead <= 12; lead = lead + 1) begin
+            expected = {4'd6, 2'd0, 36'h000000000, 22'h2a0000 + lead[21:0]};
+            fork
+                begin
+                    repeat (4) @(posedge clk);
+                    bridge_pop;
+                end
+                begin
+                    repeat (lead) @(posedge clk);
+                    engine_records(2'b01, 22'h2a0000 + lead[21:0]);
+                    if (bad == 7)
+                        engine_records(2'b01, 22'h2a0000 + lead[21:0]);
+                end
+            join
+            repeat (6) @(posedge clk);
+            read_register(2'd0);
+            if (record == 64'd0) begin
+                pop_left = pop_left + 1;
+                if (value != 32'd1)
+                    pop_errors = pop_errors + 1;
+                bridge_pop;
+                read_register(2'd0);
+            end else begin
+                pop_whole = pop_whole + 1;
+            end
+            if (record != expected || value != 32'd0) begin
+                pop_errors = pop_errors + 1;
+                $display("     store at %0d: record %h, then TRACE_STATUS %h", lead, record, value);
+            end
+        end
+        read_register(2'd1);
+        check(pop_errors == 0 && value == 32'd0, "pop against a store takes the whole record or leaves it");
+        check(pop_whole > 0 && pop_left > 0, "stores fell before and after the pop's first read");
 
         // RING OVERFLOW
         // 4096 records fill the ring. The five after them are lost. A bad
