@@ -89,7 +89,9 @@ Domain          Domain reset sources       Taken only at power-on               
 ``eng_clk``     ``reset_n``, PLL out of    FIFO read pointers and their               second ``eng_clk`` edge after the last
                 lock, COMMAND bit 3 after  synchronizers, loss times and drop         source ends
                 the announcement           handshakes, receive counter crossings,
-                                           flushed counters
+                                           flushed counters, SNAP_COUNT, SNAP_TIME
+                                           and the ENGINE and PORT_COUNTERS
+                                           snapshots
 ``rx_clk[k]``   ``reset_n``, clock         FIFO write pointer, receive counters,      second ``rx_clk`` edge after the
                 stopped, port monitor      loss times, in-band link status,           monitor's request ends
                 request after the          ``clock_alive`` divider

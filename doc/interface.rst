@@ -111,8 +111,9 @@ clock delay). The port sends and receives these frames:
 * Export frames (specification, section Export frame).
 
 Frames never interleave. A pending ARP reply goes first, then a pending
-register response, then an export frame. The transmitter keeps the 12-byte
-interframe gap and sends the 7-byte preamble and SFD before each frame.
+register response, then an export frame. The transmitter leaves at least
+the 12-byte interframe gap (16 bytes between frames sent back to back) and
+sends the 7-byte preamble and SFD before each frame.
 
 ``mgmt_mdc`` runs at ``sys_clk`` / 64 (1.95 MHz) only while a clause 22
 frame started through the MDIO register is in progress, and is low
@@ -465,8 +466,9 @@ models. "None" means that no bench aims at the meeting.
        command that reached the engines before the reset is undone by it.
        Configuration and PORT_FORCE are ``sys_clk`` registers and take a
        write during the reset. A write with bit 3 completes once
-       ``sys_clk`` sees the reset, or after 1,023 cycles, so a later
-       command of the same request finds the domain in reset.
+       ``sys_clk`` sees the reset, or after 1,023 cycles, and a later
+       command of the same request may find the domain in reset (status 3)
+       or released.
      - ``tb_regbus``. No top-level case makes an access during an
        ``eng_clk`` reset.
    * - MDIO and other commands in one request
@@ -521,7 +523,8 @@ models. "None" means that no bench aims at the meeting.
      - While the reader is in reset the FIFO reports full, so the port
        drops and counts the descriptor and sets its loss time for that
        FIFO's engine. At the release the FIFO is flushed and its discards
-       are counted as flushed.
+       are counted as flushed. A descriptor that is published after the
+       release's flush has loaded its pointer is served.
      - ``fifo_reset_one_side``, ``reset_eng``, ``tb_desc_fifo``
    * - Loss time update against a probe end
      - The probe end uses the engine's own loss times present at its input
@@ -536,7 +539,9 @@ models. "None" means that no bench aims at the meeting.
    * - Register request, ARP reply and export frame
      - Frames never interleave. A pending ARP reply goes first, then a
        register response, then an export frame. A response waits for the
-       frame on the wire and then goes ahead of the next export frame.
+       frame on the wire and then goes ahead of the next export frame. A
+       request behind an ARP request is read once the reply has been sent,
+       so export frames can go between the reply and the response.
      - ``tb_mgmt_tx``
    * - Copies of a register request with a write
      - A copy with the kept number gets the kept response, sent to the

@@ -58,7 +58,8 @@ when the link bit is set and the speed is 1000 Mb/s.
 
 A frame is good when its preamble ends in a valid SFD, it has no RX_ER, its
 FCS is correct and its length from destination MAC through FCS is 64 to
-1,522 bytes. Bad frames are counted by cause (fcs, runt, oversize, rx_er).
+1,522 bytes. Bad frames are counted by cause (preamble, fcs, runt, oversize,
+rx_er), each also in bad.
 The SFD timestamp is the time base value in the ``rx_clk`` cycle in which
 the SFD byte is recognised.
 
@@ -70,12 +71,17 @@ not checked. The parser records the presence and value of the MSS (kind 2)
 and window scale (kind 3) options, and the presence of SACK-permitted
 (kind 4) and timestamps (kind 8), and reduces a SACK option (kind 5) to
 the summary below. Other options are skipped by their length byte. Kinds 0
-(end of list) and 1 (no operation) are single bytes. An option whose length
-byte is below 2 or runs past the TCP header ends option parsing without
-error.
+(end of list) and 1 (no operation) are single bytes, and kind 0 ends option
+parsing. An option whose length byte is below 2 or runs past the TCP header
+ends option parsing without error. A window scale shift above 14 is taken
+as 14 (RFC 7323, section 2.3).
 
 ``payload_len = total_length - 4*IHL - 4*data_offset``, taken as 12 bits. A
 negative value gives 0 and a value above 4,095 gives 4,095.
+
+A frame whose data offset carries the TCP header past its last byte before
+the FCS is a non-TCP frame. A header that runs past the IPv4 total length
+but not past that byte is parsed in full from the frame, with payload_len 0.
 
 SACK summary
 ~~~~~~~~~~~~
@@ -145,7 +151,7 @@ W1   34      vlan_present
 W1   35      ts_present (TCP timestamps option seen)
 W2   15:0    port_lo
 W2   31:16   port_hi
-W2   35:32   window scale value (0 when absent)
+W2   35:32   window scale value, at most 14 (0 when absent)
 W3   31:0    seq
 W3   32      wscale_present
 W3   33      sack_permitted
@@ -335,9 +341,9 @@ A new flow takes a slot from the bitmap and inserts ``{1, fp, slot}``.
    free way ends the search, c.v moves to d, b.w moves to c.v, and the new
    entry takes b.w.
 3. Else the first free stash entry.
-4. Else the flow is untracked. No slot is taken, the packet is counted as
-   untracked and a trace record is written. Every later packet of that
-   flow tries again.
+4. Else the flow is untracked. The slot offered is given back, the packet
+   is counted as untracked and a trace record is written. Every later
+   packet of that flow tries again.
 
 A search reads at most 8 + 32 = 40 buckets. Moves are written from the end
 of the path backwards, so every entry is present at least once at every
@@ -347,8 +353,9 @@ lookup, so the engine issues no packet operation for up to two frames after
 a creation that needs level two.
 
 Slots are allocated next-fit, taking the first free slot after the slot
-allocated last and wrapping from 16,383 to 0. After an engine reset the
-search starts at slot 0. When no slot is free the flow is untracked.
+allocated or given back last and wrapping from 16,383 to 0. After an engine
+reset the search starts at slot 0. When no slot is free the flow is
+untracked.
 
 A created flow's status has seen_E and active set, and fin_E or rst when
 the creating packet carries FIN or RST.
@@ -1149,8 +1156,8 @@ the ten 16-bit words of the IPv4 header with the checksum field zero. The
 frame sequence number starts at 0 after a ``sys_clk`` reset and increments
 by one per frame, modulo 2^32, so the collector sees a lost frame as a gap.
 A frame of 22 records is 50 + 1,408 + 4 = 1,462 bytes, and 1,482 bytes on
-the wire with preamble and gap. The shortest frame (one record) is 118
-bytes and needs no padding.
+the wire with preamble and the minimum gap. The shortest frame (one record)
+is 118 bytes and needs no padding.
 
 Statistics
 ----------
@@ -1284,9 +1291,9 @@ Engine counters
 ~~~~~~~~~~~~~~~
 
 Each engine counts, in 32 bits, its flows in use (slots allocated), stash
-entries in use, level-one and level-two searches, TAG mismatches (retries),
-exports and frames in which an export waited for credit. The first two are
-levels, the others wrap.
+entries in use, searches that reach level one, searches that reach level
+two, TAG mismatches (retries), exports and frames in which an export waited
+for credit. The first two are levels, the others wrap.
 
 Aging and export
 ----------------
@@ -1316,24 +1323,28 @@ can miss one visit in that period.
 
 A flow is closed when both fin bits or rst are set.
 
-* Idle scan, open flow: if active is set it is cleared, otherwise an export
-  with reason idle is queued. Either way an open stall or an outstanding
-  probe queues a checkpoint.
+* Idle scan, open flow: if active is set it is cleared, and an open stall
+  or an outstanding probe queues a checkpoint. Otherwise an export with
+  reason idle is queued and no checkpoint, so the record's stall time ends
+  at the last checkpoint.
 * Linger scan, closed flow: if active is set it is cleared, otherwise an
   export with reason closed is queued.
 * The idle scan makes no change to a closed flow and the linger scan none
   to an open one.
 
 A flow is therefore exported between one and two periods after its last
-packet. With the reset values an idle flow leaves after 8.6 to 17.2 s and a
-closed flow after 1.07 to 2.15 s. ``cfg_idle_shift`` and
-``cfg_linger_shift`` are limited to 22..33, and values outside are taken as
-the nearest limit. The upper limit keeps the probe age check and the stall
-checkpoints within 2^34 ticks. The lower one keeps the visits of both scans,
-2^15 / 2^22 per tick, below one frame in ten (an engine has 0.075 frames
-per tick). A simulation parameter of ``rtt_top`` may set shorter periods
-for tests with light traffic, down to a shift of 14, where consecutive
-slots fall due one tick apart. ``cfg_export_shift`` is used as written.
+packet, later by the exports of its engine queued ahead of it. With the
+reset values an idle flow leaves after 8.6 to 17.2 s and a closed flow after
+1.07 to 2.15 s. ``cfg_idle_shift`` and ``cfg_linger_shift`` are limited to
+22..33, and values outside are taken as the nearest limit. The upper limit
+keeps the probe age check and the stall checkpoints within 2^34 ticks. The
+lower one keeps the visits of both scans, 2^15 / 2^22 per tick, below one
+frame in ten (an engine has 0.075 frames per tick). A simulation parameter
+of ``rtt_top`` may set shorter periods for tests with light traffic, down to
+a shift of 14, where consecutive slots fall due one tick apart. The
+parameter replaces the shift in use, while AGING and REJOIN keep reading
+their register values (0x00141B1E and 0x00000014 after power-on).
+``cfg_export_shift`` is used as written.
 
 An engine exports one flow at a time. An export starts only while
 ``export_credit`` is high, and a scan does not pass a flow that is waiting
@@ -1540,7 +1551,7 @@ Register map
 
 Registers are 32 bits and addressed by word. Reset values are those after
 power-on. Statistics registers read the last snapshot and are zero before
-the first.
+the first, and an ``eng_clk`` reset clears those that the reset table names.
 
 =============== ============== ==== ============ ==============================================================
 Address         Name           Acc  Reset        Contents and side effects
@@ -1590,8 +1601,9 @@ Address         Name           Acc  Reset        Contents and side effects
 0x0180..0x01F4  RTT_BINS       R    0            histogram bin b at 0x0180 + b
 0x01F8..0x01FF  DSACK          R    0            D-SACK results of port p at 0x01F8 + p
 0x0200..0x021F  ENGINE         R    0            engine g counter i at 0x0200 + 16 g + i, i = 0 flows in use,
-                                                 1 stash in use, 2 level-one searches, 3 level-two searches,
-                                                 4 retries, 5 exports, 6 export waits, 7..15 read 0
+                                                 1 stash in use, 2 searches that reach level one, 3 searches
+                                                 that reach level two, 4 retries, 5 exports, 6 export waits,
+                                                 7..15 read 0
 0x0300          TRACE_STATUS   R    0            12:0 records stored (0..4,096), 16 overflow
 0x0301          TRACE_LOST     R    0            records lost since the last clear, saturating
 0x0302          TRACE_HI       R    0            bits 63:32 of the record taken by the last COMMAND bit 6
@@ -1722,17 +1734,22 @@ PLL lock loss    ``sys_clk`` and ``eng_clk`` domains reset while out of lock, ti
                  The kept number, its flag, the kept response and LATE_REQUESTS, the
                  time base, port monitor state and configuration are kept.
 ``eng_clk``      Engines, SRAM controllers, statistics, trace and record builder
-                 reset. Every flow is forgotten without export, statistics and the trace
-                 ring are cleared. An engine serves packets again once its index is
-                 clear (about 2,304 cycles). Its status RAM is cleared behind that, in
-                 every cycle without a status write, and a slot not yet cleared reads
-                 as zero. At release each descriptor FIFO is flushed and its
-                 discards counted, and a record half written into the record FIFO is
-                 discarded. Receive counters reappear unchanged through their crossings.
+                 reset. Every flow is forgotten without export. The result counters,
+                 RESULT_LOST, the histogram, the D-SACK counters and the jitter sums
+                 with their snapshot, and the trace ring, are cleared. SNAP_COUNT,
+                 SNAP_TIME, ENGINE and PORT_COUNTERS keep the last snapshot until the
+                 next. An engine serves packets again once its index is clear (about
+                 2,304 cycles). Its status RAM is cleared behind that, in every cycle
+                 without a status write, and a slot not yet cleared reads as zero. At
+                 release each descriptor FIFO is flushed and its discards counted, and
+                 a record half written into the record FIFO is discarded. Receive
+                 counters reappear unchanged through their crossings.
 ``rx_clk[k]``    Port k's MAC, parser and hash restart and the frame in progress is
                  lost uncounted. The FIFO write side loses only its unpublished
-                 descriptor. Counters and loss times are kept. The engines see the port
-                 disabled and flush its FIFOs, as for a port flush.
+                 descriptor. A frame counted as good whose descriptor is still
+                 unpublished when the clock stops loses its descriptor, which no drop
+                 or flushed count holds. Counters and loss times are kept. The engines
+                 see the port disabled and flush its FIFOs, as for a port flush.
 ``mgmt_rx_clk``  Management receive restarts and the frame in progress is lost. A
                  request already in the frame FIFO is still executed.
 ================ ======================================================================
@@ -1903,10 +1920,12 @@ design uses 198 of 365 pins, which matches the requirements' "some 200".
 Export rate
 ~~~~~~~~~~~
 
-A frame of 22 records is 1,482 bytes on the wire, so 1 Gb/s carries
-84,345 frames and 1.86 M records per second. With no packet waiting an
-engine exports one flow in seven frames (see *Aging and export*), which is
-1.34 M records per second, and the two engines produce 2.68 M, 44% more
+A frame of 22 records is 1,462 bytes. With its 8 bytes of preamble and SFD
+and the 16 idle bytes that the transmitter leaves between frames sent back
+to back, it takes 1,486 byte times, so 1 Gb/s carries 84,118 frames and
+1.85 M records per second in full frames (1.8506 M). With no packet waiting
+an engine exports one flow in seven frames (see *Aging and export*), which
+is 1.34 M records per second, and the two engines produce 2.68 M, 45% more
 than the port. A burst of exports can therefore outrun the port, and the
 record FIFO and ``export_credit`` hold it back. Under full packet load
 internal work gets 1.875 M frames per second and an export takes four of

@@ -96,7 +96,7 @@ This is release 2.0, the field upgrade. Its RTL is that of commit `9d5e247`. Rel
 | Planted engine and counter faults against the top-level cases | 16 of 20 caught, the 4 missed listed with their reasons in `tb/faults_missed.txt` | `make tb-faults` |
 | Snapshot under traffic | passes with all eight ports at line rate around the strobe, compared with the model at the latch's tick; the planted capture in every cycle and the live RTT sum are caught | `snapshot_under_traffic`, `make tb-faults` |
 | Idle sweep of 4,096 flows under 7.44 Mpps into one engine | passes: no descriptor dropped, packets at 7.440 M per second and exports at 0.4651 M per second under load (0.47 M specified), 4,224 records equal to the model's | `runs/long_runs.md` |
-| Export rate, 16,384 records | 1.8482 M records per second, 99.6% of the 1.8556 M that the port carries; every record equal to the model's, the export times compared as inexact because the engines take turns on shared credit | `runs/long_runs.md` |
+| Export rate, 16,384 records | 1.8482 M records per second, 99.9% of the 1.8506 M that the port carries in full frames; every record equal to the model's, the export times compared as inexact because the engines take turns on shared credit | `runs/long_runs.md` |
 | Line rate, 11.90 Mpps with 7.44 Mpps into engine 0, 2 ms, idle shift 16 and 22 | passes: no descriptor dropped, engine 0 at 7.566 M and 7.645 M pops per second with a head waiting, all 128 records, the counters, histograms and trace records equal to the model's, but for the figures that the stimulus marks inexact | `runs/long_runs.md` |
 | Overload, 11.16 Mpps into engine 0, 2 ms, idle shift 16 and 22 | passes: no wait over 491 ns, 415 and 411 drops on port 0, each counted and in the descriptor account, engine 1's records equal to the model's | `runs/long_runs.md` |
 | 4 M SYNs per second into each engine, then a forced export | no wait over 768 ns with a head ready and no SYN dropped, where release 1.0's RTL once waited 8.0 us; the compare fails because the model's forced export covers only flows present at the command | `runs/long_runs.md` |
