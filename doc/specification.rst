@@ -1641,7 +1641,8 @@ Type Record              Detail
 0    none                an empty read
 1    overflow marker     21:0 records lost before this one (saturating)
 2    link change         21:19 port, 18 link up, 17 clock alive, 16 enabled
-3    port flush          21:19 port, 5:0 descriptors discarded (both FIFOs, saturating)
+3    port flush          21:19 port, 5:0 descriptors discarded by the flushes that the
+                         record covers (saturating)
 4    descriptor drop     21:19 port, 18 engine, 17 time not valid (0 FIFO full), one
                          record per run of drops (the first after an accepted descriptor)
 5    untracked flow      21:19 port, 18 engine, 12:0 bucket b1
@@ -1757,7 +1758,8 @@ Mb/s. The port is taken out on a clock or link loss or by PORT_FORCE.
    disable, which is later than every loss the port reported before it, so
    every probe that spans the outage is cancelled in either engine. A loss
    that the port reports while disabled is older than the disable and is
-   not applied. The flushed descriptors are counted and traced.
+   not applied. The flushed descriptors are counted and traced as given
+   below.
 2. The ``rx_clk[k]`` reset is requested and asserted as described above,
    and held.
 3. The port rejoins when its clock and link have been good without a break
@@ -1768,8 +1770,23 @@ Mb/s. The port is taken out on a clock or link loss or by PORT_FORCE.
 
 The engines never wait on a port. A change of a port's link, clock or
 enabled state writes a link change record, a port reset included, which
-disables the port and enables it again at the release. A flush writes a
-flush record.
+disables the port and enables it again at the release.
+
+Every flushed descriptor is counted in the port's flushed counter and in
+exactly one flush record (type 3) of its port, whose 6-bit count saturates
+at 63:
+
+* The first flushes of the port's two FIFOs after the port is disabled
+  write one record together, holding what both discarded, also when that
+  is nothing.
+* Every later flush of either FIFO that discards at least one descriptor
+  writes one more record, holding what it discarded.
+* A flush that discards descriptors while a record of the port still waits
+  to enter the trace adds them to that record.
+
+An ``eng_clk`` reset disables every port towards the engines, so its
+flushes write one record for every port. Records wait while the trace is
+in reset and enter it after the release, so none is lost.
 
 Timestamp alignment across ports
 --------------------------------

@@ -193,6 +193,20 @@ module port_unit #(
         end
     end
 
+    // FRAME BLOCK
+    // A frame is judged once, with the block of its frame_end cycle. The
+    // parser's verdict comes a cycle later, so the offer and the nontcp
+    // count take this copy, and a frame counted as good always offers its
+    // descriptor.
+    reg frame_blocked;
+
+    always @(posedge rx_clk or posedge rx_power_on_reset) begin
+        if (rx_power_on_reset)
+            frame_blocked <= 1'b1;
+        else
+            frame_blocked <= block;
+    end
+
     // OFFER
     // A frame whose SFD fell while the time base was restarting has no
     // usable timestamp and is dropped as if its FIFO were full.
@@ -203,8 +217,8 @@ module port_unit #(
             desc_valid <= 1'b0;
             time_drop <= 1'b0;
         end else begin
-            desc_valid <= tcp_frame && sfd_time_valid && !block;
-            time_drop <= tcp_frame && !sfd_time_valid && !block;
+            desc_valid <= tcp_frame && sfd_time_valid && !frame_blocked;
+            time_drop <= tcp_frame && !sfd_time_valid && !frame_blocked;
         end
     end
 
@@ -249,7 +263,7 @@ module port_unit #(
             bad_fcs <= 1'b0;
         end else begin
             good_seen <= frame_end && frame_good && !block;
-            other_seen <= other_frame && !block;
+            other_seen <= other_frame && !frame_blocked;
             bad_rx_er <= error_rx_er && !block;
             bad_preamble <= error_preamble && !block;
             bad_runt <= error_runt && !block;

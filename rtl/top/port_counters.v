@@ -32,6 +32,7 @@ module port_counters #(
     output wire [7:0]    drop_taken,
 
     // FLUSH AND DROP RECORDS
+    input  wire          trace_reset,        // eng_reset, the trace takes nothing while high
     output reg           trace_valid,
     output reg  [3:0]    trace_type,
     output reg  [21:0]   trace_detail
@@ -290,10 +291,14 @@ module port_counters #(
             reg [31:0] counter [0:6];
             integer c;
 
-            always @(posedge clk) begin
-                if (snapshot_strobe)
+            always @(posedge clk or posedge power_on_reset) begin
+                if (power_on_reset) begin
+                    for (c = 0; c < 7; c = c + 1)
+                        counter[c] <= 32'd0;
+                end else if (snapshot_strobe) begin
                     for (c = 0; c < 7; c = c + 1)
                         counter[c] <= engine_counts[224*q + 32*c +: 32];
+                end
             end
         end
     endgenerate
@@ -395,17 +400,27 @@ module port_counters #(
     end
 
     // FLUSH RECORDS
-    // One record per outage, carrying what the first flush of each of the
-    // port's two FIFOs discarded. Later flushes of the same outage are
-    // counted but not traced.
-    reg [7:0] enabled_last;
-    reg [1:0] armed [0:7];
-    reg [7:0] ready;
-    reg [7:0] taken;
-    reg [5:0] discarded [0:7];
-    reg [2:0] choice;
-    reg       found;
-    integer   p;
+    // The first flushes of the port's two FIFOs after a disable write one
+    // record together, even when they discard nothing. Any other flush that
+    // discards a descriptor writes a record of its own, and discards that
+    // arrive while a record of the port waits are added to it, so each
+    // discarded descriptor is in one record.
+    reg  [7:0] enabled_last;
+    reg  [1:0] armed [0:7];              // first flush of each FIFO still due
+    reg  [7:0] pending;                  // a record is being collected or waits
+    reg  [5:0] discarded [0:7];
+    wire [7:0] ready;
+    reg  [7:0] taken;
+    reg  [2:0] choice;
+    reg        found;
+    integer    p;
+
+    // OUTPUT STAGE
+    // The trace's input queues are reset with eng_reset and drop whatever
+    // they are offered on the edge on which it falls. While eng_reset is
+    // high the output registers therefore hold, and records wait in their
+    // ports, where later discards still add to them.
+    wire offer_free = !trace_reset;
 
     always @(*) begin
         found = 1'b0;
@@ -416,35 +431,40 @@ module port_counters #(
                 choice = p[2:0];
             end
         end
-        taken = found ? 8'd1 << choice : 8'd0;
+        taken = found && offer_free ? 8'd1 << choice : 8'd0;
     end
 
     generate
         for (q = 0; q < 8; q = q + 1) begin : record
-            wire [1:0] first = flush_done_late[2*q +: 2] & armed[q];
+            wire [1:0] done = flush_done_late[2*q +: 2];
+            wire [1:0] first = done & armed[q];
+            wire [5:0] count_0 = done[0] ? flush_count_late[12*q +: 6] : 6'd0;
+            wire [5:0] count_1 = done[1] ? flush_count_late[12*q+6 +: 6] : 6'd0;
+            wire       adds = first != 2'b00 || count_0 != 6'd0 || count_1 != 6'd0;
+            wire [5:0] base = pending[q] && !taken[q] ? discarded[q] : 6'd0;
+
+            assign ready[q] = pending[q] && armed[q] == 2'b00;
 
             always @(posedge clk or posedge power_on_reset) begin
                 if (power_on_reset) begin
                     enabled_last[q] <= 1'b0;
                     armed[q] <= 2'b00;
+                    pending[q] <= 1'b0;
                     discarded[q] <= 6'd0;
-                    ready[q] <= 1'b0;
                 end else begin
                     enabled_last[q] <= enabled_late[q];
-                    if (enabled_last[q] && !enabled_late[q]) begin
+                    if (enabled_last[q] && !enabled_late[q])
                         armed[q] <= 2'b11;
-                        discarded[q] <= 6'd0;
-                    end else begin
+                    else
                         armed[q] <= armed[q] & ~first;
-                        discarded[q] <= saturate(discarded[q],
-                            first[0] ? flush_count_late[12*q +: 6] : 6'd0,
-                            first[1] ? flush_count_late[12*q+6 +: 6] : 6'd0);
-                    end
 
-                    if (armed[q] != 2'b00 && (armed[q] & ~first) == 2'b00)
-                        ready[q] <= 1'b1;
-                    else if (taken[q])
-                        ready[q] <= 1'b0;
+                    if (adds) begin
+                        pending[q] <= 1'b1;
+                        discarded[q] <= saturate(base, count_0, count_1);
+                    end else if (taken[q]) begin
+                        pending[q] <= 1'b0;
+                        discarded[q] <= 6'd0;
+                    end
                 end
             end
         end
@@ -454,7 +474,9 @@ module port_counters #(
     // One port at a time, lowest first. The grant is a register that drives
     // drop_taken directly, because the crossings sit beside their ports.
     // The record waits in the held stage for its detail and for a cycle in
-    // which no flush record leaves.
+    // which no flush record leaves. A crossing withdraws its report while
+    // eng_reset is high and offers it again after the release, so no grant
+    // is given or taken then.
     reg [7:0] drop_grant;
     reg       drop_held;
     reg       drop_ready;
@@ -462,9 +484,10 @@ module port_counters #(
     reg       drop_engine;
     reg       drop_stale;                // time not valid
     wire [7:0] drop_pick = drop_valid & (~drop_valid + 8'd1);
+    wire       drop_leaves = drop_ready && !found && offer_free;
 
     // A port may be granted in the cycle the held record leaves
-    wire drop_free = !drop_held || (drop_ready && !found);
+    wire drop_free = !drop_held || drop_leaves;
 
     assign drop_taken = drop_grant;
 
@@ -477,17 +500,19 @@ module port_counters #(
             drop_engine <= 1'b0;
             drop_stale <= 1'b0;
         end else begin
-            drop_grant <= drop_free ? drop_pick : 8'd0;
-            if (drop_free)
-                drop_held <= drop_pick != 8'd0;
+            drop_grant <= drop_free && !trace_reset ? drop_pick : 8'd0;
+            if (drop_grant != 8'd0 && trace_reset)
+                drop_held <= 1'b0;
+            else if (drop_free)
+                drop_held <= drop_pick != 8'd0 && !trace_reset;
 
-            if (drop_grant != 8'd0) begin
+            if (drop_grant != 8'd0 && !trace_reset) begin
                 drop_ready <= 1'b1;
                 drop_port <= {|drop_grant[7:4], |{drop_grant[7:6], drop_grant[3:2]},
                               |{drop_grant[7], drop_grant[5], drop_grant[3], drop_grant[1]}};
                 drop_engine <= |(drop_grant & even_bits(drop_detail));
                 drop_stale <= |(drop_grant & odd_bits(drop_detail));
-            end else if (!found) begin
+            end else if (drop_leaves) begin
                 drop_ready <= 1'b0;
             end
         end
@@ -498,7 +523,7 @@ module port_counters #(
             trace_valid <= 1'b0;
             trace_type <= TRACE_FLUSH;
             trace_detail <= 22'd0;
-        end else begin
+        end else if (offer_free) begin
             trace_valid <= found || drop_ready;
             if (found) begin
                 trace_type <= TRACE_FLUSH;

@@ -384,7 +384,7 @@ module rtt_top #(
         .snapshot_strobe(snapshot_strobe),
         .read_request(other_read_request), .read_address(other_read_address),
         .read_valid(other_read_valid), .read_data(other_read_data),
-        .trace_valid(port_trace_valid), .trace_type(port_trace_type),
+        .trace_reset(eng_reset), .trace_valid(port_trace_valid), .trace_type(port_trace_type),
         .trace_detail(port_trace_detail));
 
     // STATISTICS AND EXPORT

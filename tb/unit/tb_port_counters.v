@@ -35,6 +35,7 @@ module tb_port_counters;
     reg [7:0]    drop_valid = 8'd0;
     reg [15:0]   drop_detail = 16'd0;
     wire [7:0]   drop_taken;
+    reg          trace_reset = 1'b0;
     wire         trace_valid;
     wire [3:0]   trace_type;
     wire [21:0]  trace_detail;
@@ -51,7 +52,8 @@ module tb_port_counters;
         .read_request(read_request), .read_address(read_address),
         .read_valid(read_valid), .read_data(read_data),
         .drop_valid(drop_valid), .drop_detail(drop_detail), .drop_taken(drop_taken),
-        .trace_valid(trace_valid), .trace_type(trace_type), .trace_detail(trace_detail));
+        .trace_reset(trace_reset), .trace_valid(trace_valid), .trace_type(trace_type),
+        .trace_detail(trace_detail));
 
     integer errors = 0;
     integer fault = 0;
@@ -292,34 +294,55 @@ module tb_port_counters;
     endtask
 
     // TRACE RECORDS
-    reg [25:0] records [0:63];           // {type, detail} in arrival order
+    // The trace's queues take a record only on an edge at which trace_reset
+    // is low. Every flush record adds its count to its port's sum, which
+    // must end equal to the flushed count.
+    reg [25:0] records [0:255];          // {type, detail} in arrival order
     integer    record_count = 0;
+    integer    record_mark = 0;
+    reg [31:0] recorded [0:7];           // flush record counts by port
+
+    initial
+        for (k = 0; k < 8; k = k + 1)
+            recorded[k] = 32'd0;
 
     always @(posedge clk) begin
-        if (!reset && trace_valid) begin
-            if (record_count < 64)
+        if (!reset && trace_valid && !trace_reset) begin
+            if (record_count < 256)
                 records[record_count] <= {trace_type, trace_detail};
             record_count <= record_count + 1;
+            if (trace_type == 4'd3)
+                recorded[trace_detail[21:19]] = recorded[trace_detail[21:19]] + trace_detail[5:0];
         end
     end
 
     // DROP CROSSING
-    // Like the port's crossing, a flag is held until taken
+    // Like the port's crossing, a report is held until taken, withdrawn
+    // while trace_reset is high and offered again after it.
     reg [7:0] drop_raise = 8'd0;
     reg [15:0] drop_raise_detail = 16'd0;
     reg [7:0] taken_seen = 8'd0;
+    reg [7:0] drop_owed = 8'd0;
 
     always @(posedge clk) begin
         for (k = 0; k < 8; k = k + 1) begin
-            if (drop_valid[k] && drop_taken[k]) begin
+            if (trace_reset) begin
                 drop_valid[k] <= 1'b0;
-                if (taken_seen[k]) begin
-                    errors = errors + 1;
-                    $display("FAIL %0t: port %0d taken twice", $time, k);
+            end else if (drop_valid[k]) begin
+                if (drop_taken[k]) begin
+                    drop_valid[k] <= 1'b0;
+                    drop_owed[k] <= 1'b0;
+                    if (taken_seen[k]) begin
+                        errors = errors + 1;
+                        $display("FAIL %0t: port %0d taken twice", $time, k);
+                    end
+                    taken_seen[k] <= 1'b1;
                 end
-                taken_seen[k] <= 1'b1;
-            end else if (!drop_valid[k] && drop_raise[k]) begin
+            end else if (drop_owed[k]) begin
                 drop_valid[k] <= 1'b1;
+            end
+            if (!drop_owed[k] && drop_raise[k]) begin
+                drop_owed[k] <= 1'b1;
                 drop_detail[2*k +: 2] <= drop_raise_detail[2*k +: 2];
             end
             if (drop_taken[k] && !drop_valid[k]) begin
@@ -334,10 +357,37 @@ module tb_port_counters;
         input integer index;
         input [25:0] expected;
         begin
-            if (records[index] !== expected) begin
+            if (records[record_mark + index] !== expected) begin
                 errors = errors + 1;
-                $display("FAIL: trace record %0d is %h, expected %h", index, records[index], expected);
+                $display("FAIL: trace record %0d is %h, expected %h", record_mark + index,
+                         records[record_mark + index], expected);
             end
+        end
+    endtask
+
+    task expect_records;
+        input integer count;
+        begin
+            if (record_count - record_mark != count) begin
+                errors = errors + 1;
+                $display("FAIL %0t: %0d trace records, expected %0d", $time,
+                         record_count - record_mark, count);
+            end
+        end
+    endtask
+
+    // One flush report of FIFO f (2p + e) in the next cycle
+    task flush_one;
+        input integer fifo;
+        input [5:0]   count;
+        begin
+            @(negedge clk);
+            flush_done = 16'd0;
+            flush_done[fifo] = 1'b1;
+            flush_count[6*fifo +: 6] = count;
+            flushed[fifo / 2] = flushed[fifo / 2] + count;
+            @(negedge clk);
+            flush_done = 16'd0;
         end
     endtask
 
@@ -362,8 +412,8 @@ module tb_port_counters;
             for (p = 0; p < 16; p = p + 1) begin
                 if ((p + i) % 3 == 0) begin
                     flush_done[p] = 1'b1;
-                    flush_count[6*p +: 6] = p + 3 * i;
-                    flushed[p / 2] = flushed[p / 2] + p + 3 * i;
+                    flush_count[6*p +: 6] = (p + 3 * i) % 8;
+                    flushed[p / 2] = flushed[p / 2] + (p + 3 * i) % 8;
                 end
             end
             @(negedge clk);
@@ -432,6 +482,15 @@ module tb_port_counters;
         if (fault == 3)
             force counters.drop_stale = 1'b0;
 
+        // The flushes above discarded descriptors with every port enabled,
+        // and each record carries them
+        repeat (20) @(negedge clk);
+        if (record_count < 8) begin
+            errors = errors + 1;
+            $display("FAIL: %0d flush records of the flushes with every port enabled", record_count);
+        end
+        record_mark = record_count;
+
         @(negedge clk);
         port_enabled[5] = 1'b0;
         @(negedge clk);
@@ -440,6 +499,7 @@ module tb_port_counters;
         flush_count[60 +: 6] = 6'd17;
         flush_done[11] = 1'b1;
         flush_count[66 +: 6] = 6'd4;
+        flushed[5] = flushed[5] + 21;
         drop_raise = 8'b0100_1010;
         drop_raise_detail = 16'b0000_0000_0000_0000 | (2'b01 << 2) | (2'b10 << 6) | (2'b11 << 12);
         @(negedge clk);
@@ -453,10 +513,7 @@ module tb_port_counters;
         repeat (20) @(negedge clk);
         release counters.drop_stale;
 
-        if (record_count != 5) begin
-            errors = errors + 1;
-            $display("FAIL: %0d trace records, expected 5", record_count);
-        end
+        expect_records(5);
         expect_record(0, {4'd3, 3'd5, 13'd0, 6'd21});
         expect_record(1, {4'd4, 3'd1, 2'b10, 17'd0});
         expect_record(2, {4'd4, 3'd3, 2'b01, 17'd0});
@@ -466,6 +523,138 @@ module tb_port_counters;
             errors = errors + 1;
             $display("FAIL: drops left untaken %b", drop_valid);
         end
+
+        // LATER FLUSHES
+        // Port 2 is taken out. The first flushes of its two FIFOs write one
+        // record, a repeated flush that discards nothing writes none, and
+        // one that discards a descriptor writes its own. Two such flushes
+        // while the trace is in reset share one record, which waits for
+        // the release. Fault 4 loses the later flush of one FIFO.
+        port_enabled[5] = 1'b1;
+        repeat (4) @(negedge clk);
+        record_mark = record_count;
+        port_enabled[2] = 1'b0;
+        repeat (3) @(negedge clk);
+        flush_one(4, 6'd0);
+        repeat (3) @(negedge clk);
+        flush_one(5, 6'd0);
+        repeat (3) @(negedge clk);
+        flush_one(4, 6'd0);
+        flush_one(5, 6'd0);
+        repeat (3) @(negedge clk);
+        if (fault == 4)
+            force counters.record[2].count_1 = 6'd0;
+        flush_one(5, 6'd1);
+        repeat (6) @(negedge clk);
+        trace_reset = 1'b1;
+        flush_one(4, 6'd2);
+        flush_one(5, 6'd3);
+        repeat (8) @(negedge clk);
+        trace_reset = 1'b0;
+        repeat (6) @(negedge clk);
+        port_enabled[2] = 1'b1;
+        release counters.record[2].count_1;
+        repeat (4) @(negedge clk);
+        expect_records(3);
+        expect_record(0, {4'd3, 3'd2, 13'd0, 6'd0});
+        expect_record(1, {4'd3, 3'd2, 13'd0, 6'd1});
+        expect_record(2, {4'd3, 3'd2, 13'd0, 6'd5});
+
+        // ENG RESET
+        // The engines see every port disabled while the trace is in reset
+        // and flush at once. The eight records wait for the release, and a
+        // drop report raised meanwhile follows them. Flushes at the release
+        // that discard a descriptor write records of their own. Fault 5
+        // offers records while the trace is in reset.
+        if (fault == 5)
+            force counters.offer_free = 1'b1;
+        record_mark = record_count;
+        taken_seen[4] = 1'b0;
+        @(negedge clk);
+        trace_reset = 1'b1;
+        port_enabled = 8'h00;
+        drop_raise[4] = 1'b1;
+        drop_raise_detail[9:8] = 2'b01;
+        repeat (3) @(negedge clk);
+        flush_done = 16'hffff;
+        flush_count = 96'd0;
+        flush_count[78 +: 6] = 6'd2;
+        flushed[6] = flushed[6] + 2;
+        @(negedge clk);
+        flush_done = 16'd0;
+        repeat (8) @(negedge clk);
+        trace_reset = 1'b0;
+        repeat (3) @(negedge clk);
+        port_enabled = 8'hff;
+        repeat (20) @(negedge clk);
+        flush_one(0, 6'd1);
+        flush_one(15, 6'd1);
+        repeat (10) @(negedge clk);
+        release counters.offer_free;
+        expect_records(11);
+        for (p = 0; p < 8; p = p + 1)
+            expect_record(p, {4'd3, p[2:0], 13'd0, p == 6 ? 6'd2 : 6'd0});
+        expect_record(8, {4'd4, 3'd4, 2'b10, 17'd0});
+        expect_record(9, {4'd3, 3'd0, 13'd0, 6'd1});
+        expect_record(10, {4'd3, 3'd7, 13'd0, 6'd1});
+
+        // A drop report withdrawn by a reset that meets its grant is
+        // recorded once, after the release
+        record_mark = record_count;
+        for (round = 0; round < 6; round = round + 1) begin
+            taken_seen[1] = 1'b0;
+            @(negedge clk);
+            drop_raise[1] = 1'b1;
+            drop_raise_detail[3:2] = 2'b11;
+            repeat (round) @(negedge clk);
+            trace_reset = 1'b1;
+            repeat (3) @(negedge clk);
+            trace_reset = 1'b0;
+            repeat (12) @(negedge clk);
+        end
+        expect_records(6);
+        for (round = 0; round < 6; round = round + 1)
+            expect_record(round, {4'd4, 3'd1, 2'b11, 17'd0});
+
+        for (p = 0; p < 8; p = p + 1) begin
+            if (recorded[p] !== flushed[p]) begin
+                errors = errors + 1;
+                $display("FAIL: flush records of port %0d hold %0d descriptors, %0d flushed",
+                         p, recorded[p], flushed[p]);
+            end
+        end
+
+        // RESETS AFTER A SNAPSHOT
+        // An eng_clk reset leaves every snapshot register, and a power-on
+        // reset clears them until the next snapshot.
+        for (i = 0; i < 14; i = i + 1) begin
+            engine_value[i] = $random(seed);
+            engine_counts[32*i +: 32] = engine_value[i];
+        end
+        snapshot;
+        @(negedge clk);
+        trace_reset = 1'b1;
+        repeat (6) @(negedge clk);
+        trace_reset = 1'b0;
+        repeat (100) @(negedge clk);
+        read_check(10'h200, engine_value[0], 1'b1);
+        read_check(10'h216, engine_value[13], 1'b1);
+        read_check(10'h030, snapshots, 1'b1);
+        read_check(10'h049 + 16 * 6, flushed[6], 1'b1);
+        @(negedge clk);
+        reset = 1'b1;
+        repeat (3) @(negedge clk);
+        reset = 1'b0;
+        repeat (100) @(negedge clk);
+        for (i = 0; i < 7; i = i + 1) begin
+            read_check(10'h200 + i, 32'd0, 1'b1);
+            read_check(10'h210 + i, 32'd0, 1'b1);
+        end
+        read_check(10'h030, 32'd0, 1'b1);
+        read_check(10'h031, 32'd0, 1'b1);
+        read_check(10'h032, 32'd0, 1'b1);
+        read_check(10'h040, 32'd0, 1'b1);
+        read_check(10'h049 + 16 * 6, 32'd0, 1'b1);
 
         if (errors == 0) begin
             $display("PASS tb_port_counters: %0d reads, %0d snapshots, %0d visits, longest wait %0d cycles, largest step %0d, %0d trace records",

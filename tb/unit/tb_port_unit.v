@@ -525,6 +525,11 @@ module tb_port_unit;
         end
     end
 
+    // While frames are judged against a reset request the offers are only
+    // counted, because whether a frame is taken depends on the cycle.
+    reg     judging = 1'b0;
+    integer judged_offers = 0;
+
     always @(posedge rx_clk) begin
         if (hold_left > 0) begin
             hold_left <= hold_left - 1;
@@ -534,7 +539,9 @@ module tb_port_unit;
                 desc_word !== held_data[36 * (HOLD_CYCLES - hold_left) +: 36])
                 fail("word stream out of order");
         end
-        if (desc_valid) begin
+        if (desc_valid && judging) begin
+            judged_offers = judged_offers + 1;
+        end else if (desc_valid) begin
             held_data <= desc_data;
             hold_left <= HOLD_CYCLES;
             if (expected_out >= expected_in) begin
@@ -673,6 +680,13 @@ module tb_port_unit;
     integer k;
     integer gap;
     reg [37:0] t;
+    integer frames_before;
+    integer nontcp_before;
+    integer offers_before;
+    integer judged_frames;
+    integer judged_nontcp;
+    integer judge_counted;
+    integer judge_blocked;
 
     initial begin
         if (!$value$plusargs("fault=%d", fault))
@@ -711,6 +725,8 @@ module tb_port_unit;
             force dut.parser.sack_fits = 1'b1;
         if (fault == 18)
             force dut.parser.sack_seen = 1'b0;
+        if (fault == 19)
+            force dut.frame_blocked = dut.block;
 
         hash_vector(32'h0A000001, 16'd443, 32'h0A000002, 16'd51000, 32'hF6755408, 13'd3541, 9'd4);
         hash_vector(32'h0A010203, 16'd80, 32'hC0A80105, 16'd40000, 32'hA38D618D, 13'd1589, 9'd198);
@@ -1159,6 +1175,61 @@ module tb_port_unit;
         if (count_frames !== expect_frames[7:0]) begin fail("count_frames after reset"); $display("  %0d expected %0d", count_frames, expect_frames); end
         if (count_bad !== expect_bad[7:0]) fail("count_bad after reset");
         if (expected_out !== expected_in) fail("descriptors after reset");
+
+        // FRAMES AGAINST A RESET REQUEST
+        // The request arrives at every cycle around the end of a frame. A
+        // TCP frame counted as good must offer its descriptor and one that
+        // is not counted must offer none, and a frame that is not TCP is
+        // counted as nontcp exactly when it is counted as good. Fault 19
+        // judges the offer with the block of the cycle after frame_end.
+        judging = 1'b1;
+        judge_counted = 0;
+        judge_blocked = 0;
+        for (k = 0; k < 2; k = k + 1) begin
+            for (i = 0; i <= 8; i = i + 1) begin
+                frame_defaults;
+                if (k == 1)
+                    f_protocol = 8'd17;
+                build_frame;
+                frames_before = count_frames;
+                nontcp_before = count_nontcp;
+                offers_before = judged_offers;
+                fork
+                    send_frame(7, -1, 24);
+                    begin
+                        repeat (8 + length + i) @(negedge rx_clk);
+                        #1;
+                        reset_request = 1'b1;
+                    end
+                join
+                wait (quiet);
+                repeat (3) @(posedge rx_clk);
+                reset_request = 1'b0;
+                @(negedge rx_reset);
+                idle(4);
+                judged_frames = (count_frames - frames_before) & 8'hff;
+                judged_nontcp = (count_nontcp - nontcp_before) & 8'hff;
+                if (judged_frames > 1)
+                    fail("frame counted twice");
+                if (judged_frames == 1)
+                    judge_counted = judge_counted + 1;
+                else
+                    judge_blocked = judge_blocked + 1;
+                if (k == 0 && judged_offers - offers_before != judged_frames) begin
+                    fail("good frame and its descriptor judged apart");
+                    $display("  offset %0d: counted %0d, offered %0d", i, judged_frames,
+                             judged_offers - offers_before);
+                end
+                if (k == 1 && (judged_nontcp != judged_frames || judged_offers != offers_before)) begin
+                    fail("nontcp frame judged apart from its good count");
+                    $display("  offset %0d: counted %0d, nontcp %0d", i, judged_frames, judged_nontcp);
+                end
+            end
+        end
+        judging = 1'b0;
+        if (judge_counted == 0 || judge_blocked == 0)
+            fail("reset request sweep missed the frame end");
+        $display("frames against a reset request: %0d counted, %0d blocked", judge_counted, judge_blocked);
 
         // LINK STATUS
         idle(4);
