@@ -450,6 +450,12 @@ models. "None" means that no bench aims at the meeting.
      - A command during a copy is taken after the copy ends. Commands in
        one request are taken in order.
      - None
+   * - Two forced export commands
+     - A command during a forced sweep is kept, and one more sweep starts
+       when the running sweep ends, so every flow in use when the command
+       was taken is exported. Further commands during the sweep merge into
+       the kept one. Each command returns status 0.
+     - ``tb_flow_engine`` (``+resweep``)
    * - Register write against a counter update
      - Counters are read-only and not writable. A configuration write takes
        effect at the point the specification names (next visit, next frame

@@ -49,12 +49,6 @@ module aging_scan (
         end
     endfunction
 
-    function behind;
-        input [13:0] due;
-        input [13:0] next;
-        behind = due - next < 14'h2000;
-    endfunction
-
     // The two scans take turns at one selector. The selector's offset is
     // registered a cycle ahead of its turn, so the turn flag drives no
     // shifter input.
@@ -80,16 +74,22 @@ module aging_scan (
     end
 
     // POINTERS
-    // A scan is behind while its next slot is at or before the due slot.
+    // A scan is behind unless its next slot is the one after its due slot,
+    // however long ago the next slot fell due. The flags are registered.
+    // Between moves they compare the pointers of the cycle before, and a
+    // move sets them itself, because it knows whether it reached the due
+    // slot taken in FIND. A due slot that moves on meanwhile is seen a
+    // cycle later.
     reg [13:0] idle_next;
     reg [13:0] linger_next;
     reg [13:0] forced_next;
     reg        forced_active;
+    reg        forced_pending;              // a command taken during a sweep
+    reg        forced_restarted;            // no forced visit taken since the sweep started
     reg        started;
     reg        reset_cycles;
-
-    wire        idle_behind = started && behind(idle_due, idle_next);
-    wire        linger_behind = started && behind(linger_due, linger_next);
+    reg        idle_behind;
+    reg        linger_behind;
 
     // The idle and linger scans take turns at every word read when both
     // are behind, since a scan that passes free slots is behind again
@@ -125,7 +125,8 @@ module aging_scan (
     reg        found_any;
     reg [4:0]  found_index;
     reg [13:0] offer_slot;
-    reg        word_done;                   // the due slot is at or past the word's last slot
+    reg        word_done;                   // the due slot is past the word's last slot
+    reg        offer_at_due;                // the slot offered is the due slot
     reg [4:0]  due_index;                   // due slot within the word, when it is not done
     reg [13:0] due_after;                   // the slot after the due slot
 
@@ -145,11 +146,11 @@ module aging_scan (
     end
 
     wire [13:0] scan_due = scan == LINGER_SCAN ? linger_due : idle_due;
-    wire [13:0] word_last = {position[13:5], 5'd31};
     wire [13:0] found_slot = {position[13:5], found_index};
 
-    // The scan reads a word only while behind, so a due slot that is not
-    // past the word lies within it, and a slot found there is due when its
+    // The scan reads a word only while behind, so the due slot is at or
+    // after the position. A due slot that is not in the word from the
+    // position on is past it, and a slot found there is due when its
     // index is not above the due slot's. The due slot is taken in FIND, a
     // cycle before it is used, which keeps its compares off the pointers.
     wire        found_due = found_any && (word_done || found_index <= due_index);
@@ -167,20 +168,36 @@ module aging_scan (
             started <= 1'b0;
             reset_cycles <= 1'b0;
             forced_active <= 1'b0;
+            forced_pending <= 1'b0;
+            forced_restarted <= 1'b1;
             forced_next <= 14'd0;
+            idle_behind <= 1'b0;
+            linger_behind <= 1'b0;
         end else begin
+            idle_behind <= started && idle_next != idle_due + 14'd1;
+            linger_behind <= started && linger_next != linger_due + 14'd1;
+
             // Scans start level with the time, so nothing is due at once
             // both due slots are fresh after two cycles
             if (!started && !linger_turn && reset_cycles) begin
                 idle_next <= idle_due + 14'd1;
                 linger_next <= linger_due + 14'd1;
+                idle_behind <= 1'b0;
+                linger_behind <= 1'b0;
                 started <= 1'b1;
             end
             reset_cycles <= 1'b1;
 
-            if (force_export && !forced_active) begin
+            // A command during a sweep is kept for one more sweep, and
+            // later ones merge into it. A waiting rewind goes first, since
+            // it may take the sweep before back to a dropped visit.
+            if ((force_export || forced_pending) && !forced_active && !rewind) begin
                 forced_active <= 1'b1;
                 forced_next <= 14'd0;
+                forced_pending <= 1'b0;
+                forced_restarted <= 1'b1;
+            end else if (force_export) begin
+                forced_pending <= 1'b1;
             end
 
             if (revisit) begin
@@ -193,15 +210,23 @@ module aging_scan (
                 LOOK: begin
                     if (rewind) begin
                         rewind <= 1'b0;
+                        // A sweep that started after the dropped visit was
+                        // taken covers its slot from the beginning
                         case (rewind_scan)
                             FORCED_SCAN: begin
-                                forced_next <= rewind_slot;
-                                forced_active <= 1'b1;
+                                if (!forced_restarted) begin
+                                    forced_next <= rewind_slot;
+                                    forced_active <= 1'b1;
+                                end
                             end
-                            IDLE_SCAN:
+                            IDLE_SCAN: begin
                                 idle_next <= rewind_slot;
-                            default:
+                                idle_behind <= 1'b1;
+                            end
+                            default: begin
                                 linger_next <= rewind_slot;
+                                linger_behind <= 1'b1;
+                            end
                         endcase
                     end else if (forced_active || idle_behind || linger_behind) begin
                         scan <= forced_active ? FORCED_SCAN : idle_pick ? IDLE_SCAN : LINGER_SCAN;
@@ -226,7 +251,8 @@ module aging_scan (
                 FIND: begin
                     found_any <= word_used != 32'd0;
                     found_index <= lowest_index;
-                    word_done <= scan == FORCED_SCAN || behind(scan_due, word_last);
+                    word_done <= scan == FORCED_SCAN || scan_due[13:5] != position[13:5]
+                                 || scan_due[4:0] < position[4:0];
                     due_index <= scan_due[4:0];
                     due_after <= scan_due + 14'd1;
                     state <= DECIDE;
@@ -237,6 +263,7 @@ module aging_scan (
                 DECIDE: begin
                     if (found_due) begin
                         offer_slot <= found_slot;
+                        offer_at_due <= !word_done && found_index == due_index;
                         state <= OFFER;
                     end else begin
                         state <= LOOK;
@@ -246,10 +273,14 @@ module aging_scan (
                                 if (position[13:5] == 9'd511)
                                     forced_active <= 1'b0;
                             end
-                            IDLE_SCAN:
+                            IDLE_SCAN: begin
                                 idle_next <= word_done ? {position[13:5] + 9'd1, 5'd0} : due_after;
-                            default:
+                                idle_behind <= word_done;
+                            end
+                            default: begin
                                 linger_next <= word_done ? {position[13:5] + 9'd1, 5'd0} : due_after;
+                                linger_behind <= word_done;
+                            end
                         endcase
                     end
                 end
@@ -262,13 +293,18 @@ module aging_scan (
                         case (scan)
                             FORCED_SCAN: begin
                                 forced_next <= offer_slot + 14'd1;
+                                forced_restarted <= 1'b0;
                                 if (offer_slot == 14'd16383)
                                     forced_active <= 1'b0;
                             end
-                            IDLE_SCAN:
+                            IDLE_SCAN: begin
                                 idle_next <= offer_slot + 14'd1;
-                            default:
+                                idle_behind <= !offer_at_due;
+                            end
+                            default: begin
                                 linger_next <= offer_slot + 14'd1;
+                                linger_behind <= !offer_at_due;
+                            end
                         endcase
                     end
                 end
@@ -277,16 +313,34 @@ module aging_scan (
     end
 
 `ifndef SYNTHESIS
-    // The found slot's test agrees with the full compare against the due
-    // slot taken in FIND
-    reg [13:0] due_in_find;
+    // The found slot's test agrees with the full compare of its distance
+    // from the position against that of the due slot taken in FIND
+    reg  [13:0] due_in_find;
+    wire [13:0] found_distance = found_slot - position;
+    wire [13:0] due_distance = due_in_find - position;
 
     always @(posedge clk) begin
         if (state == FIND)
             due_in_find <= scan_due;
         if (!reset && state == DECIDE
-                && found_due !== (found_any && (scan == FORCED_SCAN || behind(due_in_find, found_slot)))) begin
+                && found_due !== (found_any && (scan == FORCED_SCAN || found_distance <= due_distance))) begin
             $display("%m: due test of slot %0d disagrees with the due slot %0d at %0t", found_slot, due_in_find, $time);
+            $fatal(1);
+        end
+    end
+
+    // A scan that does not count as behind has its next slot just after
+    // its due slot, but for the cycle or two the flag takes to see the due
+    // slot move
+    integer idle_waits;
+    integer linger_waits;
+
+    always @(posedge clk) begin
+        idle_waits <= reset || !started || idle_behind || idle_next == idle_due + 14'd1 ? 0 : idle_waits + 1;
+        linger_waits <= reset || !started || linger_behind || linger_next == linger_due + 14'd1 ? 0 : linger_waits + 1;
+        if (idle_waits > 3 || linger_waits > 3) begin
+            $display("%m: a scan waits with its next slot %0d behind its due slot %0d at %0t",
+                     idle_waits > 3 ? idle_next : linger_next, idle_waits > 3 ? idle_due : linger_due, $time);
             $fatal(1);
         end
     end

@@ -122,6 +122,14 @@ if compile tb_flow_engine -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/u
     grep -E "^catch-up:" $out/catchup.log
     expect "a catch-up visit leaves a flow created after its slot fell due to the next period" $out/catchup.log 1
 
+    vvp -n $out/tb_flow_engine +lag > $out/lag.log 2>&1
+    grep -E "^lag:" $out/lag.log
+    expect "a scan held for more than half a period catches up at once" $out/lag.log 1
+
+    vvp -n $out/tb_flow_engine +resweep > $out/resweep.log 2>&1
+    grep -E "^resweep:" $out/resweep.log
+    expect "a forced export command during a sweep is kept for one more sweep" $out/resweep.log 1
+
     vvp -n $out/tb_flow_engine +full > $out/full.log 2>&1
     grep -E "^full:" $out/full.log
     expect "a full engine never tests its used count while a release is on its way" $out/full.log 1
@@ -244,6 +252,34 @@ elif compile mutant_catchup -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb
     vvp -n $out/mutant_catchup +catchup > $out/mutant_catchup.log 2>&1
     expect_failure "catch-up check with visits that never leave a flow alone fails" $out/mutant_catchup.log \
         "B was visited before the next period"
+fi
+
+# The lag check must see a scan that counts as behind only within half a
+# period. The scan's own assertion may stop the run first.
+sed "s/idle_behind <= started \&\& idle_next != idle_due + 14'd1;/idle_behind <= started \&\& idle_due - idle_next < 14'h2000;/" \
+    rtl/engine/aging_scan.v > $mutant/aging_scan.v
+if cmp -s rtl/engine/aging_scan.v $mutant/aging_scan.v; then
+    fail "lag mutant could not be made"
+elif compile mutant_lag -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/unit/engine/nobl_sram.v \
+        $mutant/aging_scan.v $(echo $engine | tr ' ' '\n' | grep -v aging_scan.v) tb/top/sim_primitives.v; then
+    vvp -n $out/mutant_lag +lag > $out/mutant_lag.log 2>&1
+    if grep -q -E "^FAIL lag: the scan did not catch up|a scan waits with its next slot" $out/mutant_lag.log; then
+        pass "lag check with a half-period window fails"
+    else
+        fail "lag check with a half-period window fails"
+        grep -E "^FAIL|FATAL|error" $out/mutant_lag.log | head -5
+    fi
+fi
+
+# The resweep check must see a command during a sweep dropped
+sed "s/forced_pending <= 1'b1;/forced_pending <= 1'b0;/" rtl/engine/aging_scan.v > $mutant/aging_scan.v
+if cmp -s rtl/engine/aging_scan.v $mutant/aging_scan.v; then
+    fail "resweep mutant could not be made"
+elif compile mutant_resweep -s tb_flow_engine tb/unit/engine/tb_flow_engine.v tb/unit/engine/nobl_sram.v \
+        $mutant/aging_scan.v $(echo $engine | tr ' ' '\n' | grep -v aging_scan.v) tb/top/sim_primitives.v; then
+    vvp -n $out/mutant_resweep +resweep > $out/mutant_resweep.log 2>&1
+    expect_failure "resweep check with a command during a sweep dropped fails" $out/mutant_resweep.log \
+        "was not kept for one more sweep"
 fi
 
 # The rate check must see an insert that reads its buckets again

@@ -1,4 +1,4 @@
-// Engine scenarios for creation, probes, retransmission, stalls, retries, export cadence, aging, reset and issue rate.
+// Engine scenarios for creation, probes, retransmission, stalls, retries, export cadence, aging, forced sweeps, reset and issue rate.
 
 `timescale 1ns / 1ps
 `default_nettype none
@@ -207,6 +207,8 @@ module tb_flow_engine;
     reg     marks_mode;
     reg     cadence_mode;
     reg     catchup_mode;
+    reg     lag_mode;
+    reg     resweep_mode;
     reg     full_mode;
 
     always @(posedge clk) begin
@@ -692,6 +694,8 @@ module tb_flow_engine;
     reg [63:0] frame_one_seen;          // frame 1 of an export of slots 0..63 has issued
     integer    load_port, retries_before, retries_after, new_before, new_after;
     integer    catchup_skips = 0;
+    integer    forced_sweeps = 0;
+    reg        forced_before = 1'b0;
 
     initial begin
         load_on = 1'b0;
@@ -708,6 +712,9 @@ module tb_flow_engine;
         end
         if (dut.phase == 4'd7 && dut.internal_work.visit_skip && dut.issue.read_op_valid && dut.issue.read_kind == 2'd1)
             catchup_skips = catchup_skips + 1;
+        if (dut.internal_work.scans.forced_active === 1'b1 && !forced_before)
+            forced_sweeps = forced_sweeps + 1;
+        forced_before <= dut.internal_work.scans.forced_active === 1'b1;
         if (dut.boundary && dut.issue_go_held && dut.issue.issue_kind == 2'd2 && dut.issue.issue_export_frame == 2'd1
                 && dut.issue.issue_slot < 64)
             frame_one_seen[dut.issue.issue_slot] = 1'b1;
@@ -976,14 +983,16 @@ module tb_flow_engine;
         rate_counting = 1'b0;
         cadence_mode = $test$plusargs("cadence");
         catchup_mode = $test$plusargs("catchup");
+        lag_mode = $test$plusargs("lag");
+        resweep_mode = $test$plusargs("resweep");
         full_mode = $test$plusargs("full");
         aging_mode = $test$plusargs("aging");
         loss_seed = 17;
         summary_seed = 5;
         if (!$value$plusargs("seed=%d", seed))
             seed = 3;
-        idle_shift = random_mode ? 6'd33 : aging_mode ? 6'd22 : catchup_mode ? 6'd14 : 6'd30;
-        linger_shift = random_mode || catchup_mode ? 6'd33 : aging_mode ? 6'd22 : 6'd27;
+        idle_shift = random_mode ? 6'd33 : aging_mode ? 6'd22 : catchup_mode || lag_mode ? 6'd14 : 6'd30;
+        linger_shift = random_mode || catchup_mode || lag_mode ? 6'd33 : aging_mode ? 6'd22 : 6'd27;
         if (random_mode)
             log_file = $fopen("engine_random.log", "w");
         export_words = 0;
@@ -1168,6 +1177,95 @@ module tb_flow_engine;
                 $display("FAIL catch-up: the next period's visit did not clear B's active bit");
                 errors = errors + 1;
             end
+            finish_run;
+        end
+
+        // LAG OF MORE THAN HALF A PERIOD
+        // The idle scan has a period of 2^14 ticks, one slot per tick.
+        // Flows in slots 0, 1 and 2 are exported at their second visits,
+        // but without credit the export of slot 0 waits and holds the scan
+        // at its offer of slot 1 for 9,000 ticks. When credit returns, the
+        // scan must catch up through slot 2 at once instead of waiting for
+        // its due slot to come round.
+        if (lag_mode) begin
+            send(0, CLIENT, CLIENT_PORT, SERVER, SERVER_PORT, 32'd1000, 32'd0, SYN, 16'd65535, 12'd0);
+            wait_idle(100);
+            send(2, 32'h0B000000, 16'd1000, 32'hC0000000, 16'd80, 32'd1, 32'd0, SYN, 16'd1000, 12'd0);
+            wait_idle(100);
+            send(1, 32'h0B000009, 16'd2000, 32'hC0000009, 16'd80, 32'd1, 32'd0, SYN, 16'd1000, 12'd0);
+            wait_idle(100);
+            if (result_count[7] != 3 || last_slot[7] != 14'd2) begin
+                $display("FAIL lag: %0d flows, the last in slot %0d", result_count[7], last_slot[7]);
+                errors = errors + 1;
+            end
+            export_credit = 1'b0;
+            rtt_start = cycle;
+            wait (dut.export_waiting || cycle - rtt_start > 50000);
+            wait_idle(9000);
+            if (exports_closed != 0 || status_of(14'd2) !== 18'h00001) begin
+                $display("FAIL lag: %0d exports and slot 2 status %h before credit returns", exports_closed,
+                         status_of(14'd2));
+                errors = errors + 1;
+            end
+            export_credit = 1'b1;
+            rtt_start = cycle;
+            wait (exports_closed == 3 || cycle - rtt_start > 20000);
+            $display("lag: %0d exports %0d cycles after credit returned", exports_closed, cycle - rtt_start);
+            if (exports_closed != 3 || cycle - rtt_start > 2000) begin
+                $display("FAIL lag: the scan did not catch up through slot 2");
+                errors = errors + 1;
+            end
+            wait_idle(100);
+            for (flow = 0; flow < 3; flow = flow + 1)
+                expect_status(flow[13:0], 18'h0);
+            finish_run;
+        end
+
+        // FORCED EXPORT DURING A SWEEP
+        // Three flows leave in a forced sweep, and three new flows take
+        // their slots behind it. A second command while the sweep runs is
+        // kept and sweeps again, and a third one merges into it.
+        if (resweep_mode) begin
+            for (flow = 0; flow < 3; flow = flow + 1) begin
+                send(flow, 32'h0C000000 + flow, 16'd3000 + flow, SERVER, SERVER_PORT, 32'd1, 32'd0, SYN, 16'd1000, 12'd0);
+                wait_idle(20);
+            end
+            wait_idle(200);
+            force_export <= 1'b1;
+            @(posedge clk);
+            force_export <= 1'b0;
+            rtt_start = cycle;
+            wait (exports_closed == 3 || cycle - rtt_start > 20000);
+            for (flow = 0; flow < 3; flow = flow + 1) begin
+                send(flow, 32'h0C100000 + flow, 16'd4000 + flow, SERVER, SERVER_PORT, 32'd1, 32'd0, SYN, 16'd1000, 12'd0);
+                wait_idle(20);
+            end
+            wait_idle(200);
+            $display("resweep: new flows up to slot %0d, second command with the sweep at slot %0d", last_slot[7],
+                     dut.internal_work.scans.forced_next);
+            if (result_count[7] != 6 || !dut.internal_work.scans.forced_active
+                    || last_slot[7] >= dut.internal_work.scans.forced_next) begin
+                $display("FAIL resweep: the new flows are not behind a running sweep");
+                errors = errors + 1;
+            end
+            force_export <= 1'b1;
+            @(posedge clk);
+            force_export <= 1'b0;
+            wait_idle(100);
+            force_export <= 1'b1;
+            @(posedge clk);
+            force_export <= 1'b0;
+            rtt_start = cycle;
+            wait (exports_closed == 6 || cycle - rtt_start > 40000);
+            wait (!dut.internal_work.scans.forced_active || cycle - rtt_start > 40000);
+            wait_idle(20000);
+            $display("resweep: %0d exports in %0d sweeps", exports_closed, forced_sweeps);
+            if (exports_closed != 6 || export_words != 102 || forced_sweeps != 2) begin
+                $display("FAIL resweep: the command during the sweep was not kept for one more sweep");
+                errors = errors + 1;
+            end
+            for (flow = 0; flow < 6; flow = flow + 1)
+                expect_status(flow[13:0], 18'h0);
             finish_run;
         end
 
