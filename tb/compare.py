@@ -109,6 +109,7 @@ class Result:
         self.inexact_counters = set()
         self.inexact_fields = set()
         self.inexact_frames = False
+        self.export_lag_limit = None
         self.trace_time_free = set()
         self.trace_count_free = set()
         self.trace_count_range = {}
@@ -120,8 +121,10 @@ class Result:
         self.snap_changes = []
 
     # Directives of the form "# inexact counter NAME", "# inexact record FIELD",
-    # "# inexact exportframe", "# inexact trace time of types ... and count of types ..."
-    # and "# inexact trace count of type T engine E from LOW to HIGH"
+    # "# inexact exportframe", "# inexact trace time of types ... and count of types ...",
+    # "# inexact trace count of type T engine E from LOW to HIGH" and
+    # "# export lag at most TICKS", which bounds how far an export time may lag
+    # the model's decision
     def directive(self, text, where):
         words = text.split()
         if words[:2] == ["inexact", "counter"] and len(words) == 3:
@@ -150,6 +153,10 @@ class Result:
                 self.trace_count_free |= {int(value) for value in count_types.group(1).split()}
         elif words[:1] == ["inexact"]:
             raise FormatError(f"{where}: unknown directive {text}")
+        elif words[:3] == ["export", "lag", "at"]:
+            if len(words) != 5 or words[3] != "most" or not words[4].isdigit():
+                raise FormatError(f"{where}: unreadable export lag directive")
+            self.export_lag_limit = int(words[4])
         elif words[:2] == ["snapshot", "window"] and len(words) == 4:
             self.snapshot_window = (int(words[2]), int(words[3]))
         elif words[:1] == ["epoch"] and words[2:3] == ["origin"] and len(words) == 4:
@@ -288,7 +295,8 @@ class Comparison:
             index = fresh[0]
             used[index] = True
             self.pairs.append((got_values[index][0], values))
-            self.record_fields(got_values[index], (values, where), expected.inexact_fields)
+            self.record_fields(got_values[index], (values, where), expected.inexact_fields,
+                               expected.export_lag_limit)
 
         for index, (values, where) in enumerate(got_values):
             if not used[index]:
@@ -302,7 +310,7 @@ class Comparison:
                 self.mismatch(f"record {describe(values)} exported twice ({seen[key]}, {where})")
             seen[key] = where
 
-    def record_fields(self, got, expected, inexact):
+    def record_fields(self, got, expected, inexact, lag_limit=None):
         got_values, got_where = got
         values, where = expected
         label = f"record {describe(values)} ({got_where} against {where})"
@@ -326,6 +334,9 @@ class Comparison:
         elif lag < -TIME_TOLERANCE:
             self.mismatch(f"{label}: export time {got_values['export_time']} is {-lag} ticks before "
                           f"the decision at {values['export_time']}")
+        elif lag_limit is not None and lag > lag_limit:
+            self.mismatch(f"{label}: export time {got_values['export_time']} is {lag} ticks after "
+                          f"the decision at {values['export_time']}, more than {lag_limit}")
 
     def frames(self, got, expected):
         # The sequence starts at 0 and restarts at 0 after a sys_clk reset

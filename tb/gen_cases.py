@@ -634,6 +634,114 @@ def case_marks_during_export(case):
     return 2 * period + 300 * US + IDLE_WAIT
 
 
+# SIX FLOWS WITH ONE HASH
+# Keys whose x0 collide have one hash: the client address steps by d and the
+# server address by rotr(d, 16). Six such SYNs on port 0, 4 us apart, all
+# give engine 0, bucket 3431 and fingerprint 124, with checks 6, 5, 0, 3, 10
+# and 9. Flow d is rejected at the d flows before it and then created, so
+# the sixth meets five false matches. Its first four rejections fill the
+# FIFO's marks, and the fifth pops it as untracked. An unrelated SYN of
+# engine 0 waits behind it on port 0 and another on port 1, which are then
+# created. The longest wait of the engine without a pop is that of flow 4
+# or of the sixth, five issues of port 0 about 533 ns apart, so the monitor
+# fails a wait beyond 4 us. A forced export then sends every record.
+SAME_HASH_WAIT_NS = 4000
+
+
+def case_same_fp_marks_full(case):
+    case.comment("written by tb/gen_cases.py")
+    case.comment("six flows with one hash on port 0, so the sixth meets five false matches and")
+    case.comment("pops untracked at its fifth rejection, and the two SYNs behind it create")
+    case.comment("their flows at once")
+    case.comment("tb monitor")
+    case.comment(f"tb monitor_stall_ns {SAME_HASH_WAIT_NS}")
+    shortened_aging(case)
+    connections = []
+    for number in range(6):
+        client = (ip_value(f"10.112.0.{number}"), 5555)
+        server = (f"198.{112 + number}.0.0", 80)
+        where = placement(client, server)
+        assert (where.engine, where.bucket, where.fingerprint) == (0, 3431, 124)
+        assert where.check == (6, 5, 0, 3, 10, 9)[number]
+        connections.append(Connection(case, client, server, tap=0))
+    for number, connection in enumerate(connections):
+        connection.send(5 * US + number * 4 * US, 0, flags=SYN, exact=True)
+    server = ("172.16.84.1", 80)
+    behind = Connection(case, client_address(case, 0, server), server, tap=0)
+    beside = Connection(case, client_address(case, 0, server), server, ports=(1, 0))
+    for connection in (behind, beside):
+        assert connection.placement.fingerprint != 124
+    behind.send(26 * US, 0, flags=SYN, exact=True)
+    beside.send(26 * US + 500, 0, flags=SYN, exact=True)
+    case.register(40 * US, "write", 0x0002, 0x2)
+    return 110 * US
+
+
+# FORCED EXPORT DURING A SWEEP
+# Three flows, then a forced export, whose sweep exports them from word 0 of
+# the bitmap and goes on through the other 511 words, about 38 us in all.
+# Three new flows open 5 us after the command and take slots 3 to 5, which
+# the sweep has passed. A second command 8.8 us after the first is taken
+# while the first sweep runs, and the sweep after it exports the new flows.
+# Both commands return status 0, and every record leaves in the run, long
+# before the idle scan could export a flow.
+FORCED_AT = 40 * US
+FORCED_AGAIN = 8800
+
+
+def case_forced_export_during_sweep(case):
+    case.comment("written by tb/gen_cases.py")
+    case.comment("three flows and a forced export, then three new flows in slots the sweep has")
+    case.comment("passed, and a second forced export while the first sweep runs")
+    shortened_aging(case)
+    server = ("172.16.85.1", 80)
+    for number in range(3):
+        connection = Connection(case, client_address(case, 0, server), server, tap=number)
+        connection.handshake(5 * US + number * 2 * US, rtt=10 * US)
+        connection.exchange(20 * US + number * 2 * US, 0, 300, rtt=10 * US)
+    case.register(FORCED_AT, "write", 0x0002, 0x2)
+    for number in range(3):
+        connection = Connection(case, client_address(case, 0, server), server, tap=number + 1)
+        connection.handshake(FORCED_AT + 5 * US + number * 300, rtt=1 * US)
+    case.register(FORCED_AT + FORCED_AGAIN, "write", 0x0002, 0x2)
+    return FORCED_AT + 100 * US
+
+
+# SCAN FAR BEHIND
+# With an idle shift of 15 a period is 262 us and slot s falls due at tick
+# 2 s of it, so the slots of 240 flows of engine 0 fall due within 4 us of
+# each other, and those of 120 flows of engine 1 with them. The flows are
+# exported at the start of their second idle period, seven frames each and
+# sharing the export credit, which takes engine 0 about 200 us. The due
+# slot then runs up to 12,700 slots ahead of the idle scan, more than half
+# a period, and the linger scan falls behind the same way. Consecutive SYNs
+# of one engine come 256 ns apart on three ports, so no two of them take
+# their slots in either order and every record keeps its own export time.
+# The compare lets an export lag the model's decision without a bound, so
+# the case bounds the lag by 2,000 ticks. The exports that keep to the model
+# lag it by 200 to 1,000 ticks, and a scan that waits for its due slot to
+# come round is about half a period (16,384 ticks) late. A linger scan that
+# stops makes the exports of that time shorter than seven frames, so they
+# come before the model's decision. The run ends 60 us after the model's
+# last record is due to leave.
+SCAN_LAG_LIMIT = 2000
+
+
+def case_scan_lag(case):
+    case.comment("written by tb/gen_cases.py")
+    case.comment("240 new flows of engine 0 and 120 of engine 1 go idle together, so their")
+    case.comment("exports put each scan more than half a period behind its due slot")
+    case.comment(f"export lag at most {SCAN_LAG_LIMIT}")
+    shortened_aging(case, aging=15, linger=14)
+    for engine, count, ports in ((0, 240, (0, 2, 4)), (1, 120, (1, 3, 5))):
+        for number in range(count):
+            server = ("172.16.%d.%d" % (86 + engine * 2 + number // 200, number % 200 + 1), 80)
+            connection = Connection(case, client_address(case, engine, server), server,
+                                    ports=(ports[number % 3], 6 + engine))
+            connection.send(5 * US + number * 256 + engine * 128, 0, flags=SYN, exact=True)
+    return 5 * US + 61 * US + 2 * 8 * (1 << 15) + 180 * US
+
+
 # SNAPSHOT UNDER TRAFFIC
 # From 60 us to 100 us every port runs at line rate in slots of one 64-byte
 # frame. Every other slot of a tap carries a 6-byte segment, its four flows
@@ -721,6 +829,9 @@ CASES.update({
     "overload_account": case_overload_account,
     "export_during_traffic": case_export_during_traffic,
     "marks_during_export": case_marks_during_export,
+    "same_fp_marks_full": case_same_fp_marks_full,
+    "forced_export_during_sweep": case_forced_export_during_sweep,
+    "scan_lag": case_scan_lag,
 })
 
 

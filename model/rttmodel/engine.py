@@ -37,6 +37,9 @@ OUTCOME_KIND = {1: KIND_RETRANS, 2: KIND_SPURIOUS, 3: KIND_REORDER}
 COUNT_WIDTH = {"retrans": 14, "spurious": 10, "reorder": 12}
 PEND_FIELD = {1: "retrans", 2: "spurious", 3: "reorder"}
 
+# Slots a FIFO can mark as rejected, so a head's fifth rejection pops it
+MARKS = 4
+
 RTT_CLAMP = 1 << 30
 PROBE_AGE_LIMIT = 1 << 34
 
@@ -176,7 +179,8 @@ class Engine:
     # Whether a lookup of the descriptor reaches the slot before its own
     # entry, through that entry or a false fingerprint match on it
     def lookup_reaches(self, descriptor, slot):
-        for candidate in self.index.candidates(descriptor.bucket, descriptor.fingerprint):
+        tried = self.index.candidates(descriptor.bucket, descriptor.fingerprint)[:MARKS + 1]
+        for candidate in tried:
             if candidate == slot:
                 return True
             if self.tag_matches(candidate, descriptor):
@@ -184,7 +188,9 @@ class Engine:
         return False
 
     # A packet of a slot under export waits until the export has deleted
-    # the slot's entry, so no lookup may reach such a slot
+    # the slot's entry, so no lookup may reach such a slot. A rejection that
+    # finds every mark in use pops the head as untracked, so the slot is
+    # None and the retries exceed MARKS.
     def lookup(self, descriptor):
         retries = 0
         for slot in self.index.candidates(descriptor.bucket, descriptor.fingerprint):
@@ -192,6 +198,8 @@ class Engine:
             if self.tag_matches(slot, descriptor):
                 return slot, retries
             retries += 1
+            if retries > MARKS:
+                break
         return None, retries
 
     # PACKET
@@ -201,7 +209,10 @@ class Engine:
         self.last_operation = None
         slot, retries = self.lookup(descriptor)
         self.counters.retries += retries
-        self.last_retries = retries
+        self.last_retries = min(retries, MARKS)
+        if retries > MARKS:
+            self.counters.untracked += 1
+            return [self.result(0, descriptor.port, KIND_UNTRACKED)]
         if slot is None:
             results = self.create(descriptor)
             if self.last_operation is None:

@@ -32,6 +32,7 @@ RESULT_TRACE = {1: 6, 2: 7, 3: 8, 4: 10, 5: 13}
 RESET_CODES = {"sys": 0, "eng": 1, "mgmt_rx": 10, **{f"rx{port}": 2 + port for port in range(8)}}
 
 INDEX_CLEAR_NS = 2304 * Fraction(32, 3)
+SWEEP_NS = 512 * 7 * Fraction(32, 3)   # 512 bitmap words at seven cycles each
 SNAPSHOT_WINDOW_NS = 6000
 
 REGISTER_COMMAND = 0x0002
@@ -212,6 +213,9 @@ class EngineState:
         self.flow_cache = None
         self.recent_issues = deque(maxlen=IN_FLIGHT_FRAMES + 1)
         self.held = None
+        self.sweeping = False
+        self.sweep_draining = False
+        self.sweep_kept = False
 
     def internal_pending(self):
         return bool(self.visits["idle"] or self.visits["linger"] or self.work or self.exporting)
@@ -614,15 +618,49 @@ class Simulation:
             return config.rejoin_shift
         return REGISTER_DEFAULTS.get(address)
 
-    # Each engine visits every slot in order and exports every flow in use
+    # Each engine visits every slot in order and exports every flow in use.
+    # A command taken while a sweep runs is kept, later ones merge into it,
+    # and it starts one more sweep when the running one ends.
     def forced_export(self):
         for number, engine in enumerate(self.engines):
             if engine.in_reset:
                 continue
-            for slot in self.flows(number):
-                engine.model.status[slot].active = 0
-                engine.work.append(("export", slot, 2))
-            self.wake(number, self.now)
+            if engine.sweeping:
+                engine.sweep_kept = True
+            else:
+                self.start_sweep(number)
+
+    # The sweep's exports are queued at its start, so it covers the flows in
+    # use then. It ends no earlier than SWEEP_NS later and not before its last
+    # export has started, since the scan waits at a flow whose export waits.
+    def start_sweep(self, number):
+        engine = self.engines[number]
+        engine.sweeping = True
+        leaving = {work[1] for work in engine.work if work[0] == "export"}
+        if engine.exporting is not None:
+            leaving.add(engine.exporting[0])
+        for slot in self.flows(number):
+            if slot in leaving:
+                continue
+            engine.model.status[slot].active = 0
+            engine.work.append(("export", slot, 2))
+        self.schedule(self.now + float(SWEEP_NS), self.sweep_time_up, number, engine)
+        self.wake(number, self.now)
+
+    def sweep_time_up(self, number, engine):
+        if self.engines[number] is not engine:
+            return
+        engine.sweep_draining = True
+        self.sweep_check(number)
+
+    def sweep_check(self, number):
+        engine = self.engines[number]
+        if not engine.sweep_draining or any(work[0] == "export" and work[2] == 2 for work in engine.work):
+            return
+        engine.sweeping = engine.sweep_draining = False
+        if engine.sweep_kept:
+            engine.sweep_kept = False
+            self.start_sweep(number)
 
     # SNAPSHOT
     # A snapshot command latches every statistic in one cycle some time after
@@ -921,6 +959,7 @@ class Simulation:
             if slot not in model.status or model.status[slot].active:
                 engine.work.popleft()
                 self.log_internal(number, "export_dropped", slot)
+                self.sweep_check(number)
                 return
             # One export-stall record until the record FIFO has drained
             reported = (engine.stall_reported is not None
@@ -954,6 +993,7 @@ class Simulation:
             self.log_export(number, slot, 1)
             engine.exporting = (slot, reason, 1)
             engine.export_start = start
+            self.sweep_check(number)
             return
         if start == engine.visit_gap:
             return

@@ -58,7 +58,7 @@ def parse(text):
     stimulus = Stimulus()
     for number, raw in enumerate(text.splitlines(), 1):
         comment = raw.split("#", 1)[1].strip() if "#" in raw else ""
-        if comment.startswith("inexact "):
+        if comment.startswith("inexact ") or comment.startswith("export lag "):
             stimulus.directives.append(comment)
         elif comment == "tb align_eng_reset":
             stimulus.align_eng_reset = True

@@ -169,3 +169,13 @@ def test_export_time_before_decision(tmp_path):
     assert run(tmp_path, [timed_record(4000), frame], [timed_record(5000), frame]) == 1
     inexact = ["# inexact record export_time_low"]
     assert run(tmp_path, [timed_record(4000), frame], inexact + [timed_record(5000), frame]) == 0
+
+
+# A case may bound how far an export time lags the decision
+def test_export_lag_bound(tmp_path):
+    frame = "exportframe 0 1"
+    bound = ["# export lag at most 500"]
+    assert run(tmp_path, [timed_record(5500), frame], bound + [timed_record(5000), frame]) == 0
+    assert run(tmp_path, [timed_record(5501), frame], bound + [timed_record(5000), frame]) == 1
+    assert run(tmp_path, [timed_record(4000), frame], bound + [timed_record(5000), frame]) == 1
+    assert run(tmp_path, [frame], ["# export lag at most some"]) == 2

@@ -69,6 +69,58 @@ def test_tag_mismatch_retries_then_creates():
     assert engine.counters.retries == 1
 
 
+# Keys whose x0 collide: the client address steps by d and the server
+# address by rotr(d, 16), so all six share engine, bucket and fingerprint
+def same_hash_flows(engine, count=6):
+    return [Flow(engine, a=(0x0A700000 + d, 5555), b=(0xC6700000 + (d << 16), 80))
+            for d in range(count)]
+
+
+def test_four_rejections_then_creates():
+    engine = Engine(0)
+    flows = same_hash_flows(engine, 5)
+    assert len({(flow.where.bucket, flow.where.fingerprint) for flow in flows}) == 1
+    for number, flow in enumerate(flows):
+        assert kinds(flow.send(A, 1, 0, SYN)) == [KIND_NEW_FLOW]
+        assert engine.last_retries == number
+    assert engine.counters.retries == 0 + 1 + 2 + 3 + 4
+
+
+# The fifth rejection finds the four marks in use and pops the head untracked
+def test_fifth_rejection_pops_untracked():
+    engine = Engine(0)
+    flows = same_hash_flows(engine)
+    for flow in flows[:5]:
+        flow.send(A, 1, 0, SYN)
+    retries = engine.counters.retries
+    assert kinds(flows[5].send(A, 1, 0, SYN)) == [KIND_UNTRACKED]
+    assert engine.last_operation is None and len(engine.status) == 5
+    assert engine.counters.untracked == 1 and engine.counters.retries - retries == 5
+    assert engine.last_retries == 4
+    assert kinds(flows[5].send(A, 2, 0)) == [KIND_UNTRACKED]
+
+
+# A flow whose own entry lies behind five false matches is untracked too,
+# and is found again once one of them leaves
+def test_own_entry_behind_five_false_matches():
+    engine = Engine(0)
+    flows = same_hash_flows(engine)
+    for flow in flows[:5]:
+        flow.send(A, 1, 0, SYN)
+    first = flows[5].descriptor(A, 1, 0, SYN)
+    first.bucket = (first.bucket + 1) % 4608
+    engine.process(first)
+    slot = engine.last_operation.slot
+    engine.index.delete(slot)
+    where = flows[5].where
+    engine.index.insert(where.bucket, where.fingerprint, slot)
+    assert engine.index.candidates(where.bucket, where.fingerprint)[-1] == slot
+    assert kinds(flows[5].send(A, 2, 0, DATA, payload=10)) == [KIND_UNTRACKED]
+    engine.export(flows[0].slot, 0)
+    assert flows[5].send(A, 2, 0, DATA, payload=10) == []
+    assert engine.last_operation.slot == slot and engine.last_retries == 4
+
+
 def test_fingerprint_and_tag_collision_is_accepted():
     engine = Engine(0)
     first = Flow(engine, a=(0x0A000001, 1000))

@@ -186,6 +186,63 @@ def test_forced_export_takes_every_flow():
     assert all(int(record[24:26], 16) >> 6 == 2 for record in records)
 
 
+def exported_ports(run):
+    ports = []
+    for _, _, chunk, _ in run.exporter.frames:
+        for data in chunk:
+            ports.append(int.from_bytes(data[8:10], "big"))
+    return ports
+
+
+def forced_run(lines, end=170000):
+    return simulation([frame_line(0, START, 7410, 1, 0, SYN)] + lines, end,
+                      REJOIN_SHIFT=12, EXPORT_SHIFT=10)
+
+
+# A sweep covers the flows in use at its start. A command taken while it
+# runs starts one more sweep when it ends, and further commands merge into
+# that one, so a flow created after the second sweep began stays.
+def test_forced_export_during_a_sweep_sweeps_again():
+    from rttmodel.sim import SWEEP_NS
+    sweep_end = 70000 + float(SWEEP_NS)
+    later = [frame_line(0, 75000, 7411, 1, 0, SYN)]
+    once = forced_run(["register 70000 write 0x0002 0x2"] + later)
+    assert sorted(exported_ports(once)) == [7410]
+    twice = forced_run(["register 70000 write 0x0002 0x2", "register 78800 write 0x0002 0x2",
+                        "register 85000 write 0x0002 0x2", frame_line(0, sweep_end + 5000, 7412, 1, 0, SYN)]
+                       + later)
+    assert sorted(exported_ports(twice)) == [7410, 7411]
+    times = {int.from_bytes(data[8:10], "big"): int.from_bytes(data[24:28], "big")
+             for _, _, chunk, _ in twice.exporter.frames for data in chunk}
+    assert times[7411] * 8 >= sweep_end
+
+
+def test_forced_export_after_a_sweep_starts_at_once():
+    from rttmodel.sim import SWEEP_NS
+    again = 70000 + float(SWEEP_NS) + 5000
+    run = forced_run(["register 70000 write 0x0002 0x2", frame_line(0, 75000, 7411, 1, 0, SYN),
+                      f"register {again:.0f} write 0x0002 0x2"])
+    times = {int.from_bytes(data[8:10], "big"): int.from_bytes(data[24:28], "big")
+             for _, _, chunk, _ in run.exporter.frames for data in chunk}
+    assert sorted(times) == [7410, 7411]
+    assert again <= times[7411] * 8 <= again + 1000
+
+
+# A scan more than half a period behind its due slot still visits every
+# flow it has passed, in slot order
+def test_scan_far_behind_catches_up():
+    run = Simulation(stim.parse("param AGING_SHIFT 15\nparam LINGER_SHIFT 14\nend 1"))
+    engine = run.engines[0]
+    for slot in (0, 3000, 9000, 12000, 15000):
+        engine.model.status[slot] = Status(active=1)
+    step = run.scan_step("idle")
+    run.now = 8 * step * (16384 + 13000)
+    engine.scan_position = {"idle": 16384, "linger": run.current_tick()}
+    run.collect_visits(0)
+    assert list(engine.visits["idle"]) == [3000, 9000, 12000]
+    assert not engine.visits["linger"]
+
+
 def trace_values(run, kind):
     return [int(line.split()[1], 16) for line in run.expect_lines()
             if line.startswith("trace ") and int(line.split()[1], 16) >> 60 == kind]

@@ -19,7 +19,7 @@ spec.loader.exec_module(gen_cases)
 CHECKED = ["forward_n2_recreate", "back_to_back_create", "probe_end_next_frame", "same_fp_retry",
            "same_fp_status_leak", "same_fp_export", "export_waiting_packet", "export_recreate", "export_pending",
            "mdio_access", "register_commands", "time_base_restart", "snapshot_under_traffic",
-           "overload_account"]
+           "overload_account", "same_fp_marks_full", "forced_export_during_sweep", "scan_lag"]
 
 
 def read(path):

@@ -31,7 +31,7 @@ Without `data_offset`, options longer than the 40 bytes of a data offset of 15 a
 
 ## Stimulus and result files
 
-The stimulus format is the project's, with six additions. A line `param NAME value` sets a simulation parameter of `rtt_top` (`AGING_SHIFT` for `cfg_idle_shift`, `LINGER_SHIFT`, `EXPORT_SHIFT`, `REJOIN_SHIFT`). A line `pll_unlock NS DURATION` takes the PLL out of lock from `NS` until it locks again at `NS + DURATION`, which the model treats as the specification says: engines and `sys_clk` logic in reset, frames dropped while the time is not valid, and the time base restarting from zero at lock with the next epoch. A line `mdio NS read|write PHY REGISTER [DATA]` starts a clause 22 frame through the MDIO register, which only the testbench's PHY model sees, so the model passes over it. A line `register NS read|write ADDRESS [DATA] [status=N]` sends one register command in a request of its own, and the testbench checks that its status is `N` (0 when not given). The model follows a forced export (COMMAND bit 1) and takes snapshots, clears of the trace overflow, MDIO writes and writes that restate a setting in force as having no effect on what it reports, and refuses any other write. A comment `# inexact counter NAME` or `# inexact record FIELD` marks a result that depends on cycle timing, and the model copies it into the `.expect` file. A comment `# tb align_eng_reset` makes the testbench hold an `eng` reset back until the next SRAM write of either engine, and the model starts the reset at the first write of its own operations at or after the stimulus time. A comment `# tb align_pll_unlock` does the same for a `pll_unlock`, whose lock loss then asserts the `eng_clk` reset within the cycle after the write's address phase. A line `snapshot NS READ_NS` makes the testbench send a snapshot command at `NS` and read every statistic at `READ_NS`. The model writes its statistics at `NS` and every change of them in the 6 us after it, each with its time in ticks and its source (one port's receive counters or one engine's result stream), and writes that window as `# snapshot window FROM TO` in ticks, inside which the design's SNAP_TIME must fall. The compare takes the changes up to SNAP_TIME less the time base offset, and lets a change fall on either side only within a few ticks of it (`SNAPSHOT_LAG` in `tb/compare.py`). The comments `# tb monitor`, `# tb arrive_during_export ENGINE PORT NS` and `# tb export_rate_min RATE` turn on the testbench's engine monitor (descriptor account, engine waits, a FIFO head that must appear during an export, the export record rate), and the model passes over them.
+The stimulus format is the project's, with six additions. A line `param NAME value` sets a simulation parameter of `rtt_top` (`AGING_SHIFT` for `cfg_idle_shift`, `LINGER_SHIFT`, `EXPORT_SHIFT`, `REJOIN_SHIFT`). A line `pll_unlock NS DURATION` takes the PLL out of lock from `NS` until it locks again at `NS + DURATION`, which the model treats as the specification says: engines and `sys_clk` logic in reset, frames dropped while the time is not valid, and the time base restarting from zero at lock with the next epoch. A line `mdio NS read|write PHY REGISTER [DATA]` starts a clause 22 frame through the MDIO register, which only the testbench's PHY model sees, so the model passes over it. A line `register NS read|write ADDRESS [DATA] [status=N]` sends one register command in a request of its own, and the testbench checks that its status is `N` (0 when not given). The model follows a forced export (COMMAND bit 1) and takes snapshots, clears of the trace overflow, MDIO writes and writes that restate a setting in force as having no effect on what it reports, and refuses any other write. A comment `# export lag at most TICKS` bounds how far the testbench's export times may lag the model's, and the model copies it into the `.expect` file. A comment `# inexact counter NAME` or `# inexact record FIELD` marks a result that depends on cycle timing, and the model copies it into the `.expect` file. A comment `# tb align_eng_reset` makes the testbench hold an `eng` reset back until the next SRAM write of either engine, and the model starts the reset at the first write of its own operations at or after the stimulus time. A comment `# tb align_pll_unlock` does the same for a `pll_unlock`, whose lock loss then asserts the `eng_clk` reset within the cycle after the write's address phase. A line `snapshot NS READ_NS` makes the testbench send a snapshot command at `NS` and read every statistic at `READ_NS`. The model writes its statistics at `NS` and every change of them in the 6 us after it, each with its time in ticks and its source (one port's receive counters or one engine's result stream), and writes that window as `# snapshot window FROM TO` in ticks, inside which the design's SNAP_TIME must fall. The compare takes the changes up to SNAP_TIME less the time base offset, and lets a change fall on either side only within a few ticks of it (`SNAPSHOT_LAG` in `tb/compare.py`). The comments `# tb monitor`, `# tb arrive_during_export ENGINE PORT NS` and `# tb export_rate_min RATE` turn on the testbench's engine monitor (descriptor account, engine waits, a FIFO head that must appear during an export, the export record rate), and the model passes over them.
 
 | Line | Meaning |
 |---|---|
@@ -61,9 +61,10 @@ Lines starting with `#` carry information only. After a PLL lock loss, `# epoch 
 - An aging visit of a free slot costs no frame. With every slot visited in a frame of its own, idle and linger shifts below about 19 could not keep up, and the cases use 16 and 15.
 - An idle visit that finds an open stall or probe queues the checkpoint before the export.
 - A packet issues no earlier than two frames after the frame in which its head became visible to the engine, which covers the select and fetch frames of the specification's pipeline. Its writes follow in cycles 6..9 of the second frame after its issue (cycle 0 of the first for a new flow), and an aligned engine reset or PLL lock loss starts at the first such write at or after the stimulus time. The head is still chosen when it issues, from the heads visible two frames earlier, where the engine chooses it in the select frame and keeps it through a busy issue stage.
-- A FIFO sits out the choices of the three frames after the issue of its head, which is the specification's rule (out of head select from the head's choice until the frame after its pop) counted from the issue. A head 128 ticks or more younger than a packet issued one to four frames before waits, which counts the heads in flight of this choice and the one before in the same way. A packet rejected at a false fingerprint match is tried again in the next frames, so its FIFO counts from its last try.
+- A FIFO sits out the choices of the three frames after the issue of its head, which is the specification's rule (out of head select from the head's choice until the frame after its pop) counted from the issue. A head 128 ticks or more younger than a packet issued one to four frames before waits, which counts the heads in flight of this choice and the one before in the same way. A packet rejected at a false fingerprint match is tried again in the next frames, so its FIFO counts from its last try. Its fifth rejection finds the four marks in use and pops it as untracked, with no slot taken.
 - Export and visit timing follows the specification's rules for the issue stage: each export frame is an internal operation under the one-in-five rule, work that a visit queues waits two frames, the scans take turns, and the second frame after an export takes no visit. While an export is open its next frame is the only internal work. An export counts against the record FIFO's credit from the second frame after its start.
 - The head whose lookup reaches the slot of the open export, through its own entry or a false fingerprint match, is held in the fetch stage and counts as not ready, and no other head issues until it does, in the frame after the export's third. A false match ahead of the exported slot is not tried first: the head is held at once and tried against that entry when it issues.
+- A forced export's sweep covers the flows in use when it starts. It lasts 512 bitmap words at seven `eng_clk` cycles each (38.2 us) from the command, and longer while one of its exports has not started. A command taken during a sweep starts one more sweep when it ends, and later commands merge into that one. A flow created during a sweep is left to the next, where the engine exports it too when the scan has not yet passed its slot, so the cases create no flow while a sweep runs unless another sweep follows.
 - Every kind 5 option is checked: one of a legal length after the first SACK option is skipped by its length, and one of another length, or past the data offset, ends option parsing. The blocks of a SACK option before it stay in use.
 - An operation's D-SACK trace record (type 15) follows the records of its other results, and a stall start record follows them all, as the stall start records of release 1.0 did.
 - A power-on reset in the stimulus (`reset por`) is not modelled, and the `.expect` file says so.
