@@ -410,7 +410,9 @@ module port_counters #(
     reg  [7:0] pending;                  // a record is being collected or waits
     reg  [5:0] discarded [0:7];
     wire [7:0] ready;
-    reg  [7:0] taken;
+    wire [7:0] taken;
+    reg  [7:0] grant;                    // one port, a cycle after its choice
+    reg  [2:0] grant_port;
     reg  [2:0] choice;
     reg        found;
     integer    p;
@@ -422,17 +424,31 @@ module port_counters #(
     // ports, where later discards still add to them.
     wire offer_free = !trace_reset;
 
+    // The choice is registered, so a record's own adder sees only its
+    // grant register and not the priority chain over the eight ports
     always @(*) begin
         found = 1'b0;
         choice = 3'd0;
         for (p = 7; p >= 0; p = p - 1) begin
-            if (ready[p]) begin
+            if (ready[p] && !grant[p]) begin
                 found = 1'b1;
                 choice = p[2:0];
             end
         end
-        taken = found && offer_free ? 8'd1 << choice : 8'd0;
     end
+
+    always @(posedge clk or posedge power_on_reset) begin
+        if (power_on_reset) begin
+            grant <= 8'd0;
+            grant_port <= 3'd0;
+        end else begin
+            grant <= found && offer_free ? 8'd1 << choice : 8'd0;
+            grant_port <= choice;
+        end
+    end
+
+    assign taken = grant & ready & {8{offer_free}};
+    wire flush_leaves = taken != 8'd0;
 
     generate
         for (q = 0; q < 8; q = q + 1) begin : record
@@ -484,7 +500,7 @@ module port_counters #(
     reg       drop_engine;
     reg       drop_stale;                // time not valid
     wire [7:0] drop_pick = drop_valid & (~drop_valid + 8'd1);
-    wire       drop_leaves = drop_ready && !found && offer_free;
+    wire       drop_leaves = drop_ready && !flush_leaves && offer_free;
 
     // A port may be granted in the cycle the held record leaves
     wire drop_free = !drop_held || drop_leaves;
@@ -524,10 +540,10 @@ module port_counters #(
             trace_type <= TRACE_FLUSH;
             trace_detail <= 22'd0;
         end else if (offer_free) begin
-            trace_valid <= found || drop_ready;
-            if (found) begin
+            trace_valid <= flush_leaves || drop_ready;
+            if (flush_leaves) begin
                 trace_type <= TRACE_FLUSH;
-                trace_detail <= {choice, 13'd0, discarded[choice]};
+                trace_detail <= {grant_port, 13'd0, discarded[grant_port]};
             end else if (drop_ready) begin
                 trace_type <= TRACE_DROP;
                 trace_detail <= {drop_port, drop_engine, drop_stale, 17'd0};
