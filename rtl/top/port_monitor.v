@@ -107,6 +107,7 @@ module port_monitor #(
             reg rate_good;
             reg rate_good_next;
             reg running;                 // rate_good && !stopped
+            (* keep *) reg running_status;   // copy for the status register
             reg [1:0] state;
             reg [1:0] state_next;
             reg enabled;
@@ -171,6 +172,7 @@ module port_monitor #(
                     stopped <= 1'b1;
                     rate_good <= 1'b0;
                     running <= 1'b0;
+                    running_status <= 1'b0;
                     state <= DOWN;
                     enabled <= 1'b0;
                     requested <= 1'b1;
@@ -198,6 +200,7 @@ module port_monitor #(
                     stopped <= stopped_next;
                     rate_good <= rate_good_next;
                     running <= rate_good_next && !stopped_next;
+                    running_status <= rate_good_next && !stopped_next;
 
                     if (window_end) begin
                         edges <= {7'd0, toggled};
@@ -242,7 +245,9 @@ module port_monitor #(
             assign enable[k] = enabled;
             assign reset_request[k] = requested;
             assign clock_stopped[k] = stopped;
-            assign clock_running[k] = running;
+            // The status register sits far from the port's decision, so it
+            // reads its own copy and the decision's route stays local.
+            assign clock_running[k] = running_status;
             assign link_good[k] = link_sync;
         end
     endgenerate
