@@ -4,7 +4,7 @@
 module timebase (
     input  wire        clk,
     input  wire        power_on_reset,     // asynchronous
-    input  wire        restart,            // asynchronous level, high while the PLL is out of lock
+    input  wire        restart,            // one-cycle pulse after each relock, from a register
 
     output reg  [37:0] time_now,           // {epoch, count}
     output wire        time_valid,
@@ -13,6 +13,8 @@ module timebase (
 
     localparam [4:0] SETTLED = 5'd16;
 
+    // The restart sets the hold asynchronously, so it must come straight
+    // from a register, never from a decode that can pulse.
     wire hold;
 
     reset_sync restart_release (.clk(clk), .async_reset(restart | power_on_reset), .reset(hold));

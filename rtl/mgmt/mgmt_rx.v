@@ -11,6 +11,7 @@ module mgmt_rx (
     input  wire        rx_power_on_reset,
     /* verilator lint_on SYNCASYNCNET */
     input  wire        rx_reset,
+    input  wire        rx_block,            // reset announced, no commit and no count
     input  wire [3:0]  rgmii_rxd,
     input  wire        rgmii_rx_ctl,
     output wire        link_up,
@@ -169,7 +170,9 @@ module mgmt_rx (
     reg  [11:0] limit;
     reg         frames_full;
     reg         room;
-    wire        commit = mac_end && mac_good && for_device && held_valid && !frame_overflow && room;
+    // An announced reset stops commits before it asserts, because the
+    // pointers and frame starts take only the power-on reset
+    wire        commit = mac_end && mac_good && for_device && held_valid && !frame_overflow && room && !rx_block;
 
     always @(posedge rx_clk or posedge rx_power_on_reset) begin
         if (rx_power_on_reset) begin
@@ -250,7 +253,7 @@ module mgmt_rx (
     always @(posedge rx_clk or posedge rx_power_on_reset) begin
         if (rx_power_on_reset)
             count_dropped <= 32'd0;
-        else if (mac_end && mac_good && for_device && held_valid && !commit)
+        else if (mac_end && mac_good && for_device && held_valid && !commit && !rx_block)
             count_dropped <= count_dropped + 32'd1;
     end
 

@@ -40,6 +40,7 @@ module mgmt_tx (
     output reg  [10:0] response_offset,
     input  wire [7:0]  response_data,       // two cycles after response_offset
     output reg         response_done,
+    output wire        response_sent,       // last FCS byte out of the pin registers
 
     // EXPORT HOLD
     input  wire        export_hold,
@@ -432,6 +433,21 @@ module mgmt_tx (
         else if (state == STATE_FCS && index == 11'd3 && kind == KIND_EXPORT)
             frame_sequence <= frame_sequence + 32'd1;
     end
+
+    // RESPONSE SENT
+    // The last FCS byte passes s1, tx_data and the output DDR register
+    // after response_done. A reset commanded by the response waits for this
+    // copy, because the reset clears those registers with the bytes in them.
+    reg [5:0] response_leaving;
+
+    always @(posedge clk or posedge reset) begin
+        if (reset)
+            response_leaving <= 6'd0;
+        else
+            response_leaving <= {response_leaving[4:0], response_done};
+    end
+
+    assign response_sent = response_leaving[5];
 
     // FCS AND OUTPUT
     reg  [31:0] crc;

@@ -26,6 +26,7 @@ module regbus #(
     input  wire [10:0] response_offset,
     output wire [7:0]  response_data,       // two cycles after response_offset
     input  wire        response_done,
+    input  wire        response_sent,       // last byte on the pins, a few cycles later
 
     // CONFIGURATION
     output wire [47:0] device_mac,
@@ -193,7 +194,7 @@ module regbus #(
         .link_up(link_up),
         .clock_alive(clock_alive),
         .mgmt_dropped(mgmt_dropped),
-        .reply_done(response_done),
+        .reply_sent(response_sent),
         .eng_reset(eng_reset),
         .eng_reset_command(eng_reset_command),
         .mgmt_rx_reset_command(mgmt_rx_reset_command),

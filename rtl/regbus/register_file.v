@@ -44,7 +44,7 @@ module register_file (
     input  wire [31:0] mgmt_dropped,
 
     // RESET COMMANDS
-    input  wire        reply_done,
+    input  wire        reply_sent,           // the response's last byte has left the pins
     input  wire        eng_reset,           // asynchronous level
     output reg         eng_reset_command,
     output reg         mgmt_rx_reset_command,
@@ -350,7 +350,7 @@ module register_file (
             sys_reset_count <= sys_reset_count + 4'd1;
             if (sys_reset_count == 4'd15)
                 sys_reset_command <= 1'b0;
-        end else if (sys_reset_pending && reply_done) begin
+        end else if (sys_reset_pending && reply_sent) begin
             sys_reset_command <= 1'b1;
             sys_reset_count <= 4'd0;
         end
@@ -483,8 +483,10 @@ module register_file (
                     end
                 end
 
-                // The command completes once the eng domain is seen in reset,
-                // so the next command of the request already finds it there.
+                // The command completes once the eng domain is seen in reset.
+                // The release follows five eng_clk edges after the command
+                // drops, so a later command of the request may find the
+                // domain in reset (status 3) or released.
                 default: begin
                     wait_count <= wait_count + 10'd1;
                     if (eng_in_reset || wait_count == 10'd1023) begin

@@ -19,11 +19,12 @@ module reset_ctrl #(
     output wire sys_power_on_reset,
     output wire sys_reset,
     output wire time_hold,               // out of lock, released on sys_clk
-    output wire time_restart,            // one sys_clk cycle after each relock
+    output reg  time_restart,            // one sys_clk cycle after each relock
     output wire eng_power_on_reset,
     output wire eng_reset_request,
     output wire eng_reset,
     output wire mgmt_rx_power_on_reset,
+    output wire mgmt_rx_block,           // no commit, no counter update
     output wire mgmt_rx_reset
 );
 
@@ -42,28 +43,37 @@ module reset_ctrl #(
     //
     // lock_held is released on sys_clk, and is sampled on sys_clk only to
     // find that release.
+    //
+    // The restart sets the time base hold asynchronously, so it leaves a
+    // register, decoded from registers only. lock_before and lock_seen rise
+    // on one edge at the first lock, and a decode of them taken straight to
+    // the set could pulse for the skew between their routes.
     /* verilator lint_off SYNCASYNCNET */
     wire lock_held;
     /* verilator lint_on SYNCASYNCNET */
+    reg  lock_last;                      // locked at the last edge
+    reg  lock_before;
     reg  lock_seen;
-    reg  lock_last;
 
     reset_sync lock_release (
         .clk(sys_clk), .async_reset(power_on_reset | ~locked), .reset(lock_held));
 
     always @(posedge sys_clk or posedge sys_power_on_reset) begin
         if (sys_power_on_reset) begin
-            lock_seen <= 1'b0;
             lock_last <= 1'b0;
+            lock_before <= 1'b0;
+            lock_seen <= 1'b0;
+            time_restart <= 1'b0;
         end else begin
             lock_last <= !lock_held;
-            if (!lock_held)
+            lock_before <= lock_last;
+            if (lock_last)
                 lock_seen <= 1'b1;
+            time_restart <= lock_last && !lock_before && lock_seen;
         end
     end
 
     assign time_hold = lock_held;
-    assign time_restart = !lock_held && !lock_last && lock_seen;
 
     // ENG DOMAIN
     // A commanded engine reset is announced for ENG_REQUEST_CYCLES first, so
@@ -104,11 +114,61 @@ module reset_ctrl #(
         .clk(eng_clk), .async_reset(power_on_reset | ~locked | eng_command_late), .reset(eng_reset));
 
     // MGMT RX DOMAIN
-    reset_sync mgmt_rx_power_on_release (
-        .clk(mgmt_rx_clk), .async_reset(power_on_reset), .reset(mgmt_rx_power_on_reset));
+    // A commanded reset is announced as for a tap port. The request stops
+    // commits to the frame FIFO at once, and the domain asserts its reset
+    // only once quiet. The request is held until the command has ended and
+    // quiet has been seen here for 16 cycles. A later command waits until
+    // the quiet of the last one has fallen, so each request is acknowledged
+    // afresh.
+    wire mgmt_rx_quiet;
+    (* keep *) reg mgmt_rx_quiet_meta;
+    reg mgmt_rx_quiet_sync;
+    reg mgmt_rx_command_last;
+    reg mgmt_rx_pending;
+    reg mgmt_rx_request;
+    reg [3:0] mgmt_rx_hold;
 
-    reset_sync mgmt_rx_release (
-        .clk(mgmt_rx_clk), .async_reset(power_on_reset | mgmt_rx_command), .reset(mgmt_rx_reset));
+    always @(posedge sys_clk or posedge sys_power_on_reset) begin
+        if (sys_power_on_reset) begin
+            mgmt_rx_quiet_meta <= 1'b0;
+            mgmt_rx_quiet_sync <= 1'b0;
+            mgmt_rx_command_last <= 1'b0;
+            mgmt_rx_pending <= 1'b0;
+            mgmt_rx_request <= 1'b0;
+            mgmt_rx_hold <= 4'd0;
+        end else begin
+            mgmt_rx_quiet_meta <= mgmt_rx_quiet;
+            mgmt_rx_quiet_sync <= mgmt_rx_quiet_meta;
+            mgmt_rx_command_last <= mgmt_rx_command;
+
+            if (!mgmt_rx_request) begin
+                mgmt_rx_hold <= 4'd0;
+                if (mgmt_rx_pending && !mgmt_rx_quiet_sync) begin
+                    mgmt_rx_request <= 1'b1;
+                    mgmt_rx_pending <= 1'b0;
+                end
+            end else if (mgmt_rx_command || !mgmt_rx_quiet_sync) begin
+                mgmt_rx_hold <= 4'd0;
+            end else begin
+                mgmt_rx_hold <= mgmt_rx_hold + 4'd1;
+                if (mgmt_rx_hold == 4'd15)
+                    mgmt_rx_request <= 1'b0;
+            end
+
+            if (mgmt_rx_command && !mgmt_rx_command_last)
+                mgmt_rx_pending <= 1'b1;
+        end
+    end
+
+    // The management PHY's clock is not watched, so a stopped clock takes
+    // the reset when it runs again.
+    /* verilator lint_off PINCONNECTEMPTY */
+    quiet_reset mgmt_rx_domain (
+        .clk(mgmt_rx_clk), .power_on_reset(power_on_reset),
+        .reset_request(mgmt_rx_request), .clock_stopped(1'b0),
+        .power_on_reset_sync(mgmt_rx_power_on_reset), .block(mgmt_rx_block),
+        .quiet(mgmt_rx_quiet), .domain_reset(mgmt_rx_reset));
+    /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule
 

@@ -94,6 +94,7 @@ module rtt_top #(
     /* verilator lint_on SYNCASYNCNET */
     wire mgmt_rx_power_on_reset;
     wire mgmt_rx_reset;
+    wire mgmt_rx_block;
 
     wire sys_reset_command;
     wire eng_reset_command;
@@ -110,7 +111,8 @@ module rtt_top #(
         .time_hold(time_hold), .time_restart(time_restart),
         .eng_power_on_reset(eng_power_on_reset), .eng_reset_request(eng_reset_request),
         .eng_reset(eng_reset),
-        .mgmt_rx_power_on_reset(mgmt_rx_power_on_reset), .mgmt_rx_reset(mgmt_rx_reset));
+        .mgmt_rx_power_on_reset(mgmt_rx_power_on_reset), .mgmt_rx_block(mgmt_rx_block),
+        .mgmt_rx_reset(mgmt_rx_reset));
 
     // TIME BASE
     wire [37:0] sys_time;
@@ -461,6 +463,7 @@ module rtt_top #(
     /* verilator lint_off PINCONNECTEMPTY */
     mgmt_rx management_receive (
         .rx_clk(mgmt_rxc), .rx_power_on_reset(mgmt_rx_power_on_reset), .rx_reset(mgmt_rx_reset),
+        .rx_block(mgmt_rx_block),
         .rgmii_rxd(mgmt_rxd), .rgmii_rx_ctl(mgmt_rxctl),
         .link_up(mgmt_link_up), .count_dropped(mgmt_dropped_rx),
         .sys_clk(sys_clk), .sys_power_on_reset(sys_power_on_reset), .sys_reset(sys_reset),
@@ -485,6 +488,7 @@ module rtt_top #(
     wire [10:0] response_offset;
     wire [7:0]  response_data;
     wire        response_done;
+    wire        response_sent;
     wire        bridge_request;
     wire        bridge_write;
     wire [9:0]  bridge_address;
@@ -504,7 +508,7 @@ module rtt_top #(
         .response_valid(response_valid), .response_mac(response_mac), .response_ip(response_ip),
         .response_port(response_port), .response_length(response_length),
         .response_offset(response_offset), .response_data(response_data),
-        .response_done(response_done),
+        .response_done(response_done), .response_sent(response_sent),
         .device_mac(device_mac), .device_ip(device_ip),
         .collector_mac(collector_mac), .collector_ip(collector_ip),
         .export_source_port(export_source_port), .export_destination_port(export_destination_port),
@@ -560,7 +564,7 @@ module rtt_top #(
         .response_valid(response_valid), .response_mac(response_mac), .response_ip(response_ip),
         .response_port(response_port), .response_length(response_length),
         .response_offset(response_offset), .response_data(response_data),
-        .response_done(response_done),
+        .response_done(response_done), .response_sent(response_sent),
         .export_hold(sim_export_stall), .frame_sequence(), .count_hold_cycles(),
         .tx_enable(tx_enable), .tx_data(tx_data));
     /* verilator lint_on PINCONNECTEMPTY */

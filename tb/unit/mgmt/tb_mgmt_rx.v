@@ -35,6 +35,7 @@ module tb_mgmt_rx;
         .rx_clk(rx_clk),
         .rx_power_on_reset(rx_power_on_reset),
         .rx_reset(rx_reset),
+        .rx_block(1'b0),
         .rgmii_rxd(rgmii_rxd),
         .rgmii_rx_ctl(rgmii_rx_ctl),
         .link_up(link_up),

@@ -49,6 +49,12 @@ module tb_regbus;
     reg  [10:0] response_offset = 11'd0;
     wire [7:0]  response_data;
     reg         response_done = 1'b0;
+    reg  [5:0]  response_leaving = 6'd0;
+    wire        response_sent = response_leaving[5];
+
+    // The transmitter's output stages, six cycles from done to the pins
+    always @(posedge sys_clk)
+        response_leaving <= {response_leaving[4:0], response_done};
 
     wire [47:0] device_mac;
     wire [31:0] device_ip;
@@ -110,6 +116,7 @@ module tb_regbus;
         .response_offset(response_offset),
         .response_data(response_data),
         .response_done(response_done),
+        .response_sent(response_sent),
         .device_mac(device_mac),
         .device_ip(device_ip),
         .collector_mac(collector_mac),
@@ -1138,8 +1145,10 @@ module tb_regbus;
         // reset the domain again. A bad run sends it with the next number.
         write_register(16'h0002, 32'h00000020);
         check(read_status == 8'd0, "sys reset command answered");
-        repeat (4) @(posedge sys_clk);
-        check(sys_reset_command, "sys reset command raised after the response");
+        check(!sys_reset_command, "sys reset command waits for the response to leave the pins");
+        wait (response_sent);
+        repeat (2) @(posedge sys_clk);
+        check(sys_reset_command, "sys reset command raised after the response has left the pins");
         wait (!sys_reset_command);
         #200;
         start_request(8'd1, 8'd0, 16'd1, (bad == 12) ? next_write : next_write - 1);
