@@ -112,6 +112,8 @@ class Result:
         self.trace_time_free = set()
         self.trace_count_free = set()
         self.trace_count_range = {}
+        self.flush_records_free = False
+        self.late_flushes = {}
         self.epoch_origins = {}
         self.snap_counters = {}
         self.snap_histogram = {}
@@ -121,10 +123,13 @@ class Result:
 
     # Directives of the form "# inexact counter NAME", "# inexact record FIELD",
     # "# inexact exportframe", "# inexact trace time of types ... and count of types ..."
-    # and "# inexact trace count of type T engine E from LOW to HIGH"
+    # "# inexact trace count of type T engine E from LOW to HIGH" and
+    # "# inexact trace flush records"
     def directive(self, text, where):
         words = text.split()
-        if words[:2] == ["inexact", "counter"] and len(words) == 3:
+        if words == ["inexact", "trace", "flush", "records"]:
+            self.flush_records_free = True
+        elif words[:2] == ["inexact", "counter"] and len(words) == 3:
             self.inexact_counters.add(words[2])
         elif words[:2] == ["inexact", "record"] and len(words) == 3:
             if words[2] not in FIELD_NAMES:
@@ -150,6 +155,8 @@ class Result:
                 self.trace_count_free |= {int(value) for value in count_types.group(1).split()}
         elif words[:1] == ["inexact"]:
             raise FormatError(f"{where}: unknown directive {text}")
+        elif words[:4] == ["late", "flush", "records", "of"] and len(words) == 7 and words[4] == "port":
+            self.late_flushes[int(words[5])] = int(words[6])
         elif words[:2] == ["snapshot", "window"] and len(words) == 4:
             self.snapshot_window = (int(words[2]), int(words[3]))
         elif words[:1] == ["epoch"] and words[2:3] == ["origin"] and len(words) == 4:
@@ -483,6 +490,13 @@ class Comparison:
         if "flushed" in expected.inexact_counters:
             masks[TRACE_FLUSH] = DETAIL_MASK & ~FLUSH_COUNT_MASK
 
+        # Where flush records are free, each port must have at least the
+        # model's number of them, and together they must hold every
+        # descriptor counted as flushed, which a saturated record can only
+        # undercount
+        if expected.flush_records_free:
+            self.flush_records(got, expected)
+
         # Records whose count is free are compared by what they leave behind:
         # the last link state of each port, the set of drop details. Records
         # whose count is given as a range per engine are only counted.
@@ -496,6 +510,8 @@ class Comparison:
                 kind = value >> 60
                 detail = value & DETAIL_MASK
                 key = (kind, (detail >> 21) & 1)
+                if kind == TRACE_FLUSH and expected.flush_records_free:
+                    continue
                 if key in ranges:
                     ranged[key] = ranged.get(key, 0) + 1
                 elif kind in count_free:
@@ -529,6 +545,35 @@ class Comparison:
             if have != want:
                 self.mismatch(f"trace type {kind}: details {[hex(value) for value in have[:8]]} "
                               f"differ from {[hex(value) for value in want[:8]]}")
+
+
+    def flush_records(self, got, expected):
+        def by_port(records):
+            ports = {}
+            for value, _ in records:
+                if value >> 60 == TRACE_FLUSH:
+                    ports.setdefault((value >> 19) & 7, []).append(value & FLUSH_COUNT_MASK)
+            return ports
+
+        have = by_port(got.trace)
+        want = by_port(expected.trace)
+        for port in range(8):
+            counts = have.get(port, [])
+            least = len(want.get(port, [])) - expected.late_flushes.get(port, 0)
+            if len(counts) < least:
+                self.mismatch(f"trace port {port}: {len(counts)} flush records, expected {least} or more")
+            flushed = got.counters.get(("flushed", str(port)))
+            if flushed is None and not counts and not want.get(port):
+                continue
+            if flushed is None:
+                self.mismatch(f"counter flushed {port} not read, so its flush records cannot be summed")
+                continue
+            total = sum(counts)
+            saturated = any(count == FLUSH_COUNT_MASK for count in counts)
+            if total != flushed and not (saturated and total < flushed):
+                self.mismatch(f"trace port {port}: flush records hold {total} descriptors "
+                              f"({', '.join(str(count) for count in counts) or 'none'}), "
+                              f"the flushed counter {flushed}")
 
 
 class SnapChange:

@@ -120,6 +120,7 @@ def case_counts_across_flush(case):
     case.comment("bad frames and drops counted on a port, then its link drops at the end of the burst")
     for name in ("drop", "flushed"):
         case.comment(f"inexact counter {name}")
+    case.comment("inexact trace flush records")
     shortened_aging(case)
     client = client_address(case, 0, ("172.16.50.1", 80))
     connection = Connection(case, client, ("172.16.50.1", 80), tap=1)
@@ -698,6 +699,157 @@ def case_snapshot_under_traffic(case):
     return 240 * US + IDLE_WAIT
 
 
+# REGISTER COMMANDS AGAINST THE DOMAINS THEY MEET
+# A request acts about 1.3 us after it leaves the host: a PORT_FORCE write
+# blocks its port between 1,266 and 1,366 ns, where a 64-byte frame that
+# starts 600 to 700 ns after the request offers its descriptor, and a
+# COMMAND bit 3 write asserts the engines' reset at 1,693 ns. Each case sweeps the event that must meet the
+# command across that point in small steps, so no single cycle decides it.
+COMMAND = 0x0002
+PORT_FORCE = 0x0003
+TRACE_STATUS = 0x0300
+TRACE_HI = 0x0302
+TRACE_LO = 0x0303
+TRACE_TAKE = 0x40
+
+
+def trace_takes(count):
+    commands = []
+    for _ in range(count):
+        commands += [("write", COMMAND, TRACE_TAKE), ("read", TRACE_HI, None), ("read", TRACE_LO, None)]
+    return commands
+
+
+# The first request with a write also reads the kept number, which takes a
+# round trip, so a harmless write goes first
+def synchronize(case, time):
+    case.request(time, [("write", PORT_FORCE, 0)])
+
+
+def case_trace_take_meets_store(case):
+    case.comment("written by tb/gen_cases.py")
+    case.comment("a trace take on an empty ring while a spurious retransmission's record is stored,")
+    case.comment("its SFD 400 to 560 ns after the request in 2 ns steps, one request each: every")
+    case.comment("take gives the whole record, or zero in both words with the record left")
+    shortened_aging(case)
+    server = ("172.16.96.1", 80)
+    connection = Connection(case, client_address(case, 0, server), server, tap=0)
+    connection.handshake(3 * US, rtt=8 * US)
+    start = connection.next_seq[1]
+    connection.exchange(30 * US, 1, 6, rtt=4 * US)
+    case.request(45 * US, trace_takes(42) + [("read", TRACE_STATUS, 0)])
+    time = 60 * US
+    for sfd in range(400, 561, 2):
+        case.request(time, [("write", COMMAND, TRACE_TAKE), ("read", TRACE_HI, None), ("read", TRACE_LO, None),
+                            ("read", TRACE_STATUS, None)])
+        connection.send(time + sfd - 56, 1, payload=6, flags=ACK | PSH, seq=start, advance=False, exact=True)
+        case.request(time + 5 * US, trace_takes(2))
+        time += 10 * US
+    connection.close(time + 10 * US, rtt=8 * US)
+    return time + 40 * US + IDLE_WAIT
+
+
+# A new flow's SYN on the forced port, timed by its start after the request.
+# The default idle time keeps the flows in their engines to the end, so
+# which SYNs make a flow shows only in the counters, and the testbench
+# accounts for every frame counted.
+def port_force_sweep(case, sweeps, server_net):
+    time = 20 * US
+    synchronize(case, time)
+    time += 10 * US
+    for number, (port, offset) in enumerate(sweeps):
+        server = (f"172.16.{server_net}.{number % 250 + 1}", 80 + number // 250)
+        connection = Connection(case, client_address(case, number % 2, server), server, ports=(port, port ^ 1))
+        case.request(time, [("write", PORT_FORCE, 1 << port)])
+        connection.send(time + offset, 0, flags=SYN, exact=True)
+        case.request(time + 4 * US, [("write", PORT_FORCE, 0)])
+        time += 8 * US
+    return time + 20 * US
+
+
+def force_directives(case):
+    case.param("REJOIN_SHIFT", 8)
+    for name in ("frames", "new_flow", "flushed"):
+        case.comment(f"inexact counter {name}")
+    case.comment("inexact trace flush records")
+
+
+def case_port_force_frame_end(case):
+    case.comment("written by tb/gen_cases.py")
+    case.comment("PORT_FORCE = 1 << p while a new flow's SYN ends on port p, the SYN 560 to 720 ns")
+    case.comment("after the request in 1 ns steps on port 2 and 600 to 700 ns on port 5: every")
+    case.comment("frame counted good offers a descriptor that is served, flushed or dropped and counted")
+    case.comment("tb account_frames")
+    force_directives(case)
+    sweeps = [(2, offset) for offset in range(560, 721)] + [(5, offset) for offset in range(600, 701)]
+    return port_force_sweep(case, sweeps, 97)
+
+
+def case_port_force_flush_records(case):
+    case.comment("written by tb/gen_cases.py")
+    case.comment("PORT_FORCE = 1 << p with a new flow's SYN on port p 540 to 720 ns after the request")
+    case.comment("in 1 ns steps, so its descriptor may be published after the first flush: the")
+    case.comment("port's flush records hold every descriptor counted as flushed")
+    force_directives(case)
+    return port_force_sweep(case, [(3, offset) for offset in range(540, 721)], 98)
+
+
+# Every engine reset clears the ring, so the host takes the records of each
+# reset before the next one
+def case_eng_reset_flush_records(case):
+    case.comment("written by tb/gen_cases.py")
+    case.comment("COMMAND bit 3 first with every descriptor FIFO empty, then with a new flow's SYN on")
+    case.comment("port 4 960 to 1,060 ns after the request in 4 ns steps: each port writes a flush")
+    case.comment("record at each reset, port 0 included, and the records hold every descriptor")
+    case.comment("counted as flushed")
+    case.param("REJOIN_SHIFT", 12)
+    for name in ("frames", "new_flow", "flushed", "drop"):
+        case.comment(f"inexact counter {name}")
+    case.comment("inexact trace flush records")
+    time = 60 * US
+    synchronize(case, time - 10 * US)
+    offsets = [None] + list(range(960, 1061, 4))
+    for number, offset in enumerate(offsets):
+        case.request(time, [("write", COMMAND, 0x8)])
+        if offset is not None:
+            server = ("172.16.99.%d" % (number + 1), 80)
+            connection = Connection(case, client_address(case, number % 2, server), server, ports=(4, 5))
+            connection.send(time + offset, 0, flags=SYN, exact=True)
+        case.request(time + 20 * US, trace_takes(14))
+        time += 40 * US
+    return time + 20 * US
+
+
+def case_sys_reset_command_response(case):
+    case.comment("written by tb/gen_cases.py")
+    case.comment("a request {write COMMAND = 0x20, read ID} under the kept number + 1, twice: each")
+    case.comment("response leaves whole, 70 bytes with a good FCS, before the sys_clk reset")
+    shortened_aging(case)
+    synchronize(case, 20 * US)
+    case.request(40 * US, [("write", COMMAND, 0x20), ("read", 0x0000, 0x52545402)])
+    case.request(300 * US + 37, [("write", COMMAND, 0x20), ("read", 0x0000, 0x52545402)])
+    return 600 * US
+
+
+def case_engine_registers_power_on(case):
+    case.comment("written by tb/gen_cases.py")
+    case.comment("four conversations of engine 0 and a snapshot, which reads 4 flows in use, then")
+    case.comment("reset_n low for 1 us: before any snapshot SNAP_COUNT, SNAP_TIME and every")
+    case.comment("ENGINE register read 0")
+    shortened_aging(case)
+    for number in range(4):
+        server = ("172.16.100.%d" % (number + 1), 80)
+        connection = Connection(case, client_address(case, 0, server), server, tap=number)
+        connection.handshake(3 * US + number * 2 * US, rtt=8 * US)
+        connection.exchange(30 * US + number * 2 * US, 0, 100, rtt=8 * US)
+    case.request(60 * US, [("write", COMMAND, 0x1)])
+    case.request(70 * US, [("read", 0x0030, 1), ("read", 0x0200, 4), ("read", 0x0210, 0)])
+    case.reset("por", 80 * US, 1 * US)
+    case.request(90 * US, [("read", address, 0) for address in (0x0030, 0x0031, 0x0032)]
+                 + [("read", 0x0200 + index, 0) for index in range(32)])
+    return 200 * US
+
+
 CASES = {f"reset_{domain}": (lambda case, domain=domain: case_reset_domain(case, domain)) for domain in DOMAINS}
 CASES.update({
     "fifo_reset_one_side": case_fifo_reset_one_side,
@@ -721,6 +873,12 @@ CASES.update({
     "overload_account": case_overload_account,
     "export_during_traffic": case_export_during_traffic,
     "marks_during_export": case_marks_during_export,
+    "trace_take_meets_store": case_trace_take_meets_store,
+    "port_force_frame_end": case_port_force_frame_end,
+    "port_force_flush_records": case_port_force_flush_records,
+    "eng_reset_flush_records": case_eng_reset_flush_records,
+    "sys_reset_command_response": case_sys_reset_command_response,
+    "engine_registers_power_on": case_engine_registers_power_on,
 })
 
 

@@ -17,7 +17,9 @@ TB_CASES ?= smoke min_frames_line_rate ping_pong zero_window_cover mid_stream sl
 	sack_partial_ack sack_partial_ack_nosack sack_timeout_above sack_timeout_above_nosack \
 	sack_reorder sack_reorder_nosack dsack_spurious dsack_spurious_nosack \
 	sack_bidirectional sack_bidirectional_nosack sack_pure_ack_flags sack_pure_ack_flags_nosack \
-	sack_register_map sack_register_map_nosack export_interleaved_arrival one_port_consecutive_frames
+	sack_register_map sack_register_map_nosack export_interleaved_arrival one_port_consecutive_frames \
+	trace_take_meets_store port_force_frame_end port_force_flush_records eng_reset_flush_records \
+	sys_reset_command_response engine_registers_power_on
 
 TB_COVERAGE_CASES ?= $(TB_CASES)
 

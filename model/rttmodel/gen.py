@@ -95,6 +95,9 @@ class CaseWriter:
     def pll_unlock(self, time, duration):
         self.event("pll_unlock", time, time + self.origin, duration)
 
+    def request(self, time, commands):
+        self.event("request", time, time + self.origin, commands)
+
     def text(self, end):
         end += self.origin
         for _, _, kind, arguments in sorted(self.items, key=lambda item: item[:2]):
@@ -475,6 +478,9 @@ def case_dropped_retransmission(case):
     for name in ("drop", "flushed", "retrans", "lost", "lost_code4", "lost_code5"):
         case.comment(f"inexact counter {name}")
     case.comment("inexact record a.retrans")
+    case.comment("a descriptor offered as its port is disabled may be discarded by the first")
+    case.comment("flush or by a later one with a flush record of its own")
+    case.comment("inexact trace flush records")
     return late + 120 * US + IDLE_WAIT
 
 

@@ -35,10 +35,15 @@ INDEX_CLEAR_NS = 2304 * Fraction(32, 3)
 SNAPSHOT_WINDOW_NS = 6000
 
 REGISTER_COMMAND = 0x0002
+REGISTER_PORT_FORCE = 0x0003
 REGISTER_AGING = 0x0018
 REGISTER_REJOIN = 0x0019
 COMMAND_FORCED_EXPORT = 1 << 1
-COMMAND_FOLLOWED = 0x7
+COMMAND_RESET_ENG = 1 << 3
+COMMAND_RESET_MGMT_RX = 1 << 4
+COMMAND_RESET_SYS = 1 << 5
+COMMAND_TRACE_TAKE = 1 << 6
+COMMAND_FOLLOWED = 0x7F
 REGISTER_DEFAULTS = {0x0003: 0, 0x0010: 0x0252, 0x0011: 0x54540001, 0x0012: 0xC000020A,
                      0x0013: 0xFFFF, 0x0014: 0xFFFFFFFF, 0x0015: 0xC0000201, 0x0016: 0xB798B798,
                      0x0017: 0xB799, 0x0018: 0x00141B1E, 0x0019: 0x14}
@@ -48,7 +53,9 @@ WRITABLE = set(REGISTER_DEFAULTS) | {REGISTER_COMMAND}
 class Trace:
     def __init__(self):
         self.records = []
+        self.taken = []
         self.near_waits = []
+        self.late_flushes = {}
 
     def add(self, now, kind, timestamp, detail):
         epoch, time = timestamp
@@ -82,12 +89,25 @@ class Trace:
         self.records = [record for record in self.records if record[0] >= now]
         self.near_waits = [near for near in self.near_waits if near[0] >= now]
 
+    # COMMAND bit 6 moves the oldest record out of the ring, and the host
+    # reports it ahead of those it drains at the end
+    def take(self, now):
+        stored = [record for record in self.records if record[0] <= now]
+        if stored:
+            oldest = min(stored, key=lambda record: record[0])
+            self.records.remove(oldest)
+            self.taken.append(oldest[1])
+
     def lines(self):
-        ordered = [value for _, value in sorted(self.records, key=lambda record: record[0])]
+        ordered = self.taken + [value for _, value in sorted(self.records, key=lambda record: record[0])]
         kept = ordered[:TRACE_RING]
         lines = [f"trace {value:016x}" for value in kept]
         if len(ordered) > len(kept):
             lines.append(f"# trace ring full, {len(ordered) - len(kept)} records lost")
+        # A descriptor offered after its port's disable may be discarded by
+        # the first flush as well, so its record of one is not certain
+        for port in sorted(self.late_flushes):
+            lines.append(f"# late flush records of port {port} {self.late_flushes[port]}")
         for engine in (0, 1):
             fewer = sum(1 for _, number, change in self.near_waits if number == engine and change < 0)
             more = sum(1 for _, number, change in self.near_waits if number == engine and change > 0)
@@ -124,6 +144,11 @@ class Config:
     credit_window_ns: int = 1000
     eng_assert_cycles: int = 37
     eng_release_cycles: int = 4
+    command_start_ns: int = 1300
+    port_force_ns: int = 1300
+    eng_command_ns: int = 450
+    sys_command_ns: int = 2500
+    reset_record_ns: int = 1000
 
     @classmethod
     def from_params(cls, params):
@@ -147,6 +172,7 @@ class PortState:
     link_up: bool = True
     clock_running: bool = True
     in_reset: bool = False
+    forced: bool = False
     reset_at: float = None
     stable_since: float = 0.0
     loss: list = field(default_factory=lambda: [None, None])  # by engine
@@ -236,6 +262,7 @@ class Simulation:
         self.time_invalid = None
         self.eng_reset_waiting = None
         self.pll_unlock_waiting = None
+        self.powering = False
         self.statistics = Statistics()
         self.snapshots = []
         self.exporter = Exporter(self.config)
@@ -324,10 +351,16 @@ class Simulation:
         self.schedule(self.now + self.config.offer_latency_ns, self.offer,
                       descriptor)
 
+    # A descriptor that the port offers after its disable is published behind
+    # the first flush, and a later flush discards it with a record of its own
     def offer(self, descriptor):
         port = descriptor.port
         state = self.ports[port]
         if not self.port_accepts(port):
+            if not state.enabled and not self.powering:
+                self.port_count(port, "flushed")
+                self.trace_flush(port, 1)
+                self.trace.late_flushes[port] = self.trace.late_flushes.get(port, 0) + 1
             return
         key = (port, descriptor.engine)
         if self.engines[descriptor.engine].in_reset:
@@ -434,17 +467,37 @@ class Simulation:
 
     def port_rejoin(self, port, since):
         state = self.ports[port]
-        if state.stable_since != since or not state.link_up or not state.clock_running:
+        if (state.stable_since != since or not state.link_up or not state.clock_running
+                or state.forced):
             return
         state.enabled = True
+        state.in_reset = False
         self.trace_link(port)
+
+    # PORT_FORCE holds a port out as a loss does, in reset from the cycle of
+    # the disable, and the port rejoins after the stable time
+    def force_port(self, port, down):
+        state = self.ports[port]
+        if down == state.forced:
+            return
+        state.forced = down
+        if down:
+            state.in_reset = True
+            state.reset_at = self.now
+            if state.enabled:
+                state.enabled = False
+                self.trace_link(port)
+                self.flush_port(port)
+        else:
+            state.stable_since = self.now
+            self.schedule(self.now + 8 * (1 << self.config.rejoin_shift), self.port_rejoin, port, self.now)
 
     def item_reset(self, item):
         domain = item.port
         release = self.now + item.duration
         aligned = domain == "eng" and self.stimulus.align_eng_reset
         if domain in RESET_CODES and not aligned:
-            self.trace.add(release, TRACE_RESET, self.timestamp(release), RESET_CODES[domain])
+            self.trace_reset(domain, release)
         if domain.startswith("rx"):
             port = int(domain[2:])
             state = self.ports[port]
@@ -463,7 +516,14 @@ class Simulation:
         elif domain == "sys":
             self.exporter.reset(self.now)
         elif domain == "por":
-            self.notes.append(f"power-on reset at {self.now:.0f} ns is not modelled")
+            self.power_on_reset(item.duration)
+
+    # The record of an eng_clk reset reaches the ring through the sys_clk
+    # events, about a microsecond after the flush records of the release
+    def trace_reset(self, domain, release):
+        if domain == "eng":
+            release += self.config.reset_record_ns
+        self.trace.add(release, TRACE_RESET, self.timestamp(release), RESET_CODES[domain])
 
     # A commanded engine reset is announced first. The engines stop issuing
     # at once, and their FIFOs take descriptors until the reset is asserted,
@@ -503,8 +563,7 @@ class Simulation:
             return
         duration = self.eng_reset_waiting
         self.eng_reset_waiting = None
-        release = self.now + duration
-        self.trace.add(release, TRACE_RESET, self.timestamp(release), RESET_CODES["eng"])
+        self.trace_reset("eng", self.now + duration)
         self.command_engine_reset(duration)
 
     def discard(self, port):
@@ -520,8 +579,10 @@ class Simulation:
     def flush_port(self, port):
         discarded = self.discard(port)
         self.record_loss(port, self.timestamp(self.now), (0, 1))
-        self.trace.add(self.now, TRACE_FLUSH, self.timestamp(self.now),
-                       (port << 19) | min(discarded, 63))
+        self.trace_flush(port, discarded)
+
+    def trace_flush(self, port, discarded):
+        self.trace.add(self.now, TRACE_FLUSH, self.timestamp(self.now), (port << 19) | min(discarded, 63))
 
     # The port's clock and link stayed good through the reset, so it rejoins
     # at once
@@ -545,11 +606,52 @@ class Simulation:
             self.engines[number].busy_until = self.grid(self.now + INDEX_CLEAR_NS)
         self.statistics = Statistics()
         self.trace.clear(self.now if command_end is None else command_end)
+        # The engines' copy of every port's enable fell with the reset, so the
+        # flush at the release is a first flush and writes its port's record
         for port in range(8):
-            self.discard(port)
+            self.trace_flush(port, self.discard(port))
         for number in range(2):
             self.engines[number].scan_position = {
                 kind: self.current_tick() // self.scan_step(kind) for kind in ("idle", "linger")}
+
+    # A power-on reset clears every domain. The time base counts again from
+    # zero at the release, and the ports rejoin as after the first lock.
+    def power_on_reset(self, duration):
+        release = self.now + duration
+        self.powering = True
+        for engine in self.engines:
+            engine.in_reset = True
+        for state in self.ports:
+            state.enabled = False
+            state.in_reset = True
+            state.forced = False
+            state.reset_at = self.now
+            state.loss = [None, None]
+            state.counters = {}
+        for key in self.fifos:
+            self.fifos[key].clear()
+            self.pops[key].clear()
+            self.written[key] = 0
+        self.dropping.clear()
+        self.exporter.reset(self.now)
+        self.schedule(release, self.power_on_release)
+
+    def power_on_release(self):
+        self.powering = False
+        self.origin = self.now
+        self.config.time_offset = 0
+        self.epoch = 0
+        self.epoch_origins.append((0, self.now))
+        for number in range(2):
+            self.engines[number] = EngineState(number)
+            self.engines[number].busy_until = self.grid(self.now + INDEX_CLEAR_NS)
+        self.statistics = Statistics()
+        self.trace.clear(self.now)
+        for state in self.ports:
+            state.in_reset = False
+            state.stable_since = self.now
+            self.schedule(self.now + 8 * (1 << self.config.rejoin_shift), self.port_rejoin,
+                          state.number, self.now)
 
     def item_pll_unlock(self, item):
         if self.stimulus.align_pll_unlock:
@@ -591,19 +693,50 @@ class Simulation:
     # overflow change nothing it reports, and a write that restates a
     # setting in force changes nothing at all. Any other write is refused.
     def item_register(self, item):
-        address, data = item.value, item.seed
-        if item.state == "read" or address not in WRITABLE:
+        if item.state == "write":
+            self.register_write(item.value, item.seed, item.line)
+
+    # The commands of one request execute in order, each taken at the time
+    # of the request, and the reads change nothing that the model reports
+    def item_request(self, item):
+        for operation, address, data in item.commands:
+            if operation == "write":
+                self.register_write(address, data, item.line)
+
+    # A forced export, a trace take and a snapshot act at once. Resets and
+    # PORT_FORCE act when the design carries them out, about a microsecond
+    # after the request leaves the host.
+    def register_write(self, address, data, line):
+        if address not in WRITABLE:
             return
         if address == REGISTER_COMMAND:
             if data & ~COMMAND_FOLLOWED:
                 raise stimulus_format.StimulusError(
-                    f"line {item.line}: COMMAND bits {data & ~COMMAND_FOLLOWED:#x} are not modelled")
+                    f"line {line}: COMMAND bits {data & ~COMMAND_FOLLOWED:#x} are not modelled")
             if data & COMMAND_FORCED_EXPORT:
                 self.forced_export()
+            if data & COMMAND_RESET_ENG:
+                start = self.now + self.config.command_start_ns
+                self.schedule(start, self.command_engine_reset, self.config.eng_command_ns)
+                self.trace_reset("eng", start + self.config.eng_command_ns)
+            if data & COMMAND_RESET_MGMT_RX:
+                self.trace_reset("mgmt_rx", self.now + self.config.command_start_ns + 16 * 8)
+            if data & COMMAND_TRACE_TAKE:
+                self.schedule(self.now + self.config.command_start_ns, self.trace.take,
+                              self.now + self.config.command_start_ns)
+            if data & COMMAND_RESET_SYS:
+                release = self.now + self.config.sys_command_ns
+                self.schedule(release - 16 * 8, self.exporter.reset, release - 16 * 8)
+                self.trace_reset("sys", release)
+            return
+        if address == REGISTER_PORT_FORCE:
+            for port in range(8):
+                self.schedule(self.now + self.config.port_force_ns, self.force_port, port,
+                              bool(data >> port & 1))
             return
         if data != self.register_value(address):
             raise stimulus_format.StimulusError(
-                f"line {item.line}: write of {data:#x} to {address:#06x} changes a setting the model keeps fixed")
+                f"line {line}: write of {data:#x} to {address:#06x} changes a setting the model keeps fixed")
 
     def register_value(self, address):
         params = {name.upper() for name in self.stimulus.params}

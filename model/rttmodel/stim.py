@@ -18,6 +18,7 @@ class Item:
     seed: int = 0
     name: str = None
     value: int = None
+    commands: list = None
     line: int = 0
 
 
@@ -156,6 +157,8 @@ def parse_item(kind, words, number):
             raise ValueError("register address, data or status out of range")
         return Item("register", float(words[1]), state=words[2], value=address, seed=data,
                     port=status, line=number)
+    if kind == "request":
+        return Item("request", float(words[1]), commands=parse_commands(words[2:]), line=number)
     if kind == "snapshot":
         time, read = float(words[1]), float(words[2])
         if read <= time:
@@ -170,6 +173,28 @@ def parse_item(kind, words, number):
     if kind == "end":
         return Item("end", float(words[1]), line=number)
     raise ValueError(f"unknown item {kind}")
+
+
+# The commands of one request as (operation, address, data), where data is
+# the value a read must return or None
+def parse_commands(words):
+    commands = []
+    words = list(words)
+    while words:
+        operation = words.pop(0)
+        if operation not in ("read", "write"):
+            raise ValueError("request command must be read or write")
+        address, _, expected = words.pop(0).partition("=")
+        if expected and operation == "write":
+            raise ValueError("only a read takes an expected value")
+        data = int(words.pop(0), 0) if operation == "write" else (int(expected, 0) if expected else None)
+        address = int(address, 0)
+        if not (0 <= address <= 0xFFFF and (data is None or 0 <= data <= 0xFFFFFFFF)):
+            raise ValueError("register address or data out of range")
+        commands.append((operation, address, data))
+    if not 1 <= len(commands) <= 128:
+        raise ValueError("a request carries 1 to 128 commands")
+    return commands
 
 
 class Writer:
@@ -224,6 +249,17 @@ class Writer:
         if status:
             line += f" status={status}"
         self.lines.append(line)
+
+    def request(self, ns, commands):
+        words = []
+        for operation, address, data in commands:
+            if operation == "write":
+                words.append(f"write 0x{address:04x} 0x{data:x}")
+            elif data is None:
+                words.append(f"read 0x{address:04x}")
+            else:
+                words.append(f"read 0x{address:04x}=0x{data:x}")
+        self.lines.append(f"request {format_ns(ns)} {' '.join(words)}")
 
     def snapshot(self, ns, read_ns):
         self.lines.append(f"snapshot {format_ns(ns)} {format_ns(read_ns)}")

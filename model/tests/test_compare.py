@@ -33,6 +33,18 @@ def test_flush_count_free_where_flushed_counter_inexact(tmp_path):
     assert run(tmp_path, ["counter flushed 2 3", flush_record(2, 3)], exact) == 0
 
 
+# Free flush records must hold every flushed descriptor of their port, and
+# each port needs the model's records less its late ones
+def test_free_flush_records_sum_to_the_flushed_counter(tmp_path):
+    free = ["# inexact trace flush records", "# inexact counter flushed", "counter flushed 2 1",
+            flush_record(2, 0), flush_record(2, 1, 5200), "# late flush records of port 2 1"]
+    assert run(tmp_path, ["counter flushed 2 1", flush_record(2, 0), flush_record(2, 1)], free) == 0
+    assert run(tmp_path, ["counter flushed 2 1", flush_record(2, 1)], free) == 0
+    assert run(tmp_path, ["counter flushed 2 1", flush_record(2, 0)], free) == 1
+    assert run(tmp_path, ["counter flushed 2 1"], free) == 1
+    assert run(tmp_path, ["counter flushed 2 70", flush_record(2, 63)], free) == 0
+
+
 def export_stall_record(engine, time=6000):
     return f"trace {(11 << 60) | (time << 22) | (engine << 21):016x}"
 

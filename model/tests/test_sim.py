@@ -155,7 +155,7 @@ def test_stimulus_items_checked():
 
 
 def test_register_writes_the_model_cannot_follow_are_refused():
-    for bad in ("register 60000 write 0x0003 0x1", "register 60000 write 0x0002 0x8",
+    for bad in ("register 60000 write 0x0002 0x80", "request 60000 write 0x0002 0x100",
                 "register 60000 write 0x0012 0xC000020B", "register 60000 write 0x0018 0x0C0F10"):
         try:
             simulation([bad], 80000, REJOIN_SHIFT=12)
@@ -312,3 +312,87 @@ def test_flows_created_together_share_the_first_export_time():
              for data in chunk]
     assert len(times) == 3
     assert times[0] == times[1] < times[2]
+
+
+# FLUSH RECORDS, COMMANDS AND POWER-ON
+
+def flush_records(run):
+    records = {}
+    for line in run.expect_lines():
+        words = line.split()
+        if words[0] == "trace" and int(words[1], 16) >> 60 == 3:
+            value = int(words[1], 16)
+            records.setdefault((value >> 19) & 7, []).append(value & 0x3F)
+    return records
+
+
+def test_engine_reset_writes_a_flush_record_for_every_port():
+    lines = [frame_line(2, 40000 + 700 * number, 6000 + number, 1, 0, SYN) for number in range(3)]
+    run = simulation(lines + ["reset eng 41000 3000"], 120000, REJOIN_SHIFT=12)
+    records = flush_records(run)
+    assert sorted(records) == list(range(8))
+    values = counters(run)
+    for port in range(8):
+        assert len(records[port]) == 1
+        assert sum(records[port]) == values.get(("flushed", str(port)), 0)
+    kinds = [int(line.split()[1], 16) >> 60 for line in run.expect_lines() if line.startswith("trace ")]
+    assert kinds.index(14) > max(index for index, kind in enumerate(kinds) if kind == 3)
+
+
+def test_command_bit_three_resets_the_engines():
+    lines = [frame_line(0, 1000, 5000, 1, 0, SYN), "request 60000 write 0x0002 0x8"]
+    run = simulation(lines, 120000, REJOIN_SHIFT=12)
+    assert len(flush_records(run)) == 8
+    assert "# engine 0 flows 0" in "\n".join(run.expect_lines())
+    assert any(line.startswith("trace e") and line.endswith("1") for line in run.expect_lines())
+
+
+def test_descriptor_after_the_disable_gets_a_record_of_its_own():
+    # The SYN ends before the block and is offered after the disable
+    lines = ["request 60000 write 0x0003 0x4", frame_line(2, 60000 + 650, 5000, 1, 0, SYN)]
+    run = simulation(lines, 70000, REJOIN_SHIFT=12)
+    assert flush_records(run)[2] == [0, 1]
+    assert counters(run)[("flushed", "2")] == 1
+    assert "# late flush records of port 2 1" in run.expect_lines()
+
+
+def test_port_force_holds_the_port_out_until_the_stable_time():
+    lines = ["request 60000 write 0x0003 0x10", frame_line(4, 65000, 5000, 1, 0, SYN),
+             "request 70000 write 0x0003 0x0", frame_line(4, 80000, 5001, 1, 0, SYN),
+             frame_line(4, 110000, 5002, 1, 0, SYN)]
+    values = counters(simulation(lines, 140000, REJOIN_SHIFT=12))
+    assert values[("frames", "4")] == 1
+    assert values[("new_flow", "4")] == 1
+
+
+def test_trace_take_reports_the_oldest_record_first():
+    lines = ["request 60000 write 0x0002 0x40 read 0x0302 read 0x0303 read 0x0300=0"]
+    run = simulation(lines, 70000, REJOIN_SHIFT=12)
+    assert len(run.trace.taken) == 1
+    traced = [line for line in run.expect_lines() if line.startswith("trace ")]
+    assert traced[0] == f"trace {run.trace.taken[0]:016x}" and len(traced) == 8
+
+
+def test_power_on_clears_counters_flows_and_trace():
+    lines = [frame_line(0, 40000, 5000, 1, 0, SYN), frame_line(1, 41000, 5001, 1, 0, SYN), "reset por 50000 1000"]
+    run = simulation(lines, 100000, REJOIN_SHIFT=12)
+    values = counters(run)
+    assert not any(values.values())
+    assert "# engine 0 flows 0" in "\n".join(run.expect_lines())
+    assert "# epoch 0 origin 51000" in run.expect_lines()
+    traced = [int(line.split()[1], 16) for line in run.expect_lines() if line.startswith("trace ")]
+    assert len(traced) == 8 and all(value >> 60 == 2 for value in traced)
+
+
+def test_request_commands_are_parsed():
+    parsed = stim.parse("request 100 write 0x0002 0x40 read 0x0302 read 0x0200=4\nend 200")
+    assert parsed.items[0].commands == [("write", 2, 0x40), ("read", 0x302, None), ("read", 0x200, 4)]
+    writer = stim.Writer()
+    writer.request(100, parsed.items[0].commands)
+    assert writer.lines[0] == "request 100 write 0x0002 0x40 read 0x0302 read 0x0200=0x4"
+    for bad in ("request 100", "request 100 write 0x0002=1 0x1", "request 100 poke 0x0002"):
+        try:
+            stim.parse(bad + "\nend 200")
+        except stim.StimulusError:
+            continue
+        raise AssertionError(bad)

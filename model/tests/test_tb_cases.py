@@ -19,7 +19,9 @@ spec.loader.exec_module(gen_cases)
 CHECKED = ["forward_n2_recreate", "back_to_back_create", "probe_end_next_frame", "same_fp_retry",
            "same_fp_status_leak", "same_fp_export", "export_waiting_packet", "export_recreate", "export_pending",
            "mdio_access", "register_commands", "time_base_restart", "snapshot_under_traffic",
-           "overload_account"]
+           "overload_account", "counts_across_flush", "reset_eng", "trace_take_meets_store",
+           "port_force_frame_end", "port_force_flush_records", "eng_reset_flush_records",
+           "sys_reset_command_response", "engine_registers_power_on"]
 
 
 def read(path):

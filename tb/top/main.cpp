@@ -346,6 +346,7 @@ static int run(const Options &options) {
     DebugSignals debug;
     EngineMonitor monitor;
     monitor.enabled = stim.monitor;
+    monitor.account_frames = stim.account_frames;
     monitor.stall_limit_ns = stim.monitor_stall_ns;
     monitor.export_rate_min = stim.export_rate_min;
     for (const Stimulus::Arrival &arrival : stim.arrivals)
@@ -523,6 +524,7 @@ static int run(const Options &options) {
                 if (event.domain == "por" || event.domain == "sys")
                     capture.sys_reset(true);
                 if (event.domain == "por") {
+                    registers.resync();
                     top->reset_n = 0;
                     por_active = true;
                     por_release = now + event.duration_ps;
@@ -551,6 +553,17 @@ static int run(const Options &options) {
                 registers.snapshot(now + event.duration_ps);
                 register_script++;
                 break;
+            case StimEvent::REQUEST: {
+                std::vector<RegisterClient::Command> commands;
+                std::vector<bool> checked;
+                for (const StimCommand &command : event.commands) {
+                    commands.push_back({static_cast<uint8_t>(command.read ? 1 : 2), command.address, command.data});
+                    checked.push_back(command.checked);
+                }
+                registers.request(commands, checked);
+                register_script++;
+                break;
+            }
             case StimEvent::PLL_UNLOCK:
                 if (!align_pll_unlock) {
                     changed |= pll_unlock(event, false);

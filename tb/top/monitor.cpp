@@ -9,6 +9,8 @@
 
 static const char *SOURCE = "monitor";
 static const uint16_t PORT_COUNTERS = 0x0040;
+static const int FRAMES = 0;
+static const int NONTCP = 7;
 static const int DROP = 8;
 static const int FLUSHED = 9;
 
@@ -198,6 +200,18 @@ void EngineMonitor::finish(FILE *log, const RegisterClient &registers, const Mgm
             fprintf(log, "monitor %s\n", text);
             if (used + drop + flushed != offered[port])
                 checker.fail(time_ps, SOURCE, "descriptors unaccounted: " + std::string(text));
+
+            // A frame whose SFD came while the time was not valid offers none,
+            // which a case that asks for this account must not send
+            uint64_t frames = registers.read_value(static_cast<uint16_t>(PORT_COUNTERS + 16 * port + FRAMES));
+            uint64_t nontcp = registers.read_value(static_cast<uint16_t>(PORT_COUNTERS + 16 * port + NONTCP));
+            if (account_frames) {
+                snprintf(text, sizeof text, "port %d counted %" PRIu64 " good frames, %" PRIu64
+                         " of them not TCP, and offered %" PRIu64 " descriptors", port, frames, nontcp, offered[port]);
+                fprintf(log, "monitor %s\n", text);
+                if (frames - nontcp != offered[port])
+                    checker.fail(time_ps, SOURCE, "frames counted without a descriptor: " + std::string(text));
+            }
         }
     }
 

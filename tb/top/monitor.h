@@ -24,6 +24,7 @@ public:
     };
 
     bool enabled = false;
+    bool account_frames = false;        // each good TCP frame counted must have offered a descriptor
     double stall_limit_ns = 2000.0;
     double export_rate_min = 0.0;       // records per second, 0 for none
     std::vector<Arrival> arrivals;

@@ -150,6 +150,11 @@ void RegisterClient::access(bool read, uint16_t address, uint32_t data, int stat
     script.push_back({false, false, read, 0, address, data, status});
 }
 
+void RegisterClient::request(const std::vector<Command> &commands, const std::vector<bool> &checked) {
+    ScriptEntry entry{false, false, false, 0, 0, 0, 0, commands, checked};
+    script.push_back(entry);
+}
+
 void RegisterClient::snapshot(int64_t read_ps) {
     script.push_back({false, true, false, 0, COMMAND, COMMAND_SNAPSHOT, 0});
     snapshot_read_ps = read_ps;
@@ -164,6 +169,11 @@ void RegisterClient::next_batch() {
     case SCRIPT_ACCESS:
         batch.push_back({static_cast<uint8_t>(script.front().read ? 1 : 2), script.front().address,
                          script.front().data});
+        break;
+    case SCRIPT_REQUEST:
+        // A read carries its expected value only in the script
+        for (const Command &command : script.front().commands)
+            batch.push_back({command.operation, command.address, command.operation == 1 ? 0u : command.data});
         break;
     case SNAP_COMMAND:
         batch.push_back({2, COMMAND, COMMAND_SNAPSHOT});
@@ -237,8 +247,11 @@ void RegisterClient::send(int64_t time_ps, RgmiiDriver &phy) {
 void RegisterClient::step(int64_t time_ps, RgmiiDriver &phy) {
     if (state == IDLE && !script.empty()) {
         const ScriptEntry &item = script.front();
-        after_kept = item.snapshot ? SNAP_COMMAND : item.mdio ? MDIO_START : SCRIPT_ACCESS;
-        bool writes = item.snapshot || item.mdio || !item.read;
+        bool request = !item.commands.empty();
+        after_kept = item.snapshot ? SNAP_COMMAND : item.mdio ? MDIO_START : request ? SCRIPT_REQUEST : SCRIPT_ACCESS;
+        bool writes = item.snapshot || item.mdio || (!request && !item.read);
+        for (const Command &command : item.commands)
+            writes |= command.operation == 2;
         state = (writes && !synced) ? KEPT : after_kept;
         tries = 0;
         polls = 0;
@@ -264,6 +277,10 @@ void RegisterClient::step(int64_t time_ps, RgmiiDriver &phy) {
         if (time_ps - sent_ps < RESPONSE_TIMEOUT_PS)
             return;
         // A repeated sequence number is answered from the kept response
+        // A scripted request must be answered whole the first time
+        if (state == SCRIPT_REQUEST && tries == 0)
+            checker.fail(time_ps, SOURCE, "no whole response to scripted request " + std::to_string(sequence) +
+                                              " within 200 us");
         if (++tries < MAX_TRIES) {
             resends++;
             checker.note(time_ps, SOURCE, "no response, request " + std::to_string(sequence) + " sent again");
@@ -338,6 +355,14 @@ void RegisterClient::step(int64_t time_ps, RgmiiDriver &phy) {
                 checker.fail(time_ps, SOURCE, text);
             else
                 checker.note(time_ps, SOURCE, text);
+            accesses_done++;
+            state = IDLE;
+            return;
+        }
+        case SCRIPT_REQUEST: {
+            const ScriptEntry entry = script.front();
+            script.erase(script.begin());
+            check_request(entry, time_ps);
             accesses_done++;
             state = IDLE;
             return;
@@ -472,6 +497,50 @@ void RegisterClient::response(const std::vector<uint8_t> &frame, int64_t time_ps
         answer.push_back(echoed);
     }
     answered = true;
+}
+
+// A take that finds the ring empty reads zero in both words, so a record
+// with TRACE_HI zero and TRACE_LO not is a torn one
+void RegisterClient::check_request(const ScriptEntry &entry, int64_t time_ps) {
+    std::string text;
+    bool taking = false;
+    bool high_read = false;
+    bool low_read = false;
+    uint32_t high = 0;
+    uint32_t low = 0;
+    for (size_t i = 0; i < answer.size(); i++) {
+        const Command &command = answer[i];
+        char item[64];
+        snprintf(item, sizeof item, " %s 0x%04x 0x%08x", command.operation == 1 ? "read" : "write", command.address,
+                 command.data);
+        text += item;
+        if (command.operation == 1 && entry.checked[i] && command.data != entry.commands[i].data) {
+            snprintf(item, sizeof item, "read of 0x%04x gives 0x%08x, expected 0x%08x", command.address,
+                     command.data, entry.commands[i].data);
+            checker.fail(time_ps, SOURCE, item);
+        }
+        if (command.operation == 2 && command.address == COMMAND && (command.data & COMMAND_TRACE)) {
+            taking = true;
+            high_read = low_read = false;
+        }
+        if (taking && command.operation == 1 && command.address == TRACE_HI && !high_read) {
+            high = command.data;
+            high_read = true;
+        }
+        if (taking && command.operation == 1 && command.address == TRACE_LO && !low_read) {
+            low = command.data;
+            low_read = true;
+        }
+        if (taking && high_read && low_read) {
+            taking = false;
+            snprintf(item, sizeof item, "trace take gives %08x %08x", high, low);
+            if (high == 0 && low != 0)
+                checker.fail(time_ps, SOURCE, std::string(item) + ", a torn record");
+            else if (high != 0)
+                trace.push_back((static_cast<uint64_t>(high) << 32) | low);
+        }
+    }
+    checker.note(time_ps, SOURCE, "scripted request" + text);
 }
 
 uint64_t RegisterClient::value(uint16_t address) const { return value_in(values, address); }

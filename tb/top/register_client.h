@@ -34,6 +34,14 @@ public:
     void access(bool read, uint16_t address, uint32_t data, int status);
     int accesses_done = 0;
 
+    // Several commands in one request, each with status 0 and a read with
+    // checked set returning the data given with it. A record taken by COMMAND bit 6 and read
+    // in TRACE_HI and TRACE_LO joins the trace that the readout drains.
+    void request(const std::vector<Command> &commands, const std::vector<bool> &checked);
+
+    // After a power-on the kept number is unknown again
+    void resync() { synced = false; }
+
     // A snapshot command now, its time and every statistic read at read_ps
     void snapshot(int64_t read_ps);
 
@@ -58,7 +66,7 @@ public:
 
 private:
     enum State { IDLE, PROBE, KEPT, SNAPSHOT, POLL, STATISTICS, TRACE_COUNT, TRACE, MDIO_START, MDIO_POLL,
-                 SCRIPT_ACCESS, SNAP_COMMAND, SNAP_POLL, SNAP_HOLD, SNAP_READ, DONE, FAILED };
+                 SCRIPT_ACCESS, SCRIPT_REQUEST, SNAP_COMMAND, SNAP_POLL, SNAP_HOLD, SNAP_READ, DONE, FAILED };
 
     // Scripted accesses in stimulus order
     struct ScriptEntry {
@@ -69,8 +77,11 @@ private:
         uint16_t address;
         uint32_t data;
         int status;
+        std::vector<Command> commands;  // a scripted request
+        std::vector<bool> checked;
     };
     const MdioPhy *phy_model;
+    void check_request(const ScriptEntry &entry, int64_t time_ps);
     std::vector<ScriptEntry> script;
 
     void send(int64_t time_ps, RgmiiDriver &phy);

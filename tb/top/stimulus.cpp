@@ -187,6 +187,43 @@ static void parse_line(Stimulus &stim, const std::vector<std::string> &words, in
         event.line = number;
         stim.events.push_back(event);
 
+    } else if (kind == "request") {
+        // request NS {read ADDR[=VALUE] | write ADDR DATA}...: one request of several commands
+        StimEvent event;
+        event.kind = StimEvent::REQUEST;
+        event.time_ps = ns_to_ps(parse_number(words.at(1)));
+        for (size_t next = 2; next < words.size();) {
+            StimCommand command;
+            const std::string &operation = words[next++];
+            if (operation != "read" && operation != "write")
+                throw std::runtime_error("request command must be read or write");
+            command.read = operation == "read";
+            std::string address = words.at(next++);
+            size_t equals = address.find('=');
+            if (equals != std::string::npos) {
+                if (!command.read)
+                    throw std::runtime_error("only a read takes an expected value");
+                command.checked = true;
+                command.data = static_cast<uint32_t>(std::stoul(address.substr(equals + 1), nullptr, 0));
+                address = address.substr(0, equals);
+            }
+            unsigned long value = std::stoul(address, nullptr, 0);
+            if (value > 0xFFFF)
+                throw std::runtime_error("register address is 16 bits");
+            command.address = static_cast<uint16_t>(value);
+            if (!command.read) {
+                unsigned long data = std::stoul(words.at(next++), nullptr, 0);
+                if (data > 0xFFFFFFFFul)
+                    throw std::runtime_error("register data is 32 bits");
+                command.data = static_cast<uint32_t>(data);
+            }
+            event.commands.push_back(command);
+        }
+        if (event.commands.empty() || event.commands.size() > 128)
+            throw std::runtime_error("a request carries 1 to 128 commands");
+        event.line = number;
+        stim.events.push_back(event);
+
     } else if (kind == "snapshot") {
         // snapshot NS READ_NS: the command at NS, the statistics read at READ_NS
         StimEvent event;
@@ -232,6 +269,9 @@ Stimulus read_stimulus(const std::string &path) {
                     stim.align_pll_unlock = true;
                 } else if (words.size() == 2 && words[0] == "tb" && words[1] == "monitor") {
                     stim.monitor = true;
+                } else if (words.size() == 2 && words[0] == "tb" && words[1] == "account_frames") {
+                    stim.monitor = true;
+                    stim.account_frames = true;
                 } else if (words.size() == 3 && words[0] == "tb" && words[1] == "monitor_stall_ns") {
                     stim.monitor_stall_ns = parse_number(words[2]);
                 } else if (words.size() == 3 && words[0] == "tb" && words[1] == "export_rate_min") {

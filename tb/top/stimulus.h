@@ -14,9 +14,17 @@ struct StimFrame {
     int line = 0;
 };
 
+// One command of a scripted request, with the value a read must return
+struct StimCommand {
+    bool read = true;
+    uint16_t address = 0;
+    uint32_t data = 0;
+    bool checked = false;
+};
+
 struct StimEvent {
     enum Kind { LINK_UP, LINK_DOWN, CLOCK_STOP, CLOCK_START, RESET, EXPORT_STALL, PLL_UNLOCK, MDIO, REGISTER,
-                SNAPSHOT };
+                SNAPSHOT, REQUEST };
     Kind kind;
     int64_t time_ps = 0;
     int port = 0;
@@ -30,6 +38,7 @@ struct StimEvent {
     uint16_t register_address = 0;
     uint32_t register_data = 0;
     int register_status = 0;
+    std::vector<StimCommand> commands;
     int line = 0;
 };
 
@@ -51,6 +60,7 @@ struct Stimulus {
     bool align_eng_reset = false;
     bool align_pll_unlock = false;
     bool monitor = false;
+    bool account_frames = false;        // every good TCP frame offers a descriptor
     double monitor_stall_ns = 2000.0;
     double export_rate_min = 0.0;
     struct Arrival {
