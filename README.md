@@ -78,6 +78,28 @@ nextpnr stops with an error after routing, and after writing its outputs, when a
 
 ## Results
 
+### Repairs after release 2.0
+
+The RTL of this commit carries repairs of release 2.0 that are not yet signed off. Release 2.0 as shipped, and every figure in the table below unless a row says otherwise, is still the RTL of `9d5e247`.
+
+| Repair | Where | Check that fails on `9d5e247` |
+|---|---|---|
+| A TAG rejection that finds all four marks valid pops its head as an untracked flow (kind 6, trace type 5), so a head issues at most five times while the index does not change | `engine_fetch.v`, `engine_results.v`, specification *Tag mismatch* | `same_fp_marks_full`, engine bench `+fifth` |
+| A trace pop decides at its first read whether the ring holds a record | `event_trace.v` | `trace_take_meets_store`, `tb_event_trace`, `tb_regbus` |
+| A frame's good and nontcp counts and its descriptor offer use one sample of the port's block | `port_unit.v` | `port_force_frame_end`, `tb_port_unit` |
+| Every flushed descriptor is in one flush record of its port, and no record is offered while the trace is in reset | `port_counters.v`, specification *Port flush and rejoin* | `port_force_flush_records`, `eng_reset_flush_records`, `tb_port_counters` |
+| COMMAND bit 5's reset starts after the response's last FCS byte has left the pins | `mgmt_tx.v`, `register_file.v` | `sys_reset_command_response`, `tb_regbus` |
+| A forced export command taken during a sweep starts one more sweep | `aging_scan.v` | `forced_export_during_sweep`, engine bench `+resweep` |
+| A scan counts as behind whatever its lag | `aging_scan.v` | `scan_lag`, engine bench `+lag` |
+| The ENGINE snapshot registers take the power-on reset | `port_counters.v` | `engine_registers_power_on`, `tb_port_counters` |
+| COMMAND bit 4's management receive reset is announced, so commits stop before it asserts | `mgmt_rx.v`, `reset_ctrl.v` | none yet (see the known issues) |
+| The time-base restart reaches its asynchronous set from a register | `reset_ctrl.v`, `timebase.v` | none yet (see the known issues) |
+| `make full` and `make io-timing` fail when the I/O timing check fails, and `tb-all` fails when a case leaves no result | `Makefile`, `tb/tb.mk` | `flow/tests/test_make_gates.py` |
+
+On `fb325fe`: `make model-test` passes 380 tests, `make flow-test` 74, `make unit` 22 benches and `make tb-short`. Each new case was seen failing on the RTL of `975b76f` for its own fault. The full `tb-all`, the coverage, the netlist smoke case, the four-state run, the planted faults and the full-length runs have not been run on this RTL. A full place and route of an earlier state of these repairs closed no seed (`runs/tenth_pnr.md`). Its two critical paths and two unlisted crossings are mended here, but this RTL has not been placed and routed.
+
+### Release 2.0
+
 This is release 2.0, the field upgrade. Its RTL is that of commit `9d5e247`. Release 1.0, the golden image, is the RTL of `f3bf01b` with the README of `71730e9`, and its bitstream has the SHA-256 recorded in `flow/release.sha256`, which `make golden` reproduces (`doc/flash.rst`). The user notes of the upgrade are in `doc/upgrade.rst`. The figures below come from the runs recorded in `runs/`, each named with its commit. The top-level cases, the full-length runs, the planted faults of `make tb-faults`, the coverage, the netlist run and the engine unit bench ran on `9d5e247`, the four-state run and the unit tests on `9d5e247`, the Murphi models on `3556abf` and `ab6d846`, and `make mutants` on `1cdb5f1`, whose RTL differs from `9d5e247` only by the catch-up visit, the allocator's peek grant and the stale lookups behind a delete. The ninth full place and route ran on `9d5e247` (`runs/ninth_pnr.md`): seeds 1, 2 and 3 close every clock and hold with every crossing within bounds, and seed 4's router stalled. Seed 3 is the committed seed, and `make full` passes from a clean clone of `45682ed` in 42 minutes after its synthesis, with seeds 3, 1, 5 and 6 all closing, which packs its bitstream (1,638,378 bytes) and checks the I/O budgets on it. Synthesis of `9d5e247` gives 39,377 LUT4, 4,957 CCU2C (two LUTs each), 41,107 TRELLIS_FF, 197 DP16KD and 3 MULT18X18D.
 
 | Check | Result | Where |
@@ -120,12 +142,18 @@ This is release 2.0, the field upgrade. Its RTL is that of commit `9d5e247`. Rel
 
 ## Known issues
 
+- The repaired RTL of this commit has no closing layout. Its only place and route, of an earlier state, missed `sys_clk` on all four seeds (113.05 to 120.77 MHz) and `eng_clk` on seeds 3 and 5 (90.02 and 90.93 MHz), with two unlisted crossings (`runs/tenth_pnr.md`). The mends of those paths have not been routed, so no bitstream and no I/O budgets exist for this RTL, and the release checks (every top-level case, coverage, netlist, four-state run, planted faults, full-length runs) have not been run on it.
+- The announced management receive reset and the registered time-base restart have no unit bench yet that checks their structure, and no row in the review table.
+- A flow with five false fingerprint matches ahead of its entry stays untracked until one of those entries is deleted, so six hosts with one hash can keep one flow untracked. The retries counter (ENGINE 4) counts the rejection that pops as well, and the popped head's result carries the rejected candidate's slot.
+- The reference model's insertion puts its next-fit pointer back after an untracked flow, where the RTL continues after the slot given back. The compare ignores slots, so no case sees it.
+- The model queues the idle scan's checkpoints ahead of an export, where the engine queues the export and no checkpoint. An export that is then dropped leaves the stall without a checkpoint for that period, so at idle shift 33 a duration could reach 2^34. No case covers it.
+- At a PLL relock the model puts the eight flush records before the epoch-change record, an order not yet seen on the repaired RTL. The model's delays for commands, PORT_FORCE and commanded resets are estimates, so the new cases check counts at their sweep boundaries by account and sum.
+- `scan_lag` bounds the export lag at 2,000 ticks from the lag of on-time exports on the old RTL, and never reproduced the aging scan's assertion on it.
 - Seed 4 does not route the release 2.0 RTL. Its router stalled near 206,000 unrouted arcs from its 74,000th iteration on and was stopped by hand after 1,527 s of routing, while seeds 1, 2, 3, 5 and 6 routed in 990 to 2,053 s and close. Seed 3 is therefore the committed seed. `make full` of `45682ed` ran with `PNR_TIMEOUT=2700`, which cut off no seed. The release 2.0 RTL holds `eng_clk` with less margin than release 1.0 on the committed seed (98.70 against 101.90 MHz), and the out-of-context engine with the catch-up visit misses its 125 MHz target on two of three seeds.
 - The dual-boot jump command of the ECP5 sysCONFIG usage guide is not in the repository, because the guide's text was not available to us, and two open-source tools that write such a jump disagree in one command byte. `make flash` therefore needs the command as a template (`FLASH_JUMP`), and no flash image for a board has been built. The flash size and every address are assumptions of the board, and the fallback to the golden image cannot be run on this machine (`doc/flash.rst`).
 - In one clean run of `make full` on `71730e9` seed 2 gave `eng_clk` 99.43 MHz and `sys_clk` 132.03 MHz against the recorded 96.74 and 127.10, while seeds 1, 3 and 4 gave the recorded figures. Eleven runs of seed 2 on the release 1.0 netlist here, under load, on one CPU, without address randomization and with the libm code paths restricted, all gave the recorded figures, and `make golden` gave the recorded bitstream twice. That run left no logs, so where it diverged is not known. `flow/compare_runs.py` finds the first line where two nextpnr logs differ, for the next time.
 - `long_export` compares its export times as inexact. The engines take turns on shared export credit at the pace of the record builder's two capture buffers per engine, and the model gives each engine every other record, so under a credit backlog engine 0 exports up to 23,244 ticks before the model's decision. The records, counts and frame contents are compared exactly.
-- The reference model's forced export covers only the flows present when the command arrives, where the specification and the engine export every flow in use when the scan reaches its slot, so the 4 M SYN per second stimulus, which creates flows during the forced export, fails its compare (`runs/long_runs.md`).
-- `aging_scan.v` takes a scan to be behind only while its due slot is less than half a period past its next slot, so a scan that falls further behind waits for the due slot to come round, which halves a sweep's rate at idle shift 16 after about 125 exports under load. The specification does not state this and the model queues every slot that falls due. This was found by reading the RTL, and `long_sweep_load` runs at idle shift 21 where it does not arise.
+- The reference model's forced export covers only the flows present when each sweep starts, from an estimated sweep length of 38.2 us, where the specification and the engine export every flow in use when the scan reaches its slot, so the 4 M SYN per second stimulus, which creates flows during the forced export, fails its compare (`runs/long_runs.md`).
 - The catch-up visit compares FIRST, a 36-bit time, with the due time and with now, so that a flow older than 2^35 ticks (275 s) is not taken for a new one. No simulation runs that long, so that case is checked only by reasoning.
 - Where a false fingerprint match sits ahead of the exported slot in the lookup order, the model holds the head at once and tries the false match when the head issues, where the engine tries the false match first. The retry count is the same and the timing differs by about a frame.
 - Four planted faults are not caught by their top-level cases (`tb/faults_missed.txt`). A mark kept across an index delete needs the model to retry a rejected head when the engine does (two rows). The missing forwarding from one frame ahead changes no result of `back_to_back_create` since the linger scan visits a due slot first (it is caught against two other cases). Back-to-back export frames change no result of `export_interleaved_arrival` and show only as a rate, which the engine unit bench checks. `tb/run_fault.sh` does not first check that a case passes on the unchanged RTL.
