@@ -96,7 +96,7 @@ The RTL of this commit carries repairs of release 2.0 that are not yet signed of
 | The time-base restart reaches its asynchronous set from a register | `reset_ctrl.v`, `timebase.v` | none yet (see the known issues) |
 | `make full` and `make io-timing` fail when the I/O timing check fails, and `tb-all` fails when a case leaves no result | `Makefile`, `tb/tb.mk` | `flow/tests/test_make_gates.py` |
 
-On `fb325fe`: `make model-test` passes 380 tests, `make flow-test` 74, `make unit` 22 benches and `make tb-short`. Each new case was seen failing on the RTL of `975b76f` for its own fault. The full `tb-all`, the coverage, the netlist smoke case, the four-state run, the planted faults and the full-length runs have not been run on this RTL. A full place and route of an earlier state of these repairs closed no seed (`runs/tenth_pnr.md`). Its two critical paths and two unlisted crossings are mended here, but this RTL has not been placed and routed.
+On `fb325fe`: `make model-test` passes 380 tests, `make flow-test` 74, `make unit` 22 benches and `make tb-short`. Each new case was seen failing on the RTL of `975b76f` for its own fault. `make tb-all` passes 72 of 78 cases on `bb1339a`. The six that fail are listed in `tests/known_failures.txt`: in five the model sorts the `eng_clk` reset record after the eight flush records of the release where the design writes it first, and in `pll_unlock_write_phase` the design writes one flush record more at the relock, which is not yet traced. The coverage, the netlist smoke case, the four-state run, the planted faults and the full-length runs have not been run on this RTL. A full place and route of an earlier state of these repairs closed no seed (`runs/tenth_pnr.md`). Its two critical paths and two unlisted crossings are mended here, but this RTL has not been placed and routed.
 
 ### Release 2.0
 
@@ -142,7 +142,7 @@ This is release 2.0, the field upgrade. Its RTL is that of commit `9d5e247`. Rel
 
 ## Known issues
 
-- The repaired RTL of this commit has no closing layout. Its only place and route, of an earlier state, missed `sys_clk` on all four seeds (113.05 to 120.77 MHz) and `eng_clk` on seeds 3 and 5 (90.02 and 90.93 MHz), with two unlisted crossings (`runs/tenth_pnr.md`). The mends of those paths have not been routed, so no bitstream and no I/O budgets exist for this RTL, and the release checks (every top-level case, coverage, netlist, four-state run, planted faults, full-length runs) have not been run on it.
+- The repaired RTL of this commit has no closing layout. Its only place and route, of an earlier state, missed `sys_clk` on all four seeds (113.05 to 120.77 MHz) and `eng_clk` on seeds 3 and 5 (90.02 and 90.93 MHz), with two unlisted crossings (`runs/tenth_pnr.md`). The mends of those paths have not been routed, so no bitstream and no I/O budgets exist for this RTL, and the release checks (coverage, netlist, four-state run, planted faults, full-length runs) have not been run on it.
 - The announced management receive reset and the registered time-base restart have no unit bench yet that checks their structure, and no row in the review table.
 - A flow with five false fingerprint matches ahead of its entry stays untracked until one of those entries is deleted, so six hosts with one hash can keep one flow untracked. The retries counter (ENGINE 4) counts the rejection that pops as well, and the popped head's result carries the rejected candidate's slot.
 - The reference model's insertion puts its next-fit pointer back after an untracked flow, where the RTL continues after the slot given back. The compare ignores slots, so no case sees it.
