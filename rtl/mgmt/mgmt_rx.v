@@ -170,8 +170,9 @@ module mgmt_rx (
     reg  [11:0] limit;
     reg         frames_full;
     reg         room;
-    // An announced reset stops commits before it asserts, because the
-    // pointers and frame starts take only the power-on reset
+    // An announced reset stops byte writes and commits before it asserts,
+    // because the pointers and frame starts take only the power-on reset and
+    // the reset clears the write address of a frame in progress at once
     wire        commit = mac_end && mac_good && for_device && held_valid && !frame_overflow && room && !rx_block;
 
     always @(posedge rx_clk or posedge rx_power_on_reset) begin
@@ -193,7 +194,7 @@ module mgmt_rx (
         write_enable = 1'b0;
         write_address = shadow;
         write_word = {1'b0, held_byte};
-        if (mac_valid && held_valid && !frame_overflow && room)
+        if (mac_valid && held_valid && !frame_overflow && room && !rx_block)
             write_enable = 1'b1;
         if (commit) begin
             write_enable = 1'b1;
