@@ -110,6 +110,9 @@ def case_time_base_restart(case):
 def case_pll_unlock_write_phase(case):
     case.comment("PLL lock lost between a write's address and data phases in mid-traffic")
     case.comment("tb align_pll_unlock")
+    case.comment("a descriptor published as the lock is lost may miss the flush at the loss, and the")
+    case.comment("flush at the release then writes it a record of its own")
+    case.comment("inexact trace flush records")
     case.pll_unlock(RESET_AT, RESET_LENGTH)
     shortened_aging(case)
     background(case)

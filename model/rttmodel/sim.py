@@ -145,11 +145,13 @@ class Config:
     credit_window_ns: int = 1000
     eng_assert_cycles: int = 37
     eng_release_cycles: int = 4
+    reset_record_cycles: int = 2
+    release_flush_cycles: int = 4
+    epoch_record_cycles: int = 10
     command_start_ns: int = 1300
     port_force_ns: int = 1300
     eng_command_ns: int = 450
     sys_command_ns: int = 2500
-    reset_record_ns: int = 1000
 
     @classmethod
     def from_params(cls, params):
@@ -522,11 +524,14 @@ class Simulation:
         elif domain == "por":
             self.power_on_reset(item.duration)
 
-    # The record of an eng_clk reset reaches the ring through the sys_clk
-    # events, about a microsecond after the flush records of the release
+    # The sys_clk events write a reset record as the command ends. That of an
+    # eng_clk reset crosses while the engines' release is synchronized and
+    # reaches the ring two cycles after the release, ahead of the flush
+    # records of the release.
     def trace_reset(self, domain, release):
         if domain == "eng":
-            release += self.config.reset_record_ns
+            release += float((self.config.eng_release_cycles + self.config.reset_record_cycles)
+                             * self.config.frame_ns / 10)
         self.trace.add(release, TRACE_RESET, self.timestamp(release), RESET_CODES[domain])
 
     # A commanded engine reset is announced first. The engines stop issuing
@@ -585,8 +590,9 @@ class Simulation:
         self.record_loss(port, self.timestamp(self.now), (0, 1))
         self.trace_flush(port, discarded)
 
-    def trace_flush(self, port, discarded):
-        self.trace.add(self.now, TRACE_FLUSH, self.timestamp(self.now), (port << 19) | min(discarded, 63))
+    def trace_flush(self, port, discarded, time=None):
+        time = self.now if time is None else time
+        self.trace.add(time, TRACE_FLUSH, self.timestamp(time), (port << 19) | min(discarded, 63))
 
     # The port's clock and link stayed good through the reset, so it rejoins
     # at once
@@ -610,10 +616,16 @@ class Simulation:
             self.engines[number].busy_until = self.grid(self.now + INDEX_CLEAR_NS)
         self.statistics = Statistics()
         self.trace.clear(self.now if command_end is None else command_end)
-        # The engines' copy of every port's enable fell with the reset, so the
-        # flush at the release is a first flush and writes its port's record
+        # The engines' copy of every port's enable falls as the reset asserts,
+        # and the FIFOs are flushed then and again at the release. The model
+        # counts both flushes here, in the one record of each port. The ports
+        # hold these records through the reset and offer them one a cycle in
+        # port order, so they reach the ring from the fourth cycle after the
+        # release.
+        cycle = self.config.frame_ns / 10
         for port in range(8):
-            self.trace_flush(port, self.discard(port))
+            time = self.now + float((self.config.release_flush_cycles + port) * cycle)
+            self.trace_flush(port, self.discard(port), time)
         for number in range(2):
             self.engines[number].scan_position = {
                 kind: self.current_tick() // self.scan_step(kind) for kind in ("idle", "linger")}
@@ -686,7 +698,17 @@ class Simulation:
         self.epoch_origins.append((self.epoch, self.now))
         self.config.time_offset = 0
         self.release_engines()
-        self.trace.add(self.now, TRACE_EPOCH, self.timestamp(self.now), self.epoch)
+        self.trace_epoch()
+
+    # The epoch record crosses from sys_clk about ten cycles after the
+    # release, while the flush records of the release still arrive. The ring
+    # serves the eng_clk events first, so the epoch record follows them.
+    def trace_epoch(self):
+        cycle = self.config.frame_ns / 10
+        arrival = self.config.epoch_record_cycles
+        last_flush = self.config.release_flush_cycles + 7
+        time = self.now + float((max(arrival, last_flush) + 1) * cycle)
+        self.trace.add(time, TRACE_EPOCH, self.timestamp(time), self.epoch)
 
     # MDIO frames reach only the management PHY, which the testbench checks
     def item_mdio(self, item):

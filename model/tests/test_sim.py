@@ -393,7 +393,15 @@ def test_engine_reset_writes_a_flush_record_for_every_port():
         assert len(records[port]) == 1
         assert sum(records[port]) == values.get(("flushed", str(port)), 0)
     kinds = [int(line.split()[1], 16) >> 60 for line in run.expect_lines() if line.startswith("trace ")]
-    assert kinds.index(14) > max(index for index, kind in enumerate(kinds) if kind == 3)
+    assert kinds.index(14) < min(index for index, kind in enumerate(kinds) if kind == 3)
+
+
+def test_relock_writes_the_flush_records_before_the_epoch_record():
+    lines = ["pll_unlock 60000 3000", frame_line(0, START, 7300, 1, 0, SYN)]
+    run = simulation(lines, 110000, REJOIN_SHIFT=12)
+    kinds = [int(line.split()[1], 16) >> 60 for line in run.expect_lines() if line.startswith("trace ")]
+    assert kinds.count(3) == 8
+    assert kinds.index(12) > max(index for index, kind in enumerate(kinds) if kind == 3)
 
 
 def test_command_bit_three_resets_the_engines():
