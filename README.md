@@ -96,7 +96,7 @@ The RTL of this commit carries repairs of release 2.0 that are not yet signed of
 | The time-base restart reaches its asynchronous set from a register | `reset_ctrl.v`, `timebase.v` | none yet (see the known issues) |
 | `make full` and `make io-timing` fail when the I/O timing check fails, and `tb-all` fails when a case leaves no result | `Makefile`, `tb/tb.mk` | `flow/tests/test_make_gates.py` |
 
-On `fb325fe`: `make model-test` passes 380 tests, `make flow-test` 74, `make unit` 22 benches and `make tb-short`. Each new case was seen failing on the RTL of `975b76f` for its own fault. `make tb-all` passes 72 of 78 cases on `bb1339a`. The six that fail are listed in `tests/known_failures.txt`: in five the model sorts the `eng_clk` reset record after the eight flush records of the release where the design writes it first, and in `pll_unlock_write_phase` the design writes one flush record more at the relock, which is not yet traced. The coverage, the netlist smoke case, the four-state run, the planted faults and the full-length runs have not been run on this RTL. A full place and route of an earlier state of these repairs closed no seed (`runs/tenth_pnr.md`). Its two critical paths and two unlisted crossings are mended here, but this RTL has not been placed and routed.
+On `fb325fe`: `make unit` passes 22 benches and `make tb-short` passes. Each new case was seen failing on the RTL of `975b76f` for its own fault. On `e18a857`: `make model-test` passes 381 tests, `make flow-test` 74, and `make tb-all` all 78 cases, with no known failure listed. The coverage, the netlist smoke case, the four-state run, the planted faults and the full-length runs have not been run on this RTL. A full place and route of an earlier state of these repairs closed no seed (`runs/tenth_pnr.md`). Its two critical paths and two unlisted crossings are mended here, but this RTL has not been placed and routed.
 
 ### Release 2.0
 
@@ -147,7 +147,8 @@ This is release 2.0, the field upgrade. Its RTL is that of commit `9d5e247`. Rel
 - A flow with five false fingerprint matches ahead of its entry stays untracked until one of those entries is deleted, so six hosts with one hash can keep one flow untracked. The retries counter (ENGINE 4) counts the rejection that pops as well, and the popped head's result carries the rejected candidate's slot.
 - The reference model's insertion puts its next-fit pointer back after an untracked flow, where the RTL continues after the slot given back. The compare ignores slots, so no case sees it.
 - The model queues the idle scan's checkpoints ahead of an export, where the engine queues the export and no checkpoint. An export that is then dropped leaves the stall without a checkpoint for that period, so at idle shift 33 a duration could reach 2^34. No case covers it.
-- At a PLL relock the model puts the eight flush records before the epoch-change record, an order not yet seen on the repaired RTL. The model's delays for commands, PORT_FORCE and commanded resets are estimates, so the new cases check counts at their sweep boundaries by account and sum.
+- The model places the trace records of an engine release by cycle counts measured in the testbench: the `eng_clk` reset record two cycles after the release, the eight flush records from the fourth cycle on, and at a relock the epoch-change record after them. A descriptor published as the PLL loses lock can miss the flush at the loss and then gets a flush record of its own at the release, which the model does not predict, so `pll_unlock_write_phase` checks its flush records by account and sum. The model's delays for commands, PORT_FORCE and commanded resets are estimates, so the new cases check counts at their sweep boundaries by account and sum.
+- The engines leave reset at a relock before the time base restarts, and the epoch steps two `sys_clk` cycles after the count, while the engines' copy of the time base takes no validity. The flush records of a relock therefore carry the old epoch's time from before the restart, or the restarted count 0 or 1 under the old epoch. The compare takes the times of these records as inexact.
 - `scan_lag` bounds the export lag at 2,000 ticks from the lag of on-time exports on the old RTL, and never reproduced the aging scan's assertion on it.
 - Seed 4 does not route the release 2.0 RTL. Its router stalled near 206,000 unrouted arcs from its 74,000th iteration on and was stopped by hand after 1,527 s of routing, while seeds 1, 2, 3, 5 and 6 routed in 990 to 2,053 s and close. Seed 3 is therefore the committed seed. `make full` of `45682ed` ran with `PNR_TIMEOUT=2700`, which cut off no seed. The release 2.0 RTL holds `eng_clk` with less margin than release 1.0 on the committed seed (98.70 against 101.90 MHz), and the out-of-context engine with the catch-up visit misses its 125 MHz target on two of three seeds.
 - The dual-boot jump command of the ECP5 sysCONFIG usage guide is not in the repository, because the guide's text was not available to us, and two open-source tools that write such a jump disagree in one command byte. `make flash` therefore needs the command as a template (`FLASH_JUMP`), and no flash image for a board has been built. The flash size and every address are assumptions of the board, and the fallback to the golden image cannot be run on this machine (`doc/flash.rst`).
