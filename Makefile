@@ -41,8 +41,11 @@ model-test:
 flow-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider flow/tests
 
+# The reset benches also run their bad runs, planted faults and the
+# restart netlist check
 unit:
 	flow/unit_tests.sh
+	sh tb/unit/resets/run.sh
 
 TB_SHORT ?= smoke
 

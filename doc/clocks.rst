@@ -82,10 +82,10 @@ must outlive a reset of its own domain takes only the power-on reset.
 =============== ========================== ========================================== ======================================
 Domain          Domain reset sources       Taken only at power-on                     Release
 =============== ========================== ========================================== ======================================
-``sys_clk``     ``reset_n``, PLL out of    time base and epoch (restarted at relock),  second ``sys_clk`` edge after the last
-                lock, COMMAND bit 5         port monitor, configuration, PORT_FORCE,   source ends
-                                           kept request number and response,
-                                           LATE_REQUESTS, LEDs
+``sys_clk``     ``reset_n``, PLL out of    time base and epoch (restarted at          second ``sys_clk`` edge after the last
+                lock, COMMAND bit 5        relock), port monitor, configuration,      source ends
+                                           PORT_FORCE, kept request number and
+                                           response, LATE_REQUESTS, LEDs
 ``eng_clk``     ``reset_n``, PLL out of    FIFO read pointers and their               second ``eng_clk`` edge after the last
                 lock, COMMAND bit 3 after  synchronizers, loss times and drop         source ends
                 the announcement           handshakes, receive counter crossings,
@@ -97,7 +97,7 @@ Domain          Domain reset sources       Taken only at power-on               
                 request after the          ``clock_alive`` divider
                 handshake
 ``mgmt_rx_clk`` ``reset_n``, COMMAND bit 4 frame FIFO write pointer, MGMT_DROPPED     second ``mgmt_rx_clk`` edge after the
-                (16 ``sys_clk`` cycles)                                               command ends
+                after the handshake                                                   request ends
 =============== ========================== ========================================== ======================================
 
 The testbench drives ``sim_reset_sys``, ``sim_reset_eng``,
@@ -130,13 +130,21 @@ Commanded resets
   could otherwise leave a half-updated pointer or counter, which the reset
   does not clear. A stopped clock
   asserts the reset at once, because nothing in the domain can move.
-* ``mgmt_rx_clk``. COMMAND bit 4 holds the reset for 16 ``sys_clk``
+* ``mgmt_rx_clk``. COMMAND bit 4 raises a request, which is synchronized
+  in two ``mgmt_rx_clk`` cycles and at once stops commits to the frame
+  FIFO, byte writes and MGMT_DROPPED counts. After 17 more cycles the
+  domain raises ``quiet`` and asserts its reset, as for a tap port. The
+  request is held until the command has ended and ``sys_clk`` has seen
+  ``quiet`` for 16 cycles, so the reset lasts about 19 ``mgmt_rx_clk``
   cycles.
 
 We checked these counts in a short iverilog run of ``reset_ctrl``,
 ``timebase`` and ``quiet_reset`` on commit ``e58dad0``, which is not kept
 in the repository. It gave ``eng_reset`` 33 ``eng_clk`` edges after
 ``eng_reset_request`` and the ``rx_clk`` reset 17 edges after the block.
+The management receive reset unit bench
+(``tb/unit/resets/tb_mgmt_rx_reset.v``) gives the ``mgmt_rx_clk`` reset 17
+edges after the block and a reset of 19 edges.
 
 Effect on the neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -174,8 +182,10 @@ Reset alone     What the neighbours see
 Power-on
 --------
 
-The cycle counts below are read from the RTL. Those of steps 2 and 3, and
-those of the loss of lock, agree with the iverilog run named above.
+The cycle counts below are read from the RTL. Those of steps 2 and 3
+agree with the iverilog run named above. The time base restart unit bench
+(``tb/unit/resets/tb_time_restart.v``) checks the ``time_valid`` edges of
+step 2 and of a relock.
 
 1. While ``reset_n`` is low every domain is in reset. The port monitor
    holds every port disabled with its reset requested.
@@ -211,9 +221,12 @@ Loss of lock
    takes no port out for its clock, because only ``sys_clk`` is in
    doubt.
 2. Lock returns. ``sys_reset``, ``eng_reset`` and the hold release on the
-   second edge of their clock. The time base restarts from zero one cycle
-   later, the epoch moves on, and ``time_valid`` rises 21 ``sys_clk``
-   edges after lock.
+   second edge of their clock. The registered restart rises on the fourth
+   ``sys_clk`` edge after lock and clears the time base at once, so for
+   two edges after the hold releases the time base still shows the count
+   of the old epoch as valid. The count runs from zero again on the eighth
+   edge, the epoch moves on at the ninth, and ``time_valid`` rises 23
+   ``sys_clk`` edges after lock.
 3. The engines start as after power-on, and every FIFO is flushed and its
    discards counted. Flows in the engines are lost without export.
 4. The port monitor takes up its clock judgement two whole windows later.

@@ -497,7 +497,7 @@ Release 2.0
 The plan's sections on the SACK field upgrade and on the export cadence
 under load were reviewed against the requirements, the plan and the
 release 1.0 specification, with the same rules as before, and gave U1..U5.
-E1 is the export cadence change itself, which answers C10, and F1..F10 are
+E1 is the export cadence change itself, which answers C10, and F1..F12 are
 the faults that release 1.0 left open. The Murphi models were extended
 before the engine RTL changed, and their decisions are in the
 specification.
@@ -674,6 +674,47 @@ specification.
      - The generator applies it as for ``long_line_rate``.
      - ``run_long_overload``
      - both long runs pass at idle shift 22 on ``9d5e247``
+   * - F11
+     - COMMAND bit 4 asserted the ``mgmt_rx_clk`` reset at once from a
+       ``sys_clk`` register. The reset clears the MAC's frame end, the held
+       byte and the write address, which drive the commit into the frame
+       FIFO's committed count, base, frame start and MGMT_DROPPED. These
+       take only the power-on reset, so a reset near an edge could
+       half-update them.
+     - medium
+     - A domain reset whose clock runs is announced before it asserts. The
+       command is a request to ``quiet_reset``, whose block stops commits,
+       byte writes and drop counts at once, and the reset follows 17
+       ``mgmt_rx_clk`` edges later.
+     - management receive reset unit bench
+       (``tb/unit/resets/tb_mgmt_rx_reset.v``, run by
+       ``tb/unit/resets/run.sh``)
+     - bench passes: 160 commands against frames ending from 7 edges
+       before to 16 after the block, every reset after 17 blocked edges and
+       a full period after the last commit, write or count, 85 good frames
+       ending while blocked with nothing changed. Its 4 bad runs and 2
+       planted faults fail. On ``9d5e247`` it fails: 160 of 160 resets had
+       no block and 11 came within a period of a commit or drop count
+       (``runs/reset_benches.md``)
+   * - F12
+     - The time base restart was a decode of ``lock_held``, ``lock_last``
+       and ``lock_seen`` taken straight to the time base's asynchronous set.
+       Two of them rise on one edge at the first lock, so route skew could
+       pulse the decode and start the time base in epoch 1.
+     - medium
+     - An asynchronous set or reset comes from one register, or its OR
+       with a reset synchronizer, never from a decode. The restart is
+       registered in ``reset_ctrl``, which delays ``time_valid`` after a
+       relock by two edges (clock and reset plan, *Loss of lock*).
+     - time base restart unit bench (``tb/unit/resets/tb_time_restart.v``,
+       each lock register 0.3 ns late in turn), restart netlist check
+       (``tb/unit/resets/restart_netlist.py``), both run by
+       ``tb/unit/resets/run.sh``
+     - bench and check pass, and the bench's 4 bad runs, the planted decode
+       and the planted gated set fail. On ``9d5e247`` both fail: the set is
+       a four-leaf decode with two lock registers, and ``lock_last`` 0.3 ns
+       late restarts the time base at the first lock
+       (``runs/reset_benches.md``)
 
 The models were run with ``make -C formal all``, ``make -C formal -j3
 mutants`` and ``make -C formal sweep`` on ``3556abf``, with the two long

@@ -1705,7 +1705,10 @@ updating its counters and loss times, acknowledges, and only then is the
 reset asserted. Without this, an asynchronous assertion near a clock edge
 could leave a half-updated pointer or counter, which the reset does not
 clear. Only when the clock monitor reports the clock stopped is the reset
-asserted directly, because then nothing in the domain can move. An
+asserted directly, because then nothing in the domain can move. A
+commanded ``mgmt_rx_clk`` reset is announced the same way, and while it is
+announced the management receive side commits no frame, writes no byte to
+the frame FIFO and counts no drop. An
 ``eng_clk`` reset is likewise announced first and taken at a frame
 boundary, after the frame's writes have driven their data. A commanded
 reset is announced to the engines for 32 ``eng_clk`` cycles after the

@@ -8,7 +8,7 @@ status=0
 run() {
     name=$1
     shift
-    if ! iverilog -g2005 -Wall -Wno-timescale -o $out/$name.vvp "$@" > $out/$name.compile 2>&1; then
+    if ! iverilog -g2005 -Wall -Wno-timescale -I tb/unit -o $out/$name.vvp "$@" > $out/$name.compile 2>&1; then
         echo "FAIL $name: compile"
         cat $out/$name.compile
         status=1

@@ -26,7 +26,7 @@ The test command is `make ci`. It lints the RTL, runs the reference model tests,
 | `make lint` | `verilator --lint-only -Wall` on `rtt_top` and on every module alone, a check that the committed LPF is what `flow/pins.py` generates, and a check that the LPF and the PLL parameters are release 1.0's (`flow/release_check.py` against the SHA-256 values in `flow/release.sha256`) |
 | `make model-test` | reference model tests |
 | `make flow-test` | the flow scripts on good and bad inputs: report and crossing scripts, `pnr.sh`, the hold probe and the I/O probe routed on the device, the flash image check, the release pin and PLL check, `make golden`'s refusals and the unit size table |
-| `make unit` | every unit testbench under `tb/unit` in Icarus (`flow/unit_tests.sh`) |
+| `make unit` | every unit testbench under `tb/unit` in Icarus (`flow/unit_tests.sh`), then the reset benches' bad runs, planted faults and restart netlist check (`tb/unit/resets/run.sh`) |
 | `make tb-short` | the top-level testbench on the cases in `TB_SHORT` (default `smoke`) |
 | `make test` | `model-test`, `unit` and `tb-short` |
 | `make mutants` | applies each live row of `tests/mutation/table.tsv` to a copy of the tree, and the check of its kind must fail |
@@ -92,8 +92,8 @@ The RTL of this commit carries repairs of release 2.0 that are not yet signed of
 | A forced export command taken during a sweep starts one more sweep | `aging_scan.v` | `forced_export_during_sweep`, engine bench `+resweep` |
 | A scan counts as behind whatever its lag | `aging_scan.v` | `scan_lag`, engine bench `+lag` |
 | The ENGINE snapshot registers take the power-on reset | `port_counters.v` | `engine_registers_power_on`, `tb_port_counters` |
-| COMMAND bit 4's management receive reset is announced, so commits stop before it asserts | `mgmt_rx.v`, `reset_ctrl.v` | none yet (see the known issues) |
-| The time-base restart reaches its asynchronous set from a register | `reset_ctrl.v`, `timebase.v` | none yet (see the known issues) |
+| COMMAND bit 4's management receive reset is announced, so commits, byte writes and drop counts stop before it asserts | `mgmt_rx.v`, `reset_ctrl.v`, `quiet_reset.v` | `tb/unit/resets/tb_mgmt_rx_reset.v` (`runs/reset_benches.md`) |
+| The time-base restart reaches its asynchronous set from a register | `reset_ctrl.v`, `timebase.v` | `tb/unit/resets/restart_netlist.py`, `tb/unit/resets/tb_time_restart.v` with a late lock register (`runs/reset_benches.md`) |
 | `make full` and `make io-timing` fail when the I/O timing check fails, and `tb-all` fails when a case leaves no result | `Makefile`, `tb/tb.mk` | `flow/tests/test_make_gates.py` |
 
 On `fb325fe`: `make model-test` passes 380 tests, `make flow-test` 74, `make unit` 22 benches and `make tb-short`. Each new case was seen failing on the RTL of `975b76f` for its own fault. `make tb-all` passes 72 of 78 cases on `bb1339a`. The six that fail are listed in `tests/known_failures.txt`: in five the model sorts the `eng_clk` reset record after the eight flush records of the release where the design writes it first, and in `pll_unlock_write_phase` the design writes one flush record more at the relock, which is not yet traced. The coverage, the netlist smoke case, the four-state run, the planted faults and the full-length runs have not been run on this RTL. A full place and route of an earlier state of these repairs closed no seed (`runs/tenth_pnr.md`). Its two critical paths and two unlisted crossings are mended here, but this RTL has not been placed and routed.
@@ -143,7 +143,6 @@ This is release 2.0, the field upgrade. Its RTL is that of commit `9d5e247`. Rel
 ## Known issues
 
 - The repaired RTL of this commit has no closing layout. Its only place and route, of an earlier state, missed `sys_clk` on all four seeds (113.05 to 120.77 MHz) and `eng_clk` on seeds 3 and 5 (90.02 and 90.93 MHz), with two unlisted crossings (`runs/tenth_pnr.md`). The mends of those paths have not been routed, so no bitstream and no I/O budgets exist for this RTL, and the release checks (coverage, netlist, four-state run, planted faults, full-length runs) have not been run on it.
-- The announced management receive reset and the registered time-base restart have no unit bench yet that checks their structure, and no row in the review table.
 - A flow with five false fingerprint matches ahead of its entry stays untracked until one of those entries is deleted, so six hosts with one hash can keep one flow untracked. The retries counter (ENGINE 4) counts the rejection that pops as well, and the popped head's result carries the rejected candidate's slot.
 - The reference model's insertion puts its next-fit pointer back after an untracked flow, where the RTL continues after the slot given back. The compare ignores slots, so no case sees it.
 - The model queues the idle scan's checkpoints ahead of an export, where the engine queues the export and no checkpoint. An export that is then dropped leaves the stall without a checkpoint for that period, so at idle shift 33 a duration could reach 2^34. No case covers it.
