@@ -195,7 +195,8 @@ step 2 and of a relock.
    later, 20 ``sys_clk`` edges after ``reset_n``. The first lock is no
    restart and leaves the epoch at 0.
 3. ``sys_reset`` and ``eng_reset`` wait for the PLL as well and release on
-   the second edge of their clock after lock.
+   the second edge of their clock after lock, and the hold of the ports'
+   time copies on the fifth ``sys_clk`` edge.
 4. Each engine clears its flow index in 2,304 cycles (24.6 us) and its
    free-slot bitmap in 512, and then serves packets. Its status RAM is
    cleared behind that in 16,384 cycles without a status write.
@@ -220,13 +221,13 @@ Loss of lock
    ``eng_clk`` reset. The port monitor freezes its clock judgement and
    takes no port out for its clock, because only ``sys_clk`` is in
    doubt.
-2. Lock returns. ``sys_reset``, ``eng_reset`` and the hold release on the
-   second edge of their clock. The registered restart rises on the fourth
-   ``sys_clk`` edge after lock and clears the time base at once, so for
-   two edges after the hold releases the time base still shows the count
-   of the old epoch as valid. The count runs from zero again on the eighth
-   edge, the epoch moves on at the ninth, and ``time_valid`` rises 23
-   ``sys_clk`` edges after lock.
+2. Lock returns. ``sys_reset`` and ``eng_reset`` release on the second
+   edge of their clock. The registered restart rises on the fourth
+   ``sys_clk`` edge after lock and clears the time base at once, and the
+   hold of the ports' time copies releases on the fifth, so no port takes
+   a time of the old epoch after the relock. The count runs from zero
+   again on the eighth edge, the epoch moves on at the ninth, and
+   ``time_valid`` rises 23 ``sys_clk`` edges after lock.
 3. The engines start as after power-on, and every FIFO is flushed and its
    discards counted. Flows in the engines are lost without export.
 4. The port monitor takes up its clock judgement two whole windows later.

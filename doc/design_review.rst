@@ -705,7 +705,9 @@ specification.
      - An asynchronous set or reset comes from one register, or its OR
        with a reset synchronizer, never from a decode. The restart is
        registered in ``reset_ctrl``, which delays ``time_valid`` after a
-       relock by two edges (clock and reset plan, *Loss of lock*).
+       relock by two edges (clock and reset plan, *Loss of lock*). The hold
+       of the ports' time copies is a register too and releases after the
+       restart, so no port takes a time of the old epoch after a relock.
      - time base restart unit bench (``tb/unit/resets/tb_time_restart.v``,
        each lock register 0.3 ns late in turn), restart netlist check
        (``tb/unit/resets/restart_netlist.py``), both run by
@@ -713,8 +715,9 @@ specification.
      - bench and check pass, and the bench's 4 bad runs, the planted decode
        and the planted gated set fail. On ``9d5e247`` both fail: the set is
        a four-leaf decode with two lock registers, and ``lock_last`` 0.3 ns
-       late restarts the time base at the first lock
-       (``runs/reset_benches.md``)
+       late restarts the time base at the first lock. On ``3365019`` a port
+       copy took an old-epoch time for up to 3 cycles after a relock, and
+       the bench fails on it (``runs/reset_benches.md``)
 
 The models were run with ``make -C formal all``, ``make -C formal -j3
 mutants`` and ``make -C formal sweep`` on ``3556abf``, with the two long

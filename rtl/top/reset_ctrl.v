@@ -18,7 +18,7 @@ module reset_ctrl #(
     output wire power_on_reset,          // asynchronous
     output wire sys_power_on_reset,
     output wire sys_reset,
-    output wire time_hold,               // out of lock, released on sys_clk
+    output reg  time_hold,               // out of lock, released on sys_clk
     output reg  time_restart,            // one sys_clk cycle after each relock
     output wire eng_power_on_reset,
     output wire eng_reset_request,
@@ -73,7 +73,17 @@ module reset_ctrl #(
         end
     end
 
-    assign time_hold = lock_held;
+    // The hold of the ports' time copies asserts at once with lock_held and
+    // releases on the edge after lock_before rises, which is after the
+    // restart has cleared time_valid, so no port takes a time of the old
+    // epoch after a relock. It leaves a register, since it clears the
+    // copies asynchronously.
+    always @(posedge sys_clk or posedge lock_held) begin
+        if (lock_held)
+            time_hold <= 1'b1;
+        else
+            time_hold <= !lock_before;
+    end
 
     // ENG DOMAIN
     // A commanded engine reset is announced for ENG_REQUEST_CYCLES first, so

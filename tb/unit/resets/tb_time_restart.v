@@ -268,6 +268,8 @@ module tb_time_restart;
 
         $display("a port took a time of the epoch before the lock loss in at most %0d sys_clk cycles after a relock",
                  stale_most);
+        if (stale_most != 0)
+            fail("a port took a time of the epoch before the lock loss after a relock");
         if (errors == 0)
             $display("PASS tb_time_restart");
         else

@@ -80,4 +80,6 @@ The two registers that the netlist check names are `lock_last` and `lock_seen`, 
 
 The skew is a model in the bench, not a routed delay, and the netlist check reads yosys's netlist of the wrapper, not the placed design. The mgmt bench checks the enables around the reset, which is where the old reset could land, but no simulation shows a half-updated register itself.
 
-After a relock `time_hold` releases on the second edge and the registered restart clears the time base on the fourth, so the time base shows the count of the old epoch as valid for two edges. A copy of the time modelled on the port's (valid cleared by `time_hold`, then taken from the Gray word) takes such a time as valid for up to 3 `sys_clk` cycles after a relock on `796247b`, and for 1 on `9d5e247`. `tb_time_restart` prints this figure and does not fail on it.
+## Old-epoch window after a relock
+
+On `3365019` `time_hold` released on the second `sys_clk` edge after a relock and the registered restart cleared the time base on the fourth, so the time base showed the count of the old epoch as valid for two edges. A copy of the time modelled on the port's (valid cleared by `time_hold`, then taken from the Gray word) took such a time as valid for up to 3 `sys_clk` cycles after a relock, against 1 on `9d5e247`. `time_hold` is now a register of `reset_ctrl`, set with `lock_held` and released on the edge after `lock_before` rises, the fifth after lock, and `tb_time_restart` fails when the copy takes any such time. `sh tb/unit/resets/run.sh --rtl <tree>` on the RTL of `3365019` (from `git archive`) fails with `1 a port took a time of the epoch before the lock loss after a relock (skewed 4)`, the most being 3 cycles, and `sh tb/unit/resets/run.sh` passes on the registered hold with 0 cycles.
