@@ -118,3 +118,40 @@ At that commit `make tb-all` ran only the 53 cases of `TB_CASES`. All 69 are lis
 ## Run on commit 9d5e247, the release 2.0 RTL
 
 `make tb-coverage TB_JOBS=4` ran on the tree of commit `9d5e247`, whose `TB_CASES` now lists all 69 cases, in 18 minutes 47 seconds while four place-and-route seeds shared the machine. All 69 pass without coverage too (`make tb-all` on the same commit). The whole RTL reaches 95.5% (4,913 of 5,143 lines). The same four files stay below 90% with the same figures as on `1cdb5f1` (`engine_results.v` 82.7%, `slot_alloc.v` 81.8%, `register_file.v` 88.9%, `stats_export.v` 70.0%), and the lines that they miss are of the kinds in the table above.
+
+## Run on commit 796247b, the repaired release 2.0 RTL
+
+`taskset -c 0-5 make tb-coverage TB_JOBS=4 TB_BUILD=build/cov` ran on the tree of commit `796247b` over the 78 cases of `TB_CASES`, the 69 of release 2.0 and the nine added with the repairs. It ran from 15:46:15 to 15:55:42 UTC (9 minutes 27 seconds) while four place-and-route runs and two other test runs shared the machine, and `taskset` kept it to six cores. 72 cases pass. The six that fail are exactly those of `tests/known_failures.txt`, each on the order of its trace records, and their lines count like the others:
+
+| Case | Mismatch |
+|---|---|
+| `reset_eng`, `domain_resets`, `fifo_reset_one_side`, `reset_eng_write_phase`, `register_eng_reset` | one trace record, the `eng_clk` domain reset record (type 14, domain 1) where the model expects a port flush record (type 3) |
+| `pll_unlock_write_phase` | 10 trace records of ports and `sys_clk` against 9, and a port 5 flush record of epoch 0 with no descriptor where the model expects one of epoch 1 with one descriptor |
+
+The whole RTL reaches 96.0% (5,019 of 5,227 lines), against the 90% that the requirements set. Three files stay below 90%, and `register_file.v` now passes it.
+
+| File | `9d5e247`, 69 cases | `796247b`, 78 cases |
+|---|---|---|
+| `engine_results.v` | 105 of 127 (82.7%) | 112 of 127 (88.2%) |
+| `slot_alloc.v` | 148 of 181 (81.8%) | 148 of 181 (81.8%) |
+| `register_file.v` | 200 of 225 (88.9%) | 214 of 225 (95.1%) |
+| `stats_export.v` | 7 of 10 (70.0%) | 7 of 10 (70.0%) |
+| all of `rtl/` | 4,913 of 5,143 (95.5%) | 5,019 of 5,227 (96.0%) |
+
+The seven lines of the untracked outcome in `engine_results.v` are reached now, all of them by `same_fp_marks_full` (without its data the file gives 105 of 127). In `register_file.v` the COMMAND resets of `sys_clk` and `eng_clk` and the wait of the `eng_clk` reset are reached through `sys_reset_command_response` and `register_commands` (without those two the file gives 190 of 225). The lines still missed, with the reasons of the tables above:
+
+| File | Lines | Code |
+|---|---|---|
+| `engine_results.v` | 138 to 144 | a checkpoint that finds its probe too old or of another epoch |
+| `engine_results.v` | 158 to 160 | a stall end in another epoch than its start |
+| `engine_results.v` | 173 to 177 | an event dropped because the endpoint's event is still pending |
+| `slot_alloc.v` | 231 to 233, 247, 248, 262, 263, 269 to 297 | search past the word of the next-fit start |
+| `slot_alloc.v` | 191, 371, 372 | a free pending in IDLE or during a search |
+| `slot_alloc.v` | 358, 359 | `default` of the state machine |
+| `stats_export.v` | 69, 70, 78 | read address bit 9 and words 0x108 to 0x1FF |
+| `register_file.v` | 394 | the countdown of the announced `mgmt_rx_clk` reset of COMMAND bit 4, which no case writes |
+| `register_file.v` | 455 to 459 | an `eng_clk` reset while a bridge access waits for its acknowledgment |
+| `register_file.v` | 434, 435 | an MDIO write while a frame runs, reached by `tb_reg_mdio_busy` only |
+| `register_file.v` | 463, 333 | no answer from the `eng_clk` side, `default` of the configuration write |
+
+Line 394 belongs to a repair of this RTL, the announced management receive reset, which no top-level case commands, so the coverage does not show that repair working.
