@@ -13,6 +13,9 @@ from rttmodel.gen import (IDLE_WAIT, MIN_FRAME_NS, US, CaseWriter, Connection, F
 COMMAND = 0x0002
 FORCED_EXPORT = 0x2
 START = 100 * US
+# A frame of 22 records takes 1,486 byte times with its preamble and the 16
+# idle bytes behind it, so 1 Gb/s carries 1.8506 M records per second
+EXPORT_FRAME_BYTES = 1486
 EXPORT_RATE_MIN = 1820000
 
 
@@ -130,8 +133,9 @@ def case_long_export(case, flows, syn_rate=EXPORT_SYN_RATE):
     case.comment(f"{flows} flows in each engine, then a forced export of both engines, to")
     case.comment("measure the record rate on the management port")
     case.comment("tb monitor")
-    case.comment("22 records in 1,482 bytes on the wire are 1.8556 M/s at 1 Gb/s, and a partly")
-    case.comment("filled last frame takes less than 2% off that over 16,384 records")
+    case.comment("22 records in 1,486 byte times on the wire are 1.8506 M/s at 1 Gb/s, and a partly")
+    case.comment("filled last frame takes less than 0.1% off that over 16,384 records, so the")
+    case.comment("threshold lies 1.7% below the port's rate")
     case.comment(f"tb export_rate_min {EXPORT_RATE_MIN}")
     case.comment("frame boundaries and export waits depend on when credit returns")
     case.comment("inexact exportframe")
@@ -160,7 +164,7 @@ def case_long_export(case, flows, syn_rate=EXPORT_SYN_RATE):
             time += step
     export_at = time + 50 * US
     case.register(export_at, "write", COMMAND, FORCED_EXPORT)
-    records_ns = 2 * flows * 1482 * 8 / 22
+    records_ns = 2 * flows * EXPORT_FRAME_BYTES * 8 / 22
     return export_at + 2 * records_ns + 400 * US
 
 
