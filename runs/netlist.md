@@ -143,3 +143,44 @@ No smoke stimulus carries a SACK option, so the netlist run does not exercise th
 # Release 2.0 on commit 9d5e247
 
 `make tb-netlist` ran again on the tree of commit `9d5e247`, the release RTL with the catch-up visit, the allocator's peek grant and the narrower stale lookup, in 28 minutes on the shared machine. It passes: 4 records against 4, 0 mismatches. `make tb-xcheck` on the same tree passed: 28,500 samples, none with an unknown control output, 5,344 SRAM clock and 7,125 TXC edges.
+
+# Repaired release 2.0 RTL on commit 796247b
+
+## Netlist smoke case
+
+`taskset -c 0-5 make tb-netlist` ran on the tree of commit `796247b` from a `build/` without a netlist, from 15:46:20 to 16:10:03 UTC (23 minutes 43 seconds), with the coverage run, the planted faults and the engine unit bench beside it and `taskset` holding all of them to six cores. Synthesis of the test netlist took about 5.6 minutes, its writing and the Verilator build 624 s, and the smoke case ran in 462 s. It passes.
+
+```
+netlist: smoke ran in 462 s
+netlist: 70 block RAMs read a word that the other port wrote, see build/netlist/smoke.stdout
+timestamp offset spread across ports 0.956 ns over record first-seen times (limit 16 ns)
+compare build/netlist/smoke.out: 4 records against 4, 0 mismatches
+PASS netlist smoke
+```
+
+| Figure | `9d5e247` | `796247b` |
+|---|---|---|
+| result | passes, 4 records against 4, 0 mismatches | passes, 4 records against 4, 0 mismatches |
+| time in all | 28 minutes | 23 minutes 43 seconds |
+| LUT4 | 38,316 (test netlist of `1cdb5f1`) | 38,653 |
+| CCU2C | 4,644 (`1cdb5f1`) | 4,749 |
+| TRELLIS_FF | 40,361 (`1cdb5f1`) | 40,817 |
+| TRELLIS_DPR16X4, DP16KD, MULT18X18D | 306, 197, 3 (`1cdb5f1`) | 306, 197, 3 |
+| block RAMs that read a word written on the same edge | 68 (`1cdb5f1`) | 70 |
+
+The cell counts of the test netlist on `9d5e247` were not recorded, so the table gives those of `1cdb5f1`. The 70 RAMs are the 36 status RAMs, both free-slot bitmaps, 16 of the trace ring, 2 of the register memory, the management transmit stamps, the port counter snapshot, the statistics live and snapshot memories, four RTT summary banks, the four D-SACK flag banks and the two of the record FIFO. The earlier runs recorded only the number, so which two RAMs are new cannot be said. The record FIFO is the only one of them with two clocks, whose `eng_clk` and `sys_clk` edges meet every 32 ns because both come from one VCO, and we did not trace when its two reports arose. The DP16KD model gives X there, which Verilator turns into 0, so the run says nothing about those reads, as before.
+
+The planted-LUT check was not run on this netlist. It last failed as it must on `1cdb5f1`. The limits of "Not checked on the netlist" stand, and no smoke stimulus exercises the repairs: the smoke case has no reset, PORT_FORCE, trace take, COMMAND reset or forced export.
+
+## Four-state run
+
+`taskset -c 0-5 make tb-xcheck TB_BUILD=build/xcheck` on the tree of `796247b` (Icarus Verilog 13.0) passed in 27 s, from 16:11:30 to 16:11:57 UTC, with the same counts as on `9d5e247`.
+
+| Figure | `9d5e247` | `796247b` |
+|---|---|---|
+| control output samples, 3 us to 60 us | 28,500 | 28,500 |
+| samples with an unknown control output | 0 | 0 |
+| rising SRAM clock edges | 5,344 | 5,344 |
+| TXC edges | 7,125 | 7,125 |
+
+The run still drives idle ports only, so it shows that reset leaves no control output unknown, and nothing about the repaired reset paths under traffic.
