@@ -30,6 +30,6 @@
 | `no_near_forwarding_recreate` | `engine_issue.v` | `export_recreate` | caught | caught, 16 mismatches |
 | in all | | | 16 of 20 caught, 4 listed | 16 of 20 caught, 4 listed |
 
-The figures for `9d5e247` are those of the README of release 2.0, which records the totals and the four listed rows but no time or mismatch counts. The four missed rows give 0 mismatches on `796247b`, as their entries in `tb/faults_missed.txt` say. We did not work their reasons through again on this RTL.
+The figures for `9d5e247` are those of the README of release 2.0, which records the totals and the four listed rows but no time or mismatch counts. The four missed rows give 0 mismatches on `796247b`. We did not work their reasons through again on this RTL.
 
 No row plants a fault in a repaired line. The README names the case that checks each repair, and none for the announced management receive reset and the registered time-base restart, so for those two neither a case nor a planted fault shows the repair.
