@@ -18,6 +18,37 @@ It also counts each engine's frames, what issued in them and the frames that sta
 
 The commands were `make tb-long` with `LONG_BUILD` set to a fresh folder, once for all three cases, once with `LONG_CASES=long_export` after the generator's SYN rate was lowered, once with `LONG_CASES=long_line_rate LONG_AGING=22`, and once more with `LONG_CASES="long_line_rate long_overload"` after the frame counts and the trace readout were added. The last took 4 minutes 20 seconds on the shared machine, and `long_export` about 6 minutes with its generation.
 
+## Repaired release 2.0 RTL, commit 796247b
+
+`taskset -c 0-5 make tb-long LONG_JOBS=3 LONG_BUILD=build/long` ran the four cases on the RTL of commit `796247b` with the testbench and the generator of commit `b8455e5`, from 16:11:32 to 16:17:10 UTC (5 minutes 38 seconds), and `taskset -c 0-5 make tb-long LONG_AGING=22 LONG_CASES="long_line_rate long_overload" LONG_JOBS=2 LONG_BUILD=build/long22` ran after it from 16:17:32 to 16:19:13 UTC (1 minute 41 seconds), beside the Murphi models. All six runs pass, and every figure equals that of `9d5e247`. No engine waited longer than 896 ns with a head ready in any run.
+
+| Case | Simulated | Records | `9d5e247` | `796247b` |
+|---|---|---|---|---|
+| `long_line_rate`, idle shift 16 | 3.59 ms | 128 of 128 equal | passes, no descriptor dropped, 7.566 M pops per second with a head waiting | passes, the same figures |
+| `long_line_rate`, idle shift 22 | 2.78 ms | 128 of 128 equal | passes, no descriptor dropped, 7.645 M pops per second | passes, the same figures |
+| `long_overload`, idle shift 16 | 7.41 ms | 12 of 12 equal | passes, 415 drops on port 0, every drop counted | passes, 415 to 437 drops per port, every drop counted |
+| `long_overload`, idle shift 22 | 5.93 ms | 12 of 12 equal | passes, 411 drops on port 0, every drop counted | passes, 409 to 416 drops per port, every drop counted |
+| `long_export` | 25.00 ms (24.95 ms on `9d5e247`) | 16,384 of 16,384 equal | passes, 1.8482 M records per second | passes, 1.8482 M records per second |
+| `long_sweep_load` | 27.68 ms | 4,224 of 4,224 equal | passes, no descriptor dropped | passes, no descriptor dropped |
+
+```
+long_export: monitor export 16384 records in 745 frames (744 of 22 records) over 8865.0 us, 1.8482 M/s
+long_export: compare build/long/long_export.out: 16384 records against 16384, 0 mismatches
+long_sweep_load: monitor engine 0 exports under load 4095.7 (12287 export frames, 12287 with a head waiting) from 16862.060 to 25668.460 us, 0.4651 M/s, with 65522 packets (7.440 M/s), 4101 visits and 0 checkpoints in 82560 frames
+long_sweep_load: compare build/long/long_sweep_load.out: 4224 records against 4224, 0 mismatches
+```
+
+| Figure, `long_sweep_load` | Specification | `9d5e247` | `796247b` |
+|---|---|---|---|
+| exports under full load, engine 0 | about 0.47 M records/s | 0.4651 M/s | 0.4651 M/s |
+| packet frames with internal work pending | 7.50 M/s (4 frames of 5) | 7.440 M/s, all that is offered | 7.440 M/s, all that is offered |
+| frames per export under load | 20 | 20.16 | 20.16 |
+| descriptors dropped | none | none | none |
+
+### The export rate that long_export checks
+
+The monitor fails `long_export` when the record rate over its export frames falls below 1.82 M/s (`tb export_rate_min 1820000` in the stimulus). The generator's comment derived that threshold from 22 records in 1,482 bytes, 1.8556 M/s, which counts the standard 12-byte gap. The specification's *Export rate* gives a 1,462-byte frame with 8 bytes of preamble and SFD and the 16 idle bytes that the transmitter leaves between frames, 1,486 byte times, so the port carries 1.8506 M records per second in full frames. Commit `b8455e5` gives the comment that arithmetic and sizes the run's length (twice the time of the records on the wire) from 1,486 bytes, which makes the stimulus end 48 us later. The threshold stays at 1.82 M, 1.7% below the specification's 1.8506 M. Over these 16,384 records in 745 frames the port's own rate, with the partly filled last frame, is 1.8506 M/s to four figures, and the run measured 1.8482 M/s, 99.87% of it. The run is checked against the specification's 1.8506 M. Against the old figure it would be 99.60% of 1.8556 M, and the threshold passes either way.
+
 ## Release 2.0 runs, commit 9d5e247
 
 The runs below on `1cdb5f1` found two faults, and both were fixed before the release RTL of `9d5e247`. A packet that entered the issue stage behind an export's frame 3 took its lookup as stale whenever the delete was in flight, which cost one frame per export; now only a lookup that the delete can change is repeated (the one that found the deleted slot, or found nothing while every slot is in use). The aging scan's bitmap peek could be granted in the cycle of a take, which the first `long_export` stimulus hit; no peek is granted then. `long_export` also compares its export times as inexact now, because the two engines take turns on shared credit at the record builder's pace, which the model does not time (its records, counts and frame contents are still exact).
