@@ -131,3 +131,18 @@ The protocol as it stood before the start number, with nothing kept after power-
 The first run with restarts failed in 13 steps on the check that no request of the first collector start executes after the second start's first answer. A read response from before the power-up gave the first start a number inside the window of the new start number, because the model's choice of start number looked at the numbers of write requests and responses but not at those of read responses. A collector derives its next number from a read, so the fault was in the model, and the start number now also misses those. The run then passed.
 
 The first runs of the new export model failed twice on faults of the model. The `engine` run failed because the cover of a tag mismatch between export frames sat in the branch of a mismatch, which a run without false matches never enters, and rumur counts a cover that is never hit as an error. The cover now passes at once in that run. The first run of `engine-export-compare-once` failed on a read of the write flags of an empty frame, which the model had left undefined. An empty frame counts as an operation without writes, so forwarding now takes nothing from one, and the fault then fails on the data it takes from the interleaved packet.
+
+## Run on commit 796247b
+
+The models have not changed since `ab6d846`, and the repaired RTL of `796247b` was checked against them again as a release check. `taskset -c 0-5 make model` ran from 16:13:24 to 16:17:22 UTC (3 minutes 58 seconds, three verifier threads per model), then `taskset -c 0-5 make -C formal -j3 mutants` from 16:17:29 to 16:21:22 (3 minutes 53 seconds) and `taskset -c 0-5 make -C formal sweep` in 23 s, with rumur 2025.02.02 and `cc -O2 -mcx16` (GCC 12.4), while the full-length runs shared the six cores. Every model passes with the states and rules of the table above, every planted fault fails with a trace of the same length, and the sweep fails at 2 and 3 numbers and passes at 4 to 6.
+
+| Target | `3556abf`, `ab6d846` | `796247b` |
+|---|---|---|
+| `engine` | no error, 6,024,491 states, 12,002,067 rules, 112 s | no error, 6,024,491 states, 12,002,067 rules, 78 s |
+| `engine-fingerprint` | no error, 7,297,385 states, 137 s | no error, 7,297,385 states, 84 s |
+| `sack` | no error, 774,600 states, 17 s | no error, 774,600 states, 10 s |
+| `regproto` | no error, 2,152,565 states, 30 s | no error, 2,152,565 states, 23 s |
+| planted faults | 21 of 21 fail | 21 of 21 fail, same trace lengths (3 to 22 steps) |
+| sequence sweep, modulo 2 to 6 | fail, fail, pass, pass, pass | fail, fail, pass, pass, pass |
+
+The longest planted faults took 107 s (`engine-export-compare-once`), 94 s (`engine-late-mark-clear`) and 71 s (`engine-held-ready`), against 155, 146 and 98 s before. The models leave out what the sections above list, and none of them follows the repairs of `796247b`: the pop of a head as untracked after its fifth false match, the extra sweep for a forced export taken during a sweep, and the catch-up of a scan that lags. Those are checked by the engine unit bench (`runs/engine_bench.md`) and the top-level cases only.
