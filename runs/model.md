@@ -134,7 +134,7 @@ The first runs of the new export model failed twice on faults of the model. The 
 
 ## Run on commit 796247b
 
-The models have not changed since `ab6d846`, and the repaired RTL of `796247b` was checked against them again as a release check. `taskset -c 0-5 make model` ran from 16:13:24 to 16:17:22 UTC (3 minutes 58 seconds, three verifier threads per model), then `taskset -c 0-5 make -C formal -j3 mutants` from 16:17:29 to 16:21:22 (3 minutes 53 seconds) and `taskset -c 0-5 make -C formal sweep` in 23 s, with rumur 2025.02.02 and `cc -O2 -mcx16` (GCC 12.4), while the full-length runs shared the six cores. Every model passes with the states and rules of the table above, every planted fault fails with a trace of the same length, and the sweep fails at 2 and 3 numbers and passes at 4 to 6.
+The models have not changed since `ab6d846`. They ran again on the tree of `796247b` as a release check, which shows that the models and their build still pass there, not that the RTL follows them. `taskset -c 0-5 make model` ran from 16:13:24 to 16:17:22 UTC (3 minutes 58 seconds, three verifier threads per model), then `taskset -c 0-5 make -C formal -j3 mutants` from 16:17:29 to 16:21:22 (3 minutes 53 seconds) and `taskset -c 0-5 make -C formal sweep` in 23 s, with rumur 2025.02.02 and `cc -O2 -mcx16` (GCC 12.4), while the full-length runs shared the six cores. Every model passes with the states and rules of the table above, every planted fault fails with a trace of the same length, and the sweep fails at 2 and 3 numbers and passes at 4 to 6.
 
 | Target | `3556abf`, `ab6d846` | `796247b` |
 |---|---|---|
