@@ -45,6 +45,8 @@ long_sweep_load: compare build/long/long_sweep_load.out: 4224 records against 42
 | frames per export under load | 20 | 20.16 | 20.16 |
 | descriptors dropped | none | none | none |
 
+`taskset -c 0-5 make tb-long LONG_SYN_RATE=4000000 LONG_CASES=long_export LONG_JOBS=1 LONG_BUILD=build/long4m` ran the 4 M SYN per second stimulus on the same RTL, from 16:20:51 to 16:24:19 UTC, as on `9d5e247`. It fails its compare as there and for the same known limit of the model, whose forced export covers only the flows present at the command: 16,384 records against the model's 11,651, 4,733 mismatches. No SYN was dropped on any port, and the longest wait with a head ready was 768 ns on engine 0 and 736 ns on engine 1, as on `9d5e247`.
+
 ### The export rate that long_export checks
 
 The monitor fails `long_export` when the record rate over its export frames falls below 1.82 M/s (`tb export_rate_min 1820000` in the stimulus). The generator's comment derived that threshold from 22 records in 1,482 bytes, 1.8556 M/s, which counts the standard 12-byte gap. The specification's *Export rate* gives a 1,462-byte frame with 8 bytes of preamble and SFD and the 16 idle bytes that the transmitter leaves between frames, 1,486 byte times, so the port carries 1.8506 M records per second in full frames. Commit `b8455e5` gives the comment that arithmetic and sizes the run's length (twice the time of the records on the wire) from 1,486 bytes, which makes the stimulus end 48 us later. The threshold stays at 1.82 M, 1.7% below the specification's 1.8506 M. Over these 16,384 records in 745 frames the port's own rate, with the partly filled last frame, is 1.8506 M/s to four figures, and the run measured 1.8482 M/s, 99.87% of it. The run is checked against the specification's 1.8506 M. Against the old figure it would be 99.60% of 1.8556 M, and the threshold passes either way.
