@@ -155,3 +155,23 @@ The seven lines of the untracked outcome in `engine_results.v` are reached now, 
 | `register_file.v` | 463, 333 | no answer from the `eng_clk` side, `default` of the configuration write |
 
 Line 394 belongs to a repair of this RTL, the announced management receive reset, which no top-level case commands, so the coverage does not show that repair working.
+
+### Cause of the pll_unlock_write_phase failure
+
+`tests/known_failures.txt` listed this case as not yet traced. We decoded its trace records from the coverage run (type in bits 63:60, epoch in 59:58, time in 57:22, port in 21:19, discarded descriptors in 5:0):
+
+| Design, in order | Model, in order |
+|---|---|
+| flush, ports 0 to 3, epoch 0, time 19,167 to 19,171, none discarded | flush, ports 0 to 7, epoch 1, port 5 with one descriptor |
+| flush, ports 4 to 6, epoch 0, time 0, none discarded | |
+| flush, port 5, epoch 0, time 1, one descriptor | |
+| flush, port 7, epoch 1, time 2 | |
+| epoch change to 1, epoch 1, time 5 | epoch change to 1, epoch 1 |
+
+The PLL drops lock at 150.3 us for 3 us, so tick 19,167 (153.3 us) is the relock on the time base that kept counting through the outage. Three things differ:
+
+- The `eng_clk` domain leaves reset two `eng_clk` edges after the lock returns, and its flushes write their records then. The time base restarts later: `lock_held` is released two `sys_clk` edges after the lock, `time_restart` is registered from `lock_last` and `lock_before` two edges after that, and the time base's own `reset_sync` holds the count for two more. The first four records therefore enter the trace before the restart and carry epoch 0 and the time of the relock.
+- The time base gives its restarted counts 0 and 1 with the old epoch and moves the epoch on at count 2, because `epoch` increments on the edge after `running` rises and `time_now` registers both. An Icarus run of `timebase.v` alone with one restart pulse, not kept, printed epoch 0 with count 0 for three cycles, epoch 0 with count 1, then epoch 1 with count 2. The ports never use these values (`time_valid` is low for 16 cycles), but the trace stamps records with them, so four flush records carry a time that lies at the start of the old epoch.
+- Port 5's first record (nothing discarded) has entered the trace when a later flush discards one descriptor, so the design writes a second record as the specification's *Port flush and rejoin* asks. The model still holds port 5's record at that flush and adds the descriptor to it.
+
+The specification says only that both the `eng_clk` release and the time base restart happen at lock, so it does not decide between the two orders. Either the model writes the flush records at the `eng_clk` release with the epoch the time base then has, or the RTL releases `eng_clk` after the restart. The old epoch on the restarted counts 0 and 1 is a property of `timebase.v` that this case is the first to show. We changed neither, and the case stays listed.
