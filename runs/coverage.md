@@ -170,7 +170,7 @@ Line 394 belongs to a repair of this RTL, the announced management receive reset
 
 The PLL drops lock at 150.3 us for 3 us, so tick 19,167 (153.3 us) is the relock on the time base that kept counting through the outage. Three things differ:
 
-- The `eng_clk` domain leaves reset two `eng_clk` edges after the lock returns, and its flushes write their records then. The time base restarts later: `lock_held` is released two `sys_clk` edges after the lock, `time_restart` is registered from `lock_last` and `lock_before` two edges after that, and the time base's own `reset_sync` holds the count for two more. The first four records therefore enter the trace before the restart and carry epoch 0 and the time of the relock.
+- The `eng_clk` domain leaves reset two `eng_clk` edges after the lock returns, and its flushes write their records then. The time base restarts later: `lock_held` is released two `sys_clk` edges after the lock, `time_restart` is registered from `lock_last` and `lock_before` two edges after that, and the time base's own `reset_sync` then holds the count at zero for three cycles. The first four records therefore enter the trace before the restart and carry epoch 0 and the time of the relock.
 - The time base gives its restarted counts 0 and 1 with the old epoch and moves the epoch on at count 2, because `epoch` increments on the edge after `running` rises and `time_now` registers both. An Icarus run of `timebase.v` alone with one restart pulse, not kept, printed epoch 0 with count 0 for three cycles, epoch 0 with count 1, then epoch 1 with count 2. The ports never use these values (`time_valid` is low for 16 cycles), but the trace stamps records with them, so four flush records carry a time that lies at the start of the old epoch.
 - Port 5's first record (nothing discarded) has entered the trace when a later flush discards one descriptor, so the design writes a second record as the specification's *Port flush and rejoin* asks. The model still holds port 5's record at that flush and adds the descriptor to it.
 
