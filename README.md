@@ -96,7 +96,7 @@ The RTL of this commit carries repairs of release 2.0 that are not yet signed of
 | The time-base restart reaches its asynchronous set from a register | `reset_ctrl.v`, `timebase.v` | none yet (see the known issues) |
 | `make full` and `make io-timing` fail when the I/O timing check fails, and `tb-all` fails when a case leaves no result | `Makefile`, `tb/tb.mk` | `flow/tests/test_make_gates.py` |
 
-On `fb325fe`: `make model-test` passes 380 tests, `make flow-test` 74, `make unit` 22 benches and `make tb-short`. Each new case was seen failing on the RTL of `975b76f` for its own fault. `make tb-all` passes 72 of 78 cases on `bb1339a`. The six that fail are listed in `tests/known_failures.txt`: in five the model sorts the `eng_clk` reset record after the eight flush records of the release where the design writes it first, and in `pll_unlock_write_phase` the design writes one flush record more at the relock, which is not yet traced. The coverage, the netlist smoke case, the four-state run, the planted faults and the full-length runs have not been run on this RTL. A full place and route of an earlier state of these repairs closed no seed (`runs/tenth_pnr.md`). Its two critical paths and two unlisted crossings are mended here, but this RTL has not been placed and routed.
+On `fb325fe`: `make model-test` passes 380 tests, `make flow-test` 74, `make unit` 22 benches and `make tb-short`. Each new case was seen failing on the RTL of `975b76f` for its own fault. `make tb-all` passes 72 of 78 cases on `bb1339a`. The six that fail are listed in `tests/known_failures.txt`: in five the model sorts the `eng_clk` reset record after the eight flush records of the release where the design writes it first, and in `pll_unlock_write_phase` the `eng_clk` domain leaves reset before the time base restarts, so the design writes four flush records in the old epoch and one more for port 5 (`runs/coverage.md`). The release checks ran on `796247b`: line coverage is 96.0% over the 78 cases (`runs/coverage.md`), the netlist smoke case and the four-state run pass (`runs/netlist.md`), 16 of 20 planted faults are caught and the 4 listed stay missed (`runs/faults.md`), the four full-length cases and the idle shift 22 runs pass with the release 2.0 figures (`runs/long_runs.md`), the engine unit bench passes its 44 checks and `make unit` its 22 benches (`runs/engine_bench.md`), and the Murphi models pass (`runs/model.md`). A full place and route of an earlier state of these repairs closed no seed (`runs/tenth_pnr.md`). Its two critical paths and two unlisted crossings are mended here, but this RTL has not been placed and routed.
 
 ### Release 2.0
 
@@ -142,12 +142,12 @@ This is release 2.0, the field upgrade. Its RTL is that of commit `9d5e247`. Rel
 
 ## Known issues
 
-- The repaired RTL of this commit has no closing layout. Its only place and route, of an earlier state, missed `sys_clk` on all four seeds (113.05 to 120.77 MHz) and `eng_clk` on seeds 3 and 5 (90.02 and 90.93 MHz), with two unlisted crossings (`runs/tenth_pnr.md`). The mends of those paths have not been routed, so no bitstream and no I/O budgets exist for this RTL, and the release checks (coverage, netlist, four-state run, planted faults, full-length runs) have not been run on it.
+- The repaired RTL of this commit has no closing layout. Its only place and route, of an earlier state, missed `sys_clk` on all four seeds (113.05 to 120.77 MHz) and `eng_clk` on seeds 3 and 5 (90.02 and 90.93 MHz), with two unlisted crossings (`runs/tenth_pnr.md`). The mends of those paths have not been routed, so no bitstream and no I/O budgets exist for this RTL.
 - The announced management receive reset and the registered time-base restart have no unit bench yet that checks their structure, and no row in the review table.
 - A flow with five false fingerprint matches ahead of its entry stays untracked until one of those entries is deleted, so six hosts with one hash can keep one flow untracked. The retries counter (ENGINE 4) counts the rejection that pops as well, and the popped head's result carries the rejected candidate's slot.
 - The reference model's insertion puts its next-fit pointer back after an untracked flow, where the RTL continues after the slot given back. The compare ignores slots, so no case sees it.
 - The model queues the idle scan's checkpoints ahead of an export, where the engine queues the export and no checkpoint. An export that is then dropped leaves the stall without a checkpoint for that period, so at idle shift 33 a duration could reach 2^34. No case covers it.
-- At a PLL relock the model puts the eight flush records before the epoch-change record, an order not yet seen on the repaired RTL. The model's delays for commands, PORT_FORCE and commanded resets are estimates, so the new cases check counts at their sweep boundaries by account and sum.
+- At a PLL relock the model writes the eight flush records in the new epoch, while the RTL releases `eng_clk` about six `sys_clk` cycles before the time base restarts and writes four of them in the old epoch. The time base also gives its restarted counts 0 and 1 with the old epoch. The ports never use those counts, because `time_valid` is low, but the trace stamps records with them. The model's delays for commands, PORT_FORCE and commanded resets are estimates, so the new cases check counts at their sweep boundaries by account and sum.
 - `scan_lag` bounds the export lag at 2,000 ticks from the lag of on-time exports on the old RTL, and never reproduced the aging scan's assertion on it.
 - Seed 4 does not route the release 2.0 RTL. Its router stalled near 206,000 unrouted arcs from its 74,000th iteration on and was stopped by hand after 1,527 s of routing, while seeds 1, 2, 3, 5 and 6 routed in 990 to 2,053 s and close. Seed 3 is therefore the committed seed. `make full` of `45682ed` ran with `PNR_TIMEOUT=2700`, which cut off no seed. The release 2.0 RTL holds `eng_clk` with less margin than release 1.0 on the committed seed (98.70 against 101.90 MHz), and the out-of-context engine with the catch-up visit misses its 125 MHz target on two of three seeds.
 - The dual-boot jump command of the ECP5 sysCONFIG usage guide is not in the repository, because the guide's text was not available to us, and two open-source tools that write such a jump disagree in one command byte. `make flash` therefore needs the command as a template (`FLASH_JUMP`), and no flash image for a board has been built. The flash size and every address are assumptions of the board, and the fallback to the golden image cannot be run on this machine (`doc/flash.rst`).
