@@ -27,4 +27,4 @@ engine sack: 36 twin steps, 44 results, 28 trace records, 8 exports
 105 expectations of the bench checked against the model, 0 differ
 ```
 
-The bench covers the engine files alone. The repairs outside the engine (`port_counters.v`, `event_trace.v`, `port_unit.v`, `mgmt_rx.v`, `mgmt_tx.v`, `register_file.v`, `reset_ctrl.v`, `timebase.v`) have their own unit benches under `make unit`. `UNIT_JOBS=3 taskset -c 0-5 make unit` ran on the same tree from 16:24:48 to 16:27:04 UTC and passed all 22 benches, as on `fb325fe`. The planted bad inputs of those benches' own `run.sh` scripts were not run.
+The bench covers the engine files alone. The repairs outside the engine (`port_counters.v`, `event_trace.v`, `port_unit.v`, `mgmt_rx.v`, `mgmt_tx.v`, `register_file.v`, `reset_ctrl.v`, `timebase.v`) have their own unit benches under `make unit`. `UNIT_JOBS=3 taskset -c 0-5 make unit` ran on the same tree from 16:24:48 to 16:27:04 UTC and passed all 22 benches, as on `fb325fe`. The scripts `tb/unit/block_ram/run.sh`, `mgmt/run.sh`, `regbus/run.sh`, `stats/run.sh` and `trace/run.sh`, which run those benches again with their planted bad inputs, then ran one after another from 16:27:38 to 16:34:42 UTC and passed every check (11, 8, 20, 14 and 8), each planted bad input failing as it must.
