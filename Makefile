@@ -3,8 +3,8 @@ BUILD := build
 RTL := $(sort $(wildcard rtl/*/*.v))
 PRIMITIVES := tb/top/sim_primitives.v
 
-SEED ?= 3
-OTHER_SEEDS ?= 1 5 6
+SEED ?= 5
+OTHER_SEEDS ?= 6 1 2
 PLACER ?= static
 FLOORPLAN ?=
 

@@ -158,7 +158,7 @@ Line 394 belongs to a repair of this RTL, the announced management receive reset
 
 ### Cause of the pll_unlock_write_phase failure
 
-`tests/known_failures.txt` listed this case as not yet traced. We decoded its trace records from the coverage run (type in bits 63:60, epoch in 59:58, time in 57:22, port in 21:19, discarded descriptors in 5:0):
+`tests/known_failures.txt` listed this case as not yet traced. Its trace records were decoded from the coverage run (type in bits 63:60, epoch in 59:58, time in 57:22, port in 21:19, discarded descriptors in 5:0):
 
 | Design, in order | Model, in order |
 |---|---|
@@ -174,4 +174,4 @@ The PLL drops lock at 150.3 us for 3 us, so tick 19,167 (153.3 us) is the relock
 - The time base gives its restarted counts 0 and 1 with the old epoch and moves the epoch on at count 2, because `epoch` increments on the edge after `running` rises and `time_now` registers both. An Icarus run of `timebase.v` alone with one restart pulse, not kept, printed epoch 0 with count 0 for three cycles, epoch 0 with count 1, then epoch 1 with count 2. The ports never use these values (`time_valid` is low for 16 cycles), but the trace stamps records with them, so four flush records carry a time that lies at the start of the old epoch.
 - Port 5's first record (nothing discarded) has entered the trace when a later flush discards one descriptor, so the design writes a second record as the specification's *Port flush and rejoin* asks. The model still holds port 5's record at that flush and adds the descriptor to it.
 
-The specification says only that both the `eng_clk` release and the time base restart happen at lock, so it does not decide between the two orders. Either the model writes the flush records at the `eng_clk` release with the epoch the time base then has, or the RTL releases `eng_clk` after the restart. The old epoch on the restarted counts 0 and 1 is a property of `timebase.v` that this case is the first to show. We changed neither, and the case stays listed.
+The specification says only that both the `eng_clk` release and the time base restart happen at lock, so it does not decide between the two orders. Either the model writes the flush records at the `eng_clk` release with the epoch the time base then has, or the RTL releases `eng_clk` after the restart. The old epoch on the restarted counts 0 and 1 is a property of `timebase.v` that this case is the first to show. Neither was changed for this run, and the case stayed listed. On `e18a857` the model places the records of an engine release as the design writes them, and the case passes (`pll_unlock_write_phase` then checks its flush records by account and sum).

@@ -4,7 +4,7 @@
 
 ## Repaired release 2.0 RTL, commit 796247b
 
-`taskset -c 0-5 make tb-faults TB_JOBS=4` ran on the tree of commit `796247b` from 15:58:24 to 16:08:58 UTC (10 minutes 34 seconds), beside the netlist run and the engine unit bench, and passed. Before the run we applied every row's expression to the repaired RTL. The repairs changed `aging_scan.v`, `engine_fetch.v`, `engine_results.v`, `flow_engine.v` and `port_unit.v` among the files that rows plant in, but every expression still changes exactly the line that it changed on `9d5e247` (for `early_scan` the `due_now` line moved from line 68 to 62, for `marks_kept_on_pop` the mark clear at a pop from 251 to 265), so no row was moved. Each case of the table passes on the unchanged RTL in the coverage run of the same commit (`runs/coverage.md`), so each catch comes from its fault.
+`taskset -c 0-5 make tb-faults TB_JOBS=4` ran on the tree of commit `796247b` from 15:58:24 to 16:08:58 UTC (10 minutes 34 seconds), beside the netlist run and the engine unit bench, and passed. Before the run every row's expression was applied to the repaired RTL. The repairs changed `aging_scan.v`, `engine_fetch.v`, `engine_results.v`, `flow_engine.v` and `port_unit.v` among the files that rows plant in, but every expression still changes exactly the line that it changed on `9d5e247` (for `early_scan` the `due_now` line moved from line 68 to 62, for `marks_kept_on_pop` the mark clear at a pop from 251 to 265), so no row was moved. Each case of the table passes on the unchanged RTL in the coverage run of the same commit (`runs/coverage.md`), so each catch comes from its fault.
 
 | Row | File | Case | `9d5e247` | `796247b` |
 |---|---|---|---|---|
@@ -30,6 +30,6 @@
 | `no_near_forwarding_recreate` | `engine_issue.v` | `export_recreate` | caught | caught, 16 mismatches |
 | in all | | | 16 of 20 caught, 4 listed | 16 of 20 caught, 4 listed |
 
-The figures for `9d5e247` are those of the README of release 2.0, which records the totals and the four listed rows but no time or mismatch counts. The four missed rows give 0 mismatches on `796247b`. We did not work their reasons through again on this RTL.
+The figures for `9d5e247` are those of the README of release 2.0, which records the totals and the four listed rows but no time or mismatch counts. The four missed rows give 0 mismatches on `796247b`. Their reasons were not worked through again on this RTL.
 
 No row plants a fault in a repaired line. The README names the case that checks each repair, and none for the announced management receive reset and the registered time-base restart, so for those two neither a case nor a planted fault shows the repair.

@@ -168,7 +168,7 @@ PASS netlist smoke
 | TRELLIS_DPR16X4, DP16KD, MULT18X18D | 306, 197, 3 (`1cdb5f1`) | 306, 197, 3 |
 | block RAMs that read a word written on the same edge | 68 (`1cdb5f1`) | 70 |
 
-The cell counts of the test netlist on `9d5e247` were not recorded, so the table gives those of `1cdb5f1`. The 70 RAMs are the 36 status RAMs, both free-slot bitmaps, 16 of the trace ring, 2 of the register memory, the management transmit stamps, the port counter snapshot, the statistics live and snapshot memories, four RTT summary banks, the four D-SACK flag banks and the two of the record FIFO. The earlier runs recorded only the number, so which two RAMs are new cannot be said. The record FIFO is the only one of them with two clocks, whose `eng_clk` and `sys_clk` edges meet every 32 ns because both come from one VCO, and we did not trace when its two reports arose. The DP16KD model gives X there, which Verilator turns into 0, so the run says nothing about those reads, as before.
+The cell counts of the test netlist on `9d5e247` were not recorded, so the table gives those of `1cdb5f1`. The 70 RAMs are the 36 status RAMs, both free-slot bitmaps, 16 of the trace ring, 2 of the register memory, the management transmit stamps, the port counter snapshot, the statistics live and snapshot memories, four RTT summary banks, the four D-SACK flag banks and the two of the record FIFO. The earlier runs recorded only the number, so which two RAMs are new cannot be said. The record FIFO is the only one of them with two clocks, whose `eng_clk` and `sys_clk` edges meet every 32 ns because both come from one VCO, and when its two reports arose was not traced. The DP16KD model gives X there, which Verilator turns into 0, so the run says nothing about those reads, as before.
 
 To show that the run can still fail, `tb/netlist/plant.py --match 'port[0].unit.bad_fcs_TRELLIS_FF_Q_DI_LUT4_Z'` inverted one LUT4 of port 0's FCS check (INIT `0000111100000000` made `1111000011111111`) in a copy of this netlist, and `taskset -c 0-5 make tb-netlist NETLIST_JSON=build/netlist_plant/smoke.json NETLIST_BUILD=build/netlist_plant` failed from 16:24:47 to 16:33:40 UTC with 2 mismatches, port 0's bad-frame and FCS counters at 175,135 against 0, as on `1cdb5f1`. The limits of "Not checked on the netlist" stand, and no smoke stimulus exercises the repairs: the smoke case has no reset, PORT_FORCE, trace take, COMMAND reset or forced export.
 
