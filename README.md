@@ -142,12 +142,16 @@ This is release 2.0, the field upgrade. Its RTL is that of commit `9d5e247`. Rel
 
 ## Known issues
 
-- The repaired RTL of this commit has no closing layout. Its only place and route, of an earlier state, missed `sys_clk` on all four seeds (113.05 to 120.77 MHz) and `eng_clk` on seeds 3 and 5 (90.02 and 90.93 MHz), with two unlisted crossings (`runs/tenth_pnr.md`). The mends of those paths have not been routed, so no bitstream and no I/O budgets exist for this RTL, and the release checks (coverage, netlist, four-state run, planted faults, full-length runs) have not been run on it.
+@@LAYOUT@@
 - A flow with five false fingerprint matches ahead of its entry stays untracked until one of those entries is deleted, so six hosts with one hash can keep one flow untracked. The retries counter (ENGINE 4) counts the rejection that pops as well, and the popped head's result carries the rejected candidate's slot.
 - The reference model's insertion puts its next-fit pointer back after an untracked flow, where the RTL continues after the slot given back. The compare ignores slots, so no case sees it.
 - The model queues the idle scan's checkpoints ahead of an export, where the engine queues the export and no checkpoint. An export that is then dropped leaves the stall without a checkpoint for that period, so at idle shift 33 a duration could reach 2^34. No case covers it.
 - The model places the trace records of an engine release by cycle counts measured in the testbench: the `eng_clk` reset record two cycles after the release, the eight flush records from the fourth cycle on, and at a relock the epoch-change record after them. A descriptor published as the PLL loses lock can miss the flush at the loss and then gets a flush record of its own at the release, which the model does not predict, so `pll_unlock_write_phase` checks its flush records by account and sum. The model's delays for commands, PORT_FORCE and commanded resets are estimates, so the new cases check counts at their sweep boundaries by account and sum.
 - The engines leave reset at a relock before the time base restarts, and the epoch steps two `sys_clk` cycles after the count, while the engines' copy of the time base takes no validity. The flush records of a relock therefore carry the old epoch's time from before the restart, or the restarted count 0 or 1 under the old epoch. The compare takes the times of these records as inexact.
+- A `sys_clk` trace record (link change, domain reset, epoch change) that reaches the trace while `eng_clk` is in reset is taken from the crossing and dropped, with no loss counted and no overflow marker, since the take is not blocked during the reset and the crossing's read side takes only the power-on reset. The comment in `event_trace.v` says such records outlive the reset, which is not so. The `eng_clk` reset record itself reaches the ring one or two cycles after the release, a margin that no check holds.
+- No top-level case commands COMMAND bit 4, so the announced management receive reset is checked only by its unit bench, and its countdown in `register_file.v` is not reached by the cases (`runs/coverage.md`). No planted fault of `tb/faults.tsv` lands in a repaired line, and the Murphi models cover none of the repairs.
+- `make unit`, and so `make ci`, runs each unit bench once on the RTL, and of the bench scripts with planted bad inputs only `tb/unit/resets/run.sh`. Those of the block RAM, management, register, statistics, trace and engine benches (`tb/unit/*/run.sh`) run by hand, last on `796247b` (`runs/engine_bench.md`).
+- The netlist run reports 70 block RAMs that read a word written on the same edge, against 68 on `1cdb5f1`. The earlier runs recorded only the number, so which two are new is not known (`runs/netlist.md`).
 - `scan_lag` bounds the export lag at 2,000 ticks from the lag of on-time exports on the old RTL, and never reproduced the aging scan's assertion on it.
 - Seed 4 does not route the release 2.0 RTL. Its router stalled near 206,000 unrouted arcs from its 74,000th iteration on and was stopped by hand after 1,527 s of routing, while seeds 1, 2, 3, 5 and 6 routed in 990 to 2,053 s and close. Seed 3 is therefore the committed seed. `make full` of `45682ed` ran with `PNR_TIMEOUT=2700`, which cut off no seed. The release 2.0 RTL holds `eng_clk` with less margin than release 1.0 on the committed seed (98.70 against 101.90 MHz), and the out-of-context engine with the catch-up visit misses its 125 MHz target on two of three seeds.
 - The dual-boot jump command of the ECP5 sysCONFIG usage guide is not in the repository, because the guide's text was not available to us, and two open-source tools that write such a jump disagree in one command byte. `make flash` therefore needs the command as a template (`FLASH_JUMP`), and no flash image for a board has been built. The flash size and every address are assumptions of the board, and the fallback to the golden image cannot be run on this machine (`doc/flash.rst`).

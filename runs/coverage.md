@@ -175,3 +175,13 @@ The PLL drops lock at 150.3 us for 3 us, so tick 19,167 (153.3 us) is the relock
 - Port 5's first record (nothing discarded) has entered the trace when a later flush discards one descriptor, so the design writes a second record as the specification's *Port flush and rejoin* asks. The model still holds port 5's record at that flush and adds the descriptor to it.
 
 The specification says only that both the `eng_clk` release and the time base restart happen at lock, so it does not decide between the two orders. Either the model writes the flush records at the `eng_clk` release with the epoch the time base then has, or the RTL releases `eng_clk` after the restart. The old epoch on the restarted counts 0 and 1 is a property of `timebase.v` that this case is the first to show. Neither was changed for this run, and the case stayed listed. On `e18a857` the model places the records of an engine release as the design writes them, and the case passes (`pll_unlock_write_phase` then checks its flush records by account and sum).
+
+## Repaired release 2.0 RTL, commit 9902dd2
+
+`make tb-coverage TB_JOBS=4 TB_BUILD=build/cov` ran on a clean clone of `9902dd2`, whose RTL is that of `b0da19d` (the section above with the hold of the ports' time copies registered and the model placing the records of an engine release as the design writes them), in 8 minutes 38 seconds beside a `make full` and the netlist run. All 78 cases pass, with `tests/known_failures.txt` empty.
+
+| Figure | `9d5e247` | `796247b` | `9902dd2` |
+|---|---|---|---|
+| cases | 69, all pass | 78, 72 pass, 6 listed failures | 78, all pass |
+| lines reached | 4,913 of 5,143 (95.5%) | 5,019 of 5,227 (96.0%) | 5,023 of 5,231 (96.0%) |
+| files below 90% | 4 | 3 | 3: `engine_results.v` 88.2%, `slot_alloc.v` 81.8%, `stats_export.v` 70.0% |

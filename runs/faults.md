@@ -33,3 +33,13 @@
 The figures for `9d5e247` are those of the README of release 2.0, which records the totals and the four listed rows but no time or mismatch counts. The four missed rows give 0 mismatches on `796247b`. Their reasons were not worked through again on this RTL.
 
 No row plants a fault in a repaired line. The README names the case that checks each repair, and none for the announced management receive reset and the registered time-base restart, so for those two neither a case nor a planted fault shows the repair.
+
+## Repaired release 2.0 RTL, commit 9902dd2
+
+`make tb-faults TB_JOBS=4` ran on a clean clone of `9902dd2` (RTL of `b0da19d`) in 6 minutes 2 seconds and passed: 16 of 20 rows caught, and the 4 listed in `tb/faults_missed.txt` (`no_near_forwarding`, `marks_kept_on_delete`, `marks_kept_on_delete_export`, `export_frames_back_to_back`) still missed, with 0 mismatches each.
+
+| Figure | `9d5e247` | `796247b` | `9902dd2` |
+|---|---|---|---|
+| rows run | 20 | 20 | 20 |
+| caught | 16 | 16 | 16 |
+| listed as missed and missed | 4 | 4 | 4 |

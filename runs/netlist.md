@@ -184,3 +184,13 @@ To show that the run can still fail, `tb/netlist/plant.py --match 'port[0].unit.
 | TXC edges | 7,125 | 7,125 |
 
 The run still drives idle ports only, so it shows that reset leaves no control output unknown, and nothing about the repaired reset paths under traffic.
+
+## Repaired release 2.0 RTL, commit 9902dd2
+
+`make tb-netlist` ran on a clean clone of `9902dd2` (RTL of `b0da19d`) in 18 minutes 10 seconds, from synthesis of the test netlist to the compare, beside a `make full`, the coverage run and the planted faults. It passes: 4 records against 4, 0 mismatches, and 70 block RAMs read a word written on the same edge, as on `796247b`. `make tb-xcheck` on a clone of `aebf64c`, whose RTL is the same, passed in 31 s with 28,500 samples and no unknown control output, as on `9d5e247` and `796247b`.
+
+| Figure | `9d5e247` | `796247b` | `9902dd2` (`aebf64c` for the four-state run) |
+|---|---|---|---|
+| netlist smoke case | passes, 4 records against 4 | passes, 4 against 4 | passes, 4 against 4 |
+| block RAMs that read a word written on the same edge | 68 (`1cdb5f1`) | 70 | 70 |
+| four-state samples with an unknown control output | 0 of 28,500 | 0 of 28,500 | 0 of 28,500 |
