@@ -19,7 +19,7 @@ A passive TCP round-trip and loss analyzer on one LFE5U-85F-8 in the CABGA756 pa
 
 The tools are those on the machine's PATH: Yosys, nextpnr-ecp5, ecppack (Project Trellis, with its database under `/usr/local/share/trellis`), Verilator and Icarus Verilog. Python scripts run on Debian's `/usr/bin/python3` with pytest from the `python3-pytest` package. Every output goes under `build/`.
 
-The test command is `make ci`. It lints the RTL, runs the reference model tests, the tests of the report scripts, the short top-level testbench case, every unit testbench and the planted faults, then synthesizes the whole design and runs nextpnr's packer on it for the device. Placing and routing the whole design takes 30 to 40 minutes per seed after a synthesis of about 10, and `make full` runs four seeds side by side in about an hour on a shared machine, so `make ci` stops after packing and the bitstream comes from `make pack` or `make full`. Each stage depends on a stamp of its inputs' content under `build/stamps`, so a fresh checkout with an unchanged `build/` does not synthesize or route again. `make pnr FLOORPLAN=flow/floorplan.py` runs nextpnr with the engine floorplan of `runs/second_pnr.md`, which the flow does not use by default. `.ci/run` installs what it needs and calls it, and took 21.1 minutes in a clean clone of commit `11d0821` with an empty HOME, while four place-and-route seeds shared the machine. A top-level case listed in `tests/known_failures.txt` may fail without failing the run, and one that passes fails it, so the list stays current.
+The test command is `make ci`. It lints the RTL, runs the reference model tests, the tests of the report scripts, the short top-level testbench case, every unit testbench and the planted faults, then synthesizes the whole design and runs nextpnr's packer on it for the device. Placing and routing the whole design takes 30 to 40 minutes per seed after a synthesis of about 10, and `make full` runs four seeds side by side in about an hour on a shared machine, so `make ci` stops after packing and the bitstream comes from `make pack` or `make full`. Each stage depends on a stamp of its inputs' content under `build/stamps`, so a fresh checkout with an unchanged `build/` does not synthesize or route again. `make pnr FLOORPLAN=flow/floorplan.py` runs nextpnr with the engine floorplan of `runs/second_pnr.md`, which the flow does not use by default. `.ci/run` installs what it needs and calls it, and took 10.8 minutes in a clean clone of commit `87d1542` with an empty HOME, while four place-and-route seeds and the release checks shared the machine. A top-level case listed in `tests/known_failures.txt` may fail without failing the run, and one that passes fails it, so the list stays current.
 
 | Target | Does |
 |---|---|
@@ -78,9 +78,9 @@ nextpnr stops with an error after routing, and after writing its outputs, when a
 
 ## Results
 
-### Repairs after release 2.0
+### Release 2.0 repairs
 
-The RTL of this commit carries repairs of release 2.0 that are not yet signed off. Release 2.0 as shipped, and every figure in the table below unless a row says otherwise, is still the RTL of `9d5e247`.
+The RTL of this commit is release 2.0 with the repairs below, signed off on the RTL of `b0da19d`: `make full` passes from a clean clone of `9902dd2`, whose RTL is that of `b0da19d`, with the committed seed 5 and seed 6 closing every clock and hold with every listed crossing within its bound, and the I/O budgets positive on seed 5 (`runs/eleventh_pnr.md`). Release 2.0 as shipped is the RTL of `9d5e247` and the golden image is release 1.0 as shipped; neither changed. No ECO or metal-change scripts or patches exist for any layout of this design. `flow/floorplan.py`, the engine floorplan of `runs/second_pnr.md`, stays outside the default flow and CI (`make pnr FLOORPLAN=flow/floorplan.py`), and last ran at `e515a57`.
 
 | Repair | Where | Check that fails on `9d5e247` |
 |---|---|---|
@@ -93,14 +93,34 @@ The RTL of this commit carries repairs of release 2.0 that are not yet signed of
 | A scan counts as behind whatever its lag | `aging_scan.v` | `scan_lag`, engine bench `+lag` |
 | The ENGINE snapshot registers take the power-on reset | `port_counters.v` | `engine_registers_power_on`, `tb_port_counters` |
 | COMMAND bit 4's management receive reset is announced, so commits, byte writes and drop counts stop before it asserts | `mgmt_rx.v`, `reset_ctrl.v`, `quiet_reset.v` | `tb/unit/resets/tb_mgmt_rx_reset.v` (`runs/reset_benches.md`) |
-| The time-base restart reaches its asynchronous set from a register | `reset_ctrl.v`, `timebase.v` | `tb/unit/resets/restart_netlist.py`, `tb/unit/resets/tb_time_restart.v` with a late lock register (`runs/reset_benches.md`) |
+| The time-base restart reaches its asynchronous set from a register, and the hold of the ports' time copies is a register that releases after the restart, so no port takes a time of the old epoch after a relock | `reset_ctrl.v`, `timebase.v` | `tb/unit/resets/restart_netlist.py`, `tb/unit/resets/tb_time_restart.v` with a late lock register (`runs/reset_benches.md`) |
 | `make full` and `make io-timing` fail when the I/O timing check fails, and `tb-all` fails when a case leaves no result | `Makefile`, `tb/tb.mk` | `flow/tests/test_make_gates.py` |
 
-On `fb325fe`: `make unit` passes 22 benches and `make tb-short` passes. Each new case was seen failing on the RTL of `975b76f` for its own fault. On `e18a857`: `make model-test` passes 381 tests, `make flow-test` 74, and `make tb-all` all 78 cases, with no known failure listed. The coverage, the netlist smoke case, the four-state run, the planted faults and the full-length runs have not been run on this RTL. A full place and route of an earlier state of these repairs closed no seed (`runs/tenth_pnr.md`). Its two critical paths and two unlisted crossings are mended here, but this RTL has not been placed and routed.
+Each new case and bench was seen failing on the RTL of `975b76f` or `9d5e247` for its own fault, and the time hold's check on `3365019`. The sign-off runs, each recorded in `runs/` with its commit and a table against release 2.0:
 
-### Release 2.0
+| Check | Release 2.0, `9d5e247` | Repaired RTL | Where |
+|---|---|---|---|
+| `make full`, committed seed | seed 3 closes: `eng_clk` 98.70 MHz of 93.75, `sys_clk` 134.32 of 125, 33 of 33 crossings, spread 0.79 ns of 1.5 | seed 5 closes: `eng_clk` 100.53, `sys_clk` 137.55, receive clocks 146.13 to 173.64 of 125, no hold violation, 35 of 35 crossings, spread 0.71 ns (`9902dd2`) | `runs/eleventh_pnr.md` |
+| `make full`, other seeds | 1, 5 and 6 close | seed 6 closes (`eng_clk` 96.13, `sys_clk` 132.80, spread 0.72); seeds 1 and 2 miss `sys_clk` (124.08 and 122.59) on the port monitor's rejoin decision, and seed 2's spread is 1.58 ns (`9902dd2`) | `runs/eleventh_pnr.md` |
+| Synthesis and device use | 39,377 LUT4, 4,957 CCU2C, 41,107 TRELLIS_FF, 197 DP16KD, 3 MULT18X18D; 54,289 TRELLIS_COMB on seed 3 | 39,375 LUT4, 4,925 CCU2C, 41,166 TRELLIS_FF, 197 DP16KD, 3 MULT18X18D; 54,211 TRELLIS_COMB (64%) on seed 5 (`9902dd2`) | `runs/eleventh_pnr.md` |
+| Growth over release 1.0's 46,329 LUT4 equivalents (LUT4 plus two per CCU2C) | 2,962 for the whole image, 3,763 for the port units and engines by `make unit-size`, of 4,633 allowed | 2,896 for the whole image from the synthesis counts (`9902dd2`); `make unit-size` was not run, as it needs `make golden`'s netlist | `runs/eleventh_pnr.md` |
+| I/O budgets on the routed committed seed | every margin positive, worst 0.17 ns | the same margins, worst 0.17 ns, SRAM read hold 0.38 ns (`9902dd2` seed 5) | `runs/io_timing.md` |
+| Bitstream | 1,638,378 bytes (`45682ed`) | 1,638,828 bytes (`9902dd2`) | `make full` |
+| Top-level cases | 69 of 69 | 78 of 78, no known failure (`aebf64c`, RTL of `b0da19d`) | `make tb-all` |
+| Line coverage | 95.5% over 69 cases | 96.0% (5,023 of 5,231 lines) over 78 cases, all passing; `engine_results.v` 88.2%, `slot_alloc.v` 81.8% and `stats_export.v` 70.0% below 90% (`9902dd2`) | `runs/coverage.md` |
+| Netlist smoke case | passes, 4 records against 4 | passes, 4 against 4 (`9902dd2`) | `runs/netlist.md` |
+| Four-state run | no unknown control output in 28,500 samples | the same (`aebf64c`) | `runs/netlist.md` |
+| Planted faults of the top-level cases | 16 of 20 caught, 4 listed | 16 of 20 caught, the same 4 listed (`9902dd2`) | `runs/faults.md` |
+| Full-length runs | 4 of 4 pass, 1.8482 M records per second, 0.4651 M exports and 7.440 M packets per second under load | the same figures (`9902dd2`); the idle shift 22 variants pass on `796247b` | `runs/long_runs.md` |
+| Engine unit bench | 36 of 37 checks | 44 of 44 (`796247b`, whose engine RTL is that of `b0da19d`) | `runs/engine_bench.md` |
+| Murphi models and their planted faults | pass, 21 of 21 faults fail | the same states and results (`796247b`; the models do not read the RTL) | `runs/model.md` |
+| Reset structure benches | none | pass, and fail on `9d5e247` (`b0da19d`) | `runs/reset_benches.md` |
+| `.ci/run` in a clean clone with an empty HOME | 21.1 minutes (`11d0821`) | passes in 10.8 minutes (`87d1542`): 381 model tests, 74 flow tests, 24 unit benches and the reset script, `tb-short`, the 5 planted mutants caught and the packer | `make ci` |
 
-This is release 2.0, the field upgrade. Its RTL is that of commit `9d5e247`. Release 1.0, the golden image, is the RTL of `f3bf01b` with the README of `71730e9`, and its bitstream has the SHA-256 recorded in `flow/release.sha256`, which `make golden` reproduces (`doc/flash.rst`). The user notes of the upgrade are in `doc/upgrade.rst`. The figures below come from the runs recorded in `runs/`, each named with its commit. The top-level cases, the full-length runs, the planted faults of `make tb-faults`, the coverage, the netlist run and the engine unit bench ran on `9d5e247`, the four-state run and the unit tests on `9d5e247`, the Murphi models on `3556abf` and `ab6d846`, and `make mutants` on `1cdb5f1`, whose RTL differs from `9d5e247` only by the catch-up visit, the allocator's peek grant and the stale lookups behind a delete. The ninth full place and route ran on `9d5e247` (`runs/ninth_pnr.md`): seeds 1, 2 and 3 close every clock and hold with every crossing within bounds, and seed 4's router stalled. Seed 3 is the committed seed, and `make full` passes from a clean clone of `45682ed` in 42 minutes after its synthesis, with seeds 3, 1, 5 and 6 all closing, which packs its bitstream (1,638,378 bytes) and checks the I/O budgets on it. Synthesis of `9d5e247` gives 39,377 LUT4, 4,957 CCU2C (two LUTs each), 41,107 TRELLIS_FF, 197 DP16KD and 3 MULT18X18D.
+
+### Release 2.0 as shipped
+
+Release 2.0 is the field upgrade. Its RTL is that of commit `9d5e247`. Release 1.0, the golden image, is the RTL of `f3bf01b` with the README of `71730e9`, and its bitstream has the SHA-256 recorded in `flow/release.sha256`, which `make golden` reproduces (`doc/flash.rst`). The user notes of the upgrade are in `doc/upgrade.rst`. The figures below come from the runs recorded in `runs/`, each named with its commit. The top-level cases, the full-length runs, the planted faults of `make tb-faults`, the coverage, the netlist run and the engine unit bench ran on `9d5e247`, the four-state run and the unit tests on `9d5e247`, the Murphi models on `3556abf` and `ab6d846`, and `make mutants` on `1cdb5f1`, whose RTL differs from `9d5e247` only by the catch-up visit, the allocator's peek grant and the stale lookups behind a delete. The ninth full place and route ran on `9d5e247` (`runs/ninth_pnr.md`): seeds 1, 2 and 3 close every clock and hold with every crossing within bounds, and seed 4's router stalled. Seed 3 is the committed seed, and `make full` passes from a clean clone of `45682ed` in 42 minutes after its synthesis, with seeds 3, 1, 5 and 6 all closing, which packs its bitstream (1,638,378 bytes) and checks the I/O budgets on it. Synthesis of `9d5e247` gives 39,377 LUT4, 4,957 CCU2C (two LUTs each), 41,107 TRELLIS_FF, 197 DP16KD and 3 MULT18X18D.
 
 | Check | Result | Where |
 |---|---|---|
@@ -142,7 +162,7 @@ This is release 2.0, the field upgrade. Its RTL is that of commit `9d5e247`. Rel
 
 ## Known issues
 
-@@LAYOUT@@
+- The repaired RTL closes on two of the four seeds of its release run. Seeds 1 and 2 miss `sys_clk` by up to 2% on the port monitor's rejoin decision, which routes across the die from a port's clock status to the monitor's state, and seed 2's time-base spread is 1.58 ns against 1.5 (`runs/eleventh_pnr.md`). Seed 3, release 2.0's committed seed, did not route: its router stalled near 123,000 arcs and was stopped by hand after 1,175 s of routing, so seed 5 is committed now.
 - A flow with five false fingerprint matches ahead of its entry stays untracked until one of those entries is deleted, so six hosts with one hash can keep one flow untracked. The retries counter (ENGINE 4) counts the rejection that pops as well, and the popped head's result carries the rejected candidate's slot.
 - The reference model's insertion puts its next-fit pointer back after an untracked flow, where the RTL continues after the slot given back. The compare ignores slots, so no case sees it.
 - The model queues the idle scan's checkpoints ahead of an export, where the engine queues the export and no checkpoint. An export that is then dropped leaves the stall without a checkpoint for that period, so at idle shift 33 a duration could reach 2^34. No case covers it.

@@ -21,3 +21,15 @@ The probe run is now the check's own test in `make flow-test`: it passes on the 
 ## Release 2.0, commit 9d5e247
 
 `flow/pnr.sh` wrote the SDF of every seed of the full run of `9d5e247` (`runs/ninth_pnr.md`), and `flow/io_timing.py` on the routed design and SDF of seed 3, the committed seed, gave every margin positive with the same figures as release 1.0: 0.48 ns at every RGMII receive port, 0.17 ns for the management transmit skew, and 0.38 ns (read hold) and 0.46 ns (read then write) as the SRAM's worst. The figures do not change because the I/O cells sit at the same sites and the check does not look past the I/O registers.
+
+## Repaired release 2.0 RTL, commit 9902dd2
+
+`make full` of `9902dd2` (`runs/eleventh_pnr.md`) ran `flow/io_timing.py` on the routed design and SDF of seed 5, the committed seed, and every margin is positive. Its output equals, line for line, that of seed 3 of `796247b` in the same session, since the I/O cells and their clock routes sit at the same sites.
+
+| Margin, ns | `9d5e247` seed 3 | `9902dd2` seed 5 |
+|---|---|---|
+| RGMII receive setup and hold, each port and the management port | 0.48 | 0.48 |
+| RGMII transmit, TXD and TX_CTL to TXC skew | 0.17 | 0.17 |
+| SRAM read data hold, both SRAMs | 0.38 | 0.38 |
+| SRAM read then write, SRAM off before the drive | 0.46 | 0.46 |
+| SRAM address, control and write data setup | not recorded | 4.10 |

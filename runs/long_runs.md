@@ -363,3 +363,14 @@ Each check of the monitor has failed once on a bad input:
 - `long_line_rate` with the production idle shift of 30 and linger shift of 27. The run with shift 22 stands for it.
 - Any length beyond 2,000 us of line-rate traffic, and any run with drifting clocks or resets.
 - A run that fills both engines to 16,384 flows while traffic flows.
+
+## Repaired release 2.0 RTL, commit 9902dd2
+
+`make tb-long LONG_JOBS=3 LONG_BUILD=build/long` ran on a clean clone of `9902dd2` (RTL of `b0da19d`) in 5 minutes 14 seconds beside a `make full` and the planted faults, and all four cases pass with the figures of `796247b` and of release 2.0. The idle shift 22 variants and the 4 M SYN per second stimulus were not run again on this commit; their last runs are those of `796247b` above.
+
+| Case | `9d5e247` | `796247b` | `9902dd2` |
+|---|---|---|---|
+| `long_line_rate`, idle shift 16 | passes, 128 of 128, 7.566 M pops per second | passes, the same | passes, 128 of 128, 7.566 M pops per second, no descriptor dropped |
+| `long_overload` | passes, 12 of 12, 415 drops on port 0 | passes, the same | passes, 12 of 12, 415 drops on port 0, each counted |
+| `long_export` | passes, 16,384 of 16,384, 1.8482 M/s | passes, the same | passes, 16,384 of 16,384, 1.8482 M/s against the specification's 1.8506 M |
+| `long_sweep_load` | passes, 4,224 of 4,224, 0.4651 M exports and 7.440 M packets per second | passes, the same | passes, 4,224 of 4,224, 0.4651 M and 7.440 M |
