@@ -68,7 +68,7 @@ A single unit can be timed out of context with `flow/ooc.sh <top module> <clock 
 
 `flow/report.py` reads the yosys and nextpnr logs and prints cell counts, utilization, the routed Fmax of every clock and the hold result. It fails when a section is missing, a line cannot be read, the log ends before nextpnr's closing line, or nextpnr counts an error that is neither a missed frequency nor a listed hold path. With `--require-pass` it also fails when a clock misses its target or any path violates hold.
 
-nextpnr-ecp5 0.11.1 checks hold in its final timing report, on paths within one clock and between clocks that it finds are derived from one another through logic. When a path fails it prints `N Hold/min time violations (showing 10 worst paths)`, then an error and the path report for each of up to ten paths. When none fails it prints no hold line at all, so `report.py` takes a complete report without that line as no violation, and otherwise gives the count and the listed paths with nextpnr's path totals. Our clocks come from the PLL and from nine pins, and nextpnr relates none of them to another, so no route between two of our clocks gets a hold check. Those routes are bounded by `flow/crossings.py` instead.
+nextpnr-ecp5 0.11.1 checks hold in its final timing report, on paths within one clock and between clocks that it finds are derived from one another through logic. When a path fails it prints `N Hold/min time violations (showing 10 worst paths)`, then an error and the path report for each of up to ten paths. When none fails it prints no hold line at all, so `report.py` takes a complete report without that line as no violation, and otherwise gives the count and the listed paths with nextpnr's path totals. The design's clocks come from the PLL and from nine pins, and nextpnr relates none of them to another, so no route between two of the design's clocks gets a hold check. Those routes are bounded by `flow/crossings.py` instead.
 
 `flow/crossings.py` reads nextpnr's JSON report (with `--detailed-timing-report`) and checks the routed delay into the first register of every crossing listed in `flow/crossings.txt`, the spread of the eight time-base routes into the ports, and that no route between two clocks is left off the list. `flow/picture.py` draws the placed cells by unit into one PNG.
 
@@ -106,6 +106,7 @@ Each new case and bench was seen failing on the RTL of `975b76f` or `9d5e247` fo
 | Growth over release 1.0's 46,329 LUT4 equivalents (LUT4 plus two per CCU2C) | 2,962 for the whole image, 3,763 for the port units and engines by `make unit-size`, of 4,633 allowed | 2,896 for the whole image from the synthesis counts (`9902dd2`); `make unit-size` was not run, as it needs `make golden`'s netlist | `runs/eleventh_pnr.md` |
 | I/O budgets on the routed committed seed | every margin positive, worst 0.17 ns | the same margins, worst 0.17 ns, SRAM read hold 0.38 ns (`9902dd2` seed 5) | `runs/io_timing.md` |
 | Bitstream | 1,638,378 bytes (`45682ed`) | 1,638,828 bytes (`9902dd2`) | `make full` |
+| Out-of-context timing, a third above each clock | engine 120.70, 124.33 and 125.13 MHz of 125 on seeds 1 to 3 (`fd98170`) | engine 129.50, 123.52, 122.96 and 122.61 on seeds 1 to 4; every unit of `flow/ooc.txt` meets its target (`f18bf64`) | `runs/ooc.md` |
 | Top-level cases | 69 of 69 | 78 of 78, no known failure (`aebf64c`, RTL of `b0da19d`) | `make tb-all` |
 | Line coverage | 95.5% over 69 cases | 96.0% (5,023 of 5,231 lines) over 78 cases, all passing; `engine_results.v` 88.2%, `slot_alloc.v` 81.8% and `stats_export.v` 70.0% below 90% (`9902dd2`) | `runs/coverage.md` |
 | Netlist smoke case | passes, 4 records against 4 | passes, 4 against 4 (`9902dd2`) | `runs/netlist.md` |
@@ -173,8 +174,8 @@ Release 2.0 is the field upgrade. Its RTL is that of commit `9d5e247`. Release 1
 - `make unit`, and so `make ci`, runs each unit bench once on the RTL, and of the bench scripts with planted bad inputs only `tb/unit/resets/run.sh`. Those of the block RAM, management, register, statistics, trace and engine benches (`tb/unit/*/run.sh`) run by hand, last on `796247b` (`runs/engine_bench.md`).
 - The netlist run reports 70 block RAMs that read a word written on the same edge, against 68 on `1cdb5f1`. The earlier runs recorded only the number, so which two are new is not known (`runs/netlist.md`).
 - `scan_lag` bounds the export lag at 2,000 ticks from the lag of on-time exports on the old RTL, and never reproduced the aging scan's assertion on it.
-- Seed 4 does not route the release 2.0 RTL. Its router stalled near 206,000 unrouted arcs from its 74,000th iteration on and was stopped by hand after 1,527 s of routing, while seeds 1, 2, 3, 5 and 6 routed in 990 to 2,053 s and close. Seed 3 is therefore the committed seed. `make full` of `45682ed` ran with `PNR_TIMEOUT=2700`, which cut off no seed. The release 2.0 RTL holds `eng_clk` with less margin than release 1.0 on the committed seed (98.70 against 101.90 MHz), and the out-of-context engine with the catch-up visit misses its 125 MHz target on two of three seeds.
-- The dual-boot jump command of the ECP5 sysCONFIG usage guide is not in the repository, because the guide's text was not available to us, and two open-source tools that write such a jump disagree in one command byte. `make flash` therefore needs the command as a template (`FLASH_JUMP`), and no flash image for a board has been built. The flash size and every address are assumptions of the board, and the fallback to the golden image cannot be run on this machine (`doc/flash.rst`).
+- Seed 4 does not route the release 2.0 RTL. Its router stalled near 206,000 unrouted arcs from its 74,000th iteration on and was stopped by hand after 1,527 s of routing, while seeds 1, 2, 3, 5 and 6 routed in 990 to 2,053 s and close. Seed 3 is therefore the committed seed. `make full` of `45682ed` ran with `PNR_TIMEOUT=2700`, which cut off no seed. The release 2.0 RTL holds `eng_clk` with less margin than release 1.0 on the committed seed (98.70 against 101.90 MHz), and the out-of-context engine with the catch-up visit misses its 125 MHz target on two of three seeds, and the repaired engine on three of four (worst 122.61 MHz, on release 2.0's paths), while the full device closes it.
+- The dual-boot jump command of the ECP5 sysCONFIG usage guide is not in the repository, because the guide's text was not available here, and two open-source tools that write such a jump disagree in one command byte. `make flash` therefore needs the command as a template (`FLASH_JUMP`), and no flash image for a board has been built. The flash size and every address are assumptions of the board, and the fallback to the golden image cannot be run on this machine (`doc/flash.rst`).
 - In one clean run of `make full` on `71730e9` seed 2 gave `eng_clk` 99.43 MHz and `sys_clk` 132.03 MHz against the recorded 96.74 and 127.10, while seeds 1, 3 and 4 gave the recorded figures. Eleven runs of seed 2 on the release 1.0 netlist here, under load, on one CPU, without address randomization and with the libm code paths restricted, all gave the recorded figures, and `make golden` gave the recorded bitstream twice. That run left no logs, so where it diverged is not known. `flow/compare_runs.py` finds the first line where two nextpnr logs differ, for the next time.
 - `long_export` compares its export times as inexact. The engines take turns on shared export credit at the pace of the record builder's two capture buffers per engine, and the model gives each engine every other record, so under a credit backlog engine 0 exports up to 23,244 ticks before the model's decision. The records, counts and frame contents are compared exactly.
 - The reference model's forced export covers only the flows present when each sweep starts, from an estimated sweep length of 38.2 us, where the specification and the engine export every flow in use when the scan reaches its slot, so the 4 M SYN per second stimulus, which creates flows during the forced export, fails its compare (`runs/long_runs.md`).
@@ -184,7 +185,7 @@ Release 2.0 is the field upgrade. Its RTL is that of commit `9d5e247`. Release 1
 - An operation can now send five trace records, its results and a D-SACK, in five cycles. When both engines do so in one frame, the four-deep queue of engine 1 can lose a record, which the trace counts and marks with its overflow marker.
 - The smoke case on the netlist has no SACK option, so the netlist run does not exercise the SACK logic. The snapshot case reads the receive counters and statistics but not the engine counters, and its uncertainty windows (2 to 6 ticks for a port, 12 to 52 ticks for a result) were measured on that one case, in which every port change is a frame count.
 - The management transmitter's stamp settle count now restarts at 6 after a reset, so that a reset with records queued and no frame in flight cannot flush a partial frame early. No case covers that situation.
-- The LUT4 equivalents by unit (`make unit-size`) attribute each cell to the instance of the net that it drives, so logic merged across a unit's boundary counts where its output lands. The whole image grew by 2,962 from release 1.0, within the 4,633 allowed to the port units and engines alone, so the limit holds whatever the attribution.
+- The LUT4 equivalents by unit (`make unit-size`) attribute each cell to the instance of the net that it drives, so logic merged across a unit's boundary counts where its output lands. The whole image grew by 2,962 from release 1.0 at release 2.0 and by 2,896 with the repairs, within the 4,633 allowed to the port units and engines alone, so the limit holds whatever the attribution.
 - The SRAM bus budget rests on a delay step of 25 ps for the DELAYG cells, which the Trellis timing data does not give, and holds for steps between 19 and 33 ps. nextpnr gives no delay for the DCC and primary clock network, so the RGMII receive budget takes the clock insertion partly from assumed figures.
 - The smoke case on the synthesized netlist of `e58dad0` failed with 13 mismatches in engine 0, and passes since `687f716`. The cause of the old failure was not found. The netlist run sets the case's aging parameters as constants, so it checks the aging and rejoin logic only in that form, and it checks no timing.
 - A receive counter crosses as an 8-bit Gray count, which is exact only while `eng_clk` runs. A counter that steps more than 255 times while the PLL is out of lock, 171 us of minimum-size frames, comes out short by a multiple of 256.
@@ -196,5 +197,5 @@ Release 2.0 is the field upgrade. Its RTL is that of commit `9d5e247`. Release 1
 - The access from a testbench register client reaches a domain only through a management frame, about 600 ns after a `sys_clk` or `mgmt_rx_clk` reset ends, not in the first cycle.
 - `tb/run_case.sh` builds each Verilator model with eight jobs whatever `TB_JOBS` says.
 - The SFD timestamps of the testbench run about 1,004 ns behind the driver's SFD edge, the same on every port. The compare's offset absorbs it, so no result depends on it, and its cause was not traced.
-- Each engine used 8,945 LUT4 and 915 CCU2C out of context on `7ec04ab`, and the catch-up visit added about 200 LUT4 and 50 CCU2C, against the estimate of 6,000 LUTs, and the whole design 49,291 LUT4 equivalents against the estimate of 46,700. The descriptor FIFOs take two block RAMs each, which brings the design to 197 of 208 block RAMs with the D-SACK flags.
+- Each engine used 8,945 LUT4 and 915 CCU2C out of context on `7ec04ab`, and the catch-up visit added about 200 LUT4 and 50 CCU2C, against the estimate of 6,000 LUTs, and the whole design 49,291 LUT4 equivalents at release 2.0 and 49,225 with the repairs against the estimate of 46,700. The descriptor FIFOs take two block RAMs each, which brings the design to 197 of 208 block RAMs with the D-SACK flags.
 - The statistics unit uses three multipliers for the 36-bit square, where the requirements' table estimates four, because the two cross products of a square are equal.

@@ -229,7 +229,7 @@ On `33ac49c` seed 2 missed on the aging scan's decision, which `7ec04ab` registe
 
 ## Flow engine with the untracked pop at a fifth rejection
 
-A TAG rejection that finds all four marks of its FIFO valid now pops the head as untracked. We ran `tb/unit/engine/timing.sh` (yosys 0.69, nextpnr-ecp5 0.11.1, HeAP placer, `--threads 1`) on seeds 1 to 3 of this change and of the RTL before it (`975b76f`, whose RTL is that of `9d5e247`), on a shared machine.
+A TAG rejection that finds all four marks of its FIFO valid now pops the head as untracked. `tb/unit/engine/timing.sh` ran (yosys 0.69, nextpnr-ecp5 0.11.1, HeAP placer, `--threads 1`) on seeds 1 to 3 of this change and of the RTL before it (`975b76f`, whose RTL is that of `9d5e247`), on a shared machine.
 
 | Engine RTL | LUT4 | CCU2C | TRELLIS_FF | Seed 1 | Seed 2 | Seed 3 |
 |---|---|---|---|---|---|---|
@@ -237,3 +237,22 @@ A TAG rejection that finds all four marks of its FIFO valid now pops the head as
 | with the untracked pop | 9,184 | 985 | 7,489 | 120.88 | 129.45 | 123.56 |
 
 The change adds two flip-flops (the full test and the untracked flag) and no LUT level to the rejection, and the differences between the rows are within the spread of the seeds. The worst paths lie in the flow index's delete decision (seed 1), the compute stage's pending event (seed 2) and the loss-time select (seed 3), none of them through the marks. The engine still misses 125 MHz on two of three seeds, as `fd98170` did (120.70 to 125.13 MHz). The full device was not placed and routed with this change.
+
+## Repaired release 2.0 RTL, commit f18bf64
+
+`make ooc` and `sh tb/unit/engine/timing.sh` ran on a clean clone of `f18bf64`, whose RTL is that of `b0da19d` (yosys 0.69, nextpnr-ecp5 0.11.1, the engine with `--threads 1` and the default HeAP placer), from 17:33 UTC, the two side by side with nothing else running: `make ooc` in 43 s and the engine's four seeds side by side in 2 minutes 48 seconds. Every unit of `flow/ooc.txt` meets its target. The engine, which now holds the untracked pop, the sweep that follows a forced export taken during a sweep and the catch-up at any lag, meets 125 MHz on seed 1 only, as the catch-up visit's engine of release 2.0 did on one seed of three. Its worst paths lie in the flow index's way compare (seeds 1 and 2), the export count (seed 3) and the compute stage's pending arithmetic (seed 4), the paths of release 2.0, not the repaired logic. The full device closes `eng_clk` on the committed seed at 100.53 MHz against 93.75 (`runs/eleventh_pnr.md`).
+
+| Unit | Clock, target MHz | Release 2.0 or earlier | `f18bf64` |
+|---|---|---|---|
+| engine | `eng_clk`, 125 | 120.70, 124.33, 125.13 on seeds 1 to 3 (`fd98170`) | 129.50, 123.52, 122.96, 122.61 on seeds 1 to 4; 9,211 LUT4, 972 CCU2C, 7,494 TRELLIS_FF, 51 DP16KD |
+| `stats_export` | `eng_clk`, 125 / `sys_clk`, 166 | 134.14 to 151.56 / 229.52 to 235.35 (`1f91da1`) | 145.18 / 232.88 |
+| `port_counters` | `clk`, 125 | not recorded on release 2.0 | 169.41 |
+| `reset_ctrl` | `sys_clk` 166, `eng_clk` 125, `mgmt_rx_clk` 166 | not recorded on release 2.0 | 478.93, 336.93, 357.40 |
+| `port_monitor` | `sys_clk`, 166 | not recorded on release 2.0 | 209.16 |
+| `port_crossing` | `rx_clk` 166, `eng_clk` 125 | not recorded on release 2.0 | 341.88, 356.76 |
+| `regbus` | `clk`, 166 | not recorded on release 2.0 | 191.79 |
+| `regbus_eng` | `clk`, 125 | not recorded on release 2.0 | 269.69 |
+| `mgmt_tx` | `clk`, 166 | not recorded on release 2.0 | 206.23 |
+| `sys_events` | `clk`, 166 | not recorded on release 2.0 | 240.67 |
+
+`make ooc` times each unit alone on one seed; `mgmt_rx` and `port_unit` cannot be timed alone (README, known issues) and the event trace is not in `flow/ooc.txt`, so the repairs in `mgmt_rx.v`, `port_unit.v` and `event_trace.v` are timed only in the full device.
