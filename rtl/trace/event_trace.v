@@ -4,7 +4,10 @@
 module event_trace (
     input  wire         clk,                // eng_clk
     input  wire         power_on_reset,
+    // Released on clk, and also holds the crossing and the losses
+    /* verilator lint_off SYNCASYNCNET */
     input  wire         reset,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire [37:0]  now,
 
     // ENGINE RECORDS, ENGINE e AT [w*e +: w]
@@ -84,8 +87,9 @@ module event_trace (
 
     // SYS EVENTS
     // The crossing is the sys queue of four records and counts its own
-    // losses. Its pointers take only the power-on reset, so records waiting
-    // in it outlive an eng_clk reset and are taken after the release.
+    // losses. It takes only the power-on reset and is not popped while the
+    // trace is in reset, so a record that arrives meanwhile waits in it and
+    // is taken and stamped after the release.
     wire        sys_head_valid;
     wire [25:0] sys_head;
     reg         sys_pop;
@@ -136,7 +140,7 @@ module event_trace (
             head_record = queue_head[191:128];
             queue_pop[2] = take;
         end else begin
-            sys_pop = take;
+            sys_pop = take && !reset;
         end
     end
 
@@ -146,12 +150,24 @@ module event_trace (
     wire [4:0]  lost_now = {2'b00, queue_lost} + {1'b0, sys_lost} + {4'd0, dropped};
 
     // Losses are added one cycle after they happen, which keeps the loss
-    // adder and the saturating counts in separate cycles.
-    reg  [4:0]  lost_late;
+    // adder and the saturating counts in separate cycles. The crossing
+    // counts its losses through an eng_clk reset, so lost_late takes only
+    // the power-on reset and collects them until the release.
+    reg  [21:0] lost_late;
+    wire [22:0] lost_held = {1'b0, lost_late} + {18'd0, lost_now};
     wire [22:0] pending_base = marker ? 23'd0 : {1'b0, pending};
-    wire [22:0] pending_sum = pending_base + {18'd0, lost_late};
+    wire [22:0] pending_sum = pending_base + {1'b0, lost_late};
     wire [31:0] lost_base = clear ? 32'd0 : lost_count;
-    wire [32:0] lost_sum = {1'b0, lost_base} + {28'd0, lost_late};
+    wire [32:0] lost_sum = {1'b0, lost_base} + {11'd0, lost_late};
+
+    always @(posedge clk or posedge power_on_reset) begin
+        if (power_on_reset)
+            lost_late <= 22'd0;
+        else if (reset)
+            lost_late <= lost_held[22] ? 22'h3fffff : lost_held[21:0];
+        else
+            lost_late <= {17'd0, lost_now};
+    end
 
     // READ SIDE STATE
     reg  [11:0] read_pointer;
@@ -160,7 +176,6 @@ module event_trace (
     always @(posedge clk or posedge reset) begin
         if (reset) begin
             count <= 13'd0;
-            lost_late <= 5'd0;
             pending <= 22'd0;
             lost_count <= 32'd0;
             overflow <= 1'b0;
@@ -178,10 +193,9 @@ module event_trace (
 
             count <= count + {12'd0, marker || (take && room)} - {12'd0, remove};
 
-            lost_late <= lost_now;
             pending <= pending_sum[22] ? 22'h3fffff : pending_sum[21:0];
             lost_count <= lost_sum[32] ? 32'hffffffff : lost_sum[31:0];
-            overflow <= (overflow && !clear) || lost_late != 5'd0;
+            overflow <= (overflow && !clear) || lost_late != 22'd0;
         end
     end
 
