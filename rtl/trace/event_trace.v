@@ -152,9 +152,11 @@ module event_trace (
     // Losses are added one cycle after they happen, which keeps the loss
     // adder and the saturating counts in separate cycles. The crossing
     // counts its losses through an eng_clk reset, so lost_late takes only
-    // the power-on reset and collects them until the release.
+    // the power-on reset and collects them until the release. During the
+    // reset the queues are empty and the ring has room, so only the
+    // crossing can lose a record.
     reg  [21:0] lost_late;
-    wire [22:0] lost_held = {1'b0, lost_late} + {18'd0, lost_now};
+    wire [22:0] lost_held = {1'b0, lost_late} + {19'd0, sys_lost};
     wire [22:0] pending_base = marker ? 23'd0 : {1'b0, pending};
     wire [22:0] pending_sum = pending_base + {1'b0, lost_late};
     wire [31:0] lost_base = clear ? 32'd0 : lost_count;
