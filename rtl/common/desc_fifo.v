@@ -244,7 +244,12 @@ module desc_fifo (
     reg primed;
     reg presenting_time;
 
-    wire flush_request = flush || (reset_last && !reset_seen);
+    // A release that meets the flush begun at the reset's assertion is kept
+    // until that flush ends, since the release pulse lasts one cycle and a
+    // descriptor may have been published behind the first flush's target.
+    reg  release_due;
+    wire release_edge = reset_last && !reset_seen;
+    wire flush_request = flush || release_edge || release_due;
     wire popped = state == HEAD && pop;
     wire arrived = write_index_seen != read_index;
     wire take_head = arrived && primed;
@@ -286,9 +291,15 @@ module desc_fifo (
             flush_count <= 6'd0;
             flush_done <= 1'b0;
             primed <= 1'b0;
+            release_due <= 1'b0;
         end else begin
             flush_done <= 1'b0;
             primed <= presenting_time;
+            if (state == FLUSH)
+                release_due <= release_due || release_edge;
+            else if (!reset_seen)
+                release_due <= 1'b0;
+
             if (reset_seen && state != FLUSH) begin
                 state <= IDLE;
                 head_valid <= 1'b0;

@@ -32,7 +32,7 @@ module port_counters #(
     output wire [7:0]    drop_taken,
 
     // FLUSH AND DROP RECORDS
-    input  wire          trace_reset,        // eng_reset, the trace takes nothing while high
+    input  wire          trace_reset,        // eng_reset, no record or read answer is taken while high
     output reg           trace_valid,
     output reg  [3:0]    trace_type,
     output reg  [21:0]   trace_detail
@@ -369,6 +369,12 @@ module port_counters #(
             other_hot <= {OTHERS{1'b0}};
             read_valid <= 1'b0;
             read_data <= 32'd0;
+        end else if (trace_reset) begin
+            // The bridge is in reset and takes no answer, and a late one
+            // would answer its next read
+            waiting <= 1'b0;
+            read_stage <= 4'd0;
+            read_valid <= 1'b0;
         end else begin
             if (read_request && busy) begin
                 waiting <= 1'b1;
