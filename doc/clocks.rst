@@ -163,13 +163,14 @@ Reset alone     What the neighbours see
                 without an acknowledgment. An MDIO frame in progress stops with MDC low. The time
                 base, the port monitor and the LEDs keep running, so the ports stay enabled and
                 their timestamps stay valid.
-``eng_clk``     Every descriptor FIFO reports full to its port, which drops and counts what it
-                offers and records the loss time of the FIFO's engine. The drop trace record is not
-                written, because the trace ring is in reset too. The engines' copy of every port's
-                enable falls and is taken again three ``eng_clk`` cycles after the release. At the
-                release every FIFO is flushed and its discards are counted as flushed. Register
-                commands and reads of ``eng_clk`` registers complete with status 3. ``sramN_ce_n``
-                stays high and the SRAM clocks keep running.
+``eng_clk``     Every descriptor FIFO reports full to its port, which drops and counts what it offers and
+                records the loss time of the FIFO's engine. The drop trace record is not written, because
+                the trace ring is in reset too. A ``sys_clk`` trace record waits in the trace's crossing
+                and enters the ring after the release. The engines' copy of every port's enable falls and
+                is taken again three ``eng_clk`` cycles after the release. At the release every FIFO is
+                flushed and its discards are counted as flushed. Register commands and reads of
+                ``eng_clk`` registers complete with status 3. ``sramN_ce_n`` stays high and the SRAM
+                clocks keep running.
 ``rx_clk[k]``   The engines see port k disabled three ``eng_clk`` cycles after the monitor drops
                 its enable, take the time of the disable as its loss time for both engines and
                 flush its FIFOs for as long as it stays out. A link change record is written at

@@ -1689,6 +1689,13 @@ its queue full, or that would be stored into a full ring, is lost.
   count waiting for the marker, so the marker still comes. Apart from the
   command, only an ``eng_clk`` reset clears them.
 
+The ``sys_clk`` crossing takes only the power-on reset, and the ring takes
+nothing from it while the ``eng_clk`` reset is asserted. A ``sys_clk``
+record that arrives during that reset therefore waits in the crossing and
+is taken after the release, with the time at which it is taken. A record
+that finds the crossing full during the reset is lost, and its loss is
+counted after the release as for any other loss.
+
 Resets
 ------
 
