@@ -4,7 +4,7 @@
 module event_trace (
     input  wire         clk,                // eng_clk
     input  wire         power_on_reset,
-    // Released on clk, and also holds the crossing and the losses
+    // Released on clk, and also steers the loss count
     /* verilator lint_off SYNCASYNCNET */
     input  wire         reset,
     /* verilator lint_on SYNCASYNCNET */
@@ -89,11 +89,14 @@ module event_trace (
     // The crossing is the sys queue of four records and counts its own
     // losses. It takes only the power-on reset and is not popped while the
     // trace is in reset, so a record that arrives meanwhile waits in it and
-    // is taken and stamped after the release.
+    // is taken and stamped after the release. Its head is first offered in
+    // the second cycle after the release, when the losses counted during
+    // the reset have reached the marker count, so their marker leads.
     wire        sys_head_valid;
     wire [25:0] sys_head;
     reg         sys_pop;
     wire [3:0]  sys_lost;
+    reg         sys_open;                   // out of reset for a cycle
 
     trace_crossing crossing (
         .sys_clk(sys_clk),
@@ -122,7 +125,8 @@ module event_trace (
 
     wire        room = count != RING_SIZE;
     wire        marker = room && pending != 22'd0;
-    wire        any_head = |queue_valid || sys_head_valid;
+    wire        sys_ready = sys_head_valid && sys_open;
+    wire        any_head = |queue_valid || sys_ready;
     wire        take = !marker && any_head;
     reg  [63:0] head_record;
 
@@ -140,7 +144,7 @@ module event_trace (
             head_record = queue_head[191:128];
             queue_pop[2] = take;
         end else begin
-            sys_pop = take && !reset;
+            sys_pop = take;
         end
     end
 
@@ -178,6 +182,7 @@ module event_trace (
     always @(posedge clk or posedge reset) begin
         if (reset) begin
             count <= 13'd0;
+            sys_open <= 1'b0;
             pending <= 22'd0;
             lost_count <= 32'd0;
             overflow <= 1'b0;
@@ -185,6 +190,7 @@ module event_trace (
             write_address <= 12'd0;
             write_record <= 64'd0;
         end else begin
+            sys_open <= 1'b1;
             write_enable <= marker || (take && room);
             if (marker)
                 write_record <= {TYPE_MARKER, now, pending};
