@@ -961,6 +961,66 @@ def case_engine_registers_power_on(case):
     return 200 * US
 
 
+
+# LINK CHANGE DURING AN ENGINE RESET
+# In the testbench a COMMAND bit 3 request asserts the trace's reset 2,673
+# to 2,679 ns after its stimulus time and holds it for 64 to 75 ns, and a
+# port's link change record reaches the trace about 1,065 ns after its link
+# goes down in the stimulus. A link lost 1,610 to 1,675 ns after the request
+# has its record reach the trace while the reset is asserted, one lost up to
+# 1,605 ns before it, which the reset clears with the ring, and one lost
+# from 1,680 ns after the release. The sweep puts the loss from 1,560 to
+# 1,760 ns in 5 ns steps, one reset each, on three ports in turn.
+#
+# After each reset the ring holds the reset record, one flush record of
+# every port and the link change record if it came during the reset or
+# after it. TRACE_STATUS is checked where that count is certain: 9 where the
+# record comes at least 21 ns before the reset, 10 from 1,625 to 1,720 ns.
+# Near the assertion the record may be cleared or kept. From about 1,740 ns
+# the port's disable reaches the engines after they enable it again, which
+# adds a flush record of the port, so the count may be 10 or 11.
+TRACE_LOST = 0x0301
+LINK_SWEEP = range(1560, 1761, 5)
+LINK_PORTS = (1, 6, 3)
+LINK_CLEARED_UNTIL = 1590
+LINK_KEPT = (1625, 1720)
+
+
+def link_sweep_count(offset):
+    if offset <= LINK_CLEARED_UNTIL:
+        return 9
+    if LINK_KEPT[0] <= offset <= LINK_KEPT[1]:
+        return 10
+    return None
+
+
+def case_link_change_meets_eng_reset(case):
+    case.comment("written by tb/gen_cases.py")
+    case.comment("COMMAND bit 3 with every port up and idle, and port p's link lost 1,560 to 1,760 ns")
+    case.comment("after the request in 5 ns steps, one reset each on ports 1, 6 and 3 in turn: a link")
+    case.comment("change record that reaches the trace during the reset enters the ring after the")
+    case.comment("release, TRACE_STATUS counts it where the count is certain, and TRACE_LOST stays 0")
+    case.comment("the model's link detection is set so that its loss meets the reset as in the")
+    case.comment("testbench, whose management and receive paths both lag the stimulus by about 1 us")
+    case.comment("a port lost soon after the release may add a flush record, or be covered by the")
+    case.comment("release's one")
+    case.comment("inexact trace flush records")
+    case.param("REJOIN_SHIFT", 8)
+    case.param("LINK_DETECT_NS", 87)
+    time = 20 * US
+    synchronize(case, time)
+    time += 10 * US
+    for number, offset in enumerate(LINK_SWEEP):
+        port = LINK_PORTS[number % len(LINK_PORTS)]
+        case.request(time, [("write", COMMAND, 0x8)])
+        case.link(port, time + offset, "down")
+        case.request(time + 5 * US, [("read", TRACE_STATUS, link_sweep_count(offset)), ("read", TRACE_LOST, 0)]
+                     + trace_takes(11))
+        case.link(port, time + 26 * US, "up")
+        case.request(time + 32 * US, [("read", TRACE_STATUS, 2), ("read", TRACE_LOST, 0)] + trace_takes(3))
+        time += 50 * US
+    return time
+
 CASES = {f"reset_{domain}": (lambda case, domain=domain: case_reset_domain(case, domain)) for domain in DOMAINS}
 CASES.update({
     "fifo_reset_one_side": case_fifo_reset_one_side,
@@ -993,6 +1053,7 @@ CASES.update({
     "eng_reset_flush_records": case_eng_reset_flush_records,
     "sys_reset_command_response": case_sys_reset_command_response,
     "engine_registers_power_on": case_engine_registers_power_on,
+    "link_change_meets_eng_reset": case_link_change_meets_eng_reset,
 })
 
 

@@ -20,7 +20,7 @@ TB_CASES ?= smoke min_frames_line_rate ping_pong zero_window_cover mid_stream sl
 	sack_register_map sack_register_map_nosack export_interleaved_arrival one_port_consecutive_frames \
 	same_fp_marks_full forced_export_during_sweep scan_lag \
 	trace_take_meets_store port_force_frame_end port_force_flush_records eng_reset_flush_records \
-	sys_reset_command_response engine_registers_power_on
+	sys_reset_command_response engine_registers_power_on link_change_meets_eng_reset
 
 TB_COVERAGE_CASES ?= $(TB_CASES)
 

@@ -29,6 +29,7 @@ TRACE_RESET = 14
 TRACE_DSACK = 15
 TRACE_RING = 4096
 RESULT_TRACE = {1: 6, 2: 7, 3: 8, 4: 10, 5: 13}
+SYS_TRACE_TYPES = {TRACE_LINK, TRACE_EPOCH, TRACE_RESET}
 RESET_CODES = {"sys": 0, "eng": 1, "mgmt_rx": 10, **{f"rx{port}": 2 + port for port in range(8)}}
 
 INDEX_CLEAR_NS = 2304 * Fraction(32, 3)
@@ -90,6 +91,20 @@ class Trace:
         self.records = [record for record in self.records if record[0] >= now]
         self.near_waits = [near for near in self.near_waits if near[0] >= now]
 
+    # An eng_clk reset clears the ring as it asserts. A sys_clk record that
+    # reaches the trace while the reset is asserted waits in the crossing
+    # and is taken after the release, in its order, with the time at which
+    # it is taken. The release's flush records cover every port, so an eng
+    # event of the reset adds none.
+    def reset(self, asserted, release, taken):
+        waiting = [value for time, value in sorted(self.records, key=lambda record: record[0])
+                   if asserted <= time < release and value >> 60 in SYS_TRACE_TYPES]
+        self.clear(release)
+        for number, value in enumerate(waiting):
+            time, stamp = taken(number)
+            value = (value & ~(((1 << 38) - 1) << 22)) | (stamp[0] << 58) | ((stamp[1] & MASK36) << 22)
+            self.records.append((time, value))
+
     # COMMAND bit 6 moves the oldest record out of the ring, and the host
     # reports it ahead of those it drains at the end
     def take(self, now):
@@ -145,6 +160,7 @@ class Config:
     credit_window_ns: int = 1000
     eng_assert_cycles: int = 37
     eng_release_cycles: int = 4
+    release_enable_ns: int = 400
     reset_record_cycles: int = 2
     release_flush_cycles: int = 4
     epoch_record_cycles: int = 10
@@ -268,6 +284,8 @@ class Simulation:
         self.time_invalid = None
         self.eng_reset_waiting = None
         self.pll_unlock_waiting = None
+        self.engines_asserted = None
+        self.engines_released = None
         self.powering = False
         self.statistics = Statistics()
         self.snapshots = []
@@ -457,6 +475,9 @@ class Simulation:
         self.schedule(self.now + 8 * (1 << self.config.rejoin_shift),
                       self.port_rejoin, item.port, self.now)
 
+    # A port lost soon after an engine release may be disabled before the
+    # engines enable it again, and the release's flush record then covers
+    # it, so its own flush record is not certain
     def port_lost(self, port):
         state = self.ports[port]
         if not state.enabled:
@@ -464,6 +485,9 @@ class Simulation:
         state.enabled = False
         self.trace_link(port)
         self.flush_port(port)
+        released = self.engines_released
+        if released is not None and self.now - released < self.config.release_enable_ns:
+            self.trace.late_flushes[port] = self.trace.late_flushes.get(port, 0) + 1
 
     def trace_link(self, port):
         state = self.ports[port]
@@ -550,6 +574,7 @@ class Simulation:
             engine.stopping = True
 
     def assert_engines(self):
+        self.engines_asserted = self.now
         for engine in self.engines:
             engine.in_reset = True
 
@@ -615,14 +640,22 @@ class Simulation:
             self.engines[number] = EngineState(number)
             self.engines[number].busy_until = self.grid(self.now + INDEX_CLEAR_NS)
         self.statistics = Statistics()
-        self.trace.clear(self.now if command_end is None else command_end)
+        cycle = self.config.frame_ns / 10
+        if command_end is None or self.engines_asserted is None:
+            self.trace.clear(self.now if command_end is None else command_end)
+        else:
+            def taken(number):
+                time = self.now + float((1 + number) * cycle)
+                return time, self.timestamp(time)
+            self.trace.reset(self.engines_asserted, self.now, taken)
+        self.engines_asserted = None
+        self.engines_released = self.now
         # The engines' copy of every port's enable falls as the reset asserts,
         # and the FIFOs are flushed then and again at the release. The model
         # counts both flushes here, in the one record of each port. The ports
         # hold these records through the reset and offer them one a cycle in
         # port order, so they reach the ring from the fourth cycle after the
         # release.
-        cycle = self.config.frame_ns / 10
         for port in range(8):
             time = self.now + float((self.config.release_flush_cycles + port) * cycle)
             self.trace_flush(port, self.discard(port), time)

@@ -396,6 +396,33 @@ def test_engine_reset_writes_a_flush_record_for_every_port():
     assert kinds.index(14) < min(index for index, kind in enumerate(kinds) if kind == 3)
 
 
+# COMMAND bit 3 at 60 us asserts the engines' reset at 61,695 ns and
+# releases it at 61,793 ns. A link lost at 61,400 ns reaches the trace
+# before the assertion and is cleared with the ring. One lost at 61,520 ns
+# reaches it during the reset, waits and enters after the release, and the
+# release's flush record is the port's only one.
+def test_link_record_during_engine_reset_enters_after_release():
+    release_tick = 61793 // 8
+    for down, kept in ((61400, False), (61520, True)):
+        lines = ["request 60000 write 0x0002 0x8", f"link 2 {down} down"]
+        run = simulation(lines, 70000, REJOIN_SHIFT=8)
+        details = [(value & 0x3FFFFF, (value >> 22) & MASK36) for value in trace_values(run, 2)
+                   if (value >> 19) & 7 == 2]
+        lost = [tick for detail, tick in details if detail == (2 << 19) | (1 << 17)]
+        assert len(lost) == int(kept)
+        assert all(tick >= release_tick for tick in lost)
+        assert len(flush_records(run)[2]) == 1
+
+
+# A port lost just after the release may be disabled before the engines
+# enable it again, so its own flush record is not certain
+def test_port_lost_after_release_has_an_uncertain_flush_record():
+    lines = ["request 60000 write 0x0002 0x8", "link 2 61700 down"]
+    run = simulation(lines, 70000, REJOIN_SHIFT=8)
+    assert len(flush_records(run)[2]) == 2
+    assert "# late flush records of port 2 1" in run.expect_lines()
+
+
 def test_relock_writes_the_flush_records_before_the_epoch_record():
     lines = ["pll_unlock 60000 3000", frame_line(0, START, 7300, 1, 0, SYN)]
     run = simulation(lines, 110000, REJOIN_SHIFT=12)

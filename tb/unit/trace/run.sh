@@ -23,7 +23,7 @@ else
     status=1
 fi
 
-for bad in 1 2 3 4 5 6 7; do
+for bad in 1 2 3 4 5 6 7 8 9; do
     timeout 600 vvp -n $out/$name.vvp +bad=$bad > $out/$name.bad$bad.log 2>&1
     if grep -q "^FAIL" $out/$name.bad$bad.log; then
         echo "PASS $name bad=$bad fails as it must"

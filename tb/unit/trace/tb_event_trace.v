@@ -140,6 +140,22 @@ module tb_event_trace;
         end
     endtask
 
+    // SYS EVENTS AS SYS_EVENTS SENDS THEM
+    // One record for a sys_clk cycle, then fifteen idle cycles.
+    task sys_event;
+        input [3:0]  kind;
+        input [21:0] detail;
+        begin
+            @(posedge sys_clk);
+            sys_valid <= 1'b1;
+            sys_type <= kind;
+            sys_detail <= detail;
+            @(posedge sys_clk);
+            sys_valid <= 1'b0;
+            repeat (14) @(posedge sys_clk);
+        end
+    endtask
+
     integer i;
     integer stored;
     integer marker_total;
@@ -154,6 +170,11 @@ module tb_event_trace;
     integer pop_left;
     integer pop_errors;
     reg [63:0] expected;
+    reg [37:0] released;
+    integer sys_sent;
+    integer sys_kept;
+    integer marker_place;
+    reg     stamped;
 
     initial begin
         if (!$value$plusargs("bad=%d", bad))
@@ -381,6 +402,96 @@ module tb_event_trace;
         reset <= 1'b0;
         read_register(2'd0);
         check(value == 32'd0, "eng reset clears the ring");
+
+        // SYS EVENTS THROUGH A LONG RESET
+        // Nine link changes reach the crossing while the trace is held in
+        // reset for 12 us. The crossing keeps the first four for the ring
+        // after the release, stamped when taken, and the other five are
+        // counted lost with a marker ahead of the four. A bad run sends
+        // eight.
+        @(posedge clk);
+        clear <= 1'b1;
+        @(posedge clk);
+        clear <= 1'b0;
+        @(posedge clk);
+        reset <= 1'b1;
+        repeat (20) @(posedge clk);
+        sys_sent = (bad == 8) ? 8 : 9;
+        for (i = 0; i < sys_sent; i = i + 1)
+            sys_event(4'd2, {3'd3, 3'd0, 16'h5a00 + i[15:0]});
+        repeat (1000) @(posedge clk);
+        @(posedge clk);
+        reset <= 1'b0;
+        released = now;
+        repeat (40) @(posedge clk);
+        read_register(2'd0);
+        check(value == {15'd0, 1'b1, 3'd0, 13'd5}, "long reset: marker and four records stored, overflow flag");
+        check(overflow, "long reset: overflow flag set");
+        read_register(2'd1);
+        check(value == 32'd5, "long reset: lost count of five");
+        marker_total = 0;
+        marker_place = -1;
+        sys_kept = 0;
+        stamped = 1'b1;
+        for (i = 0; i < 5; i = i + 1) begin
+            pop_record;
+            if (record[63:60] == 4'd1) begin
+                marker_total = marker_total + record[21:0];
+                marker_place = i;
+            end else begin
+                if (record[63:60] == 4'd2 && record[21:0] == {3'd3, 3'd0, 16'h5a00 + sys_kept[15:0]})
+                    sys_kept = sys_kept + 1;
+                if (record[57:22] < released[35:0])
+                    stamped = 1'b0;
+            end
+        end
+        check(marker_total == 5, "long reset: one marker carries the five lost");
+        check(marker_place == 0, "long reset: marker ahead of the waiting records");
+        check(sys_kept == 4, "long reset: first four sys events kept in order");
+        check(stamped, "long reset: kept records stamped after the release");
+
+        // The next sys event after the marker is stored normally
+        sys_event(4'd12, 22'd2);
+        repeat (20) @(posedge clk);
+        read_register(2'd0);
+        check(value == {15'd0, 1'b1, 3'd0, 13'd1}, "sys event after the release stored");
+        pop_record;
+        check(record[63:60] == 4'd12 && record[21:0] == 22'd2, "sys event after the marker is the epoch change");
+        @(posedge clk);
+        clear <= 1'b1;
+        @(posedge clk);
+        clear <= 1'b0;
+
+        // SYS EVENT IN A SHORT RESET
+        // One link change crosses while the trace is in reset for six
+        // cycles and enters the ring after the release. A bad run sends it
+        // before the reset, so the reset clears it with the ring.
+        repeat (10) @(posedge clk);
+        if (bad == 9) begin
+            sys_event(4'd2, {3'd4, 3'd0, 16'h0e0f});
+            repeat (10) @(posedge clk);
+        end
+        @(posedge clk);
+        reset <= 1'b1;
+        fork
+            begin
+                repeat (6) @(posedge clk);
+                reset <= 1'b0;
+                released = now;
+            end
+            begin
+                if (bad != 9)
+                    sys_event(4'd2, {3'd4, 3'd0, 16'h0e0f});
+            end
+        join
+        repeat (20) @(posedge clk);
+        read_register(2'd0);
+        check(value == 32'd1, "short reset: the sys event is in the ring, no overflow");
+        read_register(2'd1);
+        check(value == 32'd0, "short reset: nothing lost");
+        pop_record;
+        check(record[63:60] == 4'd2 && record[21:0] == {3'd4, 3'd0, 16'h0e0f} && record[57:22] >= released[35:0],
+              "short reset: link change stamped after the release");
 
         if (failures == 0)
             $display("PASS tb_event_trace (%0d checks)", checks);

@@ -31,7 +31,7 @@ Without `data_offset`, options longer than the 40 bytes of a data offset of 15 a
 
 ## Stimulus and result files
 
-The stimulus format is the project's, with six additions. A line `param NAME value` sets a simulation parameter of `rtt_top` (`AGING_SHIFT` for `cfg_idle_shift`, `LINGER_SHIFT`, `EXPORT_SHIFT`, `REJOIN_SHIFT`). A line `pll_unlock NS DURATION` takes the PLL out of lock from `NS` until it locks again at `NS + DURATION`, which the model treats as the specification says: engines and `sys_clk` logic in reset, frames dropped while the time is not valid, and the time base restarting from zero at lock with the next epoch. A line `mdio NS read|write PHY REGISTER [DATA]` starts a clause 22 frame through the MDIO register, which only the testbench's PHY model sees, so the model passes over it. A line `register NS read|write ADDRESS [DATA] [status=N]` sends one register command in a request of its own, and the testbench checks that its status is `N` (0 when not given). The model follows a forced export (COMMAND bit 1) and takes snapshots, clears of the trace overflow, MDIO writes and writes that restate a setting in force as having no effect on what it reports, and refuses any other write. A comment `# export lag at most TICKS` bounds how far the testbench's export times may lag the model's, and the model copies it into the `.expect` file. A comment `# inexact counter NAME` or `# inexact record FIELD` marks a result that depends on cycle timing, and the model copies it into the `.expect` file. A comment `# tb align_eng_reset` makes the testbench hold an `eng` reset back until the next SRAM write of either engine, and the model starts the reset at the first write of its own operations at or after the stimulus time. A comment `# tb align_pll_unlock` does the same for a `pll_unlock`, whose lock loss then asserts the `eng_clk` reset within the cycle after the write's address phase. A line `snapshot NS READ_NS` makes the testbench send a snapshot command at `NS` and read every statistic at `READ_NS`. The model writes its statistics at `NS` and every change of them in the 6 us after it, each with its time in ticks and its source (one port's receive counters or one engine's result stream), and writes that window as `# snapshot window FROM TO` in ticks, inside which the design's SNAP_TIME must fall. The compare takes the changes up to SNAP_TIME less the time base offset, and lets a change fall on either side only within a few ticks of it (`SNAPSHOT_LAG` in `tb/compare.py`). The comments `# tb monitor`, `# tb arrive_during_export ENGINE PORT NS` and `# tb export_rate_min RATE` turn on the testbench's engine monitor (descriptor account, engine waits, a FIFO head that must appear during an export, the export record rate), and the model passes over them.
+The stimulus format is the project's, with six additions. A line `param NAME value` sets a simulation parameter of `rtt_top` (`AGING_SHIFT` for `cfg_idle_shift`, `LINGER_SHIFT`, `EXPORT_SHIFT`, `REJOIN_SHIFT`). A `param` line that names a field of the model's `Config` instead, such as `LINK_DETECT_NS`, sets that estimate for the one case, and the testbench passes over it. A line `pll_unlock NS DURATION` takes the PLL out of lock from `NS` until it locks again at `NS + DURATION`, which the model treats as the specification says: engines and `sys_clk` logic in reset, frames dropped while the time is not valid, and the time base restarting from zero at lock with the next epoch. A line `mdio NS read|write PHY REGISTER [DATA]` starts a clause 22 frame through the MDIO register, which only the testbench's PHY model sees, so the model passes over it. A line `register NS read|write ADDRESS [DATA] [status=N]` sends one register command in a request of its own, and the testbench checks that its status is `N` (0 when not given). The model follows a forced export (COMMAND bit 1) and takes snapshots, clears of the trace overflow, MDIO writes and writes that restate a setting in force as having no effect on what it reports, and refuses any other write. A comment `# export lag at most TICKS` bounds how far the testbench's export times may lag the model's, and the model copies it into the `.expect` file. A comment `# inexact counter NAME` or `# inexact record FIELD` marks a result that depends on cycle timing, and the model copies it into the `.expect` file. A comment `# tb align_eng_reset` makes the testbench hold an `eng` reset back until the next SRAM write of either engine, and the model starts the reset at the first write of its own operations at or after the stimulus time. A comment `# tb align_pll_unlock` does the same for a `pll_unlock`, whose lock loss then asserts the `eng_clk` reset within the cycle after the write's address phase. A line `snapshot NS READ_NS` makes the testbench send a snapshot command at `NS` and read every statistic at `READ_NS`. The model writes its statistics at `NS` and every change of them in the 6 us after it, each with its time in ticks and its source (one port's receive counters or one engine's result stream), and writes that window as `# snapshot window FROM TO` in ticks, inside which the design's SNAP_TIME must fall. The compare takes the changes up to SNAP_TIME less the time base offset, and lets a change fall on either side only within a few ticks of it (`SNAPSHOT_LAG` in `tb/compare.py`). The comments `# tb monitor`, `# tb arrive_during_export ENGINE PORT NS` and `# tb export_rate_min RATE` turn on the testbench's engine monitor (descriptor account, engine waits, a FIFO head that must appear during an export, the export record rate), and the model passes over them.
 
 | Line | Meaning |
 |---|---|
@@ -73,3 +73,5 @@ Lines starting with `#` carry information only. After a PLL lock loss, `# epoch 
 - A commanded engine reset stops the engines from issuing 3 `eng_clk` cycles after the command, and is asserted 37 cycles after it and released 4 cycles after the command ends. Until it is asserted the FIFOs take descriptors, and the flush at release discards them. These counts come from the reset controller's 32-cycle announcement and its synchronizers.
 - A frame whose SFD came while the time was not valid is dropped when its descriptor would have been offered, and the time of the drop becomes the port's loss time for the frame's engine, because the frame has no valid SFD time. Each port keeps one loss time per engine, a drop sets its own engine's and a flush both.
 - A run of drops that begins while the engines are in reset writes no drop record, because the ring is cleared at their release.
+- The ring is cleared as a commanded engine reset asserts. A `sys_clk` record (link change, epoch change, domain reset) written while the reset is asserted waits and enters the ring one cycle after the release, in its order, with the time of that cycle. A flush written meanwhile is covered by the release's flush record of its port.
+- A port lost within `release_enable_ns` (400 ns) after an engine release may be seen disabled before the engines enable it again, and its flush record is then the release's. The model writes the record and notes it among the late flush records, so a case that checks flush records by account and sum accepts it either way.
