@@ -645,7 +645,7 @@ class Simulation:
             self.trace.clear(self.now if command_end is None else command_end)
         else:
             def taken(number):
-                time = self.now + float((1 + number) * cycle)
+                time = self.now + float((2 + number) * cycle)
                 return time, self.timestamp(time)
             self.trace.reset(self.engines_asserted, self.now, taken)
         self.engines_asserted = None

@@ -73,5 +73,5 @@ Lines starting with `#` carry information only. After a PLL lock loss, `# epoch 
 - A commanded engine reset stops the engines from issuing 3 `eng_clk` cycles after the command, and is asserted 37 cycles after it and released 4 cycles after the command ends. Until it is asserted the FIFOs take descriptors, and the flush at release discards them. These counts come from the reset controller's 32-cycle announcement and its synchronizers.
 - A frame whose SFD came while the time was not valid is dropped when its descriptor would have been offered, and the time of the drop becomes the port's loss time for the frame's engine, because the frame has no valid SFD time. Each port keeps one loss time per engine, a drop sets its own engine's and a flush both.
 - A run of drops that begins while the engines are in reset writes no drop record, because the ring is cleared at their release.
-- The ring is cleared as a commanded engine reset asserts. A `sys_clk` record (link change, epoch change, domain reset) written while the reset is asserted waits and enters the ring one cycle after the release, in its order, with the time of that cycle. A flush written meanwhile is covered by the release's flush record of its port.
+- The ring is cleared as a commanded engine reset asserts. A `sys_clk` record (link change, epoch change, domain reset) written while the reset is asserted waits and enters the ring from the second cycle after the release, one a cycle in its order, each with the time of its cycle. A flush written meanwhile is covered by the release's flush record of its port.
 - A port lost within `release_enable_ns` (400 ns) after an engine release may be seen disabled before the engines enable it again, and its flush record is then the release's. The model writes the record and notes it among the late flush records, so a case that checks flush records by account and sum accepts it either way.
