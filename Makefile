@@ -3,8 +3,8 @@ BUILD := build
 RTL := $(sort $(wildcard rtl/*/*.v))
 PRIMITIVES := tb/top/sim_primitives.v
 
-SEED ?= 5
-OTHER_SEEDS ?= 6 1 2
+SEED ?= 6
+OTHER_SEEDS ?= 2 5 4
 PLACER ?= static
 FLOORPLAN ?=
 
