@@ -1,4 +1,4 @@
-// Descriptor FIFO across two unrelated clocks with random offers, pops, flushes and resets.
+// Descriptor FIFO across two unrelated clocks with random offers, pops, flushes and resets, and short reader resets against a full queue.
 `timescale 1ns / 1ps
 `default_nettype none
 
@@ -222,6 +222,9 @@ module tb_desc_fifo;
     reg        draining = 1'b0;
     real       drain_end = 1.0e18;
     integer    reset_at = 300;
+    integer    trial_queue;
+    integer    trial_hold;
+    integer    trial_lateness;
 
     always @(posedge rd_clk) begin
         if (flush_done) begin
@@ -252,6 +255,138 @@ module tb_desc_fifo;
                             head_sequence, word - 1, rd_data, word_of(head_sequence, word - 1));
                 end
             end
+        end
+    endtask
+
+    // RELEASE FLUSH TRIALS
+    // The engines' copy of the port enable falls with the reader reset and
+    // rises three cycles after the release, and flush follows it. One
+    // descriptor is offered just before the reset, so that it publishes
+    // after the flush it starts has taken its target. With a reset as short
+    // as a commanded eng_clk reset and a long queue, that flush still runs
+    // at the release. Every descriptor published before the release must
+    // then be counted as flushed and none may reach the head.
+    reg        watching = 1'b0;          // from a trial's release to its end
+    reg        head_after_release = 1'b0;
+    integer    trials = 0;
+    integer    late_trials = 0;          // a publish while the reset was held
+    reg        late_publish = 1'b0;
+
+    always @(posedge wr_clk) begin
+        if (dut.publish && rd_reset)
+            late_publish <= 1'b1;
+        if (dut.publish && watching)
+            fail("release trial published after its release");
+    end
+
+    always @(posedge rd_clk)
+        if (watching && head_valid)
+            head_after_release <= 1'b1;
+
+    task offer_one;
+        begin
+            @(posedge wr_clk);
+            #1 wr_valid = 1'b1;
+            wr_select = 1'b1;
+            wr_data = descriptor_of(next_sequence);
+            offered = offered + 1;
+            if (wr_full) begin
+                fail("offer refused in a release trial");
+                refused = refused + 1;
+            end else begin
+                published[published_count] = next_sequence;
+                published_count = published_count + 1;
+            end
+            next_sequence = next_sequence + 1;
+            @(posedge wr_clk);
+            #1 wr_valid = 1'b0;
+            repeat (11) @(posedge wr_clk);
+            #1 wr_data = {360{1'bx}};
+        end
+    endtask
+
+    task release_trial;
+        input integer queued;
+        input integer hold;
+        input integer lateness;            // wr_clk cycles from the offer to the reset
+        integer d;
+        integer start_index;
+        integer start_count;
+        integer flushed_in_trial;
+        integer left;
+        integer wait_cycles;
+        begin
+            start_index = expected_index;
+            start_count = published_count;
+            late_publish = 1'b0;
+            head_after_release = 1'b0;
+            for (d = 0; d < queued; d = d + 1)
+                offer_one;
+            repeat (20) @(posedge rd_clk);
+
+            fork
+                offer_one;
+                begin
+                    @(posedge wr_clk);
+                    repeat (lateness) @(posedge wr_clk);
+                    @(posedge rd_clk);
+                    #1 rd_reset = 1'b1;
+                    flush = 1'b1;
+                    reader_resets = reader_resets + 1;
+                    repeat (hold) @(posedge rd_clk);
+                    #1 rd_reset = 1'b0;
+                    watching = 1'b1;
+                    repeat (3) @(posedge rd_clk);
+                    #1 flush = 1'b0;
+                end
+            join
+            repeat (150) @(posedge rd_clk);
+            #1 watching = 1'b0;
+            trials = trials + 1;
+            if (late_publish && queued >= 12 && hold < 10)
+                late_trials = late_trials + 1;
+
+            flushed_in_trial = expected_index - start_index;
+
+            // What reached the head is taken off, so the next trial starts empty
+            left = 0;
+            while (head_valid && left < 50) begin
+                pop = 1'b1;
+                expected_index = expected_index + 1;
+                popped = popped + 1;
+                left = left + 1;
+                @(posedge rd_clk);
+                #1 pop = 1'b0;
+                repeat (8) @(posedge rd_clk);
+                #1;
+            end
+
+            if (head_after_release)
+                fail("descriptor published before a reader reset reached the head after its release");
+            if (flushed_in_trial != published_count - start_count)
+                fail("release flushes missed descriptors published before the release");
+            if (head_after_release || flushed_in_trial != published_count - start_count)
+                $display("  %0d queued, reset held %0d cycles, offer %0d cycles ahead: %0d of %0d counted as flushed, %0d served",
+                    queued, hold, lateness, flushed_in_trial, published_count - start_count, left);
+
+            // A descriptor published after the release is served as usual
+            offer_one;
+            wait_cycles = 0;
+            while (!head_valid && wait_cycles < 40) begin
+                @(posedge rd_clk);
+                #1 wait_cycles = wait_cycles + 1;
+            end
+            if (!head_valid) begin
+                fail("descriptor published after a release not served");
+            end else begin
+                read_head;
+                #1 pop = 1'b1;
+                expected_index = expected_index + 1;
+                popped = popped + 1;
+                @(posedge rd_clk);
+                #1 pop = 1'b0;
+            end
+            repeat (10) @(posedge rd_clk);
         end
     endtask
 
@@ -319,10 +454,26 @@ module tb_desc_fifo;
         end
         if (popped + discarded != published_count)
             fail("popped plus discarded differs from published");
-        $display("offered %0d published %0d refused %0d aborted %0d popped %0d discarded %0d flushes %0d reader resets %0d",
-            offered, published_count, refused, aborted, popped, discarded, flushes, reader_resets);
         if (refused == 0 || discarded == 0 || reader_resets == 0)
             fail("a case was not reached");
+
+        // Queues from empty to nearly full, resets of 6 and 7 cycles as
+        // commanded and one of 100, and the last offer 6 to 12 cycles
+        // ahead of the reset, so its publish meets the flush in every phase
+        for (trial_hold = 6; trial_hold <= 100; trial_hold = trial_hold == 7 ? 100 : trial_hold + 1)
+            for (trial_queue = 0; trial_queue <= 45;
+                    trial_queue = trial_queue + (trial_queue < 12 ? 6 : trial_queue < 30 ? 18 : 15))
+                for (trial_lateness = 6; trial_lateness <= 12; trial_lateness = trial_lateness + 2)
+                    release_trial(trial_queue, trial_hold, trial_lateness);
+        if (late_trials == 0) begin
+            fail("no short reset met a long queue and a late publish");
+            $display("  no trial of a short reset and a long queue published while the reset was held");
+        end
+        if (expected_index != published_count || popped + discarded != published_count)
+            fail("accounting after the release trials");
+
+        $display("offered %0d published %0d refused %0d aborted %0d popped %0d discarded %0d flushes %0d reader resets %0d release trials %0d",
+            offered, published_count, refused, aborted, popped, discarded, flushes, reader_resets, trials);
         if (errors == 0) begin
             $display("PASS tb_desc_fifo");
             $finish;

@@ -1,4 +1,4 @@
-// Receive counter crossings extended to 32 bits, snapshot reads, and the flush and drop trace records.
+// Receive counter crossings extended to 32 bits, snapshot reads, reads cut off by an eng_clk reset, and the flush and drop trace records.
 `timescale 1ns / 1ps
 `default_nettype none
 
@@ -62,6 +62,11 @@ module tb_port_counters;
     integer k;
     integer i;
     integer round;
+    integer hold;
+    integer cut;
+    integer stale;
+    integer cycle;
+    reg [9:0] cut_address;
     integer reads = 0;
     integer visits = 0;
     integer snapshots = 0;
@@ -655,6 +660,82 @@ module tb_port_counters;
         read_check(10'h032, 32'd0, 1'b1);
         read_check(10'h040, 32'd0, 1'b1);
         read_check(10'h049 + 16 * 6, 32'd0, 1'b1);
+
+        // READS CUT OFF BY AN ENG RESET
+        // A read waiting for the pass meets an eng_clk reset of 6 or 7
+        // cycles, as a commanded one is, at points from its request to the
+        // end of the pass, and one of 100 cycles. The register bridge that
+        // asked is reset with it and would take a late answer as that of its
+        // next request, so none may come after the release.
+        for (round = 0; round < 17; round = round + 1) begin
+            hold = round < 16 ? 6 + round % 2 : 100;
+            cut = 2 + 10 * (round / 2);
+            for (i = 0; i < 14; i = i + 1) begin
+                engine_value[i] = $random(seed);
+                engine_counts[32*i +: 32] = engine_value[i];
+            end
+            snapshot;
+            cut_address = 10'h200 + round % 7;
+            read_request = 1'b1;
+            read_address = cut_address;
+            @(negedge clk);
+            read_request = 1'b0;
+            repeat (cut) @(negedge clk);
+            trace_reset = 1'b1;
+            repeat (hold) @(negedge clk);
+            trace_reset = 1'b0;
+            stale = 0;
+            repeat (120) begin
+                @(negedge clk);
+                if (read_valid)
+                    stale = stale + 1;
+            end
+            if (stale != 0) begin
+                errors = errors + 1;
+                $display("FAIL %0t: read %h answered after the eng_clk reset that cut it off (%0d cycles in, reset of %0d)",
+                         $time, cut_address, cut, hold);
+            end
+            read_check(10'h210 + round % 7, engine_value[7 + round % 7], 1'b1);
+        end
+
+        // A read in the first cycle after the release gets its own answer,
+        // once, whether the pass is still running or not
+        for (round = 0; round < 4; round = round + 1) begin
+            cut = 2 + 25 * round;
+            for (i = 0; i < 14; i = i + 1) begin
+                engine_value[i] = $random(seed);
+                engine_counts[32*i +: 32] = engine_value[i];
+            end
+            snapshot;
+            read_request = 1'b1;
+            read_address = 10'h203;
+            @(negedge clk);
+            read_request = 1'b0;
+            repeat (cut) @(negedge clk);
+            trace_reset = 1'b1;
+            repeat (7) @(negedge clk);
+            trace_reset = 1'b0;
+            read_request = 1'b1;
+            read_address = 10'h214;
+            @(negedge clk);
+            read_request = 1'b0;
+            stale = 0;
+            for (cycle = 1; cycle <= 120; cycle = cycle + 1) begin
+                if (read_valid) begin
+                    stale = stale + 1;
+                    if (read_data !== engine_value[11] || cycle > 83) begin
+                        errors = errors + 1;
+                        $display("FAIL %0t: first read after an eng_clk reset gave %h after %0d cycles, expected %h",
+                                 $time, read_data, cycle, engine_value[11]);
+                    end
+                end
+                @(negedge clk);
+            end
+            if (stale != 1) begin
+                errors = errors + 1;
+                $display("FAIL %0t: first read after an eng_clk reset answered %0d times", $time, stale);
+            end
+        end
 
         if (errors == 0) begin
             $display("PASS tb_port_counters: %0d reads, %0d snapshots, %0d visits, longest wait %0d cycles, largest step %0d, %0d trace records",
