@@ -475,9 +475,10 @@ models. "None" means that no bench aims at the meeting.
        write during the reset. A write with bit 3 completes once
        ``sys_clk`` sees the reset, or after 1,023 cycles, and a later
        command of the same request may find the domain in reset (status 3)
-       or released.
-     - ``tb_regbus``. No top-level case makes an access during an
-       ``eng_clk`` reset.
+       or released. A port counter read cut off by the reset leaves no
+       answer behind, so the next read gets its own.
+     - ``tb_regbus``, ``tb_port_counters``, ``tb_counter_bridge``,
+       ``register_eng_reset``
    * - MDIO and other commands in one request
      - Commands execute in order. An MDIO write completes at once with
        status 0 and starts a frame of 64 MDC bits (4,096 ``sys_clk``
@@ -505,6 +506,13 @@ models. "None" means that no bench aims at the meeting.
        events, one per cycle. Each record keeps its own time, so the ring
        order can differ from time order by up to the queue wait.
      - ``tb_event_trace``
+   * - ``sys_clk`` trace record against an ``eng_clk`` reset
+     - The record waits in the crossing and is taken from the second cycle
+       after the release, with the time at which it is taken. The crossing
+       holds four records. A record that finds it full is lost, the loss is
+       counted after the release, and its marker is stored ahead of the
+       records that waited.
+     - ``link_change_meets_eng_reset``, ``tb_event_trace``
    * - Descriptor write and read of one FIFO
      - A descriptor is read only after its write pointer is published. A
        flush discards exactly the descriptors published before the write
@@ -530,8 +538,10 @@ models. "None" means that no bench aims at the meeting.
      - While the reader is in reset the FIFO reports full, so the port
        drops and counts the descriptor and sets its loss time for that
        FIFO's engine. At the release the FIFO is flushed and its discards
-       are counted as flushed. A descriptor that is published after the
-       release's flush has loaded its pointer is served.
+       are counted as flushed. A release that finds the flush begun at the
+       reset's assertion still running starts its own flush when that one
+       ends. A descriptor that is published after the release's flush has
+       loaded its pointer is served.
      - ``fifo_reset_one_side``, ``reset_eng``, ``tb_desc_fifo``
    * - Loss time update against a probe end
      - The probe end uses the engine's own loss times present at its input

@@ -185,3 +185,14 @@ The specification says only that both the `eng_clk` release and the time base re
 | cases | 69, all pass | 78, 72 pass, 6 listed failures | 78, all pass |
 | lines reached | 4,913 of 5,143 (95.5%) | 5,019 of 5,227 (96.0%) | 5,023 of 5,231 (96.0%) |
 | files below 90% | 4 | 3 | 3: `engine_results.v` 88.2%, `slot_alloc.v` 81.8%, `stats_export.v` 70.0% |
+
+## Trace, release flush and counter read mends, commit e1a1ce4
+
+`make tb-coverage TB_JOBS=5` ran on a clean clone of `e1a1ce4` in 6 minutes 16 seconds, beside a `make full` and the netlist run, after `make tb-all` had passed all 79 cases there in 4 minutes 23 seconds. All 79 cases pass, with `tests/known_failures.txt` empty. `desc_fifo.v` stays at 100%, but line coverage does not show whether `release_due` was ever set by a case; `tb_desc_fifo` checks it.
+
+| Figure | `9902dd2` | `e1a1ce4` |
+|---|---|---|
+| cases | 78, all pass | 79, all pass |
+| lines reached | 5,023 of 5,231 (96.0%) | 5,039 of 5,246 (96.1%) |
+| files below 90% | 3: `engine_results.v` 88.2%, `slot_alloc.v` 81.8%, `stats_export.v` 70.0% | the same 3, the same figures |
+| `event_trace.v`, `trace_crossing.v`, `port_counters.v` | not recorded | 98.8%, 95.0%, 97.8% |

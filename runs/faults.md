@@ -43,3 +43,13 @@ No row plants a fault in a repaired line. The README names the case that checks 
 | rows run | 20 | 20 | 20 |
 | caught | 16 | 16 | 16 |
 | listed as missed and missed | 4 | 4 | 4 |
+
+## Trace, release flush and counter read mends, commit e1a1ce4
+
+`make tb-faults TB_JOBS=5` ran on a clean clone of `e1a1ce4` in 3 minutes 45 seconds, after the coverage run on the same clone, and passed. No row plants in `event_trace.v`, `desc_fifo.v` or `port_counters.v`'s read path, so every row's line is unchanged.
+
+| Figure | `9902dd2` | `e1a1ce4` |
+|---|---|---|
+| rows run | 20 | 20 |
+| caught | 16 | 16 |
+| listed as missed and missed | 4 | 4 |

@@ -374,3 +374,14 @@ Each check of the monitor has failed once on a bad input:
 | `long_overload` | passes, 12 of 12, 415 drops on port 0 | passes, the same | passes, 12 of 12, 415 drops on port 0, each counted |
 | `long_export` | passes, 16,384 of 16,384, 1.8482 M/s | passes, the same | passes, 16,384 of 16,384, 1.8482 M/s against the specification's 1.8506 M |
 | `long_sweep_load` | passes, 4,224 of 4,224, 0.4651 M exports and 7.440 M packets per second | passes, the same | passes, 4,224 of 4,224, 0.4651 M and 7.440 M |
+
+## Trace, release flush and counter read mends, commit e1a1ce4
+
+`make tb-long` ran on a clean clone of `e1a1ce4` in 4 minutes 43 seconds, after the four-state and netlist runs and beside a `make full`. All four cases pass with the figures of `9902dd2`. No case of these runs resets a domain, so they do not reach the mended lines. The idle shift 22 variants and the 4 M SYN per second stimulus were not run.
+
+| Case | `9902dd2` | `e1a1ce4` |
+|---|---|---|
+| `long_line_rate`, idle shift 16 | passes, 128 of 128, 7.566 M pops per second | passes, the same |
+| `long_overload` | passes, 12 of 12, 415 drops on port 0, each counted | passes, the same |
+| `long_export` | passes, 16,384 of 16,384, 1.8482 M/s | passes, the same |
+| `long_sweep_load` | passes, 4,224 of 4,224, 0.4651 M and 7.440 M | passes, the same |

@@ -194,3 +194,13 @@ The run still drives idle ports only, so it shows that reset leaves no control o
 | netlist smoke case | passes, 4 records against 4 | passes, 4 against 4 | passes, 4 against 4 |
 | block RAMs that read a word written on the same edge | 68 (`1cdb5f1`) | 70 | 70 |
 | four-state samples with an unknown control output | 0 of 28,500 | 0 of 28,500 | 0 of 28,500 |
+
+## Trace, release flush and counter read mends, commit e1a1ce4
+
+`make tb-xcheck` and then `make tb-netlist` ran on a clean clone of `e1a1ce4` from 21:11 UTC, beside a `make full`, the top-level cases and the coverage run: the four-state run in 31 s and the netlist run in 14 minutes 39 seconds (339 s to synthesize and build, 274 s to run). Both pass.
+
+| Figure | `9902dd2` (`aebf64c` for the four-state run) | `e1a1ce4` |
+|---|---|---|
+| netlist smoke case | passes, 4 against 4 | passes, 4 against 4, spread of the timestamp offset across ports 0.956 ns |
+| block RAMs that read a word written on the same edge | 70 | 70 |
+| four-state samples with an unknown control output | 0 of 28,500 | 0 of 28,500 |

@@ -256,3 +256,14 @@ The change adds two flip-flops (the full test and the untracked flag) and no LUT
 | `sys_events` | `clk`, 166 | not recorded on release 2.0 | 240.67 |
 
 `make ooc` times each unit alone on one seed; `mgmt_rx` and `port_unit` cannot be timed alone (README, known issues) and the event trace is not in `flow/ooc.txt`, so the repairs in `mgmt_rx.v`, `port_unit.v` and `event_trace.v` are timed only in the full device.
+
+## Trace, release flush and counter read mends, commit e1a1ce4
+
+`make ooc` ran on a clean clone of `e1a1ce4` in 44 s, beside a `make full`, with `event_trace` and `desc_fifo` added to `flow/ooc.txt`. Every unit meets its target. The units that the mends did not touch gave the figures of `f18bf64`. The engine's RTL is that of `b0da19d`, so `tb/unit/engine/timing.sh` was not run again.
+
+| Unit | Clock, target MHz | `f18bf64` or earlier | `e1a1ce4` |
+|---|---|---|---|
+| `event_trace` | `clk` 125, `sys_clk` 166 | 145.01, 297.97 on the RTL of `45f993a` | 150.69, 290.61 |
+| `desc_fifo` | `rd_clk` 125, `wr_clk` 166 | not recorded | 212.45, 238.21 |
+| `port_counters` | `clk`, 125 | 169.41 | 184.33 |
+| other units of `flow/ooc.txt` | | as in the table above | the same figures |
