@@ -19,7 +19,7 @@ A passive TCP round-trip and loss analyzer on one LFE5U-85F-8 in the CABGA756 pa
 
 The tools are those on the machine's PATH: Yosys, nextpnr-ecp5, ecppack (Project Trellis, with its database under `/usr/local/share/trellis`), Verilator and Icarus Verilog. Python scripts run on Debian's `/usr/bin/python3` with pytest from the `python3-pytest` package. Every output goes under `build/`.
 
-The test command is `make ci`. It lints the RTL, runs the reference model tests, the tests of the report scripts, the short top-level testbench case, every unit testbench and the planted faults, then synthesizes the whole design and runs nextpnr's packer on it for the device. Placing and routing the whole design takes 30 to 40 minutes per seed after a synthesis of about 10, and `make full` runs four seeds side by side in about an hour on a shared machine, so `make ci` stops after packing and the bitstream comes from `make pack` or `make full`. Each stage depends on a stamp of its inputs' content under `build/stamps`, so a fresh checkout with an unchanged `build/` does not synthesize or route again. `make pnr FLOORPLAN=flow/floorplan.py` runs nextpnr with the engine floorplan of `runs/second_pnr.md`, which the flow does not use by default. `.ci/run` installs what it needs and calls it, and took 10.8 minutes in a clean clone of commit `87d1542` with an empty HOME, while four place-and-route seeds and the release checks shared the machine. A top-level case listed in `tests/known_failures.txt` may fail without failing the run, and one that passes fails it, so the list stays current.
+The test command is `make ci`. It lints the RTL, runs the reference model tests, the tests of the report scripts, the short top-level testbench case, every unit testbench and the planted faults, then synthesizes the whole design and runs nextpnr's packer on it for the device. Placing and routing the whole design takes 30 to 40 minutes per seed after a synthesis of about 10, and `make full` runs four seeds side by side in about an hour on a shared machine, so `make ci` stops after packing and the bitstream comes from `make pack` or `make full`. Each stage depends on a stamp of its inputs' content under `build/stamps`, so a fresh checkout with an unchanged `build/` does not synthesize or route again. `make pnr FLOORPLAN=flow/floorplan.py` runs nextpnr with the engine floorplan of `runs/second_pnr.md`, which the flow does not use by default. `.ci/run` installs what it needs and calls it, and took 9.1 minutes in a clean clone of commit `d381400` with an empty HOME, while four place-and-route seeds shared the machine. A top-level case listed in `tests/known_failures.txt` may fail without failing the run, and one that passes fails it, so the list stays current.
 
 | Target | Does |
 |---|---|
@@ -80,9 +80,9 @@ nextpnr stops with an error after routing, and after writing its outputs, when a
 
 ### Release 2.0 repairs
 
-The RTL of this commit is release 2.0 with the repairs below, signed off on the RTL of `b0da19d`: `make full` passes from a clean clone of `9902dd2`, whose RTL is that of `b0da19d`, with the committed seed 5 and seed 6 closing every clock and hold with every listed crossing within its bound, and the I/O budgets positive on seed 5 (`runs/eleventh_pnr.md`). Release 2.0 as shipped is the RTL of `9d5e247` and the golden image is release 1.0 as shipped; neither changed. No ECO or metal-change scripts or patches exist for any layout of this design. `flow/floorplan.py`, the engine floorplan of `runs/second_pnr.md`, stays outside the default flow and CI (`make pnr FLOORPLAN=flow/floorplan.py`), and last ran at `e515a57`.
+The RTL of this commit is release 2.0 with the repairs below, signed off on the RTL of `e1a1ce4`: `make full` passes from a clean clone of `f8ed906`, whose RTL is that of `e1a1ce4`, with the committed seed 6 and seeds 2 and 4 closing every clock and hold with every listed crossing within its bound, and the I/O budgets positive on seed 6 (`runs/twelfth_pnr.md`). The repairs up to `b0da19d` were signed off in the same way before the last three rows of the table below were made (`runs/eleventh_pnr.md`). Release 2.0 as shipped is the RTL of `9d5e247` and the golden image is release 1.0 as shipped; neither changed. No ECO or metal-change scripts or patches exist for any layout of this design. `flow/floorplan.py`, the engine floorplan of `runs/second_pnr.md`, stays outside the default flow and CI (`make pnr FLOORPLAN=flow/floorplan.py`), and last ran at `e515a57`.
 
-| Repair | Where | Check that fails on `9d5e247` |
+| Repair | Where | Check that fails before the repair |
 |---|---|---|
 | A TAG rejection that finds all four marks valid pops its head as an untracked flow (kind 6, trace type 5), so a head issues at most five times while the index does not change | `engine_fetch.v`, `engine_results.v`, specification *Tag mismatch* | `same_fp_marks_full`, engine bench `+fifth` |
 | A trace pop decides at its first read whether the ring holds a record | `event_trace.v` | `trace_take_meets_store`, `tb_event_trace`, `tb_regbus` |
@@ -95,28 +95,31 @@ The RTL of this commit is release 2.0 with the repairs below, signed off on the 
 | COMMAND bit 4's management receive reset is announced, so commits, byte writes and drop counts stop before it asserts | `mgmt_rx.v`, `reset_ctrl.v`, `quiet_reset.v` | `tb/unit/resets/tb_mgmt_rx_reset.v` (`runs/reset_benches.md`) |
 | The time-base restart reaches its asynchronous set from a register, and the hold of the ports' time copies is a register that releases after the restart, so no port takes a time of the old epoch after a relock | `reset_ctrl.v`, `timebase.v` | `tb/unit/resets/restart_netlist.py`, `tb/unit/resets/tb_time_restart.v` with a late lock register (`runs/reset_benches.md`) |
 | `make full` and `make io-timing` fail when the I/O timing check fails, and `tb-all` fails when a case leaves no result | `Makefile`, `tb/tb.mk` | `flow/tests/test_make_gates.py` |
+| A `sys_clk` trace record that meets an `eng_clk` reset waits in the trace's crossing and enters the ring after the release, and what the crossing loses meanwhile is counted after the release, its marker first | `event_trace.v`, specification *Event trace* | `link_change_meets_eng_reset`, `tb_event_trace` |
+| A descriptor FIFO's release flush that meets the flush begun at the reset's assertion runs after it, so every descriptor published before the release is discarded and counted | `desc_fifo.v` | `tb_desc_fifo` |
+| A port counter read cut off by an `eng_clk` reset gives no answer after the release | `port_counters.v` | `tb_port_counters`, `tb_counter_bridge` |
 
-Each new case and bench was seen failing on the RTL of `975b76f` or `9d5e247` for its own fault, and the time hold's check on `3365019`. The sign-off runs, each recorded in `runs/` with its commit and a table against release 2.0:
+Each new case and bench was seen failing on the RTL of `975b76f` or `9d5e247` for its own fault, the time hold's check on `3365019`, and the checks of the last three rows on `45f993a` (`runs/trace_reset.md`). The sign-off runs, each recorded in `runs/` with its commit and a table against release 2.0:
 
-| Check | Release 2.0, `9d5e247` | Repaired RTL | Where |
-|---|---|---|---|
-| `make full`, committed seed | seed 3 closes: `eng_clk` 98.70 MHz of 93.75, `sys_clk` 134.32 of 125, 33 of 33 crossings, spread 0.79 ns of 1.5 | seed 5 closes: `eng_clk` 100.53, `sys_clk` 137.55, receive clocks 146.13 to 173.64 of 125, no hold violation, 35 of 35 crossings, spread 0.71 ns (`9902dd2`) | `runs/eleventh_pnr.md` |
-| `make full`, other seeds | 1, 5 and 6 close | seed 6 closes (`eng_clk` 96.13, `sys_clk` 132.80, spread 0.72); seeds 1 and 2 miss `sys_clk` (124.08 and 122.59) on the port monitor's rejoin decision, and seed 2's spread is 1.58 ns (`9902dd2`) | `runs/eleventh_pnr.md` |
-| Synthesis and device use | 39,377 LUT4, 4,957 CCU2C, 41,107 TRELLIS_FF, 197 DP16KD, 3 MULT18X18D; 54,289 TRELLIS_COMB on seed 3 | 39,375 LUT4, 4,925 CCU2C, 41,166 TRELLIS_FF, 197 DP16KD, 3 MULT18X18D; 54,211 TRELLIS_COMB (64%) on seed 5 (`9902dd2`) | `runs/eleventh_pnr.md` |
-| Growth over release 1.0's 46,329 LUT4 equivalents (LUT4 plus two per CCU2C) | 2,962 for the whole image, 3,763 for the port units and engines by `make unit-size`, of 4,633 allowed | 2,896 for the whole image from the synthesis counts (`9902dd2`); `make unit-size` was not run, as it needs `make golden`'s netlist | `runs/eleventh_pnr.md` |
-| I/O budgets on the routed committed seed | every margin positive, worst 0.17 ns | the same margins, worst 0.17 ns, SRAM read hold 0.38 ns (`9902dd2` seed 5) | `runs/io_timing.md` |
-| Bitstream | 1,638,378 bytes (`45682ed`) | 1,638,828 bytes (`9902dd2`) | `make full` |
-| Out-of-context timing, a third above each clock | engine 120.70, 124.33 and 125.13 MHz of 125 on seeds 1 to 3 (`fd98170`) | engine 129.50, 123.52, 122.96 and 122.61 on seeds 1 to 4; every unit of `flow/ooc.txt` meets its target (`f18bf64`) | `runs/ooc.md` |
-| Top-level cases | 69 of 69 | 78 of 78, no known failure (`aebf64c`, RTL of `b0da19d`) | `make tb-all` |
-| Line coverage | 95.5% over 69 cases | 96.0% (5,023 of 5,231 lines) over 78 cases, all passing; `engine_results.v` 88.2%, `slot_alloc.v` 81.8% and `stats_export.v` 70.0% below 90% (`9902dd2`) | `runs/coverage.md` |
-| Netlist smoke case | passes, 4 records against 4 | passes, 4 against 4 (`9902dd2`) | `runs/netlist.md` |
-| Four-state run | no unknown control output in 28,500 samples | the same (`aebf64c`) | `runs/netlist.md` |
-| Planted faults of the top-level cases | 16 of 20 caught, 4 listed | 16 of 20 caught, the same 4 listed (`9902dd2`) | `runs/faults.md` |
-| Full-length runs | 4 of 4 pass, 1.8482 M records per second, 0.4651 M exports and 7.440 M packets per second under load | the same figures (`9902dd2`); the idle shift 22 variants pass on `796247b` | `runs/long_runs.md` |
-| Engine unit bench | 36 of 37 checks | 44 of 44 (`796247b`, whose engine RTL is that of `b0da19d`) | `runs/engine_bench.md` |
-| Murphi models and their planted faults | pass, 21 of 21 faults fail | the same states and results (`796247b`; the models do not read the RTL) | `runs/model.md` |
-| Reset structure benches | none | pass, and fail on `9d5e247` (`b0da19d`) | `runs/reset_benches.md` |
-| `.ci/run` in a clean clone with an empty HOME | 21.1 minutes (`11d0821`) | passes in 10.8 minutes (`87d1542`): 381 model tests, 74 flow tests, 24 unit benches and the reset script, `tb-short`, the 5 planted mutants caught and the packer | `make ci` |
+| Check | Release 2.0, `9d5e247` | Repairs up to `b0da19d` | Repaired RTL, `e1a1ce4` | Where |
+|---|---|---|---|---|
+| `make full`, committed seed | seed 3 closes: `eng_clk` 98.70 MHz of 93.75, `sys_clk` 134.32 of 125, 33 of 33 crossings, spread 0.79 ns of 1.5 | seed 5 closes: `eng_clk` 100.53, `sys_clk` 137.55, receive clocks 146.13 to 173.64 of 125, no hold violation, 35 of 35 crossings, spread 0.71 ns (`9902dd2`) | seed 6 closes: `eng_clk` 102.66, `sys_clk` 144.95, receive clocks 149.99 to 174.25, no hold violation, 35 of 35 crossings, spread 1.28 ns (`f8ed906`) | `runs/eleventh_pnr.md`, `runs/twelfth_pnr.md` |
+| `make full`, other seeds | 1, 5 and 6 close | seed 6 closes (`eng_clk` 96.13, `sys_clk` 132.80, spread 0.72); seeds 1 and 2 miss `sys_clk` (124.08 and 122.59) on the port monitor's rejoin decision, and seed 2's spread is 1.58 ns (`9902dd2`) | seeds 2 and 4 close (`eng_clk` 102.73 and 96.25, `sys_clk` 140.79 and 153.40, spread 1.03 and 0.55); seed 5 misses `sys_clk` (110.20) on the port monitor's rejoin decision (`f8ed906`) | `runs/eleventh_pnr.md`, `runs/twelfth_pnr.md` |
+| Synthesis and device use | 39,377 LUT4, 4,957 CCU2C, 41,107 TRELLIS_FF, 197 DP16KD, 3 MULT18X18D; 54,289 TRELLIS_COMB on seed 3 | 39,375 LUT4, 4,925 CCU2C, 41,166 TRELLIS_FF, 197 DP16KD, 3 MULT18X18D; 54,211 TRELLIS_COMB (64%) on seed 5 (`9902dd2`) | 39,477 LUT4, 4,939 CCU2C, 41,200 TRELLIS_FF, 197 DP16KD, 3 MULT18X18D; 54,345 TRELLIS_COMB (64%) on seed 6 (`f8ed906`) | `runs/eleventh_pnr.md`, `runs/twelfth_pnr.md` |
+| Growth over release 1.0's 46,329 LUT4 equivalents (LUT4 plus two per CCU2C) | 2,962 for the whole image, 3,763 for the port units and engines by `make unit-size`, of 4,633 allowed | 2,896 for the whole image from the synthesis counts (`9902dd2`); `make unit-size` was not run, as it needs `make golden`'s netlist | 3,026 for the whole image from the synthesis counts (`f8ed906`); `make unit-size` was not run | `runs/eleventh_pnr.md`, `runs/twelfth_pnr.md` |
+| I/O budgets on the routed committed seed | every margin positive, worst 0.17 ns | the same margins, worst 0.17 ns, SRAM read hold 0.38 ns (`9902dd2` seed 5) | the same margins, worst 0.17 ns, SRAM read hold 0.38 ns (`f8ed906` seed 6) | `runs/io_timing.md` |
+| Bitstream | 1,638,378 bytes (`45682ed`) | 1,638,828 bytes (`9902dd2`) | 1,640,110 bytes (`f8ed906`) | `make full` |
+| Out-of-context timing, a third above each clock | engine 120.70, 124.33 and 125.13 MHz of 125 on seeds 1 to 3 (`fd98170`) | engine 129.50, 123.52, 122.96 and 122.61 on seeds 1 to 4; every unit of `flow/ooc.txt` meets its target (`f18bf64`) | `event_trace` 150.69 and `desc_fifo` 212.45 MHz of 125, `port_counters` 184.33; every unit of `flow/ooc.txt` meets its target (`e1a1ce4`); the engine RTL is that of `b0da19d` | `runs/ooc.md` |
+| Top-level cases | 69 of 69 | 78 of 78, no known failure (`aebf64c`, RTL of `b0da19d`) | 79 of 79, no known failure (`e1a1ce4`) | `make tb-all` |
+| Line coverage | 95.5% over 69 cases | 96.0% (5,023 of 5,231 lines) over 78 cases, all passing; `engine_results.v` 88.2%, `slot_alloc.v` 81.8% and `stats_export.v` 70.0% below 90% (`9902dd2`) | 96.1% (5,039 of 5,246 lines) over 79 cases, all passing; the same three units below 90% (`e1a1ce4`) | `runs/coverage.md` |
+| Netlist smoke case | passes, 4 records against 4 | passes, 4 against 4 (`9902dd2`) | passes, 4 against 4 (`e1a1ce4`) | `runs/netlist.md` |
+| Four-state run | no unknown control output in 28,500 samples | the same (`aebf64c`) | the same (`e1a1ce4`) | `runs/netlist.md` |
+| Planted faults of the top-level cases | 16 of 20 caught, 4 listed | 16 of 20 caught, the same 4 listed (`9902dd2`) | 16 of 20 caught, the same 4 listed (`e1a1ce4`) | `runs/faults.md` |
+| Full-length runs | 4 of 4 pass, 1.8482 M records per second, 0.4651 M exports and 7.440 M packets per second under load | the same figures (`9902dd2`); the idle shift 22 variants pass on `796247b` | the same figures (`e1a1ce4`) | `runs/long_runs.md` |
+| Engine unit bench | 36 of 37 checks | 44 of 44 (`796247b`, whose engine RTL is that of `b0da19d`) | not run again, since the engine RTL is that of `b0da19d` | `runs/engine_bench.md` |
+| Murphi models and their planted faults | pass, 21 of 21 faults fail | the same states and results (`796247b`; the models do not read the RTL) | not run again; the models do not read the RTL | `runs/model.md` |
+| Reset structure benches | none | pass, and fail on `9d5e247` (`b0da19d`) | pass (`e33436c`) | `runs/reset_benches.md` |
+| `.ci/run` in a clean clone with an empty HOME | 21.1 minutes (`11d0821`) | passes in 10.8 minutes (`87d1542`): 381 model tests, 74 flow tests, 24 unit benches and the reset script, `tb-short`, the 5 planted mutants caught and the packer | passes in 9.1 minutes (`d381400`): 384 model tests, 74 flow tests, 25 unit benches and the reset script, `tb-short`, the 5 planted mutants caught and the packer | `make ci` |
 
 
 ### Release 2.0 as shipped
@@ -163,15 +166,18 @@ Release 2.0 is the field upgrade. Its RTL is that of commit `9d5e247`. Release 1
 
 ## Known issues
 
-- The repaired RTL closes on two of the four seeds of its release run. Seeds 1 and 2 miss `sys_clk` by up to 2% on the port monitor's rejoin decision, which routes across the die from a port's clock status to the monitor's state, and seed 2's time-base spread is 1.58 ns against 1.5 (`runs/eleventh_pnr.md`). Seed 3, release 2.0's committed seed, did not route: its router stalled near 123,000 arcs and was stopped by hand after 1,175 s of routing, so seed 5 is committed now.
+- The repaired RTL closes on three of the four seeds of its release run, seeds 6, 2 and 4, and seed 3 closes alone. Seed 5 misses `sys_clk` at 110.20 MHz, 12% short, on the port monitor's rejoin decision, which routes across the die from a port's clock status to the monitor's state, as seeds 1 and 2 did by up to 2% on the RTL of `b0da19d`. The routers of seeds 1 and 7 slowed to over 75 s for each thousand iterations and were stopped by hand, and seeds 3 and 4 slowed the same way but finished in 1,973 and 1,504 s (`runs/twelfth_pnr.md`). Seed 3 was committed at release 2.0 and seed 5 for the repairs up to `b0da19d`; seed 6 is committed now.
 - A flow with five false fingerprint matches ahead of its entry stays untracked until one of those entries is deleted, so six hosts with one hash can keep one flow untracked. The retries counter (ENGINE 4) counts the rejection that pops as well, and the popped head's result carries the rejected candidate's slot.
 - The reference model's insertion puts its next-fit pointer back after an untracked flow, where the RTL continues after the slot given back. The compare ignores slots, so no case sees it.
 - The model queues the idle scan's checkpoints ahead of an export, where the engine queues the export and no checkpoint. An export that is then dropped leaves the stall without a checkpoint for that period, so at idle shift 33 a duration could reach 2^34. No case covers it.
 - The model places the trace records of an engine release by cycle counts measured in the testbench: the `eng_clk` reset record two cycles after the release, the eight flush records from the fourth cycle on, and at a relock the epoch-change record after them. A descriptor published as the PLL loses lock can miss the flush at the loss and then gets a flush record of its own at the release, which the model does not predict, so `pll_unlock_write_phase` checks its flush records by account and sum. The model's delays for commands, PORT_FORCE and commanded resets are estimates, so the new cases check counts at their sweep boundaries by account and sum.
 - The engines leave reset at a relock before the time base restarts, and the epoch steps two `sys_clk` cycles after the count, while the engines' copy of the time base takes no validity. The flush records of a relock therefore carry the old epoch's time from before the restart, or the restarted count 0 or 1 under the old epoch. The compare takes the times of these records as inexact.
-- A `sys_clk` trace record (link change, domain reset, epoch change) that reaches the trace while `eng_clk` is in reset is taken from the crossing and dropped, with no loss counted and no overflow marker, since the take is not blocked during the reset and the crossing's read side takes only the power-on reset. The comment in `event_trace.v` says such records outlive the reset, which is not so. The `eng_clk` reset record itself reaches the ring one or two cycles after the release, a margin that no check holds.
+- The trace's `sys_clk` crossing holds four records, so an `eng_clk` reset during which more than four `sys_clk` events arrive (a lock loss, or the testbench's `sim_reset_eng` while the ports join) keeps four and counts the rest as lost, the `eng_clk` reset record among them when it comes last. Only `tb_event_trace` checks these losses, and no top-level case reaches them.
+- `link_change_meets_eng_reset` checks that each link-down record is present through an exact TRACE_STATUS at 20 of its 41 steps. Near the reset's assertion and from 1,725 ns after the request, where the port's flush records vary, it checks only TRACE_LOST and the compare, which keeps only each port's last link state. `register_eng_reset` starts its reset at 60 us, after the ports' join records, because at 40 us the reset met them and the model, which places the joins about 7 us early, could not say which of them wait and which are lost (`runs/trace_reset.md`).
+- A `sys_clk` reset alone, during a request with COMMAND bit 6, leaves the take done on the `eng_clk` side uncommitted, so the repeated request takes a second trace record and the first is never delivered or counted. Only the testbench's `sim_reset_sys` reaches it, since COMMAND bit 5 waits for the response to leave and a lock loss also clears the ring. No case covers it.
+- An engine whose tag check accepts a head on the last edge before a lock loss pops that head two cycles later, during the reset, since the reset does not clear the pop. The head is lost with the operations in flight and is not counted as flushed. A commanded reset stops new operations 33 cycles before it asserts. A snapshot command acknowledged with status 0 and still waiting in the statistics unit is dropped by a commanded `eng_clk` reset that follows, which shows only as SNAP_COUNT unchanged.
 - No top-level case commands COMMAND bit 4, so the announced management receive reset is checked only by its unit bench, and its countdown in `register_file.v` is not reached by the cases (`runs/coverage.md`). No planted fault of `tb/faults.tsv` lands in a repaired line, and the Murphi models cover none of the repairs.
-- `make unit`, and so `make ci`, runs each unit bench once on the RTL, and of the bench scripts with planted bad inputs only `tb/unit/resets/run.sh`. Those of the block RAM, management, register, statistics, trace and engine benches (`tb/unit/*/run.sh`) run by hand, last on `796247b` (`runs/engine_bench.md`).
+- `make unit`, and so `make ci`, runs each unit bench once on the RTL, and of the bench scripts with planted bad inputs only `tb/unit/resets/run.sh`. Those of the block RAM, management, register, statistics and engine benches (`tb/unit/*/run.sh`) run by hand, last on `796247b` (`runs/engine_bench.md`), and that of the trace bench on `dfcb4d0` (`runs/trace_reset.md`).
 - The netlist run reports 70 block RAMs that read a word written on the same edge, against 68 on `1cdb5f1`. The earlier runs recorded only the number, so which two are new is not known (`runs/netlist.md`).
 - `scan_lag` bounds the export lag at 2,000 ticks from the lag of on-time exports on the old RTL, and never reproduced the aging scan's assertion on it.
 - Seed 4 does not route the release 2.0 RTL. Its router stalled near 206,000 unrouted arcs from its 74,000th iteration on and was stopped by hand after 1,527 s of routing, while seeds 1, 2, 3, 5 and 6 routed in 990 to 2,053 s and close. Seed 3 is therefore the committed seed. `make full` of `45682ed` ran with `PNR_TIMEOUT=2700`, which cut off no seed. The release 2.0 RTL holds `eng_clk` with less margin than release 1.0 on the committed seed (98.70 against 101.90 MHz), and the out-of-context engine with the catch-up visit misses its 125 MHz target on two of three seeds, and the repaired engine on three of four (worst 122.61 MHz, on release 2.0's paths), while the full device closes it.

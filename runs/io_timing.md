@@ -33,3 +33,15 @@ The probe run is now the check's own test in `make flow-test`: it passes on the 
 | SRAM read data hold, both SRAMs | 0.38 | 0.38 |
 | SRAM read then write, SRAM off before the drive | 0.46 | 0.46 |
 | SRAM address, control and write data setup | not recorded | 4.10 |
+
+## Trace, release flush and counter read mends, commit f8ed906
+
+`make full` of `f8ed906` (`runs/twelfth_pnr.md`) ran `flow/io_timing.py` on the routed design and SDF of seed 6, the committed seed, and every margin is positive. Its output equals, line for line, that of seed 5 of `8524372`, which the same script gave in the same session.
+
+| Margin, ns | `9902dd2` seed 5 | `f8ed906` seed 6 |
+|---|---|---|
+| RGMII receive setup and hold, each port and the management port | 0.48 | 0.48 |
+| RGMII transmit, TXD and TX_CTL to TXC skew | 0.17 | 0.17 |
+| SRAM read data hold, both SRAMs | 0.38 | 0.38 |
+| SRAM read then write, SRAM off before the drive | 0.46 | 0.46 |
+| SRAM address, control and write data setup | 4.10 | 4.10 |
